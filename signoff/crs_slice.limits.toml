@@ -1,0 +1,36 @@
+# Giske-CRS slice: the specification's limits for one hardened slice.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Twice the planned 18,000 cells, since synthesis settings alone move the count by half.
+cells = 36000
+
+[limits]
+# The block's 2% static drop at 1.25 times the higher of functional and shift power is shared
+# 1.2% top and 0.8% slice; signoff computes drop at functional power alone, hence 0.8 / 1.25.
+ir_drop_pct = 0.64
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, 117.5 MHz, in functional and capture modes: 3% setup uncertainty, 50 ps hold.
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 8.511
+uncertainty_ns = [0.05, 0.255]
+
+# Shift clock, 50 MHz.
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# Register ring clock, 25 MHz, asynchronous to the core clock; in test modes the ring runs on clk.
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]

@@ -1,0 +1,99 @@
+# Giske-CRS top level: the specification's limits for the server with its four slices.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Twice the planned 10,000 cells of the top's own logic.
+cells = 20000
+
+[limits]
+# The block's 2% static drop at 1.25 times the higher of functional and shift power is shared
+# 1.2% top and 0.8% slice; signoff computes drop at functional power alone, hence 1.2 / 1.25.
+ir_drop_pct = 0.96
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# Core clock, 117.5 MHz, in functional and capture modes: 3% setup uncertainty, 50 ps hold.
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 8.511
+uncertainty_ns = [0.05, 0.255]
+
+# Shift clock, 50 MHz.
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# Register ring clock, 25 MHz, asynchronous to the core clock; in test modes the ring runs on clk.
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# Replicas to the correlator array.
+[[timing.port]]
+name = "replica_*"
+modes = ["func", "shift", "capture"]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Epoch strobe and block tag from the replay controller.
+[[timing.port]]
+name = "epoch_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Code-load writes from the distant chip fabric, both directions.
+[[timing.port]]
+name = "load_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Register ring at 25 MHz.
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan ports from the tester, timed at shift speed.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Throughput of the sustained workload: four samples per channel per cycle, no channel starved.
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 128
+
+[[goal]]
+figure = "bench_starved_cycles"
+max = 0
+
+# Epoch strobe to a channel's first replica sample.
+[[goal]]
+figure = "bench_epoch_latency_cycles"
+max = 15
