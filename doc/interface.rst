@@ -470,6 +470,9 @@ registered on both sides, and the top ties ``slice_index``.
    * - ``flush``
      - in
      - One-cycle pulse: drop every pending hypothesis (no count).
+   * - ``clear``
+     - in
+     - One-cycle pulse: clear the slice's status counters.
    * - ``epoch_strobe``, ``epoch_tag[7:0]``
      - in
      - Strobe and tag, equal depth in every slice.

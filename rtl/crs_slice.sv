@@ -18,6 +18,7 @@ module crs_slice
   input  logic [DISPATCH_BITS-1:0] disp_entry,
   output logic [CHANNELS-1:0] disp_release,
   input  logic flush,
+  input  logic clear,
 
   input  logic epoch_strobe,
   input  logic [7:0] epoch_tag,
