@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+fault below was shown with a concrete failing case, and the plan in
+:doc:`spec` contains its fix. No fault was found in the epoch latency, the
+output alignment, the bank bandwidth, the SRAM read path at the slow corner,
+the scan chain count, the static IR split or the SRAM hold budget.
+
+Bench runs are named by their test argument (for example ``+test=wrap``).
+Checks marked "not built yet" are later work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 10,230-chip code starts at chip 10,207 with all channels on one bank.
+       The two prefetched words give only 1 + 22 = 23 chips, and the last
+       channel served after 8 grants and a 4-cycle read has used 24, so it
+       emits wrong samples with valid high.
+     - serious
+     - A pending window is full only with at least 33 chips (a third read
+       near a code's end). A refill request counts a word that arrives in the
+       same cycle. The bound is derived from 29 chips held.
+     - ``model/refill_bound.py`` over all start offsets and both wraps at
+       ``CHANNELS = 9``. Bench run ``wrap``. Window assertion in run
+       ``workload``.
+   * - R2
+     - With one read slot per channel, a prefetch blocks the refill needed a
+       cycle later, which then runs dry under contention. A refill granted
+       just before the strobe returns after the swap and appends chips of the
+       old code.
+     - serious
+     - Two read slots per channel. Each read carries its slot and generation,
+       stale words are discarded, and ungranted refills are withdrawn at the
+       swap.
+     - Bench run ``swap``. Window assertion in run ``workload``.
+   * - R3
+     - Software writes a new code into a slot and at once pushes a hypothesis
+       that uses it. The prefetch reaches the bank before the buffered writes,
+       which have the lowest priority, and reads the old code.
+     - serious
+     - The load path holds each queue push until every earlier code write has
+       been written into its bank.
+     - Bench run ``order``.
+   * - R4
+     - A hypothesis arrives one cycle after its strobe. Its pending register
+       never frees, the queue head blocks behind it, all channels go idle and
+       ``load_ready`` stays low.
+     - serious
+     - At each strobe, pending hypotheses whose tag lies behind it are dropped
+       and counted. A ring command flushes the queue and the pending
+       registers.
+     - Bench run ``late`` (late tag, missing tag, flush).
+   * - R5
+     - BIST is started during traffic. A refill granted just before
+       ``A_BIST_EN`` rises breaks the datasheet's guard rule, March data
+       reaches the channels with valid high, and the queue test overwrites
+       live entries.
+     - serious
+     - BIST starts only when the server is idle, else it is refused. Arbiters
+       grant nothing during BIST, with a guard cycle around each change of
+       ``A_BIST_EN``. Queue and ``BANK_LOADED`` are cleared afterwards.
+     - Bench run ``bist_traffic``.
+   * - R6
+     - At the slow corner a four-step tap holds a pulse up to 24.7 ns after
+       the plain edge. ``scan_en`` falling 12 ns after the last shift edge
+       drops slice 3's last edge, and rising soon after a capture pulse gives
+       slices 2 and 3 an extra edge.
+     - serious
+     - The clock controller holds ``clk`` low for at least 40 ns before and
+       after every ``scan_en`` change.
+     - Scan shift simulation counting edges per group over shift, capture and
+       shift (not built yet).
+   * - R7
+     - A positive-level scan-enable latch is opaque while the clock is low, so
+       the first capture pulse still sees ``scan_en`` high in the top and
+       slices 0 and 1.
+     - serious
+     - The top and slices 0 and 1 take ``scan_en`` straight from the port.
+       Slices 2 and 3 take it through a negative-level latch, open during the
+       dead time.
+     - Scan shift simulation checking ``scan_en`` at each group's first edge,
+       and shift-mode timing at both corners (not built yet).
+   * - R8
+     - Five delay cells give 1.24 to 1.28 ns per step at the fast corner, or
+       1.18 ns after derate, below the 1.2 ns separation. Separate lines per
+       group add derate across steps.
+     - serious
+     - Six cells per step (1.52 ns fast, 3.5 to 3.7 ns slow) on cascaded
+       taps.
+     - Routed-arrival measurement at the fast corner (not built yet).
+   * - R9
+     - A lockup latch clocked by slice 3, the launching group, opens too late
+       for the top's tail flip-flop, and the crossing from the top to slice 0
+       fails setup by 0.30 ns at the slow corner.
+     - serious
+     - Every crossing's latch is clocked by the earlier of its two groups.
+     - Shift-mode timing at slow and fast, per level and flat (not built
+       yet).
+   * - S1
+     - A hypothesis that misses its strobe is only dropped at the next strobe.
+       The entries behind it in the queue then reach their channels late as
+       well, so one late hypothesis makes every later block late.
+     - serious
+     - On arrival, a hypothesis whose tag equals or lies behind the last
+       strobe's tag is dropped at once and counted.
+     - Bench run ``late``.
+   * - S2
+     - The tester changes ``scan_in`` just after the undelayed edge, while the
+       top's head flip-flops shift two steps later. This fails hold by about
+       3 ns at the fast corner.
+     - serious
+     - A negative-level lockup latch on the undelayed clock between each
+       ``scan_in`` and its head flip-flop. Scan ports are timed against the
+       undelayed clock in shift mode.
+     - Scan shift simulation and shift-mode timing (not built yet). The case
+       is in the test plan.
+   * - S3
+     - With one generation bit, a drop and a new arrival within the four
+       edges of a read flip the bit twice, so a stale word after a flush is
+       accepted into the new window.
+     - serious
+     - A 3-bit generation count per read slot, advanced as :doc:`units`
+       states.
+     - Bench run ``swap``. Test in the reference model.
+   * - S4
+     - During BIST the load path took code writes and hypotheses for parts
+       not yet under test, and the run then destroyed them without notice.
+     - serious
+     - ``load_ready`` is held low from the BIST request until the run ends.
+     - Bench run ``bist_traffic``.
+   * - S5
+     - A code write accepted after a hypothesis that uses the same slot can
+       reach the bank before that hypothesis reads it, so the plan's promise
+       of full order between writes and hypotheses could not be kept.
+     - moderate
+     - Order is kept only from a code write to a later hypothesis. Software
+       waits for an empty queue and a clear bit in ``SLOT_BUSY`` before it
+       overwrites a slot, as :doc:`interface` states.
+     - Bench run ``order``.
