@@ -81,7 +81,7 @@ Channel
    * - ``last_tag_valid``, ``last_tag[7:0]``
      - in
      - Tag of the last strobe before this cycle, for the arrival check.
-   * - ``release``
+   * - ``pending_release``
      - out
      - One-cycle pulse: the pending register was freed.
    * - ``drop_not_full``, ``drop_late``, ``drop_disabled``
