@@ -1,4 +1,4 @@
-// Giske-CRS shared definitions
+// Giske-CRS common definitions
 
 package crs_pkg;
 

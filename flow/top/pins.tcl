@@ -1,0 +1,73 @@
+# Top pins
+
+# Name the bits of a bus
+proc bus_bits {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Write a stretch of an edge as the pin placer takes it
+proc edge_span {from to} {
+  format "%.2f-%.2f" $from $to
+}
+
+# Find each slice's x range
+set slice_x {}
+foreach slice $slices {
+  set box [$slice getBBox]
+  lappend slice_x [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+set middle [expr {$die_width / 2.0}]
+
+# Put the ring entry over slice 0 and the exit over slice 3
+# The ring runs from the top node into slice 0 on its west edge and leaves
+# slice 3 on its east edge, so each end sits above the slice it joins.
+set ring_inputs [concat ring_in_valid [bus_bits ring_in_data 0 7]]
+set ring_outputs [concat ring_out_valid [bus_bits ring_out_data 0 7]]
+lassign [lindex $slice_x 0] west_from west_to
+lassign [lindex $slice_x 3] east_from east_to
+set_io_pin_constraint -pin_names $ring_inputs -region top:[edge_span $west_from [expr {$west_from + 200}]] -group -order
+set_io_pin_constraint -pin_names $ring_outputs -region top:[edge_span [expr {$east_to - 200}] $east_to] -group -order
+
+# Put clocks, resets and test controls in the middle, beside the stagger
+set controls {clk rst_n ring_clk ring_rst_n test_mode scan_en}
+set_io_pin_constraint -pin_names $controls -region top:[edge_span [expr {$middle - 40}] [expr {$middle + 40}]] -group -order
+
+# Put the epoch and load ports on either side of the controls, over the queue
+set epoch [concat epoch_strobe [bus_bits epoch_tag 0 7]]
+set load [concat load_valid load_ready [bus_bits load_addr 0 13] [bus_bits load_data 0 31]]
+set_io_pin_constraint -pin_names $epoch -region top:[edge_span [expr {$middle - 200}] [expr {$middle - 60}]] -group -order
+set_io_pin_constraint -pin_names $load -region top:[edge_span [expr {$middle + 60}] [expr {$middle + 400}]] -group -order
+
+# Put each slice's scan chains above that slice
+# The east and west ends of each range stay clear for the epoch, load and
+# ring pins that share the north edge above slices 0, 1 and 3.
+set chains_per_slice [expr {[llength [get_ports scan_in*]] / 4}]
+for {set index 0} {$index < 4} {incr index} {
+  lassign [lindex $slice_x $index] from to
+  set first [expr {$index * $chains_per_slice}]
+  set last [expr {$first + $chains_per_slice - 1}]
+  set scan [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
+  set_io_pin_constraint -pin_names $scan -region top:[edge_span [expr {$from + 400}] [expr {$from + 1000}]] -group -order
+}
+
+# Put each slice's replicas below it, channel 0 west
+# A channel's 16 data bits and its valid leave together, above the
+# correlators that take them.
+set channels_per_slice [expr {[llength [get_ports replica_valid*]] / 4}]
+for {set index 0} {$index < 4} {incr index} {
+  lassign [lindex $slice_x $index] from to
+  set replicas {}
+  for {set channel_index 0} {$channel_index < $channels_per_slice} {incr channel_index} {
+    set channel_number [expr {$index * $channels_per_slice + $channel_index}]
+    lappend replicas {*}[bus_bits replica_data [expr {16 * $channel_number}] [expr {16 * $channel_number + 15}]]
+    lappend replicas "replica_valid\[$channel_number\]"
+  }
+  set_io_pin_constraint -pin_names $replicas -region bottom:[edge_span [expr {$from + 20}] [expr {$to - 20}]] -group -order
+}
+
+# Place the pins
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2
