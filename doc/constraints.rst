@@ -1,0 +1,153 @@
+Slice constraints
+=================
+
+The slice (``crs_slice``) is constrained by one file, ``constraints/crs_slice.sdc``,
+which reads the mode from ``SIGNOFF_MODE`` and branches on it. The sign-off
+command reads it once for each of ``func``, ``shift`` and ``capture``. Synthesis
+and layout read it without a mode and get the flow mode, described below.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period (ns)
+     - ``ring_clk`` period (ns)
+     - Setup uncertainty (ns)
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 8.511
+     - 40.0
+     - 0.255 (``clk``), 1.2 (``ring_clk``)
+     - 0
+     - 0
+   * - ``shift``
+     - 20.0
+     - stopped
+     - 0.6
+     - 1
+     - timed as data
+   * - ``capture``
+     - 8.511
+     - stopped
+     - 0.255
+     - 1
+     - 0
+   * - flow (no mode)
+     - 8.511
+     - 40.0
+     - 0.255 (``clk``), 1.2 (``ring_clk``)
+     - free
+     - free
+
+Hold uncertainty is 0.05 ns on every clock, and cells and nets carry derates of
+0.95 early and 1.05 late. In the test modes ``ring_clk`` is held at 0 and the ring
+flip-flops take ``clk`` through their clock mux, so the ring logic is timed at the
+core period in capture. ``scan_en`` is held by case analysis in functional and
+capture modes. In shift mode it is left free and timed at the shift period,
+because the scan enable must be timed at shift speed.
+
+The flow mode lets one synthesis and one layout serve all three modes. It has the
+functional clocks, but leaves ``test_mode`` and ``scan_en`` free, so that the
+ring flip-flops are also timed on ``clk`` through their clock mux, as in
+capture, and the scan enable tree is timed at the core period, which is stricter
+than shift. The ring ports carry both their ``ring_clk`` and their ``clk``
+budgets in this mode.
+
+Between ``clk`` and ``ring_clk`` every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` at one core period, and hold is not
+checked between the two clocks. Apart from these and the case analysis, the
+file has no exceptions.
+
+Port budgets
+------------
+
+The slice's ports are registered on both sides, so each port path joins a
+register in the top and a register in the slice within one period. Port delays
+count from the mean clock arrival at the slice's registers (``at_mean_arrival``),
+so the slice's own clock latency is not part of either share. The figures below
+are for the slow corner with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time (ns)
+   * - Period less setup uncertainty
+     - 8.256
+   * - Top register clock-to-output (``sg13g2_dfrbpq_1``, 50 fF)
+     - 0.50
+   * - 1.8 mm of Metal3/Metal4 with ``sg13g2_buf_4`` every 300 um
+     - 1.60
+   * - Register setup (``sg13g2_sdfrbpq_1``)
+     - 0.33
+   * - Skew between the top's port registers and the slice's mean arrival
+     - 0.30
+
+An input from the top's north strip therefore needs about 2.4 ns outside the
+slice (clock-to-output, wire and skew). Inside, the port buffer, up to 1 mm of
+wire to the input register and its setup need about 1.4 ns. Of the 8.256 ns, the
+rest (4.4 ns) is split about evenly, which gives an input delay of 4.5 ns and
+leaves the slice 3.76 ns. Outputs to the north strip are the mirror case: the top
+needs 2.2 ns for wire, setup and skew, the slice 1.6 ns for clock-to-output, wire
+and port buffer, and 4.5 ns splits the slack evenly again.
+
+The replica and status outputs go to the output alignment registers in the top's
+south strip, directly below the slice. That wire is under 0.3 mm, so the top
+needs about 0.9 ns, and 3.0 ns gives the slice more room for its channel output
+registers.
+
+The ring runs at 25 MHz in functional mode and takes half its period on each
+side of a port, as at the server's ring ports. In the test modes it runs on
+``clk`` and takes the north budgets.
+
+Scan ports carry the budgets below in shift mode. In the other modes they take
+the north budgets, so that every chain end stays timed without an exception,
+although the chains carry no captured data there. Each slice chain segment is joined to
+the top by a negative-level lockup latch beside the slice's scan pins, clocked
+by the earlier of the two stagger groups, and the groups stand up to two steps
+(7.3 ns at the slow corner) apart. A latch opens at the half period (10 ns) of
+its clock, so a bit reaches ``scan_in`` no later than about 12 ns after this
+slice's edge, and no earlier than 2.7 ns when the latch's clock runs two steps
+ahead. On the output side a latch two steps ahead closes 12.7 ns after this
+slice's edge.
+
+The minimum input delay of 0.1 ns is the fastest top clock-to-output at the
+fast corner. Minimum output delays are 0, since the top repairs hold at its own
+registers on its side of the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - ``rst_n``, dispatch, epoch, code load, BIST, ``flush``, ``clear``
+     - ``clk``
+     - 4.5 / 0.1
+     - 4.5 / 0.0
+   * - ``replica_data``, ``replica_valid``, ``busy``
+     - ``clk``
+     - 
+     - 3.0 / 0.0
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``slice_index``
+     - ``ring_clk`` (func), ``clk`` (shift, capture)
+     - 20.0 / 0.1 (func), 4.5 / 0.1
+     - 20.0 / 0.0 (func), 4.5 / 0.0
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk`` (shift)
+     - 12.0 / 2.0
+     - 9.0 / 0.0
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk`` (other modes)
+     - 4.5 / 0.1
+     - 4.5 / 0.0
+
+``slice_index`` is tied by the top and sets the ring node number. It carries
+the ring's budget in every mode, which costs nothing and needs no exception.
+Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every
+output loads 20 fF, one repeater and a short wire.

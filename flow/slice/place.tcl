@@ -1,0 +1,31 @@
+# Slice placement
+
+source [file dirname [info script]]/load.tcl
+read_db $results/floorplan/crs_slice.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Place for timing
+global_placement -timing_driven -density 0.55
+
+# Stitch the scan chains by place
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+report_design_area
+
+# Join the new cells to the supplies and check the grid
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/place/crs_slice.odb
+write_def $results/place/crs_slice.def
