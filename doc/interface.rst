@@ -241,8 +241,10 @@ Ordering. Load transfers take effect in the order accepted, with these rules:
   as granted.
 * A push and a pop of the queue share its memory port. Pops take precedence,
   and a push waits in the load path, which may lower ``load_ready``.
-* The queue holds 256 entries. With the queue full, ``load_ready`` falls at the
-  next high half and stays low until an entry has been popped.
+* The queue holds 256 entries. With the queue full, a push waits at the head of
+  the load path's buffer, and the port takes at most four more entries (eight
+  transfers) behind it. ``load_ready`` then stays low until an entry has been
+  popped. Transfers held this way take effect in order as the queue drains.
 
 Dispatch. While ``CONTROL.run`` is set, the dispatcher pops the queue head and
 sends it to its channel's pending register once that register is free. The

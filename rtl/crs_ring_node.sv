@@ -34,21 +34,27 @@ module crs_ring_node #(
   logic [7:0] read_byte;
   logic last_byte;
   logic valid_q;
+  logic idle_before;
   logic [7:0] data_q;
   logic strobe_q;
 
   // Wait for a gap after reset
   // A reset can end in the middle of a frame, so bytes are taken only after
-  // the input has been idle for one cycle.
+  // the input has been idle for one cycle. The idle flag runs through the
+  // reset, so a frame that starts in the first cycle after it is taken.
+  always_ff @(posedge clk) begin
+    idle_before <= !in_valid;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-    end else if (!in_valid) begin
+    end else if (!in_valid || idle_before) begin
       aligned <= 1'b1;
     end
   end
 
-  assign accept = in_valid && aligned;
+  assign accept = in_valid && (aligned || idle_before);
   assign header = accept && (position == 3'd0);
   assign last_byte = accept && (position == 3'(LAST_POSITION));
   assign header_mine = (in_data[6:4] == node_id);
