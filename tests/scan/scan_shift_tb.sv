@@ -1,0 +1,177 @@
+// Scan shift bench
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  `include "chains.svh"
+
+  localparam real PERIOD = 20.0;
+  localparam int SEGMENTS = 6;
+  localparam int SEGMENT = LONGEST + 9;
+  localparam int SHIFTS = SEGMENTS * SEGMENT;
+
+  logic clk = 1'b0;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  bit sent [CHAINS][SHIFTS];
+  int mismatches [CHAINS];
+  int unknowns [CHAINS];
+  int checked [CHAINS];
+  int failures = 0;
+
+`ifdef SCAN_TOP
+  crs_top dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .ring_clk(1'b0),
+    .ring_rst_n(1'b1),
+    .epoch_strobe(1'b0),
+    .epoch_tag(8'h00),
+    .load_valid(1'b0),
+    .load_ready(),
+    .load_addr(14'h0000),
+    .load_data(32'h0000_0000),
+    .ring_in_valid(1'b0),
+    .ring_in_data(8'h00),
+    .ring_out_valid(),
+    .ring_out_data(),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .replica_data(),
+    .replica_valid()
+  );
+`else
+  crs_slice dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .ring_clk(1'b0),
+    .ring_rst_n(1'b1),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .slice_index(2'd0),
+    .disp_valid(1'b0),
+    .disp_channel(4'h0),
+    .disp_entry(58'h0),
+    .disp_release(),
+    .flush(1'b0),
+    .clear(1'b0),
+    .epoch_strobe(1'b0),
+    .epoch_tag(8'h00),
+    .wr_valid(1'b0),
+    .wr_bank(2'd0),
+    .wr_addr(9'h000),
+    .wr_data(32'h0000_0000),
+    .wr_done(),
+    .bist_en(1'b0),
+    .bist_men(1'b0),
+    .bist_wen(1'b0),
+    .bist_ren(1'b0),
+    .bist_addr(9'h000),
+    .bist_data(1'b0),
+    .bist_compare(1'b0),
+    .bist_expect(1'b0),
+    .bist_clear(1'b0),
+    .bist_fail(),
+    .busy(),
+    .ring_in_valid(1'b0),
+    .ring_in_data(8'h00),
+    .ring_out_valid(),
+    .ring_out_data(),
+    .replica_data(),
+    .replica_valid()
+  );
+`endif
+
+  // Build each chain's sequence
+  // Segments: 0s, 1s, 0s (both directions of data), a walking 1, a walking 0, and a
+  // sequence seeded by the chain's number, so that data from a wrong chain shows.
+  function automatic bit pattern(int chain, int shift);
+    int segment = shift / SEGMENT;
+    int position = shift % SEGMENT;
+    int stride = 5 + chain % 7;
+    case (segment)
+      0: return 1'b0;
+      1: return 1'b1;
+      2: return 1'b0;
+      3: return position % stride == 0;
+      4: return position % stride != 0;
+      default: begin
+        int unsigned state = 32'h1234_5679 * (chain + 1) + 32'h9E37_79B9 * shift;
+        state = state ^ (state >> 13);
+        state = state * 32'h5BD1_E995;
+        return state[17];
+      end
+    endcase
+  endfunction
+
+  // Compare one output after a shift edge
+  task automatic compare(int chain, int shift);
+    int length = CHAIN_LENGTH[chain];
+    int source = shift - length + 1;
+    logic expected;
+    logic seen;
+    if (length == 0 || source < 0) return;
+    expected = sent[chain][source] ^ CHAIN_INVERTED[chain];
+    seen = scan_out[chain];
+    checked[chain]++;
+    if (seen !== 1'b0 && seen !== 1'b1) begin
+      unknowns[chain]++;
+      if (unknowns[chain] == 1) $display("scan: chain %0d gives %b after shift %0d", chain, seen, shift);
+    end else if (seen !== expected) begin
+      mismatches[chain]++;
+      if (mismatches[chain] == 1)
+        $display("scan: chain %0d gives %b after shift %0d, expected %b (bit sent at shift %0d)", chain, seen,
+                 shift, expected, source);
+    end
+  endtask
+
+  initial begin
+    $display("scan: %0d chains, longest %0d, %0d shifts at %.0f ns", CHAINS, LONGEST, SHIFTS, PERIOD);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_LENGTH[chain] == 0) begin
+        $display("scan: chain %0d was not traced", chain);
+        failures++;
+      end
+      for (int shift = 0; shift < SHIFTS; shift++) sent[chain][shift] = pattern(chain, shift);
+    end
+
+    // Shift every chain at once
+    // Outputs are compared at the end of each period, after the latest stagger group's edge.
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][shift];
+      #(PERIOD / 4) clk = 1'b1;
+      #(PERIOD / 2) clk = 1'b0;
+      #(PERIOD / 4);
+      for (int chain = 0; chain < CHAINS; chain++) compare(chain, shift);
+      if (shift % SEGMENT == SEGMENT - 1) $display("scan: segment %0d of %0d shifted", shift / SEGMENT + 1, SEGMENTS);
+    end
+
+    // Report each chain
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_LENGTH[chain] == 0) continue;
+      if (mismatches[chain] || unknowns[chain] || checked[chain] != SHIFTS - CHAIN_LENGTH[chain] + 1) begin
+        failures++;
+        $display("scan: chain %0d FAIL, %0d flip-flops, %0d mismatches and %0d unknown of %0d", chain,
+                 CHAIN_LENGTH[chain], mismatches[chain], unknowns[chain], checked[chain]);
+      end else begin
+        $display("scan: chain %0d shifts through %0d flip-flops, %0d bits compared", chain, CHAIN_LENGTH[chain],
+                 checked[chain]);
+      end
+    end
+    if (failures) begin
+      $display("scan: FAIL, %0d chains", failures);
+      $fatal(1, "scan shift failed");
+    end
+    $display("scan: PASS, %0d chains", CHAINS);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+"""Scan chain tracer"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb|dlyg)\w*$")
+INVERTERS = re.compile(r"sg13g2_inv\w*$")
+LATCHES = re.compile(r"sg13g2_dl(lr|h)\w*$")
+SCAN_FLOPS = re.compile(r"sg13g2_sdf\w*$")
+
+
+# Read structural Verilog
+def tokenize(text):
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    token = re.compile(r"\\\S+|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|[A-Za-z_$][\w$]*|\d+|[()\[\]{}.,;:=#]")
+    return [match.group(0) for match in token.finditer(text)]
+
+
+def parse_range(tokens, i):
+    if tokens[i] != "[":
+        return None, i
+    msb = int(tokens[i + 1])
+    lsb = int(tokens[i + 3])
+    return (msb, lsb), i + 5
+
+
+def bits_of(rng):
+    if rng is None:
+        return [None]
+    msb, lsb = rng
+    step = -1 if msb >= lsb else 1
+    return list(range(msb, lsb + step, step))
+
+
+def net_name(name, bit):
+    return name if bit is None else f"{name}[{bit}]"
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.widths = {}
+        self.instances = []
+        self.assigns = []
+
+
+def parse_expression(tokens, i, widths):
+    """Return the bit nets of an expression, most significant first."""
+    if tokens[i] == "{":
+        bits = []
+        i += 1
+        while tokens[i] != "}":
+            part, i = parse_expression(tokens, i, widths)
+            bits.extend(part)
+            if tokens[i] == ",":
+                i += 1
+        return bits, i + 1
+    word = tokens[i]
+    constant = re.match(r"(\d+)'([bhdoBHDO])([0-9a-fA-FxXzZ_]+)$", word)
+    if constant:
+        size = int(constant.group(1))
+        value = int(constant.group(3).replace("_", "").replace("x", "0").replace("z", "0"),
+                    {"b": 2, "h": 16, "d": 10, "o": 8}[constant.group(2).lower()])
+        return [f"1'b{(value >> k) & 1}" for k in range(size - 1, -1, -1)], i + 1
+    name = word
+    i += 1
+    if tokens[i] == "[":
+        msb = int(tokens[i + 1])
+        if tokens[i + 2] == ":":
+            lsb = int(tokens[i + 3])
+            return [net_name(name, b) for b in bits_of((msb, lsb))], i + 5
+        return [net_name(name, msb)], i + 3
+    return [net_name(name, b) for b in bits_of(widths.get(name))], i
+
+
+def parse_netlist(paths):
+    modules = {}
+    for path in paths:
+        tokens = tokenize(open(path).read())
+        i = 0
+        module = None
+        while i < len(tokens):
+            word = tokens[i]
+            if word == "module":
+                module = Module(tokens[i + 1])
+                modules[module.name] = module
+                i += 2
+                if tokens[i] == "(":
+                    while tokens[i] != ")":
+                        if tokens[i] not in "(,":
+                            module.ports.append(tokens[i])
+                        i += 1
+                while tokens[i] != ";":
+                    i += 1
+                i += 1
+            elif word == "endmodule":
+                module = None
+                i += 1
+            elif word in ("input", "output", "inout", "wire", "reg"):
+                rng, i = parse_range(tokens, i + 1)
+                while tokens[i] != ";":
+                    if tokens[i] != ",":
+                        module.widths[tokens[i]] = rng
+                    i += 1
+                i += 1
+            elif word == "assign":
+                left, i = parse_expression(tokens, i + 1, module.widths)
+                right, i = parse_expression(tokens, i + 1, module.widths)
+                module.assigns.extend(zip(left, right))
+                i += 1
+            elif module is not None and re.match(r"[A-Za-z_\\]", word):
+                cell = word
+                i += 1
+                if tokens[i] == "#":
+                    depth = 0
+                    i += 1
+                    while True:
+                        depth += {"(": 1, ")": -1}.get(tokens[i], 0)
+                        i += 1
+                        if depth == 0:
+                            break
+                name = tokens[i]
+                i += 2
+                pins = {}
+                while tokens[i] != ")":
+                    if tokens[i] == ".":
+                        pin = tokens[i + 1]
+                        i += 3
+                        if tokens[i] == ")":
+                            pins[pin] = []
+                        else:
+                            pins[pin], i = parse_expression(tokens, i, module.widths)
+                        i += 1
+                    else:
+                        i += 1
+                module.instances.append((cell, name, pins))
+                i += 2
+            else:
+                i += 1
+    return modules
+
+
+# Flatten the hierarchy into one graph of nets
+class Graph:
+    def __init__(self):
+        self.parent = {}
+        self.pins = []
+
+    def find(self, net):
+        self.parent.setdefault(net, net)
+        while self.parent[net] != net:
+            self.parent[net] = self.parent[self.parent[net]]
+            net = self.parent[net]
+        return net
+
+    def union(self, a, b):
+        self.parent[self.find(a)] = self.find(b)
+
+
+def flatten(modules, top):
+    graph = Graph()
+
+    def local(path, net):
+        if net.startswith("1'b"):
+            return net
+        return f"{path}/{net}"
+
+    def walk(module, path):
+        for left, right in module.assigns:
+            graph.union(local(path, left), local(path, right))
+        for cell, name, pins in module.instances:
+            child_path = f"{path}/{name}" if path else name
+            if cell in modules:
+                child = modules[cell]
+                for pin, bits in pins.items():
+                    port_bits = [net_name(pin, b) for b in bits_of(child.widths.get(pin))]
+                    for port_bit, bit in zip(port_bits[-len(bits):], bits):
+                        graph.union(local(child_path, port_bit), local(path, bit))
+                walk(child, child_path)
+            else:
+                for pin, bits in pins.items():
+                    if len(bits) == 1:
+                        graph.pins.append((child_path, cell, pin, local(path, bits[0])))
+
+    walk(modules[top], "")
+    nets = defaultdict(list)
+    cells = {}
+    for instance, cell, pin, net in graph.pins:
+        nets[graph.find(net)].append((instance, pin))
+        cells.setdefault(instance, (cell, {}))[1][pin] = graph.find(net)
+    ports = {}
+    module = modules[top]
+    for port in module.ports:
+        for bit in bits_of(module.widths.get(port)):
+            ports[net_name(port, bit)] = graph.find(local("", net_name(port, bit)))
+    return nets, cells, ports
+
+
+# Follow one chain from its input port
+def successors(net, nets, cells, output_ports, inverted, seen):
+    found = []
+    for port, port_net in output_ports.items():
+        if port_net == net:
+            found.append(("port", port, inverted))
+    for instance, pin in nets.get(net, []):
+        cell, pins = cells[instance]
+        if (instance, pin) in seen:
+            continue
+        if PASS_CELLS.match(cell) and pin == "A":
+            seen.add((instance, pin))
+            out = pins.get("X", pins.get("Y"))
+            if out is not None:
+                flip = inverted ^ bool(INVERTERS.match(cell))
+                found.extend(successors(out, nets, cells, output_ports, flip, seen))
+        elif SCAN_FLOPS.match(cell) and pin == "SCD":
+            found.append(("flop", instance, inverted))
+        elif LATCHES.match(cell) and pin == "D":
+            found.append(("latch", instance, inverted))
+    return found
+
+
+def trace(chain, nets, cells, ports, output_ports):
+    net = ports[f"scan_in[{chain}]"]
+    inverted = False
+    flops = []
+    latches = []
+    visited = set()
+    while True:
+        found = successors(net, nets, cells, output_ports, inverted, set())
+        if len(found) != 1:
+            names = ", ".join(name for _, name, _ in found) or "nothing"
+            return None, f"chain {chain}: after {len(flops)} flip-flops the net leads to {names}"
+        kind, name, inverted = found[0]
+        if kind == "port":
+            return {"flops": flops, "latches": latches, "end": name, "inverted": inverted}, None
+        if name in visited:
+            return None, f"chain {chain}: loops back to {name}"
+        visited.add(name)
+        (flops if kind == "flop" else latches).append(name)
+        pins = cells[name][1]
+        if "Q" in pins:
+            net = pins["Q"]
+        elif "Q_N" in pins:
+            net = pins["Q_N"]
+            inverted = not inverted
+        else:
+            return None, f"chain {chain}: {name} has no output"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True, help="SystemVerilog include with the chain table")
+    args = parser.parse_args()
+
+    print(f"trace: reading {' '.join(args.netlists)}")
+    modules = parse_netlist(args.netlists)
+    if args.top not in modules:
+        print(f"trace: FAIL no module {args.top}")
+        return 1
+    nets, cells, ports = flatten(modules, args.top)
+    output_ports = {name: net for name, net in ports.items() if name.startswith("scan_out[")}
+    chains = len([name for name in ports if name.startswith("scan_in[")])
+    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOPS.match(cell)}
+    print(f"trace: {len(cells)} cells, {len(scan_flops)} scan flip-flops, {chains} chains")
+
+    # Trace every chain
+    errors = []
+    table = []
+    owner = {}
+    for chain in range(chains):
+        result, error = trace(chain, nets, cells, ports, output_ports)
+        if error:
+            errors.append(error)
+            table.append((0, 0))
+            continue
+        for flop in result["flops"]:
+            if flop in owner:
+                errors.append(f"chain {chain}: {flop} is also in chain {owner[flop]}")
+            owner[flop] = chain
+        if result["end"] != f"scan_out[{chain}]":
+            errors.append(f"chain {chain}: ends at {result['end']}")
+        table.append((len(result["flops"]), int(result["inverted"])))
+        print(f"trace: chain {chain}: {len(result['flops'])} flip-flops, {len(result['latches'])} latches, "
+              f"ends at {result['end']}{', inverted' if result['inverted'] else ''}")
+
+    # Check that every scan flip-flop is in a chain
+    missing = sorted(scan_flops - set(owner))
+    if missing:
+        errors.append(f"{len(missing)} scan flip-flops in no chain, first {missing[0]}")
+
+    # Write the table for the bench
+    lengths = [length for length, _ in table]
+    with open(args.out, "w") as out:
+        out.write(f"localparam int CHAINS = {chains};\n")
+        out.write(f"localparam int LONGEST = {max(lengths, default=0)};\n")
+        out.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
+        out.write("localparam bit CHAIN_INVERTED [CHAINS] = '{" + ", ".join(str(inv) for _, inv in table) + "};\n")
+    if lengths:
+        print(f"trace: lengths {min(lengths)} to {max(lengths)}, {sum(lengths)} flip-flops in chains")
+
+    for error in errors:
+        print(f"trace: FAIL {error}")
+    if not errors:
+        print("trace: every chain traced")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
