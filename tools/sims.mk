@@ -1,0 +1,169 @@
+# Project simulations: scan shift, stagger mode sequence, four-state reset and BIST
+
+SIMS_BUILD ?= build/sims
+SLICE_BUILD ?= build/flow_slice
+TOP_BUILD ?= build/flow_top
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SIMS_PYTHON ?= python3 -B
+
+POPPY ?= poppy
+SIMS_LAYPNR ?= laypnr -threads 3 -no_splash -exit
+SIM_SEED ?= 1
+
+# Kit cell models, read as libraries so that a test's own model of a cell wins
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS = -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
+SRAM_MODELS := tb/crs_tb_pkg.sv tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+RTL_SOURCES := rtl/crs_pkg.sv $(sort $(filter-out rtl/crs_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Netlists of the latest stage that each level has reached
+SLICE_SIM_DB ?= $(firstword $(wildcard $(SLICE_BUILD)/final/crs_slice.odb $(SLICE_BUILD)/route/crs_slice.odb) \
+	$(SLICE_BUILD)/place/crs_slice.odb)
+TOP_SIM_DB ?= $(firstword $(wildcard $(TOP_BUILD)/final/crs_top.odb $(TOP_BUILD)/route/crs_top.odb \
+	$(TOP_BUILD)/cts/crs_top.odb) $(TOP_BUILD)/scan/crs_top.odb)
+SLICE_SYNTH_NETLIST ?= $(SLICE_BUILD)/synth/crs_slice.v
+TOP_SYNTH_NETLIST ?= $(TOP_BUILD)/synth/crs_top.v
+SLICE_SIM_NETLIST := $(SIMS_BUILD)/slice/crs_slice.v
+TOP_SIM_NETLIST := $(SIMS_BUILD)/top/crs_top.v
+BIST_TOP_NETLIST ?= $(if $(wildcard $(TOP_SIM_DB)),$(TOP_SIM_NETLIST),$(TOP_SYNTH_NETLIST))
+BIST_SLICE_NETLIST ?= $(SLICE_SIM_NETLIST)
+
+# Four-state runs of the kit's models without their specify blocks, at most three threads
+simulate = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 3 --seed $(SIM_SEED)
+sims_logged = bash -o pipefail -c '{ $(1); } 2>&1 | tee $(2)'
+
+# Run a check that must fail, and pass only on its own failure message
+# A crash or a missing file gives no such message, so it fails the self-test too.
+expect_failure = bash -c '{ $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "selftest: FAIL, the check passed on a bad input"; exit 1; fi; \
+	if ! grep -Eq "$(3)" $(2); then echo "selftest: FAIL, the check stopped without its failure report"; exit 1; fi; \
+	echo "selftest: PASS, the check failed as it must"'
+
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-selftest stagger-sim stagger-sim-selftest \
+	xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-selftest bist-sim bist-sim-selftest sims-clean
+
+scan-sim: scan-sim-slice scan-sim-top
+scan-sim-slice: $(SIMS_BUILD)/slice/scan.passed
+scan-sim-top: $(SIMS_BUILD)/top/scan.passed $(SIMS_BUILD)/top_slow/scan.passed
+stagger-sim: $(SIMS_BUILD)/stagger/slow.passed $(SIMS_BUILD)/stagger/fast.passed
+xprop-sim: xprop-sim-rtl xprop-sim-netlist
+xprop-sim-rtl: $(SIMS_BUILD)/xprop/rtl.passed
+xprop-sim-netlist: $(SIMS_BUILD)/xprop/netlist.passed $(SIMS_BUILD)/xprop/layout.passed
+bist-sim: $(SIMS_BUILD)/bist/netlist.passed
+
+# Write the netlists of the databases
+$(SLICE_SIM_NETLIST): $(SLICE_SIM_DB) tools/sims/write_netlist.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$< NETLIST=$@ $(SIMS_LAYPNR) -log $(@D)/netlist.log tools/sims/write_netlist.tcl
+
+$(TOP_SIM_NETLIST): $(TOP_SIM_DB) tools/sims/write_netlist.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$< NETLIST=$@ $(SIMS_LAYPNR) -log $(@D)/netlist.log tools/sims/write_netlist.tcl
+
+# Trace the chains, then shift through them
+# The shift runs even when tracing fails, so that both reports are seen.
+scan_run = $(SIMS_PYTHON) tests/scan/trace_chains.py $(2) --top $(3) --out $(1)/chains.svh; traced=$$?; \
+	$(simulate) $(if $(filter crs_top,$(3)),+define+SCAN_TOP) +incdir+$(1) $(4) $(SRAM_MODELS) $(2) \
+	tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb; shifted=$$?; \
+	echo "scan: trace exit $$traced, shift exit $$shifted"; [ $$traced -eq 0 ] && [ $$shifted -eq 0 ]
+
+$(SIMS_BUILD)/slice/scan.passed: $(SLICE_SIM_NETLIST) tests/scan/trace_chains.py tests/scan/scan_shift_tb.sv
+	@rm -f $@
+	$(call sims_logged,$(call scan_run,$(@D),$<,crs_slice),$(@D)/scan.log)
+	@touch $@
+
+# Shift the top once with the kit's delay cells, which have no delay there, and once with
+# the slow corner's delay in every cell, so that each crossing's lockup latch sees the stagger.
+TOP_SCAN_INPUTS := $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) tests/scan/trace_chains.py tests/scan/scan_shift_tb.sv
+
+$(SIMS_BUILD)/top/scan.passed: $(TOP_SCAN_INPUTS)
+	@rm -f $@
+	$(call sims_logged,$(call scan_run,$(@D),$(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST),crs_top),$(@D)/scan.log)
+	@touch $@
+
+$(SIMS_BUILD)/top_slow/scan.passed: $(TOP_SCAN_INPUTS) tests/scan/delay_cell.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call scan_run,$(@D),$(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST),crs_top,+define+DELAY_CELL_NS=0.6 tests/scan/delay_cell.sv),$(@D)/scan.log)
+	@touch $@
+
+# Expect a slice netlist with two chain wires swapped to fail
+scan-sim-selftest: $(SLICE_SIM_NETLIST) tests/scan/swap_chain_wires.py
+	@mkdir -p $(SIMS_BUILD)/scan_selftest
+	$(SIMS_PYTHON) tests/scan/swap_chain_wires.py $< $(SIMS_BUILD)/scan_selftest/crs_slice.v --top crs_slice
+	@$(call expect_failure,$(call scan_run,$(SIMS_BUILD)/scan_selftest,$(SIMS_BUILD)/scan_selftest/crs_slice.v,crs_slice),$(SIMS_BUILD)/scan_selftest/scan.log,scan: FAIL)
+
+# Run the stagger through shift, capture and shift again at each corner's delay
+# One delay step is six cells: 3.6 ns at the slow corner and 1.52 ns at the fast corner.
+STAGGER_SOURCES := tests/scan/delay_cell.sv rtl/crs_pkg.sv rtl/crs_delay_step.sv rtl/crs_clock_mux.sv \
+	rtl/crs_clock_stagger.sv rtl/crs_lockup_latch.sv tests/scan/stagger_tb.sv
+stagger_run = $(simulate) +define+DELAY_CELL_NS=$(1) $(STAGGER_SOURCES) $(KIT_MODELS) --top stagger_tb +dead_time=$(2)
+
+$(SIMS_BUILD)/stagger/slow.passed: $(STAGGER_SOURCES)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call stagger_run,0.6,40),$(@D)/slow.log)
+	@touch $@
+
+$(SIMS_BUILD)/stagger/fast.passed: $(STAGGER_SOURCES)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call stagger_run,0.25333,40),$(@D)/fast.log)
+	@touch $@
+
+# Expect 12 ns of low clock around each scan_en change to drop or add an edge at the slow corner
+stagger-sim-selftest: $(STAGGER_SOURCES)
+	@mkdir -p $(SIMS_BUILD)/stagger
+	@$(call expect_failure,$(call stagger_run,0.6,12),$(SIMS_BUILD)/stagger/selftest.log,(dropped|extra) edge)
+
+# Start from X, reset both domains and watch the outputs
+XPROP_BENCH := $(SRAM_MODELS) tests/xprop/xprop_tb.sv
+xprop_run = $(simulate) $(1) $(XPROP_BENCH) $(KIT_MODELS) --top xprop_tb
+
+$(SIMS_BUILD)/xprop/rtl.passed: $(RTL_SOURCES) $(XPROP_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call xprop_run,$(RTL_SOURCES)),$(@D)/rtl.log)
+	@touch $@
+
+$(SIMS_BUILD)/xprop/netlist.passed: $(TOP_SYNTH_NETLIST) $(SLICE_SYNTH_NETLIST) $(XPROP_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call xprop_run,rtl/crs_pkg.sv $(TOP_SYNTH_NETLIST) $(SLICE_SYNTH_NETLIST)),$(@D)/netlist.log)
+	@touch $@
+
+$(SIMS_BUILD)/xprop/layout.passed: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(XPROP_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call xprop_run,rtl/crs_pkg.sv $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST)),$(@D)/layout.log)
+	@touch $@
+
+# Expect a load path whose startup register has no reset to fail
+XPROP_MUTANT := $(SIMS_BUILD)/xprop_selftest/crs_load_path.sv
+
+xprop-sim-selftest: $(RTL_SOURCES) $(XPROP_BENCH) tests/xprop/drop_reset.py
+	@mkdir -p $(SIMS_BUILD)/xprop_selftest
+	$(SIMS_PYTHON) tests/xprop/drop_reset.py rtl/crs_load_path.sv startup $(XPROP_MUTANT)
+	@$(call expect_failure,$(call xprop_run,$(filter-out rtl/crs_load_path.sv,$(RTL_SOURCES)) $(XPROP_MUTANT)),$(SIMS_BUILD)/xprop_selftest/xprop.log,xprop: FAIL)
+
+# Run BIST through the ring on the netlists, with and without a stuck bit
+BIST_BENCH := $(SRAM_MODELS) tests/bist/bist_tb.sv
+bist_run = $(simulate) $(1) $(BIST_BENCH) $(KIT_MODELS) --top bist_tb
+
+$(SIMS_BUILD)/bist/netlist.passed: $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call bist_run,rtl/crs_pkg.sv $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST)),$(@D)/netlist.log)
+	@touch $@
+
+# Expect a bank whose fail flag is never set to fail, on the RTL
+BIST_MUTANT := $(SIMS_BUILD)/bist_selftest/crs_bank.sv
+
+bist-sim-selftest: $(RTL_SOURCES) $(BIST_BENCH)
+	@mkdir -p $(SIMS_BUILD)/bist_selftest
+	sed "s/fail_q <= 1'b1;/fail_q <= 1'b0;/" rtl/crs_bank.sv > $(BIST_MUTANT)
+	@! cmp -s rtl/crs_bank.sv $(BIST_MUTANT) || { echo "selftest: FAIL, the fail flag was not changed"; exit 1; }
+	@$(call expect_failure,$(call bist_run,$(filter-out rtl/crs_bank.sv,$(RTL_SOURCES)) $(BIST_MUTANT)),$(SIMS_BUILD)/bist_selftest/bist.log,bist: FAIL)
+
+sims-clean:
+	rm -rf $(SIMS_BUILD)
