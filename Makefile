@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/top.mk
 -include tools/equiv.mk
 include tools/sims.mk
+include tools/analysis.mk
 
 .PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci
 

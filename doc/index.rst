@@ -18,3 +18,4 @@ notes are for the chip team. The block is not yet signed off.
    design_review
    constraints
    floorplan
+   power

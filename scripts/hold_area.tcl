@@ -1,0 +1,60 @@
+# Hold buffer area
+
+set platform $::env(PLATFORM_DIR)
+set level $::env(HOLD_LEVEL)
+set pattern $::env(HOLD_PATTERN)
+set limit $::env(HOLD_LIMIT_PCT)
+
+# Read the technology, cells and macros
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $::env(HOLD_LEFS) {
+  read_lef $lef
+}
+read_db $::env(HOLD_DB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Sum the standard cells and the hold buffers
+# Fill, decap and antenna cells are no logic and count in neither sum.
+set cell_area 0.0
+set hold_area 0.0
+set cells 0
+set holds 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match $pattern [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr holds
+  }
+}
+if {$cells == 0} {
+  puts "hold_area: $level: FAIL, no standard cells in $::env(HOLD_DB)"
+  exit 1
+}
+
+# Judge the share
+set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "hold_area: %s: %d of %d cells match %s, %.0f of %.0f um2, %.2f%% (limit under %g%%)" \
+  $level $holds $cells $pattern $hold_area $cell_area $share $limit]
+set summary [open $::env(HOLD_OUT) w]
+puts $summary "level $level"
+puts $summary "database $::env(HOLD_DB)"
+puts $summary "pattern $pattern"
+puts $summary "hold_cells $holds"
+puts $summary [format "hold_area_um2 %.1f" $hold_area]
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "hold_share_pct %.3f" $share]
+close $summary
+if {$share >= $limit} {
+  puts "hold_area: $level: FAIL, hold buffers take $share% of the cell area"
+  exit 1
+}
+puts "hold_area: $level: pass"
