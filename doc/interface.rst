@@ -107,6 +107,14 @@ dropped at once and counted in ``DROP_LATE``. A hypothesis that reaches the
 pending register in the commit cycle of a strobe is judged against that strobe.
 So one late hypothesis costs only its own block.
 
+Events that reach a channel in the same cycle are ordered as follows. A disable
+wins over a flush, and the pending hypothesis is counted in ``DROP_DISABLED``. A
+flush wins over a commit: the pending hypothesis is dropped without a count, and
+the current one still ends at the strobe. A hypothesis that arrives together
+with a flush is dropped without a count. Because a ring write reaches the core
+only within a bound, software cannot place a flush on a chosen cycle, so these
+rules fix the outcome rather than offer a use.
+
 Latency. Counting the clock edge that samples ``epoch_strobe`` high as edge 1,
 the first valid sample of a swapped-in hypothesis is driven on the replica ports
 by edge 9, and the last sample of the hypothesis before it by edge 8. The

@@ -15,6 +15,10 @@ module crs_top_tb;
   localparam int RING_LANDING = 12;
   localparam int BIST_MIN_CYCLES = 23040;
 
+  // fail flags of the two faulty BIST runs, which together cover every macro
+  localparam logic [16:0] FAULT_SET_A = 17'h1_9669;
+  localparam logic [16:0] FAULT_SET_B = 17'h0_6996;
+
   localparam int IDLE = 0;
   localparam int RUN = 1;
   localparam int EITHER = 2;
@@ -1428,7 +1432,7 @@ module crs_top_tb;
     check_all();
   endtask
 
-  // a code load followed at once by a hypothesis that reads it
+  // code loads followed at once by hypotheses that read them, and every slot in rotation
   task automatic test_order();
     start(1'b1);
     load_code(0, 0, 0, 1'b1, 600);
@@ -1473,6 +1477,79 @@ module crs_top_tb;
     strobe(73);
     cycles(BLOCK);
     drain(74);
+    check_all();
+
+    // interleaved loads, rotation and writes under traffic
+    rotate_slots(80);
+  endtask
+
+  // load every slot of every bank
+  // Words go to the four banks of a slice in turn, so that a bank takes its write while the bank before it
+  // may still hold one.
+  task automatic load_slots(int code_seed, logic [3:0] slots);
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slots[slot]) begin
+        for (int w = 0; w < SHORT_CODE_WORDS; w++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            for (int b = 0; b < BANKS; b++) begin
+              code_write(s, b, SHORT_CODE_WORDS * slot + w, code_word(code_seed + 16 * s + 4 * b + slot, w));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // slot index of a channel in a rotation block
+  // Index 2c + 5k + 4s modulo 16 names bank index / 4 and slot index % 4. In one block the channels of a slice
+  // take every index of one parity, so the current and the pending hypotheses set each SLOT_BUSY bit once,
+  // and over eight blocks every channel reads every bank.
+  function automatic int rotation_index(int slice, int channel, int block);
+    return (2 * channel + 5 * block + 4 * slice) % 16;
+  endfunction
+
+  task automatic push_rotation(int block, int tag);
+    int index;
+    for (int channel = 0; channel < N; channel++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        index = rotation_index(s, channel, block);
+        push_drawn(s, channel, tag, index / 4, index % 4, 1'b1);
+      end
+    end
+  endtask
+
+  task automatic check_slot_busy();
+    quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(s + 1, REG_SLOT_BUSY, slot_busy(s), 32'hFFFF_FFFF, "SLOT_BUSY");
+      expect_register(s + 1, REG_ACTIVE, active_bits(s), 32'hFFFF_FFFF, "ACTIVE");
+    end
+  endtask
+
+  // rotate every channel over every bank and slot
+  // The slots of the last block are written again while the block before it runs from the others.
+  task automatic rotate_slots(int first_tag);
+    load_slots(1300, 4'b1111);
+    push_rotation(0, first_tag);
+    wait_loads();
+    settle();
+    check_slot_busy();
+    for (int k = 0; k < 8; k++) begin
+      strobe(first_tag + k);
+      if (k == 7) begin
+        load_slots(1400, 4'b0101);
+        wait_loads();
+        $display("bench: slots 0 and 2 of every bank written again under traffic");
+      end
+      push_rotation(k + 1, first_tag + k + 1);
+      wait_loads();
+      settle();
+      check_slot_busy();
+      $display("bench: rotation block %0d checked", k);
+    end
+    strobe(first_tag + 8);
+    cycles(BLOCK);
+    drain(first_tag + 9);
     check_all();
   endtask
 
@@ -1613,24 +1690,67 @@ module crs_top_tb;
     check_all();
   endtask
 
-  task automatic test_bist_fail();
-    start(1'b0);
+  // make the macros behind the given fail flags faulty
+  // Each macro takes the signature in a functional write: a bank in a code word, the queue in the low half
+  // of an entry, which the flush then drops so that the server is idle again.
+  task automatic inject_faults(logic [16:0] flags);
+    int claims_before;
+    claims_before = fault_claims;
+
+    // write the signature while armed
     fault_armed = 1'b1;
     fault_bit = 5;
     fault_value = 1'b1;
-    code_write(2, 1, 37, fault_signature);
+    for (int k = 0; k < 16; k++) begin
+      if (flags[k]) code_write(k / 4, k % 4, 37 + k, fault_signature);
+    end
+    if (flags[16]) push_entry({32'h0000_0000, fault_signature});
     wait_loads();
     cycles(20);
     fault_armed = 1'b0;
-    if (fault_claims != 1) fail($sformatf("bench: %0d macros took the injected fault", fault_claims));
+
+    // count the claims and empty the queue
+    if (fault_claims - claims_before != $countones(flags)) begin
+      fail($sformatf("bench: %0d macros took the injected fault, expected %0d", fault_claims - claims_before,
+                     $countones(flags)));
+    end
+    if (flags[16]) flush();
+  endtask
+
+  // ask for BIST and check that the start is refused
+  // The load port stays idle, so that only the request can lower load_ready.
+  task automatic refuse_bist(string reason);
+    int dips;
+    bit watching;
+    dips = 0;
+    watching = 1'b1;
+    fork
+      begin
+        ring_write(RING_NODE_TOP, REG_CONTROL, 32'h4 | {31'b0, model_run});
+        cycles(40);
+        watching = 1'b0;
+      end
+      while (watching) begin
+        @(negedge clk);
+        if (!load_ready) dips++;
+      end
+    join
+    bist_refused = 1'b1;
+    $display("bench: load_ready low for %0d cycles around the start refused with %s", dips, reason);
+    if (dips == 0) fail($sformatf("load_ready never fell for the BIST start refused with %s", reason));
+    if (!load_ready) fail($sformatf("load_ready still low after the BIST start refused with %s", reason));
+  endtask
+
+  task automatic test_bist_fail();
+    start(1'b0);
+    inject_faults(FAULT_SET_A);
     check_all();
-    run_bist(1'b0, 17'(1) << (4 * 2 + 1));
+    run_bist(1'b0, FAULT_SET_A);
     check_all();
   endtask
 
   // a start in mid-traffic is refused, and loads wait through a run
   task automatic test_bist_traffic();
-    int dips;
     start(1'b1);
     load_code(0, 0, 0, 1'b0, 900);
     load_code(1, 1, 1, 1'b1, 901);
@@ -1643,27 +1763,8 @@ module crs_top_tb;
     strobe(90);
     cycles(40);
 
-    // refuse a start, with the load port idle so that only the request can lower load_ready
-    dips = 0;
-    begin
-      bit watching;
-      watching = 1'b1;
-      fork
-        begin
-          ring_write(RING_NODE_TOP, REG_CONTROL, 32'h5);
-          cycles(40);
-          watching = 1'b0;
-        end
-        while (watching) begin
-          @(negedge clk);
-          if (!load_ready) dips++;
-        end
-      join
-    end
-    bist_refused = 1'b1;
-    $display("bench: load_ready low for %0d cycles around the refused start", dips);
-    if (dips == 0) fail("load_ready never fell for the refused BIST start");
-    if (!load_ready) fail("load_ready still low after the refused BIST start");
+    // refuse a start while the dispatcher runs
+    refuse_bist("the dispatcher running");
 
     // load while the refused start is answered
     for (int w = 0; w < 200; w++) code_write(2, 2, w, code_word(902, w));
@@ -1671,12 +1772,34 @@ module crs_top_tb;
     check_all();
     cycles(BLOCK);
 
-    // stop, drain and start again with loads held
+    // stop and drain
     set_run(1'b0);
     strobe(91);
     cycles(2 * FIRST_SAMPLE + 4);
     check_all();
-    run_bist(1'b1, '0);
+
+    // refuse a start while one slice alone runs a hypothesis
+    // The dispatcher stands and the queue is empty, so only the running channel keeps the server busy.
+    for (int s = 0; s < SLICES; s++) load_code(s, s, 1, 1'b1, 910 + s);
+    for (int s = 0; s < SLICES; s++) begin
+      set_run(1'b1);
+      push_drawn(s, 2 * s + 1, 100 + 2 * s, s, 1, 1'b1);
+      wait_loads();
+      settle();
+      set_run(1'b0);
+      strobe(100 + 2 * s);
+      quiet();
+      expect_register(RING_NODE_TOP, REG_STATUS, status_expected(), 32'h01FF_01FF, "STATUS with one slice busy");
+      expect_register(s + 1, REG_ACTIVE, active_bits(s), 32'hFFFF_FFFF, "ACTIVE");
+      refuse_bist($sformatf("slice %0d busy", s));
+      strobe(101 + 2 * s);
+      cycles(2 * FIRST_SAMPLE + 4);
+    end
+    check_all();
+
+    // start again with faulty macros and loads held
+    inject_faults(FAULT_SET_B);
+    run_bist(1'b0, FAULT_SET_B);
     check_all();
   endtask
 
@@ -1695,6 +1818,32 @@ module crs_top_tb;
       ring_transfer({1'b1, 3'd6, 4'd0}, 32'h8765_4321, 5, echo);
       if (echo != 32'h8765_4321) fail($sformatf("frame for no node returned %h", echo));
     end
+
+    // write every index of every node that holds no writable register
+    // Such writes change nothing: a run bit or cleared enables would show in CONTROL and CHANNEL_ENABLE.
+    begin
+      logic [31:0] echo;
+      logic [31:0] data;
+      for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
+        data = (node == RING_NODE_TOP) ? 32'h0000_0001 : 32'h0000_0000;
+        for (int register = 1; register < 16; register++) begin
+          ring_transfer({1'b1, 3'(node), 4'(register)}, data, 5, echo);
+          if (echo != data) fail($sformatf("write of node %0d register %0d returned %h", node, register, echo));
+        end
+      end
+      $display("bench: wrote every index without a writable register");
+
+      // read every index of every node that holds no register
+      for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
+        for (int register = (node == RING_NODE_TOP) ? REG_ID + 1 : REG_ACTIVE + 1; register < 16; register++) begin
+          ring_read(node, register, echo);
+          if (echo != 32'hA5C3_0F69) fail($sformatf("read of no register %0d in node %0d returned %h", register, node,
+                                                     echo));
+        end
+      end
+      $display("bench: read every index without a register");
+    end
+    check_all();
 
     // send two reads with no gap
     begin

@@ -28,6 +28,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   logic [BITS-1:0] memory [WORDS];
   logic [BITS-1:0] read_word = '0;
   string self_name = "";
+  bit faulty = 1'b0;
   logic last_bist_en = 1'b0;
   logic last_enables = 1'b0;
 
@@ -52,7 +53,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   function automatic logic [BITS-1:0] stuck(input logic [BITS-1:0] word);
     logic [BITS-1:0] result;
     result = word;
-    if (failing_macro == self_name) begin
+    if (faulty) begin
       result[fault_bit % BITS] = fault_value;
     end
     return result;
@@ -60,9 +61,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   // claim the injected fault
   always @(posedge A_CLK) begin
-    if (fault_armed && fault_claims == 0 && !A_BIST_EN && A_MEN && A_WEN) begin
+    if (fault_armed && !faulty && !A_BIST_EN && A_MEN && A_WEN) begin
       if (A_DIN[31:0] == fault_signature) begin
-        failing_macro = self_name;
+        faulty = 1'b1;
         fault_claims = fault_claims + 1;
         $display("bench: stuck bit %0d at %0d injected in %s", fault_bit, fault_value, self_name);
       end
