@@ -257,6 +257,7 @@ def main():
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, help="SystemVerilog include with the chain table")
+    parser.add_argument("--report", help="chain report, one 'CHAIN LENGTH' a line")
     args = parser.parse_args()
 
     print(f"trace: reading {' '.join(args.netlists)}")
@@ -297,6 +298,10 @@ def main():
 
     # Write the table for the bench
     lengths = [length for length, _ in table]
+    if args.report:
+        with open(args.report, "w") as report:
+            for chain, length in enumerate(lengths):
+                report.write(f"{chain} {length}\n")
     with open(args.out, "w") as out:
         out.write(f"localparam int CHAINS = {chains};\n")
         out.write(f"localparam int LONGEST = {max(lengths, default=0)};\n")
