@@ -137,3 +137,15 @@ if {$mode in {func flow}} {
   # Likewise from the core to the ring.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
+
+# Ring ports in the flow mode
+if {$mode eq "flow"} {
+  # With test_mode free the ring registers take both clocks through their mux, but a ring port is timed on ring_clk
+  # only while the ring runs on ring_clk (func) and on clk only while it runs on clk (shift, capture). Cut each
+  # port's pairing with the other clock at the ring registers, which no mode has; the 20 ns ring budget otherwise
+  # meets the one-period bound between the clocks.
+  set_false_path -from [get_clocks ring_clk] -through $ring_inputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+}

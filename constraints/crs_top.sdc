@@ -54,6 +54,9 @@ if {$mode eq "func"} {
 # timed as data in shift only.
 if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
+  # The late slices' scan-enable latch passes that low level, and the timer
+  # carries no constant through a latch, so its output is held here too.
+  set_case_analysis 0 [get_pins u_late_scan_en_latch.u_cell/Q]
 }
 
 # Find the stagger muxes
@@ -117,11 +120,23 @@ if {$mode eq "func"} {
 
 # Scan interface
 if {$mode eq "shift"} {
-  set scan_en_input [get_ports scan_en]
-  set_input_delay {*}$core_arrival -max 8.0 [concat $scan_inputs $scan_en_input]
-  set_input_delay {*}$core_arrival -min 0.0 [concat $scan_inputs $scan_en_input]
-  set_output_delay {*}$core_arrival -max 8.0 $scan_outputs
-  set_output_delay {*}$core_arrival -min 0.0 $scan_outputs
+  # The tester drives scan_in and samples scan_out on the edge of clk at the
+  # port, so both count from the undelayed clock, here its arrival at the
+  # scan_in lockup latches, and not from the top's registers two steps later.
+  # Before the chains are stitched and the tree is built the latches are not
+  # there, and the ports count from the clock's edge.
+  set undelayed [list -clock clk]
+  set scan_in_latches [lsort -dictionary [lmap cell [get_cells -quiet scan_lockup_in_*] { get_full_name $cell }]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $scan_in_latches]} {
+    lappend undelayed -reference_pin [get_pins [lindex $scan_in_latches 0]/GATE_N]
+  }
+  set_input_delay {*}$undelayed -max 8.0 $scan_inputs
+  set_input_delay {*}$undelayed -min 0.0 $scan_inputs
+  set_output_delay {*}$undelayed -max 8.0 $scan_outputs
+  set_output_delay {*}$undelayed -min 0.0 $scan_outputs
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$core_arrival -max 8.0 $scan_enable
+  set_input_delay {*}$core_arrival -min 0.0 $scan_enable
 } else {
   # Scan data is shifted only with scan_en high, so outside shift the scan
   # ports carry nothing that is captured or observed. Bound them by one core
@@ -159,6 +174,19 @@ if {$mode eq "func"} {
   # Hold between asynchronous clocks has no fixed edge to check against.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# Slice ring outputs
+# The slices' timing views also have arcs from clk to their ring outputs,
+# which exist only with test_mode high, when the slice's ring clock mux takes
+# clk. With test_mode low the ring flip-flops run on ring_clk alone, so the
+# arcs are disabled in functional mode.
+if {$mode eq "func"} {
+  foreach slice [get_cells -filter "ref_name == crs_slice" *] {
+    foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ ring_out_*"] {
+      set_disable_timing -from clk -to [get_property $pin lib_pin_name] $slice
+    }
+  }
 }
 
 # Stagger groups in shift

@@ -25,7 +25,10 @@ proc functional_inputs {slice} {
 # The arrival order is slice 0, slice 1, top, slice 2, slice 3, one step apart.
 # In shift the scan flip-flops take SCD, yet the kit checks setup and hold on D
 # with no scan-enable condition, so the paths below are never captured. Each is
-# one pair of groups, cut at the functional pins only.
+# one pair of groups, cut at the functional pins only. The top flow's scan
+# enable check proves the premise on the routed layout: every top scan
+# flip-flop's enable and every slice's scan_en pin follows the scan_en port
+# through buffers alone, or through the late slices' latch.
 
 # The top clocks two steps after slice 0, so slice 0 into the top fails hold by the skew.
 set_false_path -from $slice_0 -to $top_data

@@ -59,8 +59,27 @@ budgets in this mode.
 
 Between ``clk`` and ``ring_clk`` every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at one core period, and hold is not
-checked between the two clocks. Apart from these and the case analysis, the
-file has no exceptions.
+checked between the two clocks.
+
+In the flow mode the ring registers take both clocks through their clock mux,
+so the timer also pairs a ring port's budget with the other clock. An input
+timed 20 ns after ``ring_clk`` then meets the one-period bound at a ring
+register on ``clk``, which failed the first clock tree run by 13.8 ns. No mode
+has such a pairing, because the ring ports carry
+``ring_clk`` only in ``func`` and ``clk`` only in the test modes. The flow mode
+therefore cuts the four pairings of a ring port's clock with the other clock,
+one ``set_false_path -through`` per direction and clock. The sign-off modes
+never read these lines. Apart from them, the bounds above and the case
+analysis, the file has no exceptions.
+
+Views for the top
+-----------------
+
+The slice's Liberty views are written from the flow mode, with ``test_mode``
+free, so that the ring ports have arcs on both clocks. The file is copied
+without its ``set_driving_cell`` line, since a timing model would count the
+driver into every arc and the top gives the real drivers. Each corner's view
+is written in a session with that corner alone.
 
 Port budgets
 ------------

@@ -28,19 +28,19 @@ same. The die height is the slice height and the two strips.
      - Width (um)
      - Height (um)
    * - Die
-     - 7,331.04
-     - 1,055.62
+     - 7,859.04
+     - 1,041.36
    * - Core
-     - 7,323.36
-     - 1,048.06
-   * - Slice (abstract)
-     - 1,800.00
-     - 865.62
+     - 7,851.48
+     - 1,033.80
+   * - Slice (its own view)
+     - 1,932.00
+     - 801.36
    * - North strip
-     - 7,331.04
-     - 150.00
+     - 7,859.04
+     - 200.00
    * - South strip
-     - 7,331.04
+     - 7,859.04
      - 40.00
    * - Channel between slices
      - 30.24
@@ -49,15 +49,15 @@ same. The die height is the slice height and the two strips.
      - 20.16
      -
 
-The aspect ratio is 6.9:1. The first estimate of 7,250 x 910 um assumed a
-slice of 1,780 x 720 um; the slice came out taller, and the top grew with it.
+The aspect ratio is 7.5:1. The first estimate of 7,250 x 910 um assumed a
+slice of 1,780 x 720 um; the slice came out larger, and the top grew with it.
 
-The north strip must hold the queue macro (784.48 x 118.78 um) against the
-north edge and leave rows below it for the logic that meets its pins. The
-top's cells, about 170,000 um2 after repair, fill 22% of the strips' rows, so
-there is room for the clock tree, scan and hold buffers. The south strip needs
-only the 544 alignment flip-flops and their buffers, which fit in its eight
-rows.
+The north strip holds the queue macro (784.48 x 118.78 um) against the north
+edge and about 75 um of rows below it for the dispatcher, the load path and
+the queue's own registers, which meet the queue's pins there. With a 150 um
+strip only 27 um of rows were left under the queue, and global routing did
+not converge there (see the run records). The south strip needs only the 544
+alignment flip-flops and their buffers, which fit in its eight rows.
 
 Macros
 ------
@@ -74,20 +74,20 @@ Macros
      - 40.00
      - R0
    * - ``u_slice1``
-     - 1,850.40
+     - 1,982.40
      - 40.00
      - R0
    * - ``u_slice2``
-     - 3,680.64
+     - 3,944.64
      - 40.00
      - R0
    * - ``u_slice3``
-     - 5,510.88
+     - 5,906.88
      - 40.00
      - R0
    * - queue SRAM
-     - 3,273.42
-     - 932.06
+     - 3,537.54
+     - 916.94
      - R0
 
 The queue sits in the middle of the north edge, R0, so its pins on the bottom
@@ -99,8 +99,10 @@ hops between slices and the supply straps.
 Pins
 ----
 
-Pins are placed by interface, on Metal4 along both long edges. Each group
-keeps its bits together and in order.
+Pins are placed by interface, on Metal3 and Metal4 along both long edges.
+Each group keeps its bits together and in order. No north pin stands above
+the queue, which blocks Metal1 to Metal4 and would leave a pin there only the
+4.8 um between its top edge and the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -114,17 +116,18 @@ keeps its bits together and in order.
        slice 0's west edge
    * - ``scan_in``, ``scan_out`` of slice k's chains
      - north
-     - 400 to 1,000 um into slice k's x range
-   * - ``epoch_*``
-     - north
-     - 200 to 60 um west of the middle
+     - 600 um from 400 um into slice k's x range, moved east past the load
+       pins where they would meet (slice 2)
    * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``,
        ``scan_en``
      - north
-     - within 40 um of the middle, beside the clock stagger
+     - 100 to 20 um west of the queue, beside the clock stagger
+   * - ``epoch_*``
+     - north
+     - 300 to 120 um west of the queue
    * - ``load_*``
      - north
-     - 60 to 400 um east of the middle, over the queue
+     - 20 to 400 um east of the queue
    * - ``ring_out_*``
      - north
      - last 200 um over slice 3, above its east edge
@@ -160,7 +163,7 @@ pins. The top adds three layers.
    * - TopMetal2
      - 13 VDD and VSS pairs along the block, over the slices too
      - 12.0
-     - 84.58
+     - 83.32
    * - Metal5
      - over the queue, crossing its Metal4 pins
      - 2.0
@@ -188,47 +191,204 @@ sources.
      - y north (um)
    * - VDD
      - TopMetal2
-     - 1,221.84, 3,665.52, 6,109.20
+     - 1,309.84, 3,929.52, 6,549.20
      - 27.78
-     - 1,042.74
+     - 1,027.62
    * - VSS
      - TopMetal2
-     - 1,221.84, 3,665.52, 6,109.20
+     - 1,309.84, 3,929.52, 6,549.20
      - 11.78
-     - 1,026.74
+     - 1,011.62
 
 Placement
 ---------
 
-Global placement runs at a target density of 0.45, so each unit gathers near
-the pins and slice edges that it serves instead of spreading along the whole
-strip. Repair of slew, load and fanout and one round of setup repair follow,
-then detailed placement. The placed timing below is at the slow corner with
-ideal clocks and estimated wires. The slices are timed by a view written from
-the slice's placement, so these figures are estimates.
+The flip-flops are swapped for their scan twins in the floorplan step, before
+the power grid is built, so placement sees their true size. Each port gets a
+buffer, the clock ports a ``sg13g2_buf_16``. The stagger's delay cells and
+muxes and the ring clock mux are kept as instantiated (dont_touch) from here
+on. Global placement runs at a target density of 0.45, so each unit gathers
+near the pins and slice edges that it serves. Repair of slew, load and fanout
+and one round of setup repair follow, then detailed placement.
+
+Scan chains
+-----------
+
+Each of the 64 chains runs from ``scan_in[k]`` through a lockup latch on the
+undelayed clock, top head flip-flops, a latch into the slice, one of the
+slice's 16 segments, a latch out of the slice, top tail flip-flops and
+``scan_out[k]``. Chain k takes segment k mod 16 of slice k / 16. The latches
+are ``sg13g2_dllrq_1`` with ``RESET_B`` tied high. A latch at a slice takes the
+earlier of the two groups: the slice's own clock net ahead of its pin for
+slices 0 and 1, the top's clock for slices 2 and 3. The latches stand just
+north of the slice's scan pins, which lie at the west end (inputs) and the
+east end (outputs) of its north edge.
+
+The chains are stitched by place after global placement. The top's 2,292
+flip-flops are shared so that every chain has the same length with its
+segment. A flip-flop whose output feeds only the data input of one other
+flip-flop stays next to it, so a synchronizer always shifts from its first
+stage straight into its second. The flip-flops of the south strip, west to
+east, fill the heads of every third chain of each slice until they run out
+(16 chains in this layout). Those heads go down a channel and back, and the
+other chains stay in the north strip. Every chain keeps at least one north
+flip-flop in its tail, because the latch out of a slice opens half a period
+late and must not drive ``scan_out`` itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Chains
+     - 64
+   * - Flip-flops in a chain
+     - 267 to 268 (limit 320, within 10%)
+   * - Slice segment
+     - 231 or 232
+   * - Lockup latches
+     - 192, one on each ``scan_in`` and two at each slice segment
+
+``scan_en`` reaches every top flip-flop and the early slices through a buffer
+tree from the port, and the late slices through the latch in the RTL.
+
+Clock trees
+-----------
+
+The clock port drives the delay line and the five stagger muxes through its
+port buffer, and that net is kept as it is, so no group carries a common delay
+ahead of the stagger. Each mux output roots the tree of its group: the top's
+flip-flops, the queue and the latches on the top's clock, and each slice's
+clock pin behind a buffer of its own, with the latches that its group clocks.
+The ring clock's tree to the slices' ``ring_clk`` pins and the ring clock mux
+is built first, in functional mode.
+
+The core trees are built in capture mode, where every stagger mux takes the
+plain clock and the ring clock mux the top's clock. One build then balances
+the top's registers, the ring flip-flops, the latches and the slices' clock
+pins, the latter with the clock latency inside the slice that its view gives
+(2.6 ns at the slow corner, 1.1 ns at the fast corner). In shift the same
+trees hang behind the delay line's taps, one step apart.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5. Global routing keeps back 65% of
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. The slice's view carries
+no antenna areas, so an ``sg13g2_antennanp`` diode stands beside each slice
+input and beside each gate that a slice drives, ahead of global routing.
+Setup is repaired after the tree, on the global routes and on extracted wires
+after detailed routing. Hold is repaired after the tree without margin, and on
+extracted wires with a margin of 0.06 ns, which stands for the sign-off
+command's minimum RC. Filler cells alone fill the rows, because decap cells
+break the kit's Metal1 spacing rule.
+
+Stagger arrivals
+----------------
+
+In shift, consecutive groups must reach their sinks at least 1.2 ns apart at
+the fast corner. The stagger check reads the routed database at the fast
+corner in shift mode, extracts the wires and takes each group's mean rising
+arrival over its sinks. A slice's clock pin counts once for each of its 3,700
+flip-flops, at its arrival plus the latency inside the slice. It exits with an
+error when two neighbours are closer than 1.2 ns; with the bound raised to
+2.0 ns it must fail, which ``top-arrivals-selftest`` shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Mean arrival (ns)
+     - Separation (ns)
+   * - slice 0
+     - 97
+     - 1.749
+     -
+   * - slice 1
+     - 33
+     - 3.028
+     - 1.280
+   * - top
+     - 2,360
+     - 4.677
+     - 1.649
+   * - slice 2
+     - 1
+     - 5.976
+     - 1.299
+   * - slice 3
+     - 1
+     - 7.640
+     - 1.664
+
+The slice groups count the latches that they clock as sinks besides the slice
+pin. The slices' arrivals include the 1.133 ns that their fast view gives for
+the clock inside the slice. Every separation is above 1.2 ns, the smallest by
+80 ps, between slice 0 and slice 1. The extraction uses the kit's nominal
+rules; the sign-off command's minimum RC is 12% lower in capacitance, which
+moves all groups alike.
+
+Timing
+------
+
+The figures below are the flow's own, one session for each mode and corner,
+on the routed layout with extracted wires and the slice's own views. The
+sign-off run's figures are in the run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - WNS (ns)
-     - TNS (ns)
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
    * - func
-     - +1.85
-     - 0.00
+     - slow
+     - 0.410
+     - 0
+     - 0.268
+   * - func
+     - fast
+     - 2.493
+     - 0
+     - 0.107
+   * - shift
+     - slow
+     - 0.000
+     - 0
+     - 0.245
+   * - shift
+     - fast
+     - 0.000
+     - 0
+     - 0.071
    * - capture
-     - +1.85
-     - 0.00
+     - slow
+     - 0.410
+     - 0
+     - 0.268
+   * - capture
+     - fast
+     - 2.493
+     - 0
+     - 0.107
 
-The closest path in both modes is the queue SRAM's read into its DOUT
-register, whose 6.45 ns clock-to-output leaves under 2 ns for the wire to the
-register beside the pins.
+The zero setup slack in shift is that of the ``scan_in`` lockup latches, which
+borrow time while they are open; every flip-flop endpoint in shift has slack
+to spare. The cells that hold repair names as its own take 26,418 um2, 9.8% of
+the cell area of 269,460 um2. Counted with every delay cell outside the
+stagger they take 33,392 um2, 12.4%, over the 10% limit. Most of them sit on
+the replica path, where the slices' pins land earlier than the alignment
+flip-flops on routed wires (see the run records).
 
 Running and checking
 --------------------
 
-The make include has one target a stage. Each writes its database and DEF
-under the top's build folder, in ``synth``, ``floorplan`` and ``place``.
+The make include has one target a stage. Each reads the database of the
+stage before and writes its own database and DEF under the top's build
+folder, so a run restarts from the stage that changed.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +398,48 @@ under the top's build folder, in ``synth``, ``floorplan`` and ``place``.
    * - ``top-synth``
      - netlist, with the slices as black boxes
    * - ``top-abstract``
-     - slice LEF and slow timing view, from the slice placement
+     - slice LEF and timing views for each corner, from the slice placement,
+       until the slice's own views are written
    * - ``top-floorplan``
-     - die, macros, pins and power grid
+     - die, macros, pins, scan flip-flops and power grid
    * - ``top-place``
-     - placement and the timing reports of func and capture
-   * - ``top-image``
-     - picture of the placed top
+     - placement and the placed timing of func and capture
+   * - ``top-scan``
+     - stitched chains, lockup latches and the chain report
+   * - ``top-cts``
+     - clock trees, then setup and hold repair at both corners in all modes
+   * - ``top-route``
+     - antenna diodes, global route, repair, detailed route, repair on
+       extracted wires
+   * - ``top-final``
+     - fillers, final database, DEF and netlist, timing of every scene
+   * - ``top-timing-final``
+     - timing in a session for each mode and corner
+   * - ``top-gds``
+     - layout merged with the slice's, the kit's cells and the queue
+   * - ``top-arrivals``, ``top-arrivals-selftest``
+     - the stagger check and its failing case
+   * - ``top-scan-enable``
+     - the scan-enable check and its failing case
+   * - ``top-picture``
+     - picture of the routed top
    * - ``top-check``
-     - the floorplan check and its self-test
+     - the floorplan and scan check and its self-test
+   * - ``top-signoff``
+     - the sign-off run of the top, once the slice's own run exists
 
-The floorplan check reads a placed DEF of either level and the flow scripts
-that set the routing layers. At the top it checks macro placement and
-orientation, the queue on the north edge with its pins facing south, the
-slice row and its channels (at most 40 um), the keep-outs, the pin sides and
-the routing layers. For a slice it also checks the utilization against 53%
-within three points, and the four banks in one row on the north edge. Scan
-chains are checked against a chain report (one chain and its length a line)
-once the layout holds scan flip-flops; until then the check says so. It exits
-non-zero on any miss and on an input that it cannot read. With
-``--self-test`` it turns one macro to MX in a copy of the DEF and fails if the
-check does not catch it.
+The floorplan check reads the stitched DEF and the chain report. At the top
+it checks macro placement and orientation, the queue on the north edge with
+its pins facing south, the slice row and its channels (at most 40 um), the
+keep-outs, the pin sides, the routing layers and the chains (at most 320
+flip-flops, within 10% of each other). It exits non-zero on any miss and on an
+input that it cannot read. With ``--self-test`` it turns one macro to MX in a
+copy of the DEF and fails if the check does not catch it.
+
+The scan-enable check follows each top scan flip-flop's ``SCE`` pin and each
+slice's ``scan_en`` pin back to its driver through buffers and inverters, and
+through the late slices' latch. It fails unless every one reaches the
+``scan_en`` port with no inversion. With one enable tied low in memory it must
+fail. This is what makes the shift-mode exceptions between groups true: with
+``scan_en`` high every flip-flop takes its shift data, and no functional path
+between groups is captured.

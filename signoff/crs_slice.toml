@@ -23,6 +23,11 @@ sdc = ["constraints/crs_slice.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# The slice is tested where it stands, in the top's bench, whose queue holds this macro.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
 # Slice port budgets, derived in the constraints document: top registers up to 1.8 mm north, the
 # output alignment registers right below the south edge.
 [[timing.port]]
@@ -122,3 +127,22 @@ input_ns = [2.0, 4.5]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan is stitched into the placed slice; the RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains by place after global placement"
+
+# Crossings between clk and ring_clk, in func only: in the test modes the ring runs on clk through its clock mux.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_q", "u_ring.u_status.answer", "u_ring.u_status.request"]
+reason = "the channel enables and the status handshake's request and answer each pass a two-stage crs_sync into the other clock; the enables are static while a channel they change is idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status.snapshot"]
+to = ["u_ring.u_status.status_q"]
+reason = "the status snapshot is held from the answer until the next request has crossed; the ring loads status_q only when the synchronized answer equals its request"

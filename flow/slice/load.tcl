@@ -12,5 +12,25 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $srams/lef/$bank_master.lef
 
-read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $srams/lib/${bank_master}_slow_1p08V_125C.lib
+# Read the corners that the stage names, the slow one alone by default
+# The banks' fast view is characterized at -55 C, the cells' at -40 C; both are the kit's fast corner.
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C}
+}
+if {![info exists corners]} {
+  set corners slow
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_files $corner] cell_lib bank_lib
+    read_liberty -corner $corner $cells/lib/$cell_lib.lib
+    read_liberty -corner $corner $srams/lib/$bank_lib.lib
+  }
+} else {
+  lassign [dict get $corner_files $corners] cell_lib bank_lib
+  read_liberty $cells/lib/$cell_lib.lib
+  read_liberty $srams/lib/$bank_lib.lib
+}

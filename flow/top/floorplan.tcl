@@ -35,7 +35,7 @@ set queue_height [ord::dbu_to_microns [[$queue getMaster] getHeight]]
 set channel 30.0
 set side_margin 20.0
 set south_strip 40.0
-set north_strip 150.0
+set north_strip 200.0
 set site_width 0.48
 set slice_pitch [expr {ceil(($slice_width + $channel) / $site_width) * $site_width}]
 set first_slice_x [expr {ceil($side_margin / $site_width) * $site_width}]
@@ -48,7 +48,14 @@ set core_margin 3.78
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $platform/make_tracks.tcl
+
+# Make tracks on the cells' grid
+# The platform's tracks miss the cells' grid, and routing on it is slow.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Place the slices in a row, slice 0 west
 # The slice pitch is rounded up to whole sites, so every channel is equal.
@@ -74,6 +81,11 @@ foreach inst [concat $slices [list $queue]] {
 set halo_x [expr {$channel / 2.0}]
 set halo_y 3.78
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
+
+# Swap the flip-flops for their scan twins
+# Do it before the power grid is built, on which the stock swap command is
+# known to crash.
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Place the pins and build the grid
 source [file join [file dirname [info script]] pins.tcl]

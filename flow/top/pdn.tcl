@@ -37,11 +37,14 @@ foreach slice $slices {
 # These are the only vertical metal between the strips and the slice rows, so
 # they carry the taps' current from the long edges to the TopMetal2 straps
 # over the slices.
+# The pair is centred in the channel. Set off by the core's margin it stood a
+# micron from slice 0, and the VSS strap was cut along the whole slice by its
+# spacing to the TopMetal1 obstruction, which left the north strip's VSS apart.
 set channel_strap_width 8.0
 set channel_strap_gap 4.0
-set core_left [ord::dbu_to_microns [$core_box xMin]]
-set first_channel [expr {[ord::dbu_to_microns [[[lindex $slices 0] getBBox] xMax]] + $channel / 2.0}]
-set channel_offset [expr {$first_channel - $channel_strap_width - $channel_strap_gap / 2.0 - $core_left}]
+set channel_middle [expr {([ord::dbu_to_microns [[[lindex $slices 0] getBBox] xMax]] + \
+  [ord::dbu_to_microns [[[lindex $slices 1] getBBox] xMin]]) / 2.0}]
+set channel_offset [expr {$channel_middle - $channel_strap_width - $channel_strap_gap / 2.0}]
 
 # Build the core grid
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2

@@ -20,7 +20,6 @@ foreach slice $slices {
   set box [$slice getBBox]
   lappend slice_x [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
 }
-set middle [expr {$die_width / 2.0}]
 
 # Put the ring entry over slice 0 and the exit over slice 3
 # The ring runs from the top node into slice 0 on its west edge and leaves
@@ -32,26 +31,40 @@ lassign [lindex $slice_x 3] east_from east_to
 set_io_pin_constraint -pin_names $ring_inputs -region top:[edge_span $west_from [expr {$west_from + 200}]] -group -order
 set_io_pin_constraint -pin_names $ring_outputs -region top:[edge_span [expr {$east_to - 200}] $east_to] -group -order
 
-# Put clocks, resets and test controls in the middle, beside the stagger
-set controls {clk rst_n ring_clk ring_rst_n test_mode scan_en}
-set_io_pin_constraint -pin_names $controls -region top:[edge_span [expr {$middle - 40}] [expr {$middle + 40}]] -group -order
+# Keep the north pins off the queue
+# The queue stands against the north edge and blocks Metal1 to Metal4, so a
+# pin above it could only be reached along the edge. The controls and the
+# epoch pins stand west of it, the load pins east of it.
+set queue_box [$queue getBBox]
+set queue_west [ord::dbu_to_microns [$queue_box xMin]]
+set queue_east [ord::dbu_to_microns [$queue_box xMax]]
 
-# Put the epoch and load ports on either side of the controls, over the queue
+# Put clocks, resets and test controls beside the queue, near the stagger
+set controls {clk rst_n ring_clk ring_rst_n test_mode scan_en}
+set_io_pin_constraint -pin_names $controls -region top:[edge_span [expr {$queue_west - 100}] [expr {$queue_west - 20}]] -group -order
+
+# Put the epoch pins west of the controls and the load pins east of the queue
 set epoch [concat epoch_strobe [bus_bits epoch_tag 0 7]]
 set load [concat load_valid load_ready [bus_bits load_addr 0 13] [bus_bits load_data 0 31]]
-set_io_pin_constraint -pin_names $epoch -region top:[edge_span [expr {$middle - 200}] [expr {$middle - 60}]] -group -order
-set_io_pin_constraint -pin_names $load -region top:[edge_span [expr {$middle + 60}] [expr {$middle + 400}]] -group -order
+set_io_pin_constraint -pin_names $epoch -region top:[edge_span [expr {$queue_west - 300}] [expr {$queue_west - 120}]] -group -order
+set_io_pin_constraint -pin_names $load -region top:[edge_span [expr {$queue_east + 20}] [expr {$queue_east + 400}]] -group -order
+set reserved_west [expr {$queue_west - 320}]
+set reserved_east [expr {$queue_east + 420}]
 
 # Put each slice's scan chains above that slice
-# The east and west ends of each range stay clear for the epoch, load and
-# ring pins that share the north edge above slices 0, 1 and 3.
+# Each range starts 400 um into the slice, past the pins that the ring, epoch
+# and load ports take, and runs for 600 um.
 set chains_per_slice [expr {[llength [get_ports scan_in*]] / 4}]
 for {set index 0} {$index < 4} {incr index} {
   lassign [lindex $slice_x $index] from to
+  set start [expr {$from + 400}]
+  if {$start < $reserved_east && $start + 600 > $reserved_west} {
+    set start $reserved_east
+  }
   set first [expr {$index * $chains_per_slice}]
   set last [expr {$first + $chains_per_slice - 1}]
   set scan [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
-  set_io_pin_constraint -pin_names $scan -region top:[edge_span [expr {$from + 400}] [expr {$from + 1000}]] -group -order
+  set_io_pin_constraint -pin_names $scan -region top:[edge_span $start [expr {$start + 600}]] -group -order
 }
 
 # Put each slice's replicas below it, channel 0 west

@@ -1,0 +1,93 @@
+# Top routing
+
+source [file join [file dirname [info script]] scenes.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# Put an antenna diode beside each slice input and each gate that a slice drives
+# The slice's abstract carries no antenna areas, so the checker cannot see a
+# long top wire that ends on a slice's gate, nor the slice's own wire that
+# ends on a top gate.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  upvar block block diode_master diode_master diodes diodes
+  set diode [odb::dbInst_create $block $diode_master antenna_slice_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "crs_slice"} continue
+  set box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      # Stand the diode just outside the slice's edge, at the pin
+      lassign [$iterm getAvgXY] ok x y
+      set x [expr {min(max($x, [$box xMin] - 20 * $micron), [$box xMax] + 20 * $micron)}]
+      if {$y >= [$box yMax] - $micron} {
+        set y [expr {[$box yMax] + 5 * $micron}]
+      } elseif {$y <= [$box yMin] + $micron} {
+        set y [expr {[$box yMin] - 8 * $micron}]
+      } elseif {$x <= [$box xMin] + $micron} {
+        set x [expr {[$box xMin] - 16 * $micron}]
+      } else {
+        set x [expr {[$box xMax] + 16 * $micron}]
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "route: $diodes antenna diodes at the slices"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route globally with room left on the crowded lower layers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $::env(RESULTS_DIR)/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes global_route
+
+# Repair setup on the global routes, then route again
+# Hold waits for the extracted wires, where fewer hold cells meet it than the
+# global routes ask for.
+repair_timing -setup -skip_pin_swap
+detailed_placement
+global_route -congestion_report_file $::env(RESULTS_DIR)/route/congestion.rpt
+estimate_parasitics -global_routing
+report_scenes repaired
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 30
+global_connect
+check_placement -verbose
+
+# Route in detail
+set out $::env(RESULTS_DIR)/route
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Repair setup and hold on extracted wires, routing each round again
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.06 -design_args {-slew_margin 10 -cap_margin 15} \
+  -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules]
+report_scenes routed
+check_antennas -report_file $out/antenna.rpt
+
+# Save the routed layout
+write_db $out/crs_top.odb
+write_def $out/crs_top.def
+report_design_area

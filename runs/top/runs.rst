@@ -1,0 +1,135 @@
+Runs of the top
+===============
+
+Each row is a run of the top's flow that decided something. Timing is the
+worst over modes at the stage's own parasitics: estimates up to the tree,
+global routes, then extracted wires (kit's nominal rules). Hold is at the fast
+corner. Areas leave out fillers and the two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+     - Hold cells (um2)
+   * - 1, slice abstract, tree from the clock root
+     - tree
+     - -11.364 (shift)
+     - -154.1
+     - 0.064
+     -
+     -
+     -
+     - 855 cells
+   * - 2, slice views, 150 um north strip
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 15,442, not converging
+     -
+     -
+     -
+   * - 3, 200 um strip, pins off the queue, hold margin 0.10
+     - final
+     - 0.000
+     - 0
+     - 0.091
+     - 3,156
+     - 0
+     - 278,155
+     - 35,851
+   * - 4, VSS channel strap mended, hold margin 0.07
+     - final
+     - 0.000
+     - 0
+     - 0.071
+     - not kept
+     - 0
+     - 276,081
+     - 32,235
+   * - 5, no hold repair on global routes
+     - final
+     - 0.000
+     - 0
+     - 0.071
+     - 3,231
+     - 0
+     - 269,135
+     - 26,617
+   * - 6, kept: hold repair without margin at the tree
+     - sign-off (timing, layout)
+     - 0.000
+     - 0
+     - 0.071 (sign-off 0.015)
+     - 3,231
+     - 0
+     - 269,460
+     - 26,418 (33,392 with every delay cell)
+   * - 7, trial: hold on extracted wires alone, margin 0.03
+     - final
+     - 0.000
+     - 0
+     - 0.031
+     - 3,231
+     - 0
+     - 266,494
+     - 23,769 (28,990 with every delay cell)
+
+The zero setup WNS from run 3 on is that of the ``scan_in`` lockup latches,
+which borrow time while open. Run 1 used the slice's abstract, whose clock pin
+had no inner latency; all later runs use the slice's own views. Run 3's first
+timing report showed no wires at all: extraction in the timing session needs
+``-for_timing``, or the timer never sees it.
+
+Stages of the kept run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Cell area (um2)
+     - Hold cells (um2)
+   * - place (slow, ideal clocks)
+     - 2.273
+     - not timed
+     - 219,004
+     - 0
+   * - scan
+     -
+     -
+     - 230,625
+     - 0
+   * - cts (estimates)
+     - -0.336 (shift, slow)
+     - 0.050
+     - 244,594
+     - 12,053
+   * - global route
+     - -0.035 (shift, slow)
+     - -0.192
+     - not counted
+     - not counted
+   * - routed, extracted
+     - 0.000
+     - 0.071
+     - 269,460
+     - 26,418
+   * - sign-off
+     - 0 (no item fails)
+     - 0.015
+     - 269,460
+     -
+
+Run records: ``route_congestion.rst``, ``cts_stem.rst``, ``grid_vss.rst``,
+``signoff_timing_layout.rst``, ``hold_share.rst``, and the summaries
+``scan_chains.rst`` and ``stagger_arrivals.rst``. ``crs_top.png`` is the
+routed top with the supply grid hidden.
