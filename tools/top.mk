@@ -1,11 +1,10 @@
-# Top flow: synthesis, slice abstract, floorplan and placement
+# Top flow: synthesis, slice abstract, floorplan, placement, scan, trees, routing and sign-off
 
 TOP_BUILD ?= build/flow_top
 SLICE_BUILD ?= build/flow_slice
 TOP_SOURCES ?= rtl/crs_pkg.sv $(sort $(filter-out rtl/crs_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_SDC ?= constraints/crs_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/crs_top_*.sdc)
-TOP_SCRIPTS := $(wildcard flow/top/*.tcl)
 SLICE_SDC ?= constraints/crs_slice.sdc
 SLICE_DB ?= $(SLICE_BUILD)/place/crs_slice.odb
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,6 +16,7 @@ OPENROAD ?= openroad -threads 4 -no_splash -exit
 PYTHON ?= python3
 
 # The slice's own views once written, else an abstract of its placement
+# The abstract has a view for each corner, as the views do.
 ifneq ($(wildcard $(SLICE_BUILD)/views/crs_slice.lef),)
 SLICE_LEF ?= $(SLICE_BUILD)/views/crs_slice.lef
 SLICE_LIB ?= $(SLICE_BUILD)/views/crs_slice_slow.lib
@@ -24,20 +24,32 @@ else
 SLICE_LEF ?= $(TOP_BUILD)/abstract/crs_slice.lef
 SLICE_LIB ?= $(TOP_BUILD)/abstract/crs_slice_slow.lib
 endif
+SLICE_GDS ?= $(SLICE_BUILD)/final/crs_slice.gds
+
+# The slice's chain segments, from its routed database once written
+SLICE_CHAIN_DB ?= $(firstword $(wildcard $(SLICE_BUILD)/final/crs_slice.odb) $(SLICE_DB))
+SLICE_CHAINS ?= $(TOP_BUILD)/abstract/crs_slice_chains.rpt
+
+# The top's stages follow the slice's views through a checksum, so that the
+# top never starts the slice's own rules
+SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,slow typ fast,$(subst _slow.lib,_$(corner).lib,$(SLICE_LIB)))
+SLICE_SUM := $(TOP_BUILD)/abstract/slice_views.sum
 
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
-	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CHAINS=$(SLICE_CHAINS)
 top_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE
+.PHONY: top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
+	top-scan top-cts top-route top-final top-gds top-signoff top-arrivals top-arrivals-selftest top-picture \
+	top-scan-enable top-timing-final
 
 top-synth: $(TOP_BUILD)/synth/crs_top.v
-top-abstract: $(SLICE_LEF)
+top-abstract: $(TOP_BUILD)/abstract/crs_slice.lef
 top-floorplan: $(TOP_BUILD)/floorplan/crs_top.def
 top-place: $(TOP_BUILD)/place/crs_top.def top-timing
 top-timing: $(TOP_BUILD)/place/timing_func.rpt $(TOP_BUILD)/place/timing_capture.rpt
 top-image: $(TOP_BUILD)/place/crs_top.png
-top-check: $(TOP_BUILD)/place/check_floorplan.log
+top-check: $(TOP_BUILD)/scan/check_floorplan.log
 
 # File list, rewritten only when the sources change
 $(TOP_BUILD)/synth/files.f: FORCE
@@ -49,35 +61,142 @@ $(TOP_BUILD)/synth/files.f: FORCE
 $(TOP_BUILD)/synth/crs_top.v: $(TOP_BUILD)/synth/files.f $(TOP_SOURCES) $(TOP_SDC_FILES) tools/synth.tcl
 	$(call top_logged,$(GATESYN) tools/synth.tcl crs_top $< $(@D) crs_slice,$(@D)/synth.log)
 
-# Slice abstract from its placement
+# Slice abstract from its placement, one view a corner
 $(TOP_BUILD)/abstract/crs_slice.lef $(TOP_BUILD)/abstract/crs_slice_slow.lib &: $(SLICE_DB) $(SLICE_SDC) flow/top/slice_abstract.tcl
 	@mkdir -p $(TOP_BUILD)/abstract
-	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(TOP_BUILD)/abstract SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) \
-		$(LAYPNR) -log $(TOP_BUILD)/abstract/abstract.log flow/top/slice_abstract.tcl
+	for corner in slow typ fast; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(TOP_BUILD)/abstract ABSTRACT_CORNER=$$corner SLICE_DB=$(SLICE_DB) \
+			SLICE_SDC=$(SLICE_SDC) $(LAYPNR) -log $(TOP_BUILD)/abstract/abstract_$$corner.log flow/top/slice_abstract.tcl \
+			|| exit 1; \
+	done
 
-$(TOP_BUILD)/floorplan/crs_top.def: $(TOP_BUILD)/synth/crs_top.v $(SLICE_LEF) $(TOP_SDC_FILES) $(TOP_SCRIPTS)
+# Checksum of the slice's views and database, rewritten only when they change
+$(SLICE_SUM): FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SLICE_VIEWS) $(SLICE_CHAIN_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Slice chain segments, which the top's chains take one each
+$(SLICE_CHAINS): $(SLICE_SUM) flow/top/slice_chains.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DB=$(SLICE_CHAIN_DB) CHAIN_REPORT=$@.new \
+		$(LAYPNR) -log $(TOP_BUILD)/abstract/slice_chains.log flow/top/slice_chains.tcl
+	@mv $@.new $@
+
+# Each stage reads the database of the one before and writes its own
+top_floorplan_scripts := $(addprefix flow/top/,setup.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
+top_stage_scripts := flow/top/scenes.tcl
+
+$(TOP_BUILD)/floorplan/crs_top.def: $(TOP_BUILD)/synth/crs_top.v $(SLICE_SUM) $(TOP_SDC_FILES) $(top_floorplan_scripts)
 	@mkdir -p $(@D)
 	$(top_env) TOP_NETLIST=$< $(LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl
 
-$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) $(TOP_SCRIPTS)
+$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl
 	@mkdir -p $(@D)
 	$(top_env) $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
 
-$(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def
+# Scan chains, stitched by place
+top-scan: $(TOP_BUILD)/scan/crs_top.def
+$(TOP_BUILD)/scan/crs_top.def: $(TOP_BUILD)/place/crs_top.def $(SLICE_CHAINS) flow/top/setup.tcl flow/top/scan.tcl \
+  flow/top/scan_stitch.tcl
+	@mkdir -p $(@D)
+	$(top_env) $(LAYPNR) -log $(@D)/scan.log flow/top/scan.tcl
+
+# Clock trees, then setup and hold at both corners in every mode
+top-cts: $(TOP_BUILD)/cts/crs_top.def
+$(TOP_BUILD)/cts/crs_top.def: $(TOP_BUILD)/scan/crs_top.def $(SLICE_SUM) $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/cts.tcl
+	@mkdir -p $(@D)
+	$(top_env) STAGE_DB=$(TOP_BUILD)/scan/crs_top.odb $(LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl
+
+# Global route, antennas and detailed route
+top-route: $(TOP_BUILD)/route/crs_top.def
+$(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/route.tcl
+	@mkdir -p $(@D)
+	$(top_env) STAGE_DB=$(TOP_BUILD)/cts/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/route.log flow/top/route.tcl
+
+# Fill, final database, netlist and timing
+top-final: $(TOP_BUILD)/final/summary.rpt
+$(TOP_BUILD)/final/crs_top.def: $(TOP_BUILD)/final/summary.rpt
+$(TOP_BUILD)/final/summary.rpt: $(TOP_BUILD)/route/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
+	@mkdir -p $(@D)
+	$(top_env) STAGE_DB=$(TOP_BUILD)/route/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
+
+# Layout, merged with the slice's, the kit's cells and the queue macro
+top-gds: $(TOP_BUILD)/final/crs_top.gds
+$(TOP_BUILD)/final/crs_top.gds: $(TOP_BUILD)/final/crs_top.def $(SLICE_SUM) flow/top/gds.py
+	$(call top_logged,PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/gds.py \
+		-rd def_file=$(TOP_BUILD)/final/crs_top.def -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS) \
+		-rd out=$@.new,$(TOP_BUILD)/final/gds.log)
+	@mv $@.new $@
+
+# Stagger arrivals at the fast corner, from the routed layout, and the same
+# check with the least separation raised above one delay step, which must fail
+top_arrivals = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb $(LAYPNR)
+
+top-arrivals: $(TOP_BUILD)/final/stagger_arrivals.rpt
+$(TOP_BUILD)/final/stagger_arrivals.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
+	ARRIVAL_REPORT=$@.new $(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals.log flow/top/stagger_arrivals.tcl
+	@mv $@.new $@
+
+top-arrivals-selftest: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
+	@if LEAST_SEPARATION=2.0 ARRIVAL_REPORT=$(TOP_BUILD)/final/stagger_arrivals_raised.rpt \
+		$(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals_raised.log flow/top/stagger_arrivals.tcl; then \
+		echo "stagger arrivals: self-test FAIL, 2.0 ns passed"; exit 1; \
+	else \
+		echo "stagger arrivals: self-test pass, 2.0 ns was refused"; \
+	fi
+
+# Every scan flip-flop's and slice's scan enable follows scan_en in the final
+# layout, which is what makes the functional paths between groups dead in
+# shift; the same check with one enable tied low must fail
+top_scan_enable = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb $(LAYPNR)
+
+top-scan-enable: $(TOP_BUILD)/final/summary.rpt flow/top/scan_enable_check.tcl
+	$(top_scan_enable) -log $(TOP_BUILD)/final/scan_enable.log flow/top/scan_enable_check.tcl
+	@if BREAK_SCAN_ENABLE=1 $(top_scan_enable) -log $(TOP_BUILD)/final/scan_enable_broken.log \
+		flow/top/scan_enable_check.tcl > /dev/null 2>&1; then \
+		echo "scan enable: self-test FAIL, a tied enable passed"; exit 1; \
+	else \
+		echo "scan enable: self-test pass, the tied enable was caught"; \
+	fi
+
+# Picture of the routed top
+top-picture: $(TOP_BUILD)/final/crs_top.png
+$(TOP_BUILD)/final/crs_top.png: $(TOP_BUILD)/final/crs_top.def flow/top/image.tcl
+	$(top_env) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -log $(TOP_BUILD)/final/image.log flow/top/image.tcl
+
+# Sign-off of the routed top, whole; it waits for the slice's whole run
+top-signoff: $(TOP_BUILD)/final/crs_top.gds
+	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
+	$(SIGNOFF) run signoff/crs_top.toml --out $(SIGNOFF_OUT)/crs_top
+
+$(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def flow/top/timing.tcl
 	$(top_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(TOP_BUILD)/place/timing_$*.log flow/top/timing.tcl
+	@mv $(TOP_BUILD)/place/timing_$*_slow.rpt $@
+
+# Final timing, a session for each mode and corner
+top_timing_final := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP_BUILD)/final/timing_$(mode)_$(corner).rpt))
+top-timing-final: $(top_timing_final)
+$(TOP_BUILD)/final/timing_%.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/timing.tcl
+	$(top_env) TIMING_STAGE=final SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(LAYPNR) -log $(TOP_BUILD)/final/timing_$*.log flow/top/timing.tcl
 
 $(TOP_BUILD)/place/crs_top.png: $(TOP_BUILD)/place/crs_top.def
 	$(top_env) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -log $(TOP_BUILD)/place/image.log flow/top/image.tcl
 
-# Floorplan targets, and one turned macro that must fail them
+# Floorplan and scan targets, and one turned macro that must fail them
+# The check reads the stitched placement, since the flip-flops are scan twins
+# from the floorplan on and the chains need their report.
 top_check = $(PYTHON) scripts/check_floorplan.py $< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	--lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(SLICE_LEF) \
-	--settings flow/top/place.tcl --halo 15 3.78
+	--settings flow/top/place.tcl --halo 15 3.78 --chains $(TOP_BUILD)/scan/chains.rpt
 
-$(TOP_BUILD)/place/check_floorplan.log: $(TOP_BUILD)/place/crs_top.def scripts/check_floorplan.py
+$(TOP_BUILD)/scan/check_floorplan.log: $(TOP_BUILD)/scan/crs_top.def scripts/check_floorplan.py
 	$(call top_logged,( $(top_check) && $(top_check) --self-test ),$@.new)
 	@mv $@.new $@
 
 top-clean:
-	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/abstract $(TOP_BUILD)/floorplan $(TOP_BUILD)/place
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/abstract $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/scan \
+		$(TOP_BUILD)/cts $(TOP_BUILD)/route $(TOP_BUILD)/final
