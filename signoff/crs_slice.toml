@@ -135,11 +135,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains by place after global placement"
 
-# Crossings between clk and ring_clk, in func only: in the test modes the ring runs on clk through its clock mux.
+# Crossings between clk and ring_clk, which only func has: in the test modes the ring runs on clk through its mux.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.enable_q", "u_ring.u_status.answer", "u_ring.u_status.request"]
-reason = "the channel enables and the status handshake's request and answer each pass a two-stage crs_sync into the other clock; the enables are static while a channel they change is idle"
+reason = "the channel enables and the status handshake's request and answer each pass a two-stage crs_sync into the other clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -74,3 +74,13 @@ the kit's deck (sign-off rows).
      - 528,700
      - 9,310 (1.76 %)
      - ``signoff_1.rst``
+   * - 6 (sign-off of 5)
+     - sign-off
+     - 0.484
+     - 0
+     - 0.090
+     - 
+     - 0
+     - 528,858
+     - 
+     - ``signoff_2.rst``
