@@ -62,8 +62,8 @@ $(SLICE_BUILD)/place/crs_slice.def: $(SLICE_BUILD)/floorplan/crs_slice.def $(SLI
 	@mkdir -p $(@D)
 	$(slice_env) $(LAYPNR) -log $(@D)/place.log flow/slice/place.tcl
 
-$(SLICE_BUILD)/place/timing_%.rpt: $(SLICE_BUILD)/place/crs_slice.def $(SLICE_SDC) flow/slice/load.tcl flow/slice/timing.tcl
-	$(slice_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(SLICE_BUILD)/place/timing_$*.log flow/slice/timing.tcl
+$(SLICE_BUILD)/place/timing_%.rpt: $(SLICE_BUILD)/place/crs_slice.def $(SLICE_SDC) flow/slice/load.tcl flow/slice/timing.tcl tools/hooks/near_failing.tcl
+	$(slice_env) SIGNOFF_MODE=$* TIMING_HOOK=tools/hooks/near_failing.tcl $(LAYPNR) -log $(SLICE_BUILD)/place/timing_$*.log flow/slice/timing.tcl
 
 $(SLICE_BUILD)/place/crs_slice.png $(SLICE_BUILD)/final/crs_slice.png: $(SLICE_BUILD)/%/crs_slice.png: \
   $(SLICE_BUILD)/%/crs_slice.def flow/slice/image.tcl
