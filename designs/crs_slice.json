@@ -63,7 +63,17 @@
     "data": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=wrap",
+      "+test=swap",
+      "+test=order",
+      "+test=late",
+      "+test=bist_pass",
+      "+test=bist_fail",
+      "+test=bist_traffic",
+      "+test=ring_load"
     ]
   },
   "spec": "doc/spec.rst",
