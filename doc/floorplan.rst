@@ -10,9 +10,10 @@ lives in two strips: a north strip with the load path, the epoch pipe, the
 ring node, the BIST sequencer, the dispatcher and the hypothesis queue, and a
 south strip with the output alignment registers.
 
-The floorplan script sizes everything from the slice's abstract, so the block
-follows the slice whenever the slice outline changes. The figures below are
-for the slice outline of the current slice placement.
+The floorplan script sizes everything from the slice's view, its own LEF once
+the slice is routed and an abstract of its placement before that, so the
+block follows the slice whenever the slice outline changes. The figures below
+are for the routed slice.
 
 Outline
 -------
@@ -289,7 +290,7 @@ Stagger arrivals
 In shift, consecutive groups must reach their sinks at least 1.2 ns apart at
 the fast corner. The stagger check reads the routed database at the fast
 corner in shift mode, extracts the wires and takes each group's mean rising
-arrival over its sinks. A slice's clock pin counts once for each of its 3,700
+arrival over its sinks. A slice's clock pin counts once for each of its 3,701
 flip-flops, at its arrival plus the latency inside the slice. It exits with an
 error when two neighbours are closer than 1.2 ns; with the bound raised to
 2.0 ns it must fail, which ``top-arrivals-selftest`` shows.
@@ -334,7 +335,9 @@ Timing
 
 The figures below are the flow's own, one session for each mode and corner,
 on the routed layout with extracted wires and the slice's own views. The
-sign-off run's figures are in the run records.
+sign-off run's figures are in the run records. In shift the scan ports count
+from the undelayed clock's arrival at the ``scan_in`` latches, and
+``scan_en`` from the top's mean arrival, as the other ports do.
 
 .. list-table::
    :header-rows: 1

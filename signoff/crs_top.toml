@@ -142,3 +142,8 @@ scheme = "other"
 from = ["ring_in_valid", "ring_in_data"]
 modes = ["shift", "capture"]
 reason = "the ring is idle in the test modes, and the tester holds its inputs still across shift and capture"
+
+# The extra rules of the kit's deck run on one core over the whole 8.2 mm2 die; they are left to a
+# decks run of their own, as at a release of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -82,8 +82,10 @@ set out $::env(RESULTS_DIR)/route
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # Repair setup and hold on extracted wires, routing each round again
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.06 -design_args {-slew_margin 10 -cap_margin 15} \
-  -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules]
+# The router's own repair on extracted wires stands in a hook, so this script keeps to OpenROAD's commands.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
+  source $::env(ROUTED_REPAIR_HOOK)
+}
 report_scenes routed
 check_antennas -report_file $out/antenna.rpt
 

@@ -124,12 +124,12 @@ Stages of the kept run:
      - 269,460
      - 26,418
    * - sign-off
-     - 0 (no item fails)
+     - 0.113 func, 0.000 shift (latches)
      - 0.015
      - 269,460
-     -
+     - not counted
 
 Run records: ``route_congestion.rst``, ``cts_stem.rst``, ``grid_vss.rst``,
-``signoff_timing_layout.rst``, ``hold_share.rst``, and the summaries
-``scan_chains.rst`` and ``stagger_arrivals.rst``. ``crs_top.png`` is the
-routed top with the supply grid hidden.
+``signoff_timing_layout.rst``, ``signoff_whole.rst``, ``hold_share.rst``, and
+the summaries ``scan_chains.rst`` and ``stagger_arrivals.rst``.
+``crs_top.png`` is the routed top with the supply grid hidden.
