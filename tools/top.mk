@@ -110,9 +110,10 @@ $(TOP_BUILD)/cts/crs_top.def: $(TOP_BUILD)/scan/crs_top.def $(SLICE_SUM) $(TOP_S
 
 # Global route, antennas and detailed route
 top-route: $(TOP_BUILD)/route/crs_top.def
-$(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/route.tcl
+$(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/route.tcl tools/hooks/routed_repair.tcl
 	@mkdir -p $(@D)
-	$(top_env) STAGE_DB=$(TOP_BUILD)/cts/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/route.log flow/top/route.tcl
+	$(top_env) STAGE_DB=$(TOP_BUILD)/cts/crs_top.odb CLOCK_TREE_BUILT=1 ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl \
+	  $(LAYPNR) -log $(@D)/route.log flow/top/route.tcl
 
 # Fill, final database, netlist and timing
 top-final: $(TOP_BUILD)/final/summary.rpt
