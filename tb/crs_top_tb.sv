@@ -1430,6 +1430,107 @@ module crs_top_tb;
     end
     drain(65);
     check_all();
+
+    // drop and flush with prefetches in flight on every channel
+    begin
+      int tag;
+      drop_sweep(65, tag);
+      flush_sweep(tag, tag);
+      drain(tag + 1);
+    end
+    check_all();
+  endtask
+
+  // drop each channel's pending hypothesis with its prefetches in flight
+  // Channel by channel, an entry one tag past the last strobe and one three tags past it go in at once. The strobe
+  // two tags past comes DROP_OFFSET cycles after the transfers, a few cycles after the first entry reaches its
+  // channel, and drops it as late while its first words are in flight. The second entry reads another code, so a
+  // stale word would show in its samples after it swaps at the strobe with its own tag.
+  localparam int DROP_OFFSET = 8;
+
+  task automatic drop_sweep(int first_tag, output int last);
+    int tag;
+    int s;
+    int channel;
+    tag = first_tag;
+    for (int k = 0; k < TOTAL; k++) begin
+      s = k % SLICES;
+      channel = k / SLICES;
+      push(s, channel, tag + 1, 2, (channel + 1) % 4, 1'b1, int'(draw() % 4092), int'(draw()), 15'h7FFF);
+      push(s, channel, tag + 3, 2, channel % 4, 1'b1, int'(draw() % 4092), int'(draw()), 15'h7FFF);
+      wait_loads();
+      cycles(DROP_OFFSET);
+      strobe(tag + 2);
+      cycles(40);
+      strobe(tag + 3);
+      cycles(40);
+      tag += 3;
+    end
+    $display("bench: dropped a hypothesis with prefetches in flight on each of %0d channels", TOTAL);
+    last = tag;
+  endtask
+
+  // flush with prefetches in flight, channel by channel
+  // The frame and the entries start at the same ring edge, so the entries reach their channels at a fixed distance
+  // before the flush lands. Round r sends channel r % N of two slices (0 and 1, then 2 and 3) an entry that the
+  // flush drops with its first words in flight, then copies of a second entry that reads another code. Whichever
+  // copy survives the flush gives the same samples; the others are dropped without a count or as late.
+  localparam int FLUSH_OFFSET = 18;
+  localparam int FLUSH_COPIES = 8;
+
+  task automatic flush_sweep(int first_tag, output int last);
+    int tag;
+    int channel;
+    int first_slice;
+    logic [63:0] second [2];
+    tag = first_tag;
+    for (int round = 0; round < 2 * N; round++) begin
+      channel = round % N;
+      first_slice = 2 * (round / N);
+      for (int k = 0; k < 2; k++) begin
+        second[k] = make_entry(first_slice + k, channel, tag + 1, 2, channel % 4, 1'b1, int'(draw() % 4092),
+                               int'(draw()), 15'h7FFF);
+      end
+      hold_pushes = 1'b1;
+      held_pushes = 0;
+      flush_landed = 1'b0;
+      fork
+        begin
+          @(negedge ring_clk);
+          flush();
+          flush_landed = 1'b1;
+        end
+        begin
+          @(negedge ring_clk);
+          cycles(FLUSH_OFFSET);
+          for (int k = 0; k < 2; k++) begin
+            push(first_slice + k, channel, tag + 1, 2, (channel + 1) % 4, 1'b1, int'(draw() % 4092), int'(draw()),
+                 15'h7FFF);
+          end
+          for (int copy = 0; copy < FLUSH_COPIES; copy++) begin
+            for (int k = 0; k < 2; k++) push_entry(second[k]);
+          end
+          wait_loads();
+          wait (flush_landed);
+          for (int k = 0; k < 2; k++) begin
+            pend_valid[(first_slice + k) * N + channel] = 1'b1;
+            pend_either[(first_slice + k) * N + channel] = 1'b0;
+            pend_entry[(first_slice + k) * N + channel] = second[k];
+            pend_id[(first_slice + k) * N + channel] = next_id++;
+          end
+        end
+      join
+      hold_pushes = 1'b0;
+      counters_unknown[first_slice] = 1'b1;
+      counters_unknown[first_slice + 1] = 1'b1;
+      $display("bench: flush round %0d on channel %0d of slices %0d and %0d, %0d pushes raced the flush", round,
+               channel, first_slice, first_slice + 1, held_pushes);
+      cycles(SETTLE);
+      strobe(tag + 1);
+      cycles(SETTLE);
+      tag += 1;
+    end
+    last = tag;
   endtask
 
   // code loads followed at once by hypotheses that read them, and every slot in rotation
@@ -1619,6 +1720,71 @@ module crs_top_tb;
     strobe(18);
     cycles(BLOCK);
     drain(19);
+    check_all();
+
+    // judge pending tags at every distance from the strobe
+    tag_distances(19);
+  endtask
+
+  // check the tag distances of pending hypotheses
+  // In round r, channel c of slice s takes the distance at index (c + s + r) % 8, so that over eight rounds every
+  // channel of every slice holds each distance. A hypothesis ahead of the strobe by d is kept at a strobe that
+  // repeats the last tag, with no valid samples in that block, and swaps at the strobe with its own tag. One behind
+  // by k is dropped as late: a strobe 129 tags past the last drops the distances 2 to 128, and a second strobe two
+  // tags on drops the distance 1.
+  int ahead_distance [8] = '{1, 2, 4, 8, 16, 32, 64, 127};
+  int behind_distance [8] = '{1, 2, 4, 8, 16, 32, 64, 128};
+  int distance_bank [SLICES] = '{1, 0, 3, 2};
+  int distance_slot [SLICES] = '{0, 0, 1, 0};
+  bit distance_short [SLICES] = '{1'b0, 1'b1, 1'b1, 1'b0};
+
+  // push one entry per channel at a distance from a reference tag
+  // Phase 0 places every channel ahead; phase 1 places the behind distances from 2 up, phase 2 the distance 1.
+  task automatic push_distances(int round, int phase, int reference);
+    int index;
+    int tag;
+    for (int channel = 0; channel < N; channel++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        index = (channel + s + round) % 8;
+        tag = -1;
+        if (phase == 0) tag = reference + ahead_distance[index];
+        else if (phase == 1 && behind_distance[index] != 1) tag = reference - behind_distance[index];
+        else if (phase == 2 && behind_distance[index] == 1) tag = reference - 1;
+        if (tag >= 0) push_drawn(s, channel, tag % 256, distance_bank[s], distance_slot[s], distance_short[s]);
+      end
+    end
+    wait_loads();
+    settle();
+  endtask
+
+  task automatic tag_distances(int first_tag);
+    int base;
+    load_code(2, 3, 1, 1'b1, 703);
+    wait_loads();
+    base = first_tag;
+    for (int round = 0; round < 8; round++) begin
+      // keep every channel at a strobe with the last tag, then swap each at its own
+      push_distances(round, 0, base);
+      strobe(base % 256);
+      cycles(40);
+      for (int k = 0; k < 8; k++) begin
+        strobe((base + ahead_distance[k]) % 256);
+        cycles(40);
+      end
+      base += 127;
+
+      // drop the channels behind by 2 to 128, then those behind by 1
+      push_distances(round, 1, base + 129);
+      strobe((base + 129) % 256);
+      cycles(40);
+      base += 129;
+      push_distances(round, 2, base + 2);
+      strobe((base + 2) % 256);
+      cycles(40);
+      base += 2;
+      $display("bench: tag distance round %0d done, last tag %0d", round, base % 256);
+    end
+    drain((base + 1) % 256);
     check_all();
   endtask
 
@@ -1940,6 +2106,22 @@ module crs_top_tb;
     strobe(24);
     cycles(BLOCK);
     drain(25);
+    check_all();
+
+    // disable every channel with a pending hypothesis, slice by slice
+    // The channels stay disabled for a while with nothing pending, which must add nothing to DROP_DISABLED.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int channel = 0; channel < N; channel++) push_drawn(s, channel, 30, 1, 0, 1'b0);
+    end
+    wait_loads();
+    settle();
+    for (int s = 0; s < SLICES; s++) begin
+      set_enable(s, 8'h00);
+      cycles(40);
+      check_slice(s);
+      set_enable(s, 8'hFF);
+      $display("bench: slice %0d disabled with every channel pending", s);
+    end
     check_all();
     clear_counters();
     check_all();
