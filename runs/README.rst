@@ -1,0 +1,114 @@
+Runs
+====
+
+This table keeps the runs that decided something, at both levels. The stage
+tables of each level are in ``slice/runs.rst`` and ``top/runs.rst``, and each
+run named here has its record beside them. Setup is the worst over the modes at
+the slow corner, hold the worst at the fast corner. Flow rows read the flow's
+own extraction with the kit's nominal rules; sign-off rows read the sign-off
+command's report. Overflow is the global route's, DRC the router's markers in
+flow rows and the kit's deck in sign-off rows. Area is standard-cell area
+without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice, first placement
+     - placement
+     - +0.871
+     - 0
+     - not timed
+     -
+     -
+     - 485,307
+     - (placed timing in ``tools/flow.mk``'s reports)
+   * - slice 1, first tree
+     - clock tree
+     - -13.760
+     - -3,654.9
+     - +0.051
+     -
+     -
+     - 526,847
+     - ``slice/cts_ring_ports.rst``
+   * - slice 2, first route
+     - final
+     - +0.356
+     - 0
+     - +0.048
+     - 16
+     - 0
+     - 524,523
+     - ``slice/grt_overflow.rst``
+   * - slice 3, sign-off of 2
+     - sign-off
+     - +0.524
+     - 0
+     - +0.050
+     -
+     - 0
+     - 524,670
+     - ``slice/signoff_1.rst``
+   * - slice 5, Metal3 at 0.3 in the global route
+     - final
+     - +0.235
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 528,700
+     - ``slice/grt_overflow.rst``
+   * - slice 6, sign-off of 5
+     - sign-off
+     - +0.484
+     - 0
+     - +0.090
+     -
+     - 0
+     - 528,858
+     - ``slice/signoff_2.rst``
+   * - top 1, slice abstract, tree from the clock root
+     - clock tree
+     - -11.364
+     - -154.1
+     - +0.064
+     -
+     -
+     -
+     - ``top/cts_stem.rst``
+   * - top 2, slice views, 150 um north strip
+     - global route
+     - not timed
+     -
+     -
+     - 15,442
+     -
+     -
+     - ``top/route_congestion.rst``
+   * - top 3, 200 um north strip, pins beside the queue
+     - final
+     - 0.000
+     - 0
+     - +0.071
+     - 3,231 (cleared in detail)
+     - 0
+     - 269,460
+     - ``top/route_congestion.rst``, ``top/grid_vss.rst``
+   * - top 4, sign-off of 3
+     - sign-off
+     - 0.000
+     - 0
+     - +0.015
+     -
+     - 0
+     - 269,460
+     - ``top/signoff_whole.rst``
