@@ -2,6 +2,11 @@
 
 SHELL := bash
 PYTHON ?= python3
+
+# Judge sources by content
+# A file whose content is unchanged since the last make gets its recorded time back, so an edit that
+# changes nothing, a checkout or a copy does not redo a stage.
+SOURCE_TIMES := $(shell $(PYTHON) scripts/keep_times.py 2>&1)
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 12
@@ -12,7 +17,7 @@ include tools/top.mk
 include tools/sims.mk
 include tools/analysis.mk
 
-.PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow
+.PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views
 
 # Run the checks that every change must pass
 test: model-test bench-top bench-slice
@@ -38,8 +43,8 @@ bench-slice:
 early-slice: slice-place
 	$(SIGNOFF) run signoff/crs_slice.toml --early $(SLICE_BUILD)/place/crs_slice.def
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/crs_top.toml --early $(TOP_BUILD)/synth/crs_top.v
+early-top: top-scan
+	$(SIGNOFF) run signoff/crs_top.toml --early $(TOP_BUILD)/scan/crs_top.def
 
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SLICE_CHECK := build/floorplan_check
@@ -56,3 +61,19 @@ floorplan-check: $(SLICE_EQUIV)/in/placed.v
 
 # Run the flow checks that CI adds to the tests
 ci-flow: slice-place slice-equiv slice-equiv-selftest early-slice early-top floorplan-check
+
+# Rebuild every level to GDS and sign it off, with the project's own checks
+signoff: slice-signoff top-signoff own-checks
+
+own-checks: scan-sim stagger-sim xprop-sim bist-sim analysis top-arrivals top-scan-enable
+
+# Collect the hand-off views of both levels
+HANDOFF := build/handoff
+
+views: slice-gds slice-views top-gds
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE_BUILD)/final/crs_slice.gds $(SLICE_BUILD)/final/crs_slice.v $(SLICE_BUILD)/final/crs_slice.spef $(HANDOFF)/
+	cp $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/final/crs_top.gds $(TOP_BUILD)/final/crs_top.v $(TOP_BUILD)/final/crs_top.spef $(HANDOFF)/
+	cp constraints/crs_slice.sdc constraints/crs_top.sdc constraints/crs_top_stagger.sdc $(HANDOFF)/
+	@echo "views: hand-off in $(HANDOFF)"
