@@ -491,8 +491,9 @@ Floorplan
 
 The block lies between the replay controller to the north (control, load and
 test) and the correlator array to the south (replicas). The plan below is the
-first estimate. The outline is fixed at RTL freeze so that standard cells and
-macros fill 53% of a slice's core, and it is not frozen yet.
+first estimate. The outline was fixed at RTL freeze so that standard cells and
+macros fill 53% of a slice's core; the frozen outline is given at the end of
+this section.
 
 .. code-block:: text
 
@@ -630,15 +631,45 @@ checked at the fast corner.
      - passes, and flags a failing macro on the final netlist
      - Testbench on the netlist
 
+Frozen outline
+--------------
+
+The RTL was frozen at commit ``26d8354``, and the outline was fixed from the
+slice netlist of that RTL with every flip-flop as its scan twin: 481,400
+um\ :sup:`2` of cells and 318,880 um\ :sup:`2` of banks give 53.0% of the
+slice's core. The slice is shaped so that four of them and the top's strips
+make a block of about 8:1, and the bank row is centred along its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Slice die
+     - 1,933.92 x 805.14 um (2.4:1)
+   * - Slice core
+     - 1,920.48 x 790.02 um
+   * - Slice utilization at the floorplan
+     - 53.0% (55.9% routed, fill excluded)
+   * - Block die
+     - 7,866.72 x 1,045.14 um (7.5:1)
+   * - North strip
+     - 200 um, with the 256x64 queue at the north edge
+   * - South strip
+     - about 40 um, output alignment registers
+   * - Channels between slices
+     - 30.24 um (limit 40 um)
+
+The north strip was first 150 um, as the plan's 7,250 x 910 um block assumed.
+With the clock, epoch and load pins above the queue the top's global route did
+not converge, so the pins were moved beside the queue and the strip grew to
+200 um. This brings the block from 7.9:1 to 7.5:1.
+
 Status
 ------
 
-The RTL is being written. At this point the package and the port lists of
-``crs_top`` and ``crs_slice`` exist, and the units behind them do not. The
-following are not built yet: the synthesized netlist, scan stitching and the
-shift constraints, the floorplan, power grid, placement, clock tree and
-routing, the scan shift simulation, the routed-arrival measurement, shift-mode
-timing, the IR runs and sign-off. No figure on this page has been measured. The
-sizes, the SRAM timing and the power and IR shares are estimates from the
-macro data and the plan, and they are replaced by measured figures as the runs
-are made.
+Both levels are routed and have been through the sign-off command, with the
+project's own checks beside it. The measured figures, the runs that made them
+and the open items are in the README and in ``runs/``. Power and IR figures
+rest on the kit's SRAM Liberty, which has the three corners, and on the
+testbench's sustained workload for functional activity.
