@@ -92,12 +92,42 @@ Units
      - ``crs_clock_stagger``
      - Delay line and clock muxes for the staggered shift clocks
 
-The sizing parameter is ``CHANNELS``, the number of channels per slice. It is 8
-in this release. Trial synthesis may move it within 6 to 9, and the budgets
-below are worked at 9, the worst case. The replica port is
+The sizing parameter is ``CHANNELS``, the number of channels per slice. The
+budgets below are worked at 9, the worst case. The replica port is
 ``64 x CHANNELS`` data bits and ``4 x CHANNELS`` valids wide. SRAMs, clock
 gates, clock muxes, delay cells, latches and synchronizers are instantiated
 through wrappers.
+
+``CHANNELS`` is 8. The first synthesis at 8, at the slow corner with every
+register kept, gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Of which
+   * - Channel
+     - 3,013
+     - 305 flip-flops
+   * - Slice
+     - 31,024
+     - 3,523 flip-flops, eight channels 24,200, crossbar 2,088
+   * - Top's own logic
+     - 6,200
+     - 2,233 flip-flops
+   * - Server
+     - 130,300
+     - four slices and the top
+
+Six channels would come nearest the estimate of 18,000 cells a slice (about
+25,000 at 6), but the server must emit 128 samples per cycle, which is
+4 slices x 4 samples x ``CHANNELS``, so no value below 8 meets it. The counts
+exceed the estimate because each channel holds two 64-chip windows with their
+insert shifters. The specification's cell limits (36,000 for a slice, 20,000
+for the top, with synthesis allowed 1.5 times that) hold. After placement,
+clock trees and repair the slice has 35,274 cells and the top's own logic
+13,734, so about 155,000 cells are placed in all.
 
 Epoch pipeline
 --------------
