@@ -68,20 +68,28 @@ otherwise.
        TopMetal2 straps of the same rail, read from the top's DEF
      - 0.8%
 
-At the top, the slice views carry no power. Each slice instance is given the
-total that the slice's own run found in the same mode, and the solver spreads
-it over the instance's supply pins. The top's figure is therefore the drop from
-the taps to the slices' pins, and the slice's figure the drop from its pins to
-its cells.
+At the top, the slice views carry no power. Given to the slice instance, the
+solver would put the whole of a slice's current on one node, which all its pin
+shapes join without resistance. Instead, each slice's TopMetal1 supply pins
+are drawn as wires of their rail, the slice's pins are taken off the rail, and
+a load every 10 um along each pin takes the current that the slice's own run
+found in the same mode, in proportion to the pin's length (about 3,000 loads a rail
+and slice). The top's figure is therefore the drop of the top's own grid from
+the taps to every point of the slices' pins, and the slice's figure the drop
+from its pins, fed at nominal voltage, to its cells.
+
+The two drops add. A cell in a slice sees at most the top's worst drop at the
+slice's pins plus the slice's worst drop from its pins, so the sum of the two
+levels' worst figures bounds the whole drop: at most 1.2% + 0.8% = 2% when
+each level meets its share. The sum overstates it, since the top's worst point
+and the slice's worst cell need not lie together.
 
 Results
 -------
 
 The figures below come from ``make -f tools/analysis.mk ir-drop``, run on the
-final (routed) databases of both levels, with extracted wires. The slice's
-functional power is the workload's, from a sign-off run of that slice
-database. The top's own cells have no workload figure yet and take the default
-activity, so the top's functional figures are estimates.
+final (routed) databases of both levels, with extracted wires. Functional
+power is the workload's, from a sign-off run of each level's database.
 
 .. list-table::
    :header-rows: 1
@@ -96,51 +104,46 @@ activity, so the top's functional figures are estimates.
    * - ``crs_slice``
      - functional
      - 11.3 (workload)
-     - 0.142
-     - 0.125
+     - 0.123
+     - 0.116
      - 0.8
      - pass
    * - ``crs_slice``
      - shift
      - 26.0
-     - 0.066
-     - 0.067
+     - 0.060
+     - 0.063
      - 0.8
      - pass
    * - ``crs_top``
      - functional
-     - 68.6 (top 23.5 estimated, slices 4 x 11.3)
-     - 0.588
-     - not solved
+     - 64.7 (workload)
+     - 1.008
+     - 0.628
      - 1.2
-     - fail
+     - pass
    * - ``crs_top``
      - shift
-     - 116.3 (top 12.4, slices 4 x 26.0)
-     - 1.257
-     - not solved
+     - 116.6 (top 12.4, slices 4 x 26.0)
+     - 2.272
+     - 1.225
      - 1.2
      - fail
 
-Shift power is the higher in both levels, as the specification expected. With
-the default activity in place of the workload, the slice's functional power was
-41.3 mW and its drop 0.143%, so the default is about 3.7 times the workload
-and safe to use where no workload figure exists.
+Shift power is the higher in both levels, as the specification expected.
 
-The top's VSS grid is not joined to its taps. Its TopMetal1 pairs in the
-channels stop at the slice row (from 3.2 to 34.7 um and from 844.6 to
-1,032.6 um), while the VDD pairs run the full height. The south strip's VSS and
-the TopMetal2 VSS straps over the slices are therefore cut off from the north
-taps (PSM-9098, then PSM-0069).
+The top's shift drop misses its share. The drop across a slice's pins is under
+1 mV; the rest lies between the strips and the slices. Only the three TopMetal1
+channel pairs join the strips' grid to the TopMetal2 straps over the slices,
+so the far ends of slices 0 and 3 are fed through one channel pair and up to
+1,950 um of TopMetal2 (worst VDD point at the west end of slice 0).
 
-On VDD, shift mode misses the top's share by 0.06 points. The worst drop is at
-the pins of slices 0 and 3, the farthest from the middle taps, at 12.1 mV
-before the factor of 1.25. The three taps on each edge feed the whole block
-through the two outer TopMetal2 straps and the channel pairs, so more taps or
-wider channel pairs would lower it.
-
-The worst drop in a slice is 1.7 mV at 1.25 times functional power, at one
-small group of cells. Its mean over all cells is 0.005%.
+A trial grid with TopMetal2 straps of 24 um, 2 um apart, and strip TopMetal1
+straps of 4.4 um puts the south pair's VDD strap over the south ends of the
+slices' VDD pins as well as over the strip's TopMetal1. On that routed layout
+the top dropped 0.399% (VDD) and 0.735% (VSS) in shift, and 0.301% and 0.349%
+in functional mode at the default activity. The layout was not kept, for
+sign-off misses of its own (the run record ``shift_drop_replica_hold.rst``).
 
 IR maps
 -------
@@ -149,8 +152,8 @@ The check writes one PNG for each level and mode, with a panel for each rail
 that was solved. Each cell pin is drawn at its place on the die in the colour
 of its drop at 1.25 times power, from blue at 0 to red at the worst drop of
 the map, so that a map far below the limit still shows where the drop gathers.
-Pins over the level's limit are magenta. At the top, each slice shows as one point at its middle,
-for the slice's pins as a whole.
+Pins over the level's limit are magenta. At the top, the slices show as their
+loads along each TopMetal1 pin.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +187,11 @@ order) and writes under ``build/analysis/``.
      - setup and hold with the top and the four slices linked flat, each
        level's own parasitics, in every mode at the slow and fast corners
    * - ``hold-area``
-     - cell area of the hold buffers (named ``hold*`` by hold repair) as a
-       share of the standard-cell area, under 10%, at both levels
+     - cell area of the hold cells as a share of the standard-cell area, under
+       10%, at both levels: every cell named ``hold*`` by hold repair and
+       every delay cell (``sg13g2_dly*``), which hold repair also makes of
+       other buffers, less the stagger's delay line (``u_stagger.*``); the
+       share by name alone is reported beside it
    * - ``outline-check``
      - utilization of the slice at the floorplan, 53% within three points,
        and the channels between slices, at most 40 um
@@ -204,8 +210,8 @@ insertion delay as skew.
 What is not covered
 -------------------
 
-At the top a slice is an abstract view, whose supply pins take current but
-have no resistance, and the slice's own run feeds those pins at nominal
-voltage. The current that a slice's TopMetal1 straps carry between the top's
-straps therefore counts in neither level. Dynamic drop and current density are not
+The slice's grid below its TopMetal1 pins counts only in the slice's own
+run; at the top, current spreads between the pins only through the top's
+straps. The top's shares of current along a pin are uniform, not the slice's
+own current map. Dynamic drop and current density are not
 checked.

@@ -3,6 +3,11 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(HOLD_LEVEL)
 set pattern $::env(HOLD_PATTERN)
+# Delay cells count wherever they stand, as only hold repair puts them in,
+# but under names of its own or of the cells that it resized; the stagger's
+# own delay line is left out by name.
+set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : ""}]
+set exclude [expr {[info exists ::env(HOLD_EXCLUDE)] ? $::env(HOLD_EXCLUDE) : ""}]
 set limit $::env(HOLD_LIMIT_PCT)
 
 # Read the technology, cells and macros
@@ -21,6 +26,8 @@ set cell_area 0.0
 set hold_area 0.0
 set cells 0
 set holds 0
+set by_name 0.0
+set by_cell 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
@@ -29,9 +36,18 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   set cell_area [expr {$cell_area + $area}]
   incr cells
-  if {[string match $pattern [$inst getName]]} {
+  set name [$inst getName]
+  set excluded [expr {$exclude ne "" && [string match $exclude $name]}]
+  if {[string match $pattern $name]} {
+    set by_name [expr {$by_name + $area}]
+  }
+  set delay [expr {$delay_cells ne "" && [string match $delay_cells [$master getName]]}]
+  if {!$excluded && ([string match $pattern $name] || $delay)} {
     set hold_area [expr {$hold_area + $area}]
     incr holds
+  }
+  if {$excluded && [string match $pattern $name]} {
+    puts "hold_area: $level: note, $name matches both $pattern and the exclusion $exclude"
   }
 }
 if {$cells == 0} {
@@ -41,12 +57,16 @@ if {$cells == 0} {
 
 # Judge the share
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "hold_area: %s: %d of %d cells match %s, %.0f of %.0f um2, %.2f%% (limit under %g%%)" \
-  $level $holds $cells $pattern $hold_area $cell_area $share $limit]
+puts [format "hold_area: %s: %d of %d cells are hold cells (names %s%s%s), %.0f of %.0f um2, %.2f%% (limit under %g%%); by name alone %.2f%%" \
+  $level $holds $cells $pattern [expr {$delay_cells ne "" ? ", delay cells $delay_cells" : ""}] \
+  [expr {$exclude ne "" ? ", less $exclude" : ""}] $hold_area $cell_area $share $limit [expr {100.0 * $by_name / $cell_area}]]
 set summary [open $::env(HOLD_OUT) w]
 puts $summary "level $level"
 puts $summary "database $::env(HOLD_DB)"
 puts $summary "pattern $pattern"
+puts $summary "delay_cells {$delay_cells}"
+puts $summary "exclude {$exclude}"
+puts $summary [format "name_share_pct %.3f" [expr {100.0 * $by_name / $cell_area}]]
 puts $summary "hold_cells $holds"
 puts $summary [format "hold_area_um2 %.1f" $hold_area]
 puts $summary "cells $cells"

@@ -13,6 +13,7 @@ SUPPLY = 1.2
 SCALE = 1.25
 RAILS = ("VDD", "VSS")
 MODES = ("func", "shift")
+TAP_SIZE = 12.0
 
 
 def read_supply_pins(path):
@@ -62,12 +63,13 @@ def top_taps(die, pins, layer):
             raise ValueError(f"no {layer} pin of {net} in the top's DEF")
         points = []
         for strap in (straps[0], straps[-1]):
-            height = strap[4] - strap[2]
+            # Each tap is a square of TAP_SIZE on the strap's centre line
+            size = min(TAP_SIZE, strap[4] - strap[2])
             for share in (1 / 6, 1 / 2, 5 / 6):
                 x = left + share * (right - left)
                 if not strap[1] <= x <= strap[3]:
                     raise ValueError(f"{net} strap at y {strap[2]:.2f} does not reach x {x:.2f}")
-                points.append((x, (strap[2] + strap[4]) / 2, height))
+                points.append((x, (strap[2] + strap[4]) / 2, size))
         taps[net] = points
     return taps
 

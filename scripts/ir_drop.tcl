@@ -131,9 +131,99 @@ if {$mode eq "func" && $instance_power ne ""} {
   }
 }
 
+# Spread a block's current over its supply pin shapes
+# Given to the block instance, the solver puts the whole current on one node,
+# which all pin shapes join without resistance. Instead each pin shape on the
+# block's top supply layer becomes a wire of its rail, the block's pins leave
+# the rail, and a load every IR_LOAD_PITCH um along each shape takes the
+# block's current in proportion to length. The top's drop is then that of its
+# own grid from the taps to the pins; the block's own run adds the rest.
+proc spread_block_power {slices each} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_layer [[ord::get_db_tech] findLayer [expr {[info exists ::env(IR_BLOCK_PIN_LAYER)] ? $::env(IR_BLOCK_PIN_LAYER) : "TopMetal1"}]]
+  set pitch [expr {round(([info exists ::env(IR_LOAD_PITCH)] ? $::env(IR_LOAD_PITCH) : 10.0) * $dbu)}]
+  set size [$pin_layer getWidth]
+  # Write a load cell for each rail, one pin square on the pin layer, and read it
+  set microns [expr {double($size) / $dbu}]
+  set lef_path $::out/ir_loads.lef
+  set lef [open $lef_path w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+  foreach net {VDD VSS} {
+    puts $lef "MACRO ir_load_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE $microns BY $microns ;"
+    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
+    puts $lef "    PORT\n      LAYER [$pin_layer getName] ;\n        RECT 0 0 $microns $microns ;\n    END\n  END $net"
+    puts $lef "END ir_load_$net"
+  }
+  puts $lef "END LIBRARY"
+  close $lef
+  read_lef -library $lef_path
+  foreach net {VDD VSS} {
+    set load_master($net) [$db findMaster ir_load_$net]
+  }
+  set loads 0
+  foreach slice $slices {
+    set transform [$slice getTransform]
+    foreach net {VDD VSS} {
+      set iterm [$slice findITerm $net]
+      set rail [$block findNet $net]
+      # Collect the pin shapes on the pin layer, in the top's coordinates
+      set shapes {}
+      set length 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $pin_layer} continue
+          set rect [$box getBox]
+          $transform apply $rect
+          lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          set length [expr {$length + max([$rect dx], [$rect dy])}]
+        }
+      }
+      if {$length == 0} {
+        fail "[$slice getName] has no $net pin on [$pin_layer getName]"
+      }
+      # Take the block's pins off the rail, and draw its pin shapes as the rail's wires
+      $iterm disconnect
+      set wire [odb::dbSWire_create $rail ROUTED]
+      # Put loads along each shape, at equal shares of the block's current
+      set points {}
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        odb::dbSBox_create $wire $pin_layer $x1 $y1 $x2 $y2 STRIPE
+        set vertical [expr {($y2 - $y1) >= ($x2 - $x1)}]
+        set span [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
+        set count [expr {max(1, int(round(double($span) / $pitch)))}]
+        for {set i 0} {$i < $count} {incr i} {
+          set along [expr {int(($i + 0.5) * $span / $count)}]
+          if {$vertical} {
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {$y1 + $along}]
+          } else {
+            set x [expr {$x1 + $along}]
+            set y [expr {($y1 + $y2) / 2}]
+          }
+          lappend points [list $x $y [expr {double($span) / $count}]]
+        }
+      }
+      foreach point $points {
+        lassign $point x y share
+        set name ir_load_$loads
+        set load [odb::dbInst_create $block $load_master($net) $name]
+        $load setLocation [expr {$x - $size / 2}] [expr {$y - $size / 2}]
+        $load setPlacementStatus FIRM
+        [$load findITerm $net] connect $rail
+        set_pdnsim_inst_power -inst $name -power [expr {$each * $share / $length}]
+        incr loads
+      }
+    }
+  }
+  puts "ir_drop: $::level $::mode: each block's current spread over $loads loads on its [$pin_layer getName] supply pins"
+}
+
 # Add the slices' power at the top
-# The slice views carry no power, so each slice instance gets the total that
-# the slice's own run found in this mode.
+# The slice views carry no power, so the current that the slice's own run
+# found in this mode goes to each slice's supply pins.
 set block_power 0.0
 set blocks 0
 if {[info exists ::env(IR_BLOCK_POWER)]} {
@@ -141,9 +231,10 @@ if {[info exists ::env(IR_BLOCK_POWER)]} {
   set figures [dict create {*}[read $source]]
   close $source
   set each [dict get $figures total_w]
+  set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(IR_BLOCK_MASTER)} {
-      set_pdnsim_inst_power -inst [$inst getName] -power $each
+      lappend slices $inst
       set block_power [expr {$block_power + $each}]
       incr blocks
     }
@@ -151,6 +242,7 @@ if {[info exists ::env(IR_BLOCK_POWER)]} {
   if {$blocks == 0} {
     fail "no instance of $::env(IR_BLOCK_MASTER) to give its power"
   }
+  spread_block_power $slices $each
 }
 set total [expr {$own_power + $block_power}]
 puts [format "ir_drop: %s %s: power %.2f mW (own cells %.2f mW, %d blocks %.2f mW)" $level $mode \

@@ -86,6 +86,7 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
   source $::env(ROUTED_REPAIR_HOOK)
 }
+
 report_scenes routed
 check_antennas -report_file $out/antenna.rpt
 

@@ -70,3 +70,13 @@ The kept layout is the fourth row, whose timing passes the sign-off command.
 A tree whose south strip is built as a branch of its own and delayed to the
 top's mean, with the slices' clock pins moved later by the same measure on
 routed wires, is the next attempt. The miss stands in the pending list.
+
+Count and trial
+---------------
+
+``hold-area`` now counts every cell named ``hold*`` and every delay cell
+outside the stagger's delay line, and reports the share by name beside it.
+On the kept layout it reads 12.75% (33,392 of 261,851 um2; the 12.4% above
+took the area with fill and taps). A trial that delays each slice's clock pin
+by a delay cell after the tree brought it to 4.27% (3.48% by name); see
+``shift_drop_replica_hold.rst`` for why that layout was not kept.

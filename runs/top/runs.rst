@@ -81,6 +81,15 @@ corner. Areas leave out fillers and the two macros.
      - 0
      - 266,494
      - 23,769 (28,990 with every delay cell)
+   * - 8, trial: slice clock delays, 24 um TopMetal2 straps
+     - sign-off (timing, layout): fails antenna, electrical, clocks
+     - 0.000
+     - 0
+     - 0.015 (sign-off 0.008)
+     - not kept
+     - 0
+     - 244,088
+     - 8,494 (10,424 with every delay cell)
 
 The zero setup WNS from run 3 on is that of the ``scan_in`` lockup latches,
 which borrow time while open. Run 1 used the slice's abstract, whose clock pin
@@ -129,7 +138,12 @@ Stages of the kept run:
      - 269,460
      - not counted
 
+Run 6 was rebuilt unchanged after run 8 (identical DEF); with every delay cell
+outside the stagger its hold cells take 12.75% of the cell area (10.09% by
+name), and its shift drop is 2.272% (VDD) and 1.225% (VSS).
+
 Run records: ``route_congestion.rst``, ``cts_stem.rst``, ``grid_vss.rst``,
-``signoff_timing_layout.rst``, ``signoff_whole.rst``, ``hold_share.rst``, and
+``signoff_timing_layout.rst``, ``signoff_whole.rst``, ``hold_share.rst``,
+``shift_drop_replica_hold.rst``, and
 the summaries ``scan_chains.rst`` and ``stagger_arrivals.rst``.
 ``crs_top.png`` is the routed top with the supply grid hidden.
