@@ -154,11 +154,15 @@ flat-timing-selftest: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef
 	else grep '^flat_timing' $(FLAT_DIR)/selftest/flat.log; echo "flat-timing-selftest: pass, doubled delays were caught"; fi
 
 # Hold buffers
-# Hold repair names the buffers that it adds hold*.
+# Hold repair names the buffers that it adds hold*; on extracted wires it also
+# turns other buffers into delay cells, so every delay cell counts too, less
+# the stagger's delay line.
 HOLD_PATTERN ?= hold*
+HOLD_DELAY_CELLS ?= sg13g2_dly*
+HOLD_EXCLUDE ?= u_stagger.*
 HOLD_LIMIT_PCT ?= 10
 HOLD_DIR := $(ANALYSIS)/hold
-hold_env = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT)
+hold_env = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_EXCLUDE='$(HOLD_EXCLUDE)'
 
 hold-area:
 	@mkdir -p $(HOLD_DIR)
