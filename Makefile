@@ -70,10 +70,12 @@ own-checks: scan-sim stagger-sim xprop-sim bist-sim analysis top-arrivals top-sc
 # Collect the hand-off views of both levels
 HANDOFF := build/handoff
 
-views: slice-gds slice-views top-gds
+views: slice-gds slice-views top-gds flat-timing ir-drop
 	@mkdir -p $(HANDOFF)
 	cp $(SLICE_BUILD)/final/crs_slice.gds $(SLICE_BUILD)/final/crs_slice.v $(SLICE_BUILD)/final/crs_slice.spef $(HANDOFF)/
 	cp $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_*.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/final/crs_top.gds $(TOP_BUILD)/final/crs_top.v $(TOP_BUILD)/final/crs_top.spef $(HANDOFF)/
+	cp $(TOP_BUILD)/final/crs_top.gds $(TOP_BUILD)/final/crs_top.v build/analysis/flat/crs_top.spef $(HANDOFF)/
 	cp constraints/crs_slice.sdc constraints/crs_top.sdc constraints/crs_top_stagger.sdc $(HANDOFF)/
+	for level in crs_slice crs_top; do for mode in func shift; do \
+	  cp build/analysis/ir/$$level/ir_$$mode.png $(HANDOFF)/$${level}_ir_$$mode.png; done; done
 	@echo "views: hand-off in $(HANDOFF)"
