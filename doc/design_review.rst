@@ -8,7 +8,7 @@ output alignment, the bank bandwidth, the SRAM read path at the slow corner,
 the scan chain count, the static IR split or the SRAM hold budget.
 
 Bench runs are named by their test argument (for example ``+test=wrap``).
-Checks marked "not built yet" are later work.
+The other checks are make targets, listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,9 @@ Checks marked "not built yet" are later work.
      - serious
      - The clock controller holds ``clk`` low for at least 40 ns before and
        after every ``scan_en`` change.
-     - Scan shift simulation counting edges per group over shift, capture and
-       shift (not built yet).
+     - Stagger simulation (``stagger-sim``) counting edges per group over
+       shift, capture and shift, at the slow and fast delays; it fails with
+       12 ns of dead time.
    * - R7
      - A positive-level scan-enable latch is opaque while the clock is low, so
        the first capture pulse still sees ``scan_en`` high in the top and
@@ -86,8 +87,8 @@ Checks marked "not built yet" are later work.
      - The top and slices 0 and 1 take ``scan_en`` straight from the port.
        Slices 2 and 3 take it through a negative-level latch, open during the
        dead time.
-     - Scan shift simulation checking ``scan_en`` at each group's first edge,
-       and shift-mode timing at both corners (not built yet).
+     - Stagger simulation checking ``scan_en`` at each group's first edge,
+       and shift-mode timing at both corners in the sign-off runs.
    * - R8
      - Five delay cells give 1.24 to 1.28 ns per step at the fast corner, or
        1.18 ns after derate, below the 1.2 ns separation. Separate lines per
@@ -95,15 +96,16 @@ Checks marked "not built yet" are later work.
      - serious
      - Six cells per step (1.52 ns fast, 3.5 to 3.7 ns slow) on cascaded
        taps.
-     - Routed-arrival measurement at the fast corner (not built yet).
+     - Routed-arrival measurement at the fast corner (``top-arrivals``):
+       1.280 ns at the least.
    * - R9
      - A lockup latch clocked by slice 3, the launching group, opens too late
        for the top's tail flip-flop, and the crossing from the top to slice 0
        fails setup by 0.30 ns at the slow corner.
      - serious
      - Every crossing's latch is clocked by the earlier of its two groups.
-     - Shift-mode timing at slow and fast, per level and flat (not built
-       yet).
+     - Shift-mode timing at slow and fast in the sign-off runs of both
+       levels, and flat (``flat-timing``).
    * - S1
      - A hypothesis that misses its strobe is only dropped at the next strobe.
        The entries behind it in the queue then reach their channels late as
@@ -120,8 +122,9 @@ Checks marked "not built yet" are later work.
      - A negative-level lockup latch on the undelayed clock between each
        ``scan_in`` and its head flip-flop. Scan ports are timed against the
        undelayed clock in shift mode.
-     - Scan shift simulation and shift-mode timing (not built yet). The case
-       is in the test plan.
+     - Scan shift simulation through the routed chains (``scan-sim``) and
+       shift-mode timing. The locked ``scan_*`` limit counts from the top's
+       delayed clock, so its sign-off item stays open.
    * - S3
      - With one generation bit, a drop and a new arrival within the four
        edges of a read flip the bit twice, so a stale word after a flush is
