@@ -179,8 +179,7 @@ module bist_tb;
     code_write(fault_slice, fault_bank, 37, fault_signature);
     fault_armed = 1'b0;
     if (fault_claims != 1) fail($sformatf("%0d macros took the stuck bit", fault_claims));
-    $display("bist: stuck bit %0d at %0d in slice %0d bank %0d (%s)", fault_bit, fault_value, fault_slice, fault_bank,
-             failing_macro);
+    $display("bist: stuck bit %0d at %0d in slice %0d bank %0d", fault_bit, fault_value, fault_slice, fault_bank);
 
     // Run with the stuck bit
     run_bist("stuck bit", MACROS'(1) << (BANKS * fault_slice + fault_bank));
