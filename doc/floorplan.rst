@@ -155,27 +155,20 @@ pins. The top adds three layers.
      - row height
    * - TopMetal1
      - north and south strips
-     - 4.4
+     - 2.2
      - 75.6
    * - TopMetal1
      - one VDD and VSS pair in each channel
      - 8.0
      - slice pitch
    * - TopMetal2
-     - 13 VDD and VSS pairs along the block, over the slices too, 2 um apart
-     - 24.0
-     - 81.81
+     - 13 VDD and VSS pairs along the block, over the slices too
+     - 12.0
+     - 83.32
    * - Metal5
      - over the queue, crossing its Metal4 pins
      - 2.0
      - 12.0
-
-The TopMetal2 straps are 24 um wide with 2 um between them, 61% of the layer
-and under the kit's 70% density limit. No signal uses TopMetal1 or TopMetal2,
-so the width is free: with 12 um straps the far ends of slices 0 and 3 were fed
-through one channel pair and up to 1,950 um of TopMetal2, and the static drop
-in shift was 2.27% on VDD. The south pair's VDD strap now lies over the south
-ends of the slices' VDD pins as well as over the strip's TopMetal1.
 
 TopMetal1 over a slice belongs to the slice, so the script puts a routing
 obstruction on TopMetal1 over each slice before the grid is built, and the
@@ -200,13 +193,13 @@ sources.
    * - VDD
      - TopMetal2
      - 1,309.84, 3,929.52, 6,549.20
-     - 43.78
-     - 1,025.50
+     - 27.78
+     - 1,027.62
    * - VSS
      - TopMetal2
      - 1,309.84, 3,929.52, 6,549.20
-     - 17.78
-     - 999.50
+     - 11.78
+     - 1,011.62
 
 Placement
 ---------

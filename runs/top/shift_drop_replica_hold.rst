@@ -133,41 +133,3 @@ Next
 
 The trial's layout and scripts are kept in ``build/flow_top_trial/``
 (``pdn_trial.tcl``, ``cts_trial.tcl``, ``route_trial.tcl``).
-
-Adoption and ECO
-----------------
-
-The trial's three sign-off misses were mended by a scripted ECO stage on the
-routed layout (``flow/top/eco.tcl``, make target ``top-eco``): two drivers over
-300 fF resized to ``sg13g2_buf_2``, a buffer beside the diode of
-``u_slice0/ring_in_valid`` driving the pin, and the late scan-enable latch hung
-on the clock branch above its two own buffers. Seven nets were routed again,
-with no router or antenna violation. ``--only timing,layout`` on the result
-passed every check but the scan ports' ``sdc`` items. The trial's scripts were
-then taken into the flow, and a rebuild from the floorplan at four threads gave
-the same final DEF, byte for byte, in 4 minutes 17 seconds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before (12 um straps)
-     - After (24 um straps, clock delays, ECO)
-   * - Shift drop at 1.25 x power, VDD / VSS
-     - 2.272 / 1.225%
-     - 0.399 / 0.735%
-   * - Functional drop at 1.25 x power, VDD / VSS
-     - 1.008 / 0.628%
-     - 0.361 / 0.415%
-   * - Hold cells, every delay cell / by name
-     - 12.75 / 10.09%
-     - 4.27 / 3.48%
-   * - Flow setup, func slow (ns)
-     - 0.410
-     - 0.711
-   * - Flow hold, func fast (ns)
-     - 0.107
-     - 0.015
-   * - Stagger separations, fast (ns)
-     - 1.280, 1.649, 1.299, 1.664
-     - 1.511, 1.247, 1.708, 1.509
