@@ -23,6 +23,7 @@ SLICE_LIB ?= $(SLICE_BUILD)/views/crs_slice_slow.lib
 else
 SLICE_LEF ?= $(TOP_BUILD)/abstract/crs_slice.lef
 SLICE_LIB ?= $(TOP_BUILD)/abstract/crs_slice_slow.lib
+SLICE_ABSTRACT := $(TOP_BUILD)/abstract/crs_slice.lef
 endif
 SLICE_GDS ?= $(SLICE_BUILD)/final/crs_slice.gds
 
@@ -71,7 +72,7 @@ $(TOP_BUILD)/abstract/crs_slice.lef $(TOP_BUILD)/abstract/crs_slice_slow.lib &: 
 	done
 
 # Checksum of the slice's views and database, rewritten only when they change
-$(SLICE_SUM): FORCE
+$(SLICE_SUM): FORCE $(SLICE_ABSTRACT)
 	@mkdir -p $(@D)
 	@md5sum $(SLICE_VIEWS) $(SLICE_CHAIN_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
