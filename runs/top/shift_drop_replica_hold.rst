@@ -133,3 +133,46 @@ Next
 
 The trial's layout and scripts are kept in ``build/flow_top_trial/``
 (``pdn_trial.tcl``, ``cts_trial.tcl``, ``route_trial.tcl``).
+
+ECO and gate-level failure
+--------------------------
+
+The trial's three sign-off misses were mended by a scripted ECO on its routed
+layout: two drivers over 300 fF resized to ``sg13g2_buf_2``, a buffer beside
+the diode of ``u_slice0/ring_in_valid`` driving the pin, and the late
+scan-enable latch hung on the clock branch above its own two buffers. Seven
+nets were routed again, with no router or antenna violation, and
+``--only timing,layout`` passed every check but the scan ports' ``sdc`` items.
+Taken into the flow, the scripts rebuilt the same final DEF from the
+floorplan, byte for byte, in 4 minutes 17 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Delivered (12 um straps)
+     - Trial with ECO
+   * - Shift drop at 1.25 x power, VDD / VSS
+     - 2.272 / 1.225%
+     - 0.399 / 0.735%
+   * - Hold cells, every delay cell / by name
+     - 12.75 / 10.09%
+     - 4.27 / 3.48%
+   * - Stagger separations, fast (ns)
+     - 1.280, 1.649, 1.299, 1.664
+     - 1.511, 1.247, 1.708, 1.509
+
+The whole sign-off run of that layout then failed ``gatesim`` on the final
+netlist from one of its three random starts, in every bench run alike:
+
+.. code-block:: text
+
+   FAIL  gatesim  final/test=workload: fails from seed2: BENCH FAIL cycle 26:
+                  edge 25 channel 4: valid 0 data 5a47, expected idle
+
+The synthesized netlist and the other starts passed, and the delivered layout
+passes all of them. The run was stopped, and the delivered top keeps the
+earlier grid and tree until the cause is found. The likely suspects are the
+delay cells now standing between the top's clock tree and the slices' clock
+pins, which a simulation without delays orders after the top's own registers,
+and the ECO's buffer on a slice input; neither was tested alone.
