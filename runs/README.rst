@@ -112,3 +112,22 @@ without fill.
      - 0
      - 269,460
      - ``top/signoff_whole.rst``
+   * - top 5, 24 um TopMetal2 straps, clock delays at the slices, ECO
+     - final, then sign-off
+     - +0.711 (flow)
+     - 0
+     - +0.015 (flow)
+     - 0 in detail
+     - 0
+     - 244,086
+     - ``top/shift_drop_replica_hold.rst`` (failed gate-level runs; not
+       delivered)
+   * - slice 7, whole sign-off with record
+     - sign-off
+     - +0.484
+     - 0
+     - +0.090
+     -
+     - 0
+     - 528,858
+     - ``signoff.csv``: SIGNOFF PASS
