@@ -10,6 +10,14 @@ set reports $results/place
 
 check_setup -verbose > $reports/check_setup_$mode.rpt
 
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+set setup_report [open $reports/check_setup_$mode.rpt]
+set setup_findings [string trim [read $setup_report]]
+close $setup_report
+if {$setup_findings ne ""} {
+  error "timing: $mode: check_setup reports problems, see $reports/check_setup_$mode.rpt"
+}
+
 # Sort the near-failing registers by what their time goes to
 # The tool's own report for this stands in a hook, so the script keeps to OpenROAD's commands.
 set counts {}
