@@ -131,3 +131,12 @@ without fill.
      - 0
      - 528,858
      - ``signoff.csv``: SIGNOFF PASS
+   * - top 6, whole sign-off with record (layout of run 3)
+     - sign-off
+     - 0.000
+     - 0
+     - +0.015
+     -
+     - 0
+     - 269,460
+     - ``signoff.csv``: SIGNOFF OPEN, sdc pending
