@@ -19,3 +19,4 @@ notes are for the chip team. The block is not yet signed off.
    constraints
    floorplan
    power
+   verification
