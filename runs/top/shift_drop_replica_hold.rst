@@ -172,7 +172,20 @@ netlist from one of its three random starts, in every bench run alike:
 
 The synthesized netlist and the other starts passed, and the delivered layout
 passes all of them. The run was stopped, and the delivered top keeps the
-earlier grid and tree until the cause is found. The likely suspects are the
-delay cells now standing between the top's clock tree and the slices' clock
-pins, which a simulation without delays orders after the top's own registers,
-and the ECO's buffer on a slice input; neither was tested alone.
+earlier grid and tree.
+
+A later run of the gate-level check alone on the trial found the cause. The
+flattened netlist that the check simulates has neither the clock tree nor the
+new delay cells nor the ECO's buffer, so the clock ordering is the same as in
+the delivered layout. What differs is the random start: the ECO renumbered the
+top's cells, and from seed 2 the reset pipeline flip-flop of slice 0
+(``g_slice_reset[0].u_reset_pipe.stage[1]``) now starts at 0. Slice 0's reset
+is then low from time zero with no falling edge, and the slice, simulated as
+its RTL, clears a register only on that edge or on a clock edge. A channel's
+output register behind its closed clock gate keeps its random start (5a47) and
+reaches the replica port through the output alignment register. With only that
+start bit set to 1 the same run passes. In silicon the asynchronous reset acts
+on the level, so this is not a fault of the layout, but the check is right that
+a register behind a closed gate can miss a reset that is low from power-up. A
+clock gate held open while its reset is asserted would remove the case; it is
+an RTL change and needs the slice to be built and signed off again.
