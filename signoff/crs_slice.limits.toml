@@ -34,3 +34,8 @@ name = "ring_clk"
 modes = ["func"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# The slice outline fixed at RTL freeze from 53% utilization: 1,933.92 x 805.14 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1558000

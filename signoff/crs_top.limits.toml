@@ -75,7 +75,8 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Scan ports from the tester, timed at shift speed.
+# Scan ports from the tester, timed at shift speed against the clock at the block's pin: the chip's
+# scan registers get the undelayed clock, while the top's own registers shift two stagger steps later.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -83,6 +84,7 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+against = "pin"
 
 # Throughput of the sustained workload: four samples per channel per cycle, no channel starved.
 [[goal]]
@@ -97,3 +99,8 @@ max = 0
 [[goal]]
 figure = "bench_epoch_latency_cycles"
 max = 15
+
+# The outline fixed at RTL freeze from 53% slice utilization: 7,866.72 x 1,045.14 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8223000
