@@ -65,7 +65,7 @@ ci-flow: slice-place slice-equiv slice-equiv-selftest early-slice early-top floo
 # Rebuild every level to GDS and sign it off, with the project's own checks
 signoff: slice-signoff top-signoff own-checks
 
-own-checks: scan-sim stagger-sim xprop-sim bist-sim analysis top-arrivals top-scan-enable
+own-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-sim analysis top-arrivals top-scan-enable
 
 # Collect the hand-off views of both levels
 HANDOFF := build/handoff

@@ -92,8 +92,9 @@ module crs_channel
   logic interpolate_valid;
   logic [15:0] interpolate_data;
 
-  // Gate the clock while idle
-  assign clock_enable = arrival || current_valid || pending_valid || refill_in_flight || prefetch_in_flight || select_valid || interpolate_valid || sample_valid;
+  // Gate the clock while idle, and keep it running while the reset is asserted, so that every register
+  // behind the gate sees a clock edge under reset even when the reset was low from power-up with no edge
+  assign clock_enable = !rst_n || arrival || current_valid || pending_valid || refill_in_flight || prefetch_in_flight || select_valid || interpolate_valid || sample_valid;
 
   crs_clock_gate u_clock_gate (
     .clk(clk),
