@@ -40,7 +40,8 @@ expect_failure = bash -c '{ $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
 	echo "selftest: PASS, the check failed as it must"'
 
 .PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-selftest stagger-sim stagger-sim-selftest \
-	xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-selftest bist-sim bist-sim-selftest sims-clean
+	xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-selftest bist-sim bist-sim-selftest sims-clean \
+	reset-level-sim reset-level-sim-rtl reset-level-sim-netlist reset-level-sim-selftest
 
 scan-sim: scan-sim-slice scan-sim-top
 scan-sim-slice: $(SIMS_BUILD)/slice/scan.passed
@@ -50,6 +51,9 @@ xprop-sim: xprop-sim-rtl xprop-sim-netlist
 xprop-sim-rtl: $(SIMS_BUILD)/xprop/rtl.passed
 xprop-sim-netlist: $(SIMS_BUILD)/xprop/netlist.passed $(SIMS_BUILD)/xprop/layout.passed
 bist-sim: $(SIMS_BUILD)/bist/netlist.passed
+reset-level-sim: reset-level-sim-rtl reset-level-sim-netlist
+reset-level-sim-rtl: $(SIMS_BUILD)/reset_level/rtl.passed
+reset-level-sim-netlist: $(SIMS_BUILD)/reset_level/layout.passed
 
 # Write the netlists of the databases
 $(SLICE_SIM_NETLIST): $(SLICE_SIM_DB) tools/sims/write_netlist.tcl
@@ -164,6 +168,31 @@ bist-sim-selftest: $(RTL_SOURCES) $(BIST_BENCH)
 	sed "s/fail_q <= 1'b1;/fail_q <= 1'b0;/" rtl/crs_bank.sv > $(BIST_MUTANT)
 	@! cmp -s rtl/crs_bank.sv $(BIST_MUTANT) || { echo "selftest: FAIL, the fail flag was not changed"; exit 1; }
 	@$(call expect_failure,$(call bist_run,$(filter-out rtl/crs_bank.sv,$(RTL_SOURCES)) $(BIST_MUTANT)),$(SIMS_BUILD)/bist_selftest/bist.log,bist: FAIL)
+
+# Hold a slice's resets low from power-up with no edge: the clock gates must stay open under reset
+RESET_LEVEL_BENCH := $(SRAM_MODELS) tests/reset/reset_level_tb.sv
+reset_level_run = $(simulate) $(1) $(RESET_LEVEL_BENCH) $(KIT_MODELS) --top reset_level_tb
+
+$(SIMS_BUILD)/reset_level/rtl.passed: $(RTL_SOURCES) $(RESET_LEVEL_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call reset_level_run,$(RTL_SOURCES)),$(@D)/rtl.log)
+	@touch $@
+
+$(SIMS_BUILD)/reset_level/layout.passed: $(SLICE_SIM_NETLIST) $(RESET_LEVEL_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call reset_level_run,rtl/crs_pkg.sv $(SLICE_SIM_NETLIST)),$(@D)/layout.log)
+	@touch $@
+
+# Expect a channel whose clock gate closes under reset, as before the gate was held open, to fail
+RESET_LEVEL_MUTANT := $(SIMS_BUILD)/reset_level_selftest/crs_channel.sv
+
+reset-level-sim-selftest: $(RTL_SOURCES) $(RESET_LEVEL_BENCH)
+	@mkdir -p $(SIMS_BUILD)/reset_level_selftest
+	sed 's/assign clock_enable = !rst_n || /assign clock_enable = /' rtl/crs_channel.sv > $(RESET_LEVEL_MUTANT)
+	@! cmp -s rtl/crs_channel.sv $(RESET_LEVEL_MUTANT) || { echo "selftest: FAIL, the gate enable was not changed"; exit 1; }
+	@$(call expect_failure,$(call reset_level_run,$(filter-out rtl/crs_channel.sv,$(RTL_SOURCES)) $(RESET_LEVEL_MUTANT)),$(SIMS_BUILD)/reset_level_selftest/reset_level.log,reset_level: FAIL)
 
 sims-clean:
 	rm -rf $(SIMS_BUILD)
