@@ -65,15 +65,15 @@ name = ["scan_lockup_in_*"]
 reason = "each scan_in lockup latch is clocked by the undelayed clock, two stagger steps before the top's registers, against which the scan ports are timed"
 
 # Six TopMetal2 taps a rail, three on the strap pair nearest each long edge, at a sixth, a half and
-# five sixths of the die's width (the floorplan document's power grid table).
+# five sixths of the die's width, on the 24 um TopMetal2 straps (the floorplan document's power grid table).
 [power]
 sources.VDD = [
-  ["TopMetal2", 1309.84, 27.78], ["TopMetal2", 3929.52, 27.78], ["TopMetal2", 6549.20, 27.78],
-  ["TopMetal2", 1309.84, 1027.62], ["TopMetal2", 3929.52, 1027.62], ["TopMetal2", 6549.20, 1027.62],
+  ["TopMetal2", 1309.84, 43.78], ["TopMetal2", 3929.52, 43.78], ["TopMetal2", 6549.20, 43.78],
+  ["TopMetal2", 1309.84, 1025.50], ["TopMetal2", 3929.52, 1025.50], ["TopMetal2", 6549.20, 1025.50],
 ]
 sources.VSS = [
-  ["TopMetal2", 1309.84, 11.78], ["TopMetal2", 3929.52, 11.78], ["TopMetal2", 6549.20, 11.78],
-  ["TopMetal2", 1309.84, 1011.62], ["TopMetal2", 3929.52, 1011.62], ["TopMetal2", 6549.20, 1011.62],
+  ["TopMetal2", 1309.84, 17.78], ["TopMetal2", 3929.52, 17.78], ["TopMetal2", 6549.20, 17.78],
+  ["TopMetal2", 1309.84, 999.50], ["TopMetal2", 3929.52, 999.50], ["TopMetal2", 6549.20, 999.50],
 ]
 
 # The delay lines act only in shift, which the functional testbench does not run; the stagger

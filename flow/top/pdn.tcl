@@ -13,10 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Space the TopMetal2 pairs over the height
 # The first pair lies on the south edge and the last on the north edge, where
 # the supply taps land.
+# Straps of 24 um with 2 um between them (61% of TopMetal2, under the kit's
+# 70%; no width limit on the layer) put the south pair's VDD strap over the
+# south ends of the slices' VDD pins as well as over the strip's TopMetal1, so
+# VDD reaches each slice along its whole width and not through the three
+# channel pairs alone. With 12 um straps the shift drop was 2.27% on VDD.
 set core_box [$block getCoreArea]
 set core_height [ord::dbu_to_microns [$core_box dy]]
-set strap_width 12.0
-set strap_gap 4.0
+set strap_width 24.0
+set strap_gap 2.0
 set strap_edge 2.0
 set strap_pairs 13
 set pair_height [expr {2 * $strap_width + $strap_gap}]
@@ -49,7 +54,8 @@ set channel_offset [expr {$channel_middle - $channel_strap_width - $channel_stra
 # Build the core grid
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.2 -spacing 5.8 -pitch 75.6 -offset 13.6
+# Strip straps of 4.4 um carry the strips' own current to their TopMetal2 pairs
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 4.4 -spacing 4.0 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid top_grid -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_gap -pitch $slice_pitch -offset $channel_offset
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset [expr {$strap_edge + $strap_width / 2.0}]
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
