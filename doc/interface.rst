@@ -60,6 +60,52 @@ No port accepts a transfer while the logic behind it is in reset:
 ``load_ready`` is low while the core is in reset, ``epoch_strobe`` is ignored,
 and ring bytes are ignored while the ring is in reset.
 
+Each reset acts on the registers of its own domain as the table below gives.
+The released core reset is the top's ``rst_n`` after its synchronizer, and each
+slice takes it through a two-stage pipeline of its own, so a slice can see its
+reset low from power-up without a falling edge. Every register that the core
+reset clears therefore clears on the level: its flip-flop resets
+asynchronously, and a channel's clock gate is held open while the reset is
+asserted, so the channel's registers also see clock edges under reset. In shift
+and capture (``test_mode`` high) both resets bypass their synchronizers and
+act directly from the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register class
+     - Core reset (``rst_n``)
+     - Ring reset (``ring_rst_n``)
+   * - Top and slice flip-flops on ``clk`` (queue control, dispatcher, load
+       path, epoch pipeline, BIST controller, output alignment, bank
+       arbiters, crossbar, status counters)
+     - Cleared asynchronously; ``replica_valid`` and ``replica_data`` read 0
+     - Kept
+   * - Channel registers, behind each channel's clock gate
+     - Cleared asynchronously; the gate passes the clock while the reset is
+       asserted, so they also clear at the first clock edge under reset
+     - Kept
+   * - Ring node and register flip-flops on ``ring_clk`` (``CONTROL``,
+       ``CHANNEL_ENABLE``, frame position)
+     - Kept
+     - Cleared asynchronously; ``ring_out_valid`` reads 0
+   * - Crossing synchronizers and toggles
+     - Cleared where they are clocked by ``clk``
+     - Cleared where they are clocked by ``ring_clk``
+   * - Reset synchronizer and slice reset pipeline stages
+     - Cleared asynchronously, released one stage a cycle
+     - Ring synchronizer only
+   * - Ring input idle flag (``idle_before`` of each ring node)
+     - No reset, by design: it runs through the reset so that a frame starting
+       in the first cycle after it is taken
+     - No reset
+   * - Code banks and the hypothesis queue SRAM
+     - Contents kept; the queue's pointers are cleared, so it reads empty
+     - Kept
+   * - Clock gate latches and scan lockup latches
+     - No reset; each follows its enable or data while its clock is low
+     - No reset
+
 Epoch port
 ----------
 

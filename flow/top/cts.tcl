@@ -47,6 +47,23 @@ clock_tree_synthesis -max_skew 0.1
 set_mode func
 set_propagated_clock [all_clocks]
 
+# Delay each slice's clock to the south strip's arrival
+# The tree takes a slice's clock pin for a sink and misses most of the slice's
+# inner latency: on the routed layout at the fast corner, slices 1 and 2 (next
+# to the root) landed 0.24 to 0.27 ns and slices 0 and 3 0.03 to 0.07 ns ahead
+# of the output-align flip-flops that take their outputs, and twice that at
+# the slow corner. A delay cell on each slice's leaf net, kept as placed,
+# closes the gap at both corners, so the replica path needs few hold cells.
+set slice_clock_delays {u_slice0 sg13g2_dlygate4sd1_1 u_slice1 sg13g2_dlygate4sd3_1
+  u_slice2 sg13g2_dlygate4sd3_1 u_slice3 sg13g2_dlygate4sd1_1}
+foreach {slice cell} $slice_clock_delays {
+  lassign [[[$block findInst $slice] findITerm clk] getAvgXY] ok x y
+  set location [list [expr {[ord::dbu_to_microns $x] + 6.0}] [expr {[ord::dbu_to_microns $y] + 10.0}]]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $slice/clk] -location $location \
+    -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+  set_dont_touch [get_cells ${slice}_clock_delay*]
+}
+
 # Time the ports against the trees
 set ::clock_tree_built 1
 foreach mode $modes {

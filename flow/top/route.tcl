@@ -19,35 +19,43 @@ proc add_diode {net x y} {
   $diode setPlacementStatus PLACED
   incr diodes
 }
-foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne "crs_slice"} continue
-  set box [$slice getBBox]
-  foreach iterm [$slice getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      # Stand the diode just outside the slice's edge, at the pin
-      lassign [$iterm getAvgXY] ok x y
-      set x [expr {min(max($x, [$box xMin] - 20 * $micron), [$box xMax] + 20 * $micron)}]
-      if {$y >= [$box yMax] - $micron} {
-        set y [expr {[$box yMax] + 5 * $micron}]
-      } elseif {$y <= [$box yMin] + $micron} {
-        set y [expr {[$box yMin] - 8 * $micron}]
-      } elseif {$x <= [$box xMin] + $micron} {
-        set x [expr {[$box xMin] - 16 * $micron}]
-      } else {
-        set x [expr {[$box xMax] + 16 * $micron}]
-      }
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
+proc add_slice_diodes {} {
+  upvar block block micron micron
+  set added 0
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "crs_slice"} continue
+    set box [$slice getBBox]
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        # Stand the diode just outside the slice's edge, at the pin
+        lassign [$iterm getAvgXY] ok x y
+        set x [expr {min(max($x, [$box xMin] - 20 * $micron), [$box xMax] + 20 * $micron)}]
+        if {$y >= [$box yMax] - $micron} {
+          set y [expr {[$box yMax] + 5 * $micron}]
+        } elseif {$y <= [$box yMin] + $micron} {
+          set y [expr {[$box yMin] - 8 * $micron}]
+        } elseif {$x <= [$box xMin] + $micron} {
+          set x [expr {[$box xMin] - 16 * $micron}]
+        } else {
+          set x [expr {[$box xMax] + 16 * $micron}]
+        }
+        uplevel 1 [list add_diode $net $x $y]
+        incr added
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+          lassign [[$load getInst] getLocation] x y
+          uplevel 1 [list add_diode $net $x $y]
+          incr added
+        }
       }
     }
   }
+  return $added
 }
+add_slice_diodes
 puts "route: $diodes antenna diodes at the slices"
 global_connect
 detailed_placement
@@ -87,6 +95,27 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
   source $::env(ROUTED_REPAIR_HOOK)
 }
 
+# Repair antennas at the slices' inputs on the detailed routes
+# The slice's view gives most inputs no gate area, so the checker passed a
+# long Metal4 wire on a slice input that a repair buffer brought there (ratio
+# 284 at sign-off, against 200). Each such input gets a small gate area in this
+# session, and the repair adds bridges or diodes on the routed wires.
+set slice_gate_area 0.02
+foreach master [list [$db findMaster crs_slice]] {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm hasDefaultAntennaModel] && [lindex [lindex [[$mterm getDefaultAntennaModel] getGateArea] 0] 0] ne ""} continue
+    $mterm createDefaultAntennaModel
+    [$mterm getDefaultAntennaModel] addGateAreaEntry $slice_gate_area
+  }
+}
+set violations [check_antennas -report_file $out/antenna_slices.rpt]
+puts "route: $violations antenna violations after the routed repair"
+if {$violations > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+}
 report_scenes routed
 check_antennas -report_file $out/antenna.rpt
 
