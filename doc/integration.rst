@@ -1,20 +1,125 @@
 Integration notes
 =================
 
-Giske-CRS is placed as one hard block of about 7,250 x 910 um between the
+Giske-CRS is delivered as one hard block, ``crs_top``, which contains four
+placements of the hardened slice ``crs_slice``. The block is placed between the
 replay controller to the north and the correlator array to the south. It takes
-its core clock from the chip's clock controller, its epoch strobes from the
-replay controller, code and hypothesis writes from the chip fabric, and
-register access through an 8-bit ring. It drives 128 replica samples per cycle
-into the correlators. The port behaviour is specified in :doc:`interface`.
-These notes give what the chip must provide and what it can rely on.
+the core clock (``clk``) and the ring clock (``ring_clk``) from the chip's
+clock controller, epoch strobes from the replay controller, code and
+hypothesis writes from the chip fabric and register access over an 8-bit ring.
+It drives 128 replica samples per cycle into the correlators. The behaviour of
+the ports is specified in :doc:`interface`.
 
-Clock controller
+Outline and pins
 ----------------
 
-The block has one core clock pin (``clk``) for all three modes and a separate
-ring clock (``ring_clk``, 25 MHz, asynchronous). The clock controller must
-provide the following.
+The outline was frozen at RTL freeze (:doc:`spec`, Frozen outline). The
+recorded sign-off runs of both levels were made on this outline, with a die
+area of 8.22 mm\ :sup:`2` for the top and 1.56 mm\ :sup:`2` for a slice in
+the project's table of sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Block (``crs_top``)
+     - 7,866.72
+     - 1,045.14
+   * - Slice (``crs_slice``), four in one row, slice 0 at the west end
+     - 1,933.92
+     - 805.14
+   * - North strip, with the queue macro in the middle of the north edge
+     - full width
+     - 200
+   * - South strip, with the output alignment registers
+     - full width
+     - about 40
+   * - Channel between two slices
+     - 30.24
+     -
+
+The block uses all routing layers up to TopMetal2, so you cannot route chip
+signals across it. Its 753 signal pins are on Metal4 along the two long edges,
+and its supply pins are the TopMetal2 straps given under Supplies and power.
+The pin placement keeps each group together and in the order below, inside
+the stretch given for it. The exact positions are those of the block's LEF
+view of the release.
+
+North edge, 209 pins, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order
+     - Count
+     - Stretch
+   * - ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``
+     - 9
+     - first 200 um over slice 0
+   * - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 32
+     - 600 um from 400 um into slice 0
+   * - ``scan_in[16]`` to ``[31]``, ``scan_out[16]`` to ``[31]``
+     - 32
+     - 600 um from 400 um into slice 1
+   * - ``epoch_strobe``, ``epoch_tag[0]`` to ``[7]``
+     - 9
+     - 300 to 120 um west of the queue
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``,
+       ``scan_en``
+     - 6
+     - 100 to 20 um west of the queue
+   * - ``load_valid``, ``load_ready``, ``load_addr[0]`` to ``[13]``,
+       ``load_data[0]`` to ``[31]``
+     - 48
+     - 20 to 400 um east of the queue
+   * - ``scan_in[32]`` to ``[47]``, ``scan_out[32]`` to ``[47]``
+     - 32
+     - 600 um over slice 2, from 420 um east of the queue
+   * - ``scan_in[48]`` to ``[63]``, ``scan_out[48]`` to ``[63]``
+     - 32
+     - 600 um from 400 um into slice 3
+   * - ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
+     - 9
+     - last 200 um over slice 3
+
+No pin stands above the queue macro.
+
+South edge, 544 pins, west to east. Each slice's replicas leave below it,
+channel by channel. Channel ``c`` gives ``replica_data[16c]`` to
+``replica_data[16c+15]`` followed by ``replica_valid[c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Channels
+     - Count
+     - Stretch
+   * - 0
+     - 0 to 7
+     - 136
+     - slice 0's width less 20 um at each end
+   * - 1
+     - 8 to 15
+     - 136
+     - slice 1's width less 20 um at each end
+   * - 2
+     - 16 to 23
+     - 136
+     - slice 2's width less 20 um at each end
+   * - 3
+     - 24 to 31
+     - 136
+     - slice 3's width less 20 um at each end
+
+Clocks
+------
+
+The chip's clock controller drives ``clk`` in all three modes and
+``ring_clk`` in functional mode only.
 
 .. list-table::
    :header-rows: 1
@@ -23,222 +128,367 @@ provide the following.
      - ``test_mode``
      - ``scan_en``
      - ``clk``
+     - ``ring_clk``
    * - func
      - 0
      - 0
      - 117.5 MHz (8.511 ns)
+     - 25 MHz (40 ns), asynchronous to ``clk``
    * - shift
      - 1
      - 1
      - 50 MHz (20 ns)
+     - held low
    * - capture
      - 1
      - 0
-     - Broadside pulses at 8.511 ns
+     - broadside pulses 8.511 ns apart
+     - held low
 
-The rules are:
+All port budgets except those of the scan ports count from the mean arrival
+of ``clk`` at the top's registers, and the ring ports from the mean arrival of
+``ring_clk`` there. Your registers on these ports must therefore see their
+clock edge together with the top's registers. Treat the block's clock pins as
+sinks with that arrival as their insertion delay, so that the edge reaches
+the pin early by that amount.
 
-* ``test_mode`` is static. Set it before the first clock edge of a test and
-  hold it until the test ends.
-* Hold ``clk`` low for at least 40 ns (two shift periods) before and after
-  every change of ``scan_en``. Inside the block, ``scan_en`` switches each
-  stagger group between its plain clock and a delayed copy, and at the slow
-  corner a delayed pulse can still be in flight 24.7 ns after the plain edge.
-  A switch during that time drops or adds an edge in some groups.
-* Capture is broadside. Give the launch and capture pulses with ``scan_en``
-  low, at the functional period. The block's timing for ``scan_en`` assumes
-  shift speed only, so launch on the last shift edge is not supported. This is
-  the scheme of "At-speed test design based on on-chip PLL clock", sections 2
-  and 3.
+.. note::
 
-In shift mode the block delays its own groups by up to four steps of about
-1.52 ns (fast) or 3.7 ns (slow). You do not see this at the ports, because the
-scan ports are timed against the undelayed clock at the pin.
+   The mean arrival of ``clk`` and ``ring_clk`` at the top's registers will be
+   given by the release run record, and this page quotes no figure for it
+   before that run exists.
+
+In shift, the scan ports count from ``clk`` at the block's pin, so the
+tester's edge at the pin is the reference and no insertion delay is added.
+Inside the block the shift clock reaches five groups one delay step apart
+(slice 0, slice 1, the top, slice 2, slice 3), which keeps the shift current
+within the tester's limit. The top's registers shift two steps after the
+undelayed clock, about 3.0 ns later at the fast corner and 7.0 to 7.4 ns at
+the slow corner (:doc:`spec`, Stagger). You do not see this at the ports.
+
+Each slice adds its own insertion delay behind its clock pins. The slice's
+Liberty views carry it as its minimum and maximum clock tree path, and the
+top's timing includes it. The figures below are those of a rising edge with
+zero transition at the slice's pin, read from the slice's slow and fast views
+of the present build (``crs_slice_slow.lib``, ``crs_slice_fast.lib``). The
+release will carry its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pin
+     - Slow view (ns)
+     - Fast view (ns)
+   * - ``clk``
+     - 2.60 to 2.79
+     - 1.12 to 1.19
+   * - ``ring_clk``
+     - 1.03 to 1.07
+     - 0.44 to 0.46
+
+Port budgets
+------------
+
+The budgets are the specification's (:doc:`spec`, Partitions and ports). An
+input budget is the time that your logic may take from its clock edge to the
+pin. An output budget is the time that your logic needs from the
+pin to the next edge of its own register. Each budget has a minimum of 0 ns,
+so an input must not change before the reference edge, and an output does
+not change before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Modes
+     - Budget (ns)
+     - Counts from
+   * - ``epoch_strobe``, ``epoch_tag``
+     - in
+     - func, shift, capture
+     - 3.8
+     - ``clk`` at the top's registers
+   * - ``load_valid``, ``load_addr``, ``load_data``
+     - in
+     - func, shift, capture
+     - 4.6
+     - ``clk`` at the top's registers
+   * - ``load_ready``
+     - out
+     - func, shift, capture
+     - 4.6
+     - ``clk`` at the top's registers
+   * - ``replica_data``, ``replica_valid``
+     - out
+     - func, shift, capture
+     - 3.4
+     - ``clk`` at the top's registers
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - func
+     - 20.0
+     - ``ring_clk`` at the top's registers
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - func
+     - 20.0
+     - ``ring_clk`` at the top's registers
+   * - ``scan_in``
+     - in
+     - shift
+     - 8.0
+     - ``clk`` at the block's pin
+   * - ``scan_out``
+     - out
+     - shift
+     - 8.0
+     - ``clk`` at the block's pin
+   * - ``scan_en``
+     - in
+     - shift
+     - 8.0
+     - ``clk`` at the top's registers
+
+The period of ``clk`` is 8.511 ns in func and capture and 20 ns in shift, and
+that of ``ring_clk`` is 40 ns. The scan ports
+are timed against the clock's arrival at a lockup latch on the undelayed clock
+behind each ``scan_in``, which stands for the clock at the pin. ``scan_out``
+leaves the top's tail flip-flops, which shift two steps after the undelayed
+clock, and the 20 ns period less the 8 ns budget covers those steps.
+
+The other ports have no budget. ``test_mode`` is static in all modes and
+``scan_en`` is held low outside shift. The scan ports carry nothing outside
+shift. In shift and capture the tester holds the ring inputs still. Both
+resets are asserted asynchronously, as given under Resets.
+
+Each input is timed as driven by an ``sg13g2_buf_2`` and each output as loaded
+with 20 fF. Give each pin at least that drive and at most that load, or place
+a buffer next to the block.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``ring_rst_n`` for ``ring_clk``. Both are asserted asynchronously and released
-through two-stage synchronizers inside the block, so you can release them at
-any time, in either order. The clock of a domain must run for its release to
-take effect.
+through a two-stage synchronizer inside the block, so you can release them at
+any time and in either order. The domain's clock must run for the release to
+take effect. Either reset can be used alone, with the effects below
+(:doc:`interface`, Clocks and resets).
 
-After ``rst_n`` is seen high, ``load_ready`` rises no earlier than 6 cycles
-later, and the fabric may start transfers in the first cycle in which it is
-high. A reset of one domain alone is allowed. The core reset keeps the code
-banks and the ring registers, and the ring reset leaves running channels and
-the queue alone, as :doc:`interface` states.
+.. list-table::
+   :header-rows: 1
 
-With ``test_mode`` high the resets bypass the synchronizers and come straight
-from the pins, so the tester controls them directly.
+   * - Reset alone
+     - Cleared
+     - Kept
+     - After the release
+   * - ``rst_n``
+     - The hypothesis queue, each pending and current hypothesis, code
+       writes in flight, the status counters, the BIST state and
+       ``BANK_LOADED``. ``replica_valid`` and ``replica_data`` read 0.
+     - The code banks, and the ring registers (``CONTROL.run``,
+       ``CHANNEL_ENABLE``), whose values the core takes again.
+     - ``load_ready`` rises no earlier than 6 cycles after ``rst_n`` is seen
+       high at ``clk``. The fabric can transfer from the first cycle in which
+       it is high.
+   * - ``ring_rst_n``
+     - The ring registers, so ``CONTROL.run`` falls and all channels are
+       enabled. ``ring_out_valid`` reads 0.
+     - Running channels and the queue's entries. The dispatcher stops after
+       the hypothesis that it is sending.
+     - A frame that starts in the first ``ring_clk`` cycle after the
+       synchronizer has released is taken.
 
-A typical start after power-up is:
+While the core is in reset, ``epoch_strobe`` is ignored and a ring frame that
+reaches a core register is lost (a write has no effect, a read returns the
+reset value). While the ring is in reset, ring bytes are ignored, and
+``ring_out_valid`` stays low for the rest of any frame that the reset cut.
+Keep ``ring_in_valid`` low while ``ring_rst_n`` is low and for the two
+``ring_clk`` edges after it rises.
 
-#. Hold both resets low with both clocks running, then release them.
+A start after power-up is as follows:
+
+#. Hold both resets low from power-up, start both clocks, then release the
+   resets.
 #. Wait for ``load_ready``.
-#. Load the codes and push the first hypotheses.
-#. Set ``CONTROL.run`` through the ring.
+#. Run the memory BIST here if you use it, because it clears the banks and
+   the queue.
+#. Load the codes and push the first hypotheses. A hypothesis can follow the
+   code that it uses directly.
+#. Set ``CONTROL.run`` over the ring.
 
-Code-load port
---------------
+In shift and capture (``test_mode`` high) both resets bypass their
+synchronizers and act straight from the pins. Change them only while ``clk``
+is stopped, never between capture pulses.
 
-The load port is a 32-bit valid/ready interface on ``clk``. A transfer happens
-at a rising edge with ``load_valid`` and ``load_ready`` both high.
-``load_ready`` does not depend on ``load_valid`` in the same cycle, so the
-fabric can register it.
+Test
+----
 
-Transfers take effect in the order accepted, with these limits:
+Scan
+~~~~
 
-* A hypothesis push waits inside the block until every earlier code write has
-  been written into its bank. You can therefore push a hypothesis directly
-  after the code that it uses.
-* A code write is not ordered after earlier hypotheses. Before you overwrite a
-  slot, wait until ``STATUS.queue_empty`` is set and the slot's bit in the
-  slice's ``SLOT_BUSY`` is clear. Otherwise the samples of a hypothesis that
-  reads the slot are undefined while their valid bits stay high.
+All flip-flops are scan flip-flops. With ``test_mode`` and ``scan_en`` high
+all clock gates are open, and the SRAM enables are held low while ``scan_en``
+is high. A pattern is applied as follows:
 
-``load_ready`` falls in these cases, and the fabric must hold its transfer
-until it rises again:
+#. Set ``test_mode`` high before the first clock edge of the test and hold it
+   until the test ends. Hold ``ring_clk`` low and the ring inputs still for
+   the whole test.
+#. With ``clk`` stopped low, set ``scan_en`` high.
+#. Shift at 50 MHz. The longest chain has 268 flip-flops, so a load takes 268
+   shift cycles.
+#. Stop ``clk`` low and set ``scan_en`` low.
+#. Give the launch and capture pulses 8.511 ns apart, with ``scan_en`` low.
+#. Stop ``clk`` low, set ``scan_en`` high and shift the response out while the
+   next pattern shifts in.
 
-.. list-table::
-   :header-rows: 1
+``clk`` must stay low for at least 40 ns (two shift periods) before and after
+each change of ``scan_en``. Inside the block ``scan_en`` switches each group
+between its plain clock and its delayed copy, and at the slow corner a delayed
+pulse can still be in flight 24.7 ns after the plain edge (:doc:`spec`,
+Stagger). A switch in that time drops or adds an edge in some groups. Capture
+is broadside only, because ``scan_en`` is timed at shift speed, so launch on
+the last shift edge is not supported.
 
-   * - Cause
-     - ``load_ready`` low until
-   * - Core reset
-     - at least 6 cycles after ``rst_n`` is seen high
-   * - Queue full (256 entries) at a high half
-     - an entry has been popped
-   * - A push waiting for earlier code writes or for a queue pop
-     - the push is written
-   * - BIST requested
-     - the BIST run has ended, or the start is refused
-
-A BIST run takes about 24,000 cycles and clears the queue and all banks, so
-the codes must be loaded again afterwards.
-
-Epoch port
-----------
-
-``epoch_strobe`` is a one-cycle pulse at the start of each replayed block, with
-``epoch_tag[7:0]`` valid in the same cycle. Strobes may come in consecutive
-cycles. A strobe during the core reset is ignored. Hypotheses must reach the
-block early enough to be in their channel's pending register, with a full
-window, before their strobe. One that arrives late is dropped and counted in
-``DROP_LATE`` and costs only its own block.
-
-Replica port
-------------
-
-The replica port has no backpressure. Each bit leaves a register in the
-block's south strip, and the correlators must take the samples in every cycle.
-The samples of one block leave all four slices in the same cycle. Counting the
-edge that samples ``epoch_strobe`` high as edge 1, the first sample of a new
-hypothesis is driven by edge 9, and this latency does not depend on bank
-traffic. While ``replica_valid[c]`` is low, the data bits of channel ``c`` are
-0.
-
-Register ring
--------------
-
-The ring is an 8-bit daisy chain on ``ring_clk`` at 25 MHz. A frame of five
-bytes (a header and four data bytes) passes the top node and then slices 0 to
-3, one cycle each, and leaves ``ring_out`` five cycles after it entered. The
-chip's ring master sends frames on ``ring_in`` and takes them back from
-``ring_out``. Frame format and registers are in :doc:`interface`. In test
-modes the ring runs on ``clk``, and its ports are timed in functional mode
-only.
-
-Pins and edges
---------------
+The chains are given below, from the run record *Scan chains of the top*.
+Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` mod 16 of slice
+``k / 16`` (rounded down) to ``scan_out[k]``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Pins at ``N = 8``, 64 chains
-   * - north
-     - clocks, resets, epoch, code load, ring, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 209
-   * - south
-     - ``replica_data``, ``replica_valid``
-     - 544
+   * - Item
+     - Figure
+   * - Chains at the top
+     - 64
+   * - Chain segments in a slice
+     - 16, of 231 or 232 flip-flops
+   * - Flip-flops in a top chain
+     - 267 (55 chains) or 268 (9 chains)
+   * - Scan flip-flops in all
+     - 17,093
+   * - Lockup latches
+     - 192, one behind each ``scan_in`` and one into and one out of each
+       slice segment
 
-The replica pins run west to east in channel order, with slice 0 at the west
-end, each slice's 136 pins above that slice at about 13 um pitch. The exact pin
-positions are fixed with the outline at RTL freeze. The block uses every
-routing layer up to TopMetal2, so plan no chip signals across it.
+The chains at the top were checked by their structure, and no shift
+simulation through them has been run (the same run record).
 
-Timing budgets
---------------
+Memory BIST
+~~~~~~~~~~~
 
-The specification's budgets count from the edge of ``clk`` at the block's pin.
-An input budget is the time that the chip may take before the pin, and an
-output budget the time that the chip needs after the pin before the next edge.
-The minimum of each budget is 0 ns, so inputs must not change before the clock
-edge at the pin.
+The BIST runs March C- on the sixteen code banks and the queue in functional
+mode, started and read over the ring (:doc:`interface`, Memory BIST). A
+write frame below is given as its five bytes, header first, and a read frame
+as its header, which four bytes of any value follow.
+
+#. Make the server idle. Write ``CONTROL`` with ``run`` clear and ``flush``
+   set (``0x80 0x02 0x00 0x00 0x00``). The current hypotheses end at the next
+   epoch strobe, or at once if you clear the slices' ``CHANNEL_ENABLE`` bits,
+   which you then set again after the run. Read ``STATUS`` (header ``0x01``)
+   until bit 8 (server idle) is set.
+#. Write ``CONTROL`` with ``bist_start`` set and ``run`` clear
+   (``0x80 0x04 0x00 0x00 0x00``). ``load_ready`` falls in the cycle after the
+   request reaches the core.
+#. Read ``STATUS`` until bit 5 (done) or bit 6 (refused) is set. Start reading
+   no earlier than 24 ``ring_clk`` cycles after the start frame, because a
+   write takes up to 12 cycles to reach the core and a read can return a value
+   12 cycles old. A run takes about 24,000 ``clk`` cycles (about 0.2 ms).
+#. If the start was refused, nothing was tested and ``load_ready`` is high
+   again. Make the server idle and start again.
+#. If the run is done, bit 7 (passed) is set when no fail flag is set. Read
+   ``BIST_RESULT`` (header ``0x02``) for the flags.
+#. Load all codes again, because the run leaves the banks and the queue
+   empty and ``BANK_LOADED`` clear.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Modes
-     - Chip's budget
-     - Left inside the block
-   * - ``epoch_*`` (in)
-     - func, shift, capture
-     - 3.8 ns
-     - 4.7 ns of 8.511 ns
-   * - ``load_*`` (in and out)
-     - func, shift, capture
-     - 4.6 ns
-     - 3.9 ns of 8.511 ns
-   * - ``replica_*`` (out)
-     - func, shift, capture
-     - 3.4 ns
-     - 5.1 ns of 8.511 ns
-   * - ``ring_in_*``, ``ring_out_*``
-     - func
-     - 20 ns
-     - 20 ns of 40 ns
-   * - ``scan_*``
-     - shift
-     - 8 ns
-     - 12 ns of 20 ns
+   * - ``BIST_RESULT`` bit
+     - Macro
+   * - ``4s + b`` (0 to 15)
+     - code bank ``b`` of slice ``s``
+   * - 16
+     - hypothesis queue
 
-Each input is timed as driven by an ``sg13g2_buf_2`` and each output as
-loaded with 20 fF. The chip must provide at least that drive and at most that
-load at each pin, or buffer the pin next to the block.
+A set flag means that at least one read of that macro during the run returned
+a word other than the expected one. The flag names the macro, not the address.
+The flags are cleared at the next start. Epoch strobes during the run find no
+pending hypothesis, so ``replica_valid`` stays low.
 
-Supplies
---------
+Supplies and power
+------------------
 
-The block has VDD and VSS. The SRAMs' ``VDDARRAY`` is joined to VDD inside the
-block. Each rail has six TopMetal2 taps, three on the north edge and three on
-the south edge, at one sixth, one half and five sixths of the width (about
-1,208, 3,625 and 6,042 um from the west end). The chip's grid must connect all
-six taps of each rail.
+The block has two supplies, VDD and VSS. The SRAMs' ``VDDARRAY`` is joined to
+VDD inside the block. The supply pins are 13 VDD and VSS pairs of TopMetal2
+straps along the whole block, each strap 24 um wide with 2 um between the two
+of a pair (the top's power grid script). Your grid feeds each rail at six taps
+on the strap pair nearest each long edge, near a sixth, a half and five sixths
+of the width. The coordinates below are the power sources of the top's
+sign-off configuration, measured from the block's south-west corner. Connect
+all six taps of each rail, because the block's drop figures assume current
+enters at each of them.
 
-The specification's static IR limit of 2% per rail, at 1.25 times the higher
-of functional and shift power, applies from the taps into the block. The drop
-in the chip's own grid up to the taps is outside this budget and must be
-budgeted by the chip. Shift power (50% toggle on all scan flip-flops) is
-likely the higher of the two. No power figure exists yet, and the first
-figures will be estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Tap x (um)
+     - Strap centre, south (um)
+     - Strap centre, north (um)
+   * - VDD
+     - TopMetal2
+     - 1,309.84, 3,929.52, 6,549.20
+     - 43.78
+     - 1,025.50
+   * - VSS
+     - TopMetal2
+     - 1,309.84, 3,929.52, 6,549.20
+     - 17.78
+     - 999.50
+
+The specification limits the static drop to 2% per rail at 1.25
+times the higher of functional and shift power (:doc:`spec`, Power grid). Of
+this, 1.2% is the top's grid from the taps to the slices' pins and 0.8% a
+slice's grid from its pins to its cells, so the whole 2% is spent inside the
+block. The block assumes that each tap is at the nominal supply. The drop in
+the chip's grid up to the taps is not part of the block's budget, and you must
+budget it in the chip's own.
+
+The power of each mode is given below, at the typical corner (1.2 V, 25 C).
+The functional figures are the sustained workload's, from the whole sign-off
+run of each level (the project's table of sign-off figures, and the run record
+*Sign-off, whole run of the top* for the slices' share). The shift figures
+are from the project's IR check on the same routed databases, at 0.5
+transitions per shift cycle on all scan flip-flops (:doc:`power`, Results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Block (mW)
+     - Of which slices (mW)
+     - One slice (mW)
+   * - func
+     - 64.7
+     - 45.1
+     - 11.3
+   * - shift
+     - 116.6
+     - 4 x 26.0
+     - 26.0
+
+The runs give no figure for capture. These figures were made on the layout
+with 12 um TopMetal2 straps, and the power and drop of the present grid will
+be given by the release run record.
 
 Open items
 ----------
 
-The block is not signed off. The following are later work, and their results
-may change what is given here:
-
-* ``CHANNELS`` is 8 in this release and may move within 6 to 9 after trial
-  synthesis, which changes the replica width and the pin count.
-* The outline and pin positions are fixed at RTL freeze and are not frozen.
-* The number of scan chains follows the flip-flop count at synthesis (64 at
-  present).
-* Routing, scan stitching, the shift constraints, the IR runs and sign-off
-  have not been run.
+The block is not signed off. Each open item is listed with its figure in
+``signoff/pending``, and the Status section of the README gives the reasons.
+It holds two items at present: the top's static drop in shift (2.272% on VDD
+and 1.225% on VSS against the top's 1.2% share, on the 12 um strap grid) and
+the top's share of hold cells (12.75% of its cell area against under 10%).
