@@ -59,6 +59,16 @@ set slice_width [expr {max($slice_area / $slice_height, $bank_row + 2 * $end_gap
 set sites [expr {int(ceil($slice_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+
+# Keep the outline frozen at RTL freeze
+# Integration reserves 1,933.92 x 805.14 um for each slice (4,001 sites by 209 rows), sized as above from the
+# netlist at the freeze. Later netlists keep that outline, and the size that they alone would ask for is reported.
+set frozen_sites 4001
+set frozen_rows 209
+puts [format "floorplan: the netlist asks for %d sites by %d rows at %.0f%%, the frozen outline has %d by %d" \
+  $sites $rows [expr {100 * $utilization}] $frozen_sites $frozen_rows]
+set core_width [expr {$frozen_sites * $site_width}]
+set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 # Keep the core on the sites' and rows' grid, which the tracks below share.
 set core_right [expr {$core_left + $core_width}]
