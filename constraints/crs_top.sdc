@@ -84,8 +84,14 @@ set replica_outputs [get_ports {replica_data[*] replica_valid[*]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
 # Budgets count from the mean arrival of the core clock at the top's registers.
+# A layout session with every mode loaded names its own register for each mode (core_reference_pin),
+# because the helper then ranks registers over the scenes of all modes.
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival clk]
+if {[info exists ::core_reference_pin($mode)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_arrival [list -clock clk -reference_pin [get_pins $::core_reference_pin($mode)]]
+} else {
+  set core_arrival [at_mean_arrival clk]
+}
 
 # Epoch interface
 set_input_delay {*}$core_arrival -max 3.8 $epoch_inputs

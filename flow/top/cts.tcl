@@ -65,13 +65,7 @@ foreach {slice cell} $slice_clock_delays {
 }
 
 # Time the ports against the trees
-set ::clock_tree_built 1
-foreach mode $modes {
-  set ::SIGNOFF_MODE $mode
-  read_sdc -mode $mode $::env(TOP_SDC)
-}
-unset ::SIGNOFF_MODE
-set_mode func
+time_ports_against_trees
 estimate_parasitics -placement
 report_scenes cts
 

@@ -31,20 +31,73 @@ foreach corner {slow fast} {
 read_db $::env(STAGE_DB)
 
 # Read each mode's constraints and make a scene of each mode and corner
-# Behind the clock tree the port budgets follow the trees' mean arrival.
-set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 set modes {func shift capture}
-foreach mode $modes {
-  set ::SIGNOFF_MODE $mode
-  read_sdc -mode $mode $::env(TOP_SDC)
+proc read_mode_constraints {} {
+  foreach mode $::modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::env(TOP_SDC)
+  }
+  unset ::SIGNOFF_MODE
+  set_mode func
 }
-unset ::SIGNOFF_MODE
+set ::clock_tree_built 0
+read_mode_constraints
 foreach mode $modes {
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner)
   }
 }
 set_mode func
+
+# Name each mode's reference register for the port budgets
+# Behind the tree the budgets count from the register nearest the mean arrival of clk. With every mode
+# loaded, the sign-off's helper ranks registers over the scenes of all modes, and it named a ring
+# flip-flop that clk reaches only in the test modes: the functional budgets then counted from the
+# clock's edge, 2 to 4 ns early, and hold repair padded every input. Each mode takes the register
+# nearest the mean over its own two scenes instead, as the sign-off finds it with one mode loaded.
+proc name_core_references {} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell is_macro]} continue
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+      set times {}
+      foreach corner {slow fast} {
+        with_output_to_variable text [list report_arrival -scene ${mode}_$corner -digits 6 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          lappend times [expr {($early + $late) / 2}]
+        }
+      }
+      if {[llength $times] == 2} { dict set arrivals [get_full_name $pin] $times }
+    }
+    if {![dict size $arrivals]} { error "scenes: clk reaches no register in mode $mode" }
+    set means {}
+    foreach corner {0 1} {
+      lappend means [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] { lindex $times $corner }]] / [dict size $arrivals]}]
+    }
+    set ranked [lmap {pin times} $arrivals {
+      list [expr {max(abs([lindex $times 0] - [lindex $means 0]), abs([lindex $times 1] - [lindex $means 1]))}] $pin
+    }]
+    set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    set ::core_reference_pin($mode) [lindex $best 1]
+    puts [format "scenes: %s budgets count from %s, %.3f ns from the mean (slow %.3f, fast %.3f ns)" $mode \
+      [lindex $best 1] [lindex $best 0] {*}$means]
+  }
+  set_mode func
+}
+
+# Time the ports against the trees once they are built
+proc time_ports_against_trees {} {
+  set ::clock_tree_built 1
+  name_core_references
+  read_mode_constraints
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  time_ports_against_trees
+}
 
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
