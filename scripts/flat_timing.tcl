@@ -155,6 +155,13 @@ puts $summary [format "setup_tns_ns %.3f" $setup_tns]
 puts $summary [format "hold_wns_ns %.3f" $hold_wns]
 puts $summary [format "hold_tns_ns %.3f" $hold_tns]
 close $summary
+
+# Write the slack across the slice boundary, against which the slices' views are checked
+if {[info exists ::env(FLAT_POINTS)]} {
+  source $::env(FLAT_POINTS)
+  write_boundary_points $prefix.points
+}
+
 puts [format "flat_timing: %s %s (%s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" \
   $mode $corner $parasitics $setup_wns $setup_tns $hold_wns $hold_tns]
 if {$setup_wns < 0.0 || $hold_wns < 0.0} {
