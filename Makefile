@@ -16,8 +16,10 @@ include tools/top.mk
 -include tools/equiv.mk
 include tools/sims.mk
 include tools/analysis.mk
+include tools/views.mk
 
-.PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views
+.PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
+	views-commit
 
 # Run the checks that every change must pass
 test: model-test bench-top bench-slice
@@ -70,14 +72,34 @@ own-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-sim analysis top
 # Collect the hand-off views of both levels
 HANDOFF := build/handoff
 
-views: slice-gds slice-views top-gds flat-timing
+views: slice-gds slice-views top-gds views-top views-sdc
 	@mkdir -p $(HANDOFF)
 	@# Draw the IR maps; a drop over its limit is reported here, and the maps are handed over all the same
 	-$(MAKE) ir-drop
-	cp $(SLICE_BUILD)/final/crs_slice.gds $(SLICE_BUILD)/final/crs_slice.v $(SLICE_BUILD)/final/crs_slice.spef $(HANDOFF)/
+	cp $(SLICE_BUILD)/final/crs_slice.gds $(SLICE_BUILD)/final/crs_slice.v $(HANDOFF)/
 	cp $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_*.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/final/crs_top.gds $(TOP_BUILD)/final/crs_top.v build/analysis/flat/crs_top.spef $(HANDOFF)/
-	cp constraints/crs_slice.sdc constraints/crs_top.sdc constraints/crs_top_stagger.sdc $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/crs_slice_$(corner).spef) $(HANDOFF)/
+	cp $(TOP_BUILD)/final/crs_top.gds $(TOP_BUILD)/final/crs_top.v $(HANDOFF)/
+	cp $(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_spefs) $(HANDOFF)/
+	cp $(view_top_sdcs) $(view_slice_sdcs) $(HANDOFF)/
 	for level in crs_slice crs_top; do for mode in func shift; do \
 	  cp build/analysis/ir/$$level/ir_$$mode.png $(HANDOFF)/$${level}_ir_$$mode.png; done; done
 	@echo "views: hand-off in $(HANDOFF)"
+
+# Copy the small views into views/, where the sign-off holds them to the build
+# Netlists over 5 MB stay in the build; the slice's is one of them.
+VIEWS_COMMITTED := $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_slow.lib \
+	$(SLICE_BUILD)/views/crs_slice_typ.lib $(SLICE_BUILD)/views/crs_slice_fast.lib $(view_slice_sdcs) \
+	$(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_sdcs) $(TOP_BUILD)/final/crs_top.v
+VIEWS_LARGEST := 5000000
+
+views-commit:
+	@for view in $(VIEWS_COMMITTED); do \
+	  test -f $$view || { echo "views-commit: $$view is missing; build it with make views"; exit 1; }; \
+	  size=$$(stat -c %s $$view); \
+	  [ $$size -le $(VIEWS_LARGEST) ] || { echo "views-commit: $$view has $$size bytes, over $(VIEWS_LARGEST)"; exit 1; }; \
+	done
+	@for view in $(VIEWS_COMMITTED); do \
+	  case $$(basename $$view) in crs_slice*) level=crs_slice;; *) level=crs_top;; esac; \
+	  mkdir -p views/$$level; cp $$view views/$$level/; echo "views-commit: views/$$level/$$(basename $$view)"; \
+	done
