@@ -117,7 +117,8 @@ flat_libs_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # delay as skew.
 tree_stages := cts grt route final
 FLAT_PROPAGATE := $(if $(and $(filter $(ANALYSIS_SLICE_STAGE),$(tree_stages)),$(filter $(ANALYSIS_TOP_STAGE),$(tree_stages))),1,0)
-flat_env = FLAT_DIR=$(FLAT_DIR) FLAT_INSTANCES="$(ANALYSIS_SLICE_INSTANCES)" FLAT_REPORTS=$(FLAT_DIR) FLAT_SDC=constraints/crs_top.sdc \
+FLAT_SDC ?= $(or $(TOP_SDC),constraints/crs_top.sdc)
+flat_env = FLAT_DIR=$(FLAT_DIR) FLAT_INSTANCES="$(ANALYSIS_SLICE_INSTANCES)" FLAT_REPORTS=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) \
 	FLAT_PROPAGATE=$(FLAT_PROPAGATE)
 
 $(FLAT_DIR)/crs_slice.spef: $(ANALYSIS_SLICE_ODB) scripts/flat_parasitics.tcl
