@@ -146,3 +146,32 @@ scheme = "qualified"
 from = ["u_ring.u_status.snapshot"]
 to = ["u_ring.u_status.status_q"]
 reason = "the status snapshot is held from the answer until the next request has crossed; the ring loads status_q only when the synchronized answer equals its request"
+
+# Hand-off views kept in views/, as make views-commit copies them from the build
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice.lef"
+built = "build/flow_slice/views/crs_slice.lef"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_slow.lib"
+built = "build/flow_slice/views/crs_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_typ.lib"
+built = "build/flow_slice/views/crs_slice_typ.lib"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_fast.lib"
+built = "build/flow_slice/views/crs_slice_fast.lib"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_func.sdc"
+built = "build/views/crs_slice/crs_slice_func.sdc"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_shift.sdc"
+built = "build/views/crs_slice/crs_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/crs_slice/crs_slice_capture.sdc"
+built = "build/views/crs_slice/crs_slice_capture.sdc"

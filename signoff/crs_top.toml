@@ -147,3 +147,36 @@ reason = "the ring is idle in the test modes, and the tester holds its inputs st
 # decks run of their own, as at a release of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# Hand-off views kept in views/, as make views-commit copies them from the build
+[[rebuilt]]
+committed = "views/crs_top/crs_top.lef"
+built = "build/views/crs_top/crs_top.lef"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_slow.lib"
+built = "build/views/crs_top/crs_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_typ.lib"
+built = "build/views/crs_top/crs_top_typ.lib"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_fast.lib"
+built = "build/views/crs_top/crs_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_func.sdc"
+built = "build/views/crs_top/crs_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_shift.sdc"
+built = "build/views/crs_top/crs_top_shift.sdc"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top_capture.sdc"
+built = "build/views/crs_top/crs_top_capture.sdc"
+
+[[rebuilt]]
+committed = "views/crs_top/crs_top.v"
+built = "build/flow_top/final/crs_top.v"
