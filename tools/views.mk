@@ -33,12 +33,12 @@ view_top_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_BUILD) SLICE_LEF=$
 	SLICE_LIB=$(VIEW_SLICE_LIB) STAGE_DB=$(VIEW_TOP_DB) TOP_SDC=$(TOP_SDC)
 view_slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) VIEWS_DIR=$(VIEWS_BUILD)
 
-.PHONY: views-top views-sdc views-check views-pins views-pins-slice views-pins-top views-pins-selftest \
+.PHONY: views-top views-sdc views-check views-pins views-pins-slice views-pins-top views-pins-selftest views-read views-read-selftest \
 	views-pins-slice-selftest views-pins-top-selftest views-timing views-timing-selftest
 
 views-top: $(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_spefs)
 views-sdc: $(view_top_sdcs) $(view_slice_sdcs)
-views-check: views-pins views-pins-selftest views-timing views-timing-selftest
+views-check: views-pins views-pins-selftest views-timing views-timing-selftest views-read views-read-selftest
 
 # Top abstract, timing view and parasitics, one corner a session
 $(view_top_libs): $(VIEW_TOP)/crs_top_%.lib: $(VIEW_TOP_DB) $(TOP_SDC_FILES) flow/top/views.tcl
@@ -130,3 +130,40 @@ views-timing-selftest: $(view_top_spefs) $(view_top_sdcs)
 	tail -4 $(VIEW_TIMING)/selftest/compare.log; \
 	if [ $$status = 1 ]; then echo "views-timing-selftest: pass, the slow view at the fast corner was caught"; \
 	else echo "views-timing-selftest: FAIL, the slow view at the fast corner gave exit $$status"; exit 1; fi
+
+# The same views read by OpenROAD, as at the chip
+# Its delay calculation is not the flow's, so its slack is recorded beside the flow's and not held to flat timing.
+VIEW_READ := $(VIEWS_BUILD)/read
+OPENROAD ?= openroad -threads 4 -no_splash -exit
+view_read = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SLICE_LEF=$(VIEW_SLICE_LEF) VIEW_NETLIST=$(TOP_BUILD)/final/crs_top.v \
+	VIEW_MODE=func VIEW_SDC=$(VIEW_TOP)/crs_top_func.sdc $(OPENROAD)
+
+views-read: $(view_top_spefs) $(view_top_sdcs)
+	@mkdir -p $(VIEW_READ)
+	rm -f $(VIEW_READ)/*.points
+	@for corner in $(VIEW_TIMING_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_REPORTS=$(VIEW_READ) VIEW_SPEF=$(VIEW_TOP)/crs_top_$$corner.spef \
+	    VIEW_SLICE_LIB=$(SLICE_BUILD)/views/crs_slice_$$corner.lib \
+	    $(view_read) -log $(VIEW_READ)/views_func_$$corner.log flow/top/views_timing.tcl > /dev/null \
+	    || { echo "views-read: func $$corner: FAIL, see $(VIEW_READ)/views_func_$$corner.log"; exit 1; }; \
+	  grep '^views_timing' $(VIEW_READ)/views_func_$$corner.log; \
+	done
+	@for corner in $(VIEW_TIMING_CORNERS); do \
+	  test -f $(VIEW_TIMING)/views_func_$$corner.points || { echo "views-read: run views-timing first"; exit 1; }; \
+	done
+	@for corner in $(VIEW_TIMING_CORNERS); do \
+	  echo "views-read: func $$corner, OpenROAD against the flow's timer"; \
+	  paste $(VIEW_READ)/views_func_$$corner.points $(VIEW_TIMING)/views_func_$$corner.points \
+	    | awk '{ printf "  %-22s setup %8s %8s  hold %8s %8s\n", $$1, $$3, $$8, $$5, $$10 }'; \
+	done | tee $(VIEW_READ)/read.txt
+
+# Read a slice view cut in half, which must fail
+views-read-selftest: $(view_top_spefs) $(view_top_sdcs)
+	@mkdir -p $(VIEW_READ)/selftest
+	head -c $$(( $$(stat -c %s $(SLICE_BUILD)/views/crs_slice_slow.lib) / 2 )) $(SLICE_BUILD)/views/crs_slice_slow.lib \
+	  > $(VIEW_READ)/selftest/crs_slice_slow.lib
+	@if VIEW_CORNER=slow VIEW_REPORTS=$(VIEW_READ)/selftest VIEW_SPEF=$(VIEW_TOP)/crs_top_slow.spef \
+	  VIEW_SLICE_LIB=$(VIEW_READ)/selftest/crs_slice_slow.lib \
+	  $(view_read) -log $(VIEW_READ)/selftest/views_func_slow.log flow/top/views_timing.tcl > /dev/null 2>&1; then \
+	  echo "views-read-selftest: FAIL, the cut view was read"; exit 1; \
+	else echo "views-read-selftest: pass, the cut view was refused"; fi
