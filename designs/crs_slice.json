@@ -73,7 +73,8 @@
       "+test=bist_pass",
       "+test=bist_fail",
       "+test=bist_traffic",
-      "+test=ring_load"
+      "+test=ring_load",
+      "+test=flush_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,6 +14,7 @@ module crs_top_tb;
   localparam int BLOCK = 288;
   localparam int RING_LANDING = 12;
   localparam int BIST_MIN_CYCLES = 23040;
+  localparam real RING_PERIOD = 40.0;
 
   // fail flags of the two faulty BIST runs, which together cover every macro
   localparam logic [16:0] FAULT_SET_A = 17'h1_9669;
@@ -33,8 +34,8 @@ module crs_top_tb;
   string test_name = "workload";
   int seed = 1;
   int watchdog_cycles = 200000;
-  string run_names [11] = '{"workload", "reset_core", "reset_ring", "wrap", "swap", "order", "late", "bist_pass",
-                            "bist_fail", "bist_traffic", "ring_load"};
+  string run_names [12] = '{"workload", "reset_core", "reset_ring", "wrap", "swap", "order", "late", "bist_pass",
+                            "bist_fail", "bist_traffic", "ring_load", "flush_commit"};
 
   // ports
   logic clk = 1'b0;
@@ -90,12 +91,14 @@ module crs_top_tb;
   // The ring clock starts off phase so that its edges drift across the core clock.
   initial begin
     #7.3;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
   // bench state
   int errors = 0;
   int edge_count = 0;
+  realtime rise_time = 0.0;
+  realtime rise_period = 0.0;
   int ring_edge = 0;
   bit checks_on = 1'b0;
   bit ring_checks_on = 1'b0;
@@ -628,6 +631,8 @@ module crs_top_tb;
   always @(posedge clk) begin
     bit starved;
     edge_count++;
+    rise_period = $realtime - rise_time;
+    rise_time = $realtime;
     if (rst_n && !core_reset_seen) begin
       core_reset_seen = 1'b1;
       rst_high_edge = edge_count;
@@ -913,9 +918,7 @@ module crs_top_tb;
     run_edge = edge_count;
   endtask
 
-  task automatic flush();
-    dispatch(1'b0, edge_count, 8'h00);
-    ring_write(RING_NODE_TOP, REG_CONTROL, {28'b0, 3'b001, model_run});
+  function automatic void flush_model();
     queue_entry.delete();
     queue_accept.delete();
     queue_id.delete();
@@ -923,6 +926,12 @@ module crs_top_tb;
       pend_valid[c] = 1'b0;
       release_edge[c] = edge_count;
     end
+  endfunction
+
+  task automatic flush();
+    dispatch(1'b0, edge_count, 8'h00);
+    ring_write(RING_NODE_TOP, REG_CONTROL, {28'b0, 3'b001, model_run});
+    flush_model();
   endtask
 
   task automatic clear_counters();
@@ -2127,6 +2136,150 @@ module crs_top_tb;
     check_all();
   endtask
 
+  // flush and commit in one cycle
+  // The flush request rises on the seventh ring edge after the launch edge, the flush acts at the channels on the
+  // seventh core edge after that ring edge, and a strobe acts there on the fourth edge after the one that samples it.
+  // A strobe sampled MEET_EDGES core edges after the request's ring edge therefore meets the flush. The specification
+  // bounds these depths but does not fix them, so a change to the ring node, the command crossing, the dispatcher or
+  // the slice registers moves the meeting edge, and these values must follow it.
+  localparam int REQUEST_RING_EDGES = 7;
+  localparam int MEET_EDGES = 3;
+  localparam int LAUNCH_QUARTERS = 4;
+  localparam int FIRST_OFFSET = -2;
+  localparam int LAST_OFFSET = 2;
+
+  // race a flush against the strobe that judges the pending hypotheses
+  // Every channel runs a current hypothesis, which the strobe ends in every phase, and holds a pending one that the
+  // strobe would swap in, drop as late or keep. Over any four phases in a row each channel takes the swap role twice
+  // and the other two once.
+  int pending_ahead [4] = '{2, 1, 3, 2};
+
+  function automatic int flush_role(int phase, int slice, int channel);
+    return (phase + slice + channel) % 4;
+  endfunction
+
+  task automatic flush_at_commit(int phase, int quarter, int offset, int tag, output bit swapped);
+    int request_edge;
+    int request_after;
+    int strobe_edge;
+    int seen;
+    int swaps;
+    int ahead_tags;
+    real periods;
+    real whole;
+    string outcome;
+
+    // run a current hypothesis on each channel
+    for (int channel = 0; channel < N; channel++) begin
+      for (int s = 0; s < SLICES; s++) push_drawn(s, channel, tag, 1, 2, 1'b1);
+    end
+    wait_loads();
+    settle();
+    strobe(tag);
+
+    // hold the pending hypotheses until their windows are full
+    swaps = 0;
+    for (int channel = 0; channel < N; channel++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ahead_tags = pending_ahead[flush_role(phase, s, channel)];
+        push_drawn(s, channel, tag + ahead_tags, 1, 2, 1'b1);
+        if (ahead_tags == 2) swaps++;
+      end
+    end
+    wait_loads();
+    settle();
+
+    // pick a launch edge that puts the request in the wanted quarter of a core period
+    forever begin
+      @(negedge ring_clk);
+      periods = ($realtime + (REQUEST_RING_EDGES - 0.5) * RING_PERIOD - rise_time) / rise_period;
+      whole = $floor(periods);
+      if (int'($floor((periods - whole) * LAUNCH_QUARTERS)) == quarter) break;
+    end
+    request_edge = ring_edge + REQUEST_RING_EDGES;
+    request_after = edge_count + int'(whole);
+    strobe_edge = request_after + MEET_EDGES + offset;
+
+    // launch the flush and strobe at the planned edge
+    seen = 0;
+    fork
+      begin
+        logic [31:0] echo;
+        ring_transfer({1'b1, 3'(RING_NODE_TOP), 4'(REG_CONTROL)}, {28'b0, 3'b001, model_run}, 5, echo);
+        if (echo != {28'b0, 3'b001, model_run}) fail($sformatf("flush write returned data %h", echo));
+      end
+      begin
+        wait (ring_edge == request_edge);
+        if (edge_count != request_after) begin
+          fail($sformatf("bench: flush request rose after core edge %0d, planned after %0d", edge_count,
+                         request_after));
+        end
+      end
+      begin
+        wait (edge_count >= strobe_edge - 1);
+        if (edge_count != strobe_edge - 1) fail($sformatf("bench: strobe for edge %0d planned too late", strobe_edge));
+        if (offset >= 0) flush_model();
+        strobe(tag + 2);
+        if (offset < 0) flush_model();
+        cycles(FIRST_SAMPLE + 2);
+        for (int c = 0; c < TOTAL; c++) begin
+          if (pending_ahead[flush_role(phase, c / N, c % N)] == 2) seen += int'(replica_valid[c]);
+        end
+      end
+    join
+    swapped = seen == swaps;
+    if (seen != 0 && seen != swaps) fail($sformatf("%0d of %0d pending hypotheses swapped in", seen, swaps));
+    outcome = swapped ? "swapped in" : "dropped";
+    $display("bench: flush phase %0d, request in quarter %0d past edge %0d, strobe %0d edges from the meeting edge: %s",
+             phase, quarter, request_after, offset, outcome);
+
+    // end the phase and read the drop counters
+    ring_cycles(RING_LANDING);
+    cycles(40);
+    strobe(tag + 3);
+    cycles(2 * FIRST_SAMPLE + 4);
+    quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(s + 1, REG_DROP_NOT_FULL, drop_not_full[s], 32'hFFFF_FFFF, "DROP_NOT_FULL");
+      expect_register(s + 1, REG_DROP_LATE, drop_late[s], 32'hFFFF_FFFF, "DROP_LATE");
+    end
+  endtask
+
+  // sweep the strobe across the flush
+  task automatic test_flush_commit();
+    bit swapped [LAST_OFFSET - FIRST_OFFSET + 1][LAUNCH_QUARTERS];
+    bit phase_swapped;
+    int tag;
+    int phase;
+    int met;
+    start(1'b1);
+    for (int s = 0; s < SLICES; s++) load_code(s, 1, 2, 1'b1, 1500 + s);
+    wait_loads();
+
+    // step the strobe by core edges and the launch by quarters of a core period
+    tag = 120;
+    phase = 0;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      for (int quarter = 0; quarter < LAUNCH_QUARTERS; quarter++) begin
+        flush_at_commit(phase, quarter, offset, tag, phase_swapped);
+        swapped[offset - FIRST_OFFSET][quarter] = phase_swapped;
+        tag = (tag + 4) % 256;
+        phase++;
+      end
+    end
+
+    // confirm at the ports that flush and commit met
+    // A quarter counts when the commit one edge before the meeting edge swapped and the one at it did not, so the
+    // flush reached the channels exactly with the later commit.
+    met = 0;
+    for (int quarter = 0; quarter < LAUNCH_QUARTERS; quarter++) begin
+      if (swapped[-1 - FIRST_OFFSET][quarter] && !swapped[-FIRST_OFFSET][quarter]) met++;
+    end
+    $display("bench: flush and commit met in one cycle in %0d of %0d launch quarters", met, LAUNCH_QUARTERS);
+    if (met == 0) fail("no launch quarter showed the flush reaching the channels with a commit");
+    check_all();
+  endtask
+
   // main
   // Each run has its own process, which keeps the generated code of every run apart.
   bit test_chosen = 1'b0;
@@ -2241,6 +2394,14 @@ module crs_top_tb;
     wait (test_chosen);
     if (test_name == "ring_load") begin
       test_ring_load();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "flush_commit") begin
+      test_flush_commit();
       test_done = 1'b1;
     end
   end
