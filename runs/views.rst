@@ -1,0 +1,242 @@
+Hand-off views of the slice and the top
+=======================================
+
+The views were built from the routed slice and the routed top in the build:
+the slice's final database with its own views (``make slice-views``), and the
+top's final database, netlist and GDS, which the top's flow wrote with the
+constraints as committed in ``cf607f3``. The work tree held later, uncommitted
+edits to the top's shift-mode scan ports when the views were made. So the
+top's views were written from a copy of ``constraints/crs_top.sdc`` and
+``constraints/crs_top_stagger.sdc`` as committed, taken with ``git show
+cf607f3:FILE`` into ``build/views/sources/``, and every top command below
+ran with ``TOP_SDC=build/views/sources/crs_top.sdc``. The slice's constraints
+had no edits.
+
+Built
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slice
+     - Top
+     - Made by
+   * - LEF
+     - ``crs_slice.lef``, 348 pins
+     - ``crs_top.lef``, 755 pins
+     - slice flow; ``make views-top``
+   * - Liberty, slow, typical, fast
+     - ``crs_slice_{slow,typ,fast}.lib``, with ``test_mode`` free
+     - ``crs_top_{slow,typ,fast}.lib``, functional mode
+     - slice flow; ``make views-top``
+   * - SPEF, slow, typical, fast
+     - ``crs_slice_{slow,typ,fast}.spef``
+     - ``crs_top_{slow,typ,fast}.spef``
+     - slice flow; ``make views-top``
+   * - SDC, func, shift, capture
+     - ``crs_slice_{func,shift,capture}.sdc``
+     - ``crs_top_{func,shift,capture}.sdc``
+     - ``make views-sdc``
+   * - Netlist
+     - ``crs_slice.v``, 6.6 MB, not committed
+     - ``crs_top.v``, 5.09 MB (4.86 MiB)
+     - flows' final stages
+
+``make views-commit`` copied the LEF, Liberty and SDC views and the top's
+netlist into ``views/``. A second run of the top's slow session and of all
+three SDC sessions wrote files equal byte for byte to the committed ones. The
+three SPEF files of a level come from the same nominal extraction, since the
+platform's rules file holds one model; they differ only in the last digits
+of a few values.
+
+LEF pins against the GDS
+------------------------
+
+``make views-pins`` looked up every pin rectangle of each LEF on the same
+layer and at the same place among the GDS's pin shapes (datatype 2 on each
+metal, from the platform's ``sg13g2.map``), and each pin's name among the
+labels (datatype 25) on its shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Rectangles found
+     - Pins labelled
+     - Extra GDS shapes or labels
+   * - ``crs_slice``
+     - 348
+     - 422 of 422
+     - 348 of 348
+     - 0
+   * - ``crs_top``
+     - 755
+     - 779 of 779
+     - 755 of 755
+     - 0
+
+``make views-pins-selftest`` moved the first pin rectangle of each LEF by
+0.48 um in a copy, onto the neighbouring track, and the check failed on it:
+
+.. code-block:: text
+
+   check_lef_pins: crs_top: 778 of 779 pin rectangles at the same place and layer, 754 of 755 pins labelled, 1 extra shapes, 0 extra labels
+     FAIL: clk: no GDS pin shape at Metal4 (3443.42, 1044.42, 3443.62, 1045.14)
+     FAIL: clk: no label on its pin shapes
+     FAIL: 1 GDS pin shapes are no LEF pin's
+   check_lef_pins: self-test pass, the moved pin was caught
+
+Top timed from the slices' views
+--------------------------------
+
+``make views-timing TOP_SDC=build/views/sources/crs_top.sdc`` timed the
+top's final netlist with the four slices as ``crs_slice`` Liberty cells, from
+the top's per-mode SDC and per-corner SPEF, in every mode at the slow and
+fast corners. It ran the project's flat timing in ``build/views/analysis/``
+with the same constraints, the slices linked flat with their own parasitics,
+and compared the two in ``build/views/timing/compare.txt``. Both ran in the
+flow's timer. A path that stays inside one slice is hidden by the views, so
+the worst slack of the flat run is taken over the top's own endpoints and the
+slices' inputs; here it equals the flat run's overall worst in every mode.
+
+The bound is 0.17 ns, 2% of the 8.511 ns core period, in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views (ns)
+     - Setup, flat (ns)
+     - Hold, views (ns)
+     - Hold, flat (ns)
+   * - func
+     - slow
+     - 0.729
+     - 0.729
+     - 0.101
+     - 0.117
+   * - func
+     - fast
+     - 2.597
+     - 2.604
+     - 0.012
+     - 0.019
+   * - shift
+     - slow
+     - 0.000
+     - 0.000
+     - 0.118
+     - 0.115
+   * - shift
+     - fast
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.017
+   * - capture
+     - slow
+     - 0.729
+     - 0.729
+     - 0.101
+     - 0.115
+   * - capture
+     - fast
+     - 2.597
+     - 2.601
+     - 0.012
+     - 0.017
+
+The named paths cross the slice boundary: the replica outputs of each slice
+into their ``u_output_align`` flip-flops (``data_q[0]``, ``[255]``,
+``[256]``, ``[511]``, ``valid_q[0]``, ``[31]``), the ring from the top's
+node into slice 0, each hop between slices, and slice 3 to ``ring_out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Views minus flat (ns)
+   * - Worst setup and hold, every mode and corner
+     - -0.016 to +0.003
+   * - Slices' inputs, every mode and corner, setup and hold
+     - -0.139 (``scan_en`` into slice 0, shift, slow, setup) to -0.020
+   * - Replica paths, slow corner, setup and hold
+     - -0.048 to -0.041
+   * - Replica paths, fast corner, setup and hold
+     - -0.026 to -0.022
+   * - Ring hops, capture, setup and hold
+     - -0.144 to -0.021
+   * - Ring paths, func, hold
+     - -0.047 to -0.009
+   * - Slice 3 to ``ring_out_valid``, func, setup
+     - -0.015 to -0.007
+   * - Ring hops, func, setup
+     - -29.6 to -27.3, known pessimism
+   * - Slice 3 to ``ring_out_valid``, shift and capture, setup
+     - -3.04 (slow), -1.30 (fast), known pessimism
+
+The check passed: 124 figures compared, 110 held to the bound, from
+-0.144 ns to +0.003 ns, and none of the other 14 optimistic. The views are
+pessimistic wherever they differ by more than a few picoseconds. The
+replica paths lose the same 0.04 ns at the slow corner in func and capture;
+its cause was not traced.
+
+Two kinds of path are allowed any pessimism, and only those. The slices'
+models are written with ``test_mode`` free, so a ring input also has a setup
+check against ``clk``; the top's functional constraints disable the models'
+``clk`` arcs to the ring outputs but not these checks, so in func each ring
+hop is timed against the 8.511 ns bound between the clocks instead of the
+ring's 40 ns period. The model is safe there. Disabling those checks in the
+top's functional constraints, as is done for the output arcs, should make the
+figures agree; that was not tried. In
+shift and capture the ring output is bounded with
+``set_max_delay -ignore_clock_latency``, and the model's ``clk`` to
+``ring_out_valid`` arc holds the slice's inner clock latency, which a bound
+that ignores latency cannot take out.
+
+``make views-timing-selftest`` timed func at the fast corner from the slices'
+slow view, and the comparison failed, as it must:
+
+.. code-block:: text
+
+   views_timing: held figures from -2.605 ns (replica_valid_slice0 setup, func fast) to +2.228 ns (replica_valid_slice0 hold, func fast)
+   views_timing: FAIL, 22 figures out of bounds
+   views-timing-selftest: pass, the slow view at the fast corner was caught
+
+The same views in OpenROAD
+--------------------------
+
+``make views-read TOP_SDC=build/views/sources/crs_top.sdc`` read the same
+views in OpenROAD, func at the slow and fast corners, without an error. Its
+slack is 0.000 to 0.045 ns above the flow's timer on every named path and
+worst slack, except slice 3 to ``ring_out_valid``: 0.146 ns (setup) and
+0.143 ns (hold) above at the slow corner, 0.064 ns at the fast one. Its worst
+func hold is 0.129 ns (slow) and 0.043 ns (fast), against 0.101 ns and
+0.012 ns in the flow's timer. This is a difference between timers and was
+not held to a bound.
+``make views-read-selftest`` gave it a slice view cut in half, which it
+refused.
+
+Not checked
+-----------
+
+* ``make views`` was not run whole, since as it stands it starts the flows'
+  stage rules; its parts were: ``views-top``, ``views-sdc``, ``views-check``
+  and ``views-commit``. The IR maps were not redrawn.
+* The top's own Liberty views are written but read by nothing here: no chip
+  timing uses them yet.
+* The slice's per-mode SDC is written but read by nothing here, since the top
+  reads the slice by its Liberty view. The top's per-mode SDC is read by
+  ``views-timing``.
+* The typical corner was not timed from the views.
+* There is one RC model, so the SPEF of the slow and fast corners carries no
+  wider RC than the typical one.
+* The pin check compares rectangles on the metal pin datatypes; blockages,
+  antenna figures and the outline are not compared.
+* The top is being rebuilt from the edits in the work tree. Its next final
+  layout makes these views stale: run ``make views`` and
+  ``make views-commit`` again, and the sign-off's ``rebuilt`` check shows
+  any view left behind.
