@@ -17,8 +17,8 @@ VIEW_TOP := $(VIEWS_BUILD)/crs_top
 VIEW_SLICE := $(VIEWS_BUILD)/crs_slice
 
 # The routed layouts and the slice's views that the rules read
-# They are named in the recipes only, so that a check never starts the flow's own rules; each script fails on a
-# missing file.
+# No flow rule makes a database, so the rules depend on those; the slice's views are named in the recipes only, so
+# that neither a view nor a check starts a flow stage. Each script fails on a missing file.
 VIEW_TOP_DB := $(TOP_BUILD)/final/crs_top.odb
 VIEW_SLICE_DB := $(SLICE_BUILD)/final/crs_slice.odb
 VIEW_SLICE_LEF := $(SLICE_BUILD)/views/crs_slice.lef
@@ -33,8 +33,8 @@ view_top_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_BUILD) SLICE_LEF=$
 	SLICE_LIB=$(VIEW_SLICE_LIB) STAGE_DB=$(VIEW_TOP_DB) TOP_SDC=$(TOP_SDC)
 view_slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) VIEWS_DIR=$(VIEWS_BUILD)
 
-.PHONY: views-top views-sdc views-check views-pins views-pins-slice views-pins-top views-pins-selftest views-read views-read-selftest \
-	views-pins-slice-selftest views-pins-top-selftest views-timing views-timing-selftest
+.PHONY: views-top views-sdc views-check views-pins views-pins-slice views-pins-top views-pins-selftest \
+	views-pins-slice-selftest views-pins-top-selftest views-timing views-timing-selftest views-read views-read-selftest
 
 views-top: $(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_spefs)
 views-sdc: $(view_top_sdcs) $(view_slice_sdcs)
