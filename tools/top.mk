@@ -40,7 +40,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) TOP_SDC=$(TOP_SD
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CHAINS=$(SLICE_CHAINS)
 top_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
+.PHONY: top-eco top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
 	top-scan top-cts top-route top-final top-gds top-signoff top-arrivals top-arrivals-selftest top-picture \
 	top-scan-enable top-timing-final
 
@@ -119,9 +119,15 @@ $(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(
 # Fill, final database, netlist and timing
 top-final: $(TOP_BUILD)/final/summary.rpt
 $(TOP_BUILD)/final/crs_top.def: $(TOP_BUILD)/final/summary.rpt
-$(TOP_BUILD)/final/summary.rpt: $(TOP_BUILD)/route/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
+$(TOP_BUILD)/final/summary.rpt: $(TOP_BUILD)/eco/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
 	@mkdir -p $(@D)
-	$(top_env) STAGE_DB=$(TOP_BUILD)/route/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
+	$(top_env) STAGE_DB=$(TOP_BUILD)/eco/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
+
+# ECO on the routed layout: limits with sign-off's margin, the last hold misses, new routes
+top-eco: $(TOP_BUILD)/eco/crs_top.def
+$(TOP_BUILD)/eco/crs_top.def: $(TOP_BUILD)/route/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/eco.tcl
+	@mkdir -p $(@D)
+	$(top_env) STAGE_DB=$(TOP_BUILD)/route/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/eco.log flow/top/eco.tcl
 
 # Layout, merged with the slice's, the kit's cells and the queue macro
 top-gds: $(TOP_BUILD)/final/crs_top.gds
@@ -201,4 +207,4 @@ $(TOP_BUILD)/scan/check_floorplan.log: $(TOP_BUILD)/scan/crs_top.def scripts/che
 
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/abstract $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/scan \
-		$(TOP_BUILD)/cts $(TOP_BUILD)/route $(TOP_BUILD)/final
+		$(TOP_BUILD)/cts $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/final
