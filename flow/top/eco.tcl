@@ -1,0 +1,104 @@
+# Top ECO on the routed layout
+
+source [file join [file dirname [info script]] scenes.tcl]
+set block [ord::get_db_block]
+set out $::env(RESULTS_DIR)/eco
+file mkdir $out
+
+# Read the routed wires
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+time_ports_against_trees
+report_scenes routed
+
+# Note each cell's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Open the routes for repair
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Mend capacitance and slew with room for the sign-off's extraction
+# Sign-off reads the slow corner's capacitance 12% above this extraction, and the last setup repair on
+# the routes runs after the design repair: one inverter read 307 fF at sign-off against 300.
+repair_design -cap_margin 25 -slew_margin 20
+
+# Mend the last hold misses, at every corner
+# The typical corner had no scene in the routing stage's repair, and shift hold at the inputs was
+# worst there.
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+
+# Legalise the new and changed cells with every other cell locked
+set status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set status $name PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+global_connect
+check_placement -verbose
+
+# Route again every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  puts "eco: [expr {[dict exists $before $name] ? {changed} : {new}}] $name [lindex $now 3] at [lrange $now 0 1]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Repair antennas on the new routes
+set violations [check_antennas -report_file $out/antenna.rpt]
+puts "eco: $violations antenna violations"
+if {$violations > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  check_antennas -report_file $out/antenna.rpt
+}
+
+# Report timing and limits on the new wires
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+report_scenes eco
+report_check_types -max_capacitance -max_slew -violators > $out/limits.rpt
+
+# Save the mended layout
+write_db $out/crs_top.odb
+write_def $out/crs_top.def
+report_design_area
