@@ -126,23 +126,14 @@ if {$mode eq "func"} {
 
 # Scan interface
 if {$mode eq "shift"} {
-  # The tester drives scan_in and samples scan_out on the edge of clk at the
-  # port, so both count from the undelayed clock, here its arrival at the
-  # scan_in lockup latches, and not from the top's registers two steps later.
-  # Before the chains are stitched and the tree is built the latches are not
-  # there, and the ports count from the clock's edge.
-  set undelayed [list -clock clk]
-  set scan_in_latches [lsort -dictionary [lmap cell [get_cells -quiet scan_lockup_in_*] { get_full_name $cell }]]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $scan_in_latches]} {
-    lappend undelayed -reference_pin [get_pins [lindex $scan_in_latches 0]/GATE_N]
-  }
-  set_input_delay {*}$undelayed -max 8.0 $scan_inputs
-  set_input_delay {*}$undelayed -min 0.0 $scan_inputs
-  set_output_delay {*}$undelayed -max 8.0 $scan_outputs
-  set_output_delay {*}$undelayed -min 0.0 $scan_outputs
+  # The tester drives scan_in and scan_en and samples scan_out against the edge of clk at the block's
+  # pin, so these ports count from that edge with no reference register. Each chain starts at a
+  # lockup latch on the undelayed clock, which holds its input across the later groups' edges.
   set scan_enable [get_ports scan_en]
-  set_input_delay {*}$core_arrival -max 8.0 $scan_enable
-  set_input_delay {*}$core_arrival -min 0.0 $scan_enable
+  set_input_delay -clock clk -max 8.0 [concat $scan_inputs $scan_enable]
+  set_input_delay -clock clk -min 0.0 [concat $scan_inputs $scan_enable]
+  set_output_delay -clock clk -max 8.0 $scan_outputs
+  set_output_delay -clock clk -min 0.0 $scan_outputs
 } else {
   # Scan data is shifted only with scan_en high, so outside shift the scan
   # ports carry nothing that is captured or observed. Bound them by one core

@@ -62,7 +62,15 @@ reason = "the early slices take scan_en straight from the port and shift one and
 
 [[timing.offset]]
 name = ["scan_lockup_in_*"]
-reason = "each scan_in lockup latch is clocked by the undelayed clock, two stagger steps before the top's registers, against which the scan ports are timed"
+reason = "each scan_in lockup latch is clocked by a tree of its own from the first group's stagger mux, soon after the clock's edge at the pin, against which the scan ports are timed"
+
+[[timing.offset]]
+name = ["scan_retime_out_*"]
+reason = "each chain ends in a retiming flip-flop on the second group's clock, one stagger step before the top's registers, so that scan_out meets its budget from the clock's edge at the pin"
+
+[[timing.offset]]
+name = ["u_late_scan_en_latch.u_cell"]
+reason = "the late slices' scan-enable latch is clocked by the top's group, two stagger steps after the clock's edge at the pin against which scan_en is timed"
 
 # Six TopMetal2 taps a rail, three on the strap pair nearest each long edge, at a sixth, a half and
 # five sixths of the die's width, on the 24 um TopMetal2 straps (the floorplan document's power grid table).

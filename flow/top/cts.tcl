@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] scenes.tcl]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Give each slice's clock pin a driver of its own
 # A slice's clock net has a single sink and would be left without a tree, so
@@ -64,9 +65,114 @@ foreach {slice cell} $slice_clock_delays {
   set_dont_touch [get_cells ${slice}_clock_delay*]
 }
 
+# Clock the scan_in lockup latches early
+# The scan ports count from the clock's edge at the pin, so each scan_in latch must close soon after it.
+# On the first group's tree the latches were balanced against slice 0's inner latency, 1.9 ns after the
+# pin at the fast corner and 4 ns at the slow one, and each scan_in would have needed that much hold
+# delay. They move to a tree of their own, fed from the first group's stagger mux.
+set scan_root [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getNet]
+set scan_clock [odb::dbNet_create $block scan_in_clock]
+$scan_clock setSigType CLOCK
+set left_nets {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_in_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set pin [$inst findITerm GATE_N]
+  lappend left_nets [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect $scan_clock
+}
+lassign [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getAvgXY] ok x y
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_in_clock_root]
+[$root findITerm A] connect $scan_root
+[$root findITerm X] connect $scan_clock
+$root setLocation $x [expr {$y - 4 * 3780}]
+$root setPlacementStatus PLACED
+
+# Take out the tree cells that the latches leave without a load
+set removed 0
+set nets [lsort -unique $left_nets]
+while {[llength $nets]} {
+  set next {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$input ne "NULL"} { lappend next [$input getName] }
+    }
+    odb::dbNet_destroy $net
+  }
+  set nets [lsort -unique $next]
+}
+puts "cts: scan_in latches on their own clock net, $removed cells of the first group's tree removed"
+clock_tree_synthesis -clk_nets scan_in_clock -max_skew 0.1
+
+# Hang the late scan-enable latch above its own tree cells
+# The tree gave the latch a branch of its own, which closed it about 0.4 ns after the top's registers
+# at the fast corner. scan_en counts from the clock's edge at the pin, so each tenth of a nanosecond there
+# is hold delay on scan_en; on the branch above, the latch closes with the top's registers.
+set latch_pin [[$block findInst u_late_scan_en_latch.u_cell] findITerm GATE_N]
+set hoisted 0
+while {1} {
+  set net [$latch_pin getNet]
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} break
+  set driver [lindex $drivers 0]
+  if {![string match clkbuf_* [$driver getName]]} break
+  set above [[$driver findITerm A] getNet]
+  $latch_pin disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $latch_pin connect $above
+  incr hoisted
+}
+puts "cts: late scan-enable latch hung $hoisted tree cells higher, on [[$latch_pin getNet] getName]"
+
 # Time the ports against the trees
-time_ports_against_trees
 estimate_parasitics -placement
+time_ports_against_trees
+
+# Delay scan_en behind its port buffer to the later groups' edges
+# scan_en counts from the clock's edge at the pin, while the top's registers and the late slices' latch
+# take their edges up to two stagger steps and a tree later. Cells of the stagger's own kind, in a line
+# behind the port buffer, hold it at every corner, since they scale as the stagger does. The line
+# stops once scan_en meets hold at all three corners, or before it would leave less than 1 ns of setup.
+proc scan_en_slack {scene side} {
+  with_output_to_variable text [list report_checks -from [get_ports scan_en] -path_delay $side -scenes $scene \
+    -format end -group_path_count 1]
+  if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "cts: no $side path from scan_en in $scene"
+  }
+  return $slack
+}
+set port_buffer [lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  $iterm getInst
+}] 0]
+set trunk [[$port_buffer findITerm X] getNet]
+lassign [[$port_buffer findITerm X] getAvgXY] ok x y
+set cells 0
+while {1} {
+  set hold [tcl::mathfunc::min {*}[lmap corner $corners { scan_en_slack shift_$corner min }]]
+  set setup [scan_en_slack shift_slow max]
+  if {$hold >= 0.05 || $setup < 1.0 || $cells >= 40} break
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$trunk getName] \
+    -location [list [expr {[ord::dbu_to_microns $x] + 8.0 * ($cells % 10)}] [expr {[ord::dbu_to_microns $y] - 3.78 * (2 + $cells / 10)}]] \
+    -buffer_name scan_en_delay_$cells -net_name scan_en_delay_$cells
+  incr cells
+  estimate_parasitics -placement
+}
+if {$cells} {
+  set_dont_touch [get_cells scan_en_delay_*]
+}
+puts [format "cts: %d delay cells on scan_en, hold slack %.3f ns, setup slack %.3f ns at the slow corner" $cells $hold $setup]
 report_scenes cts
 
 # Repair slew, load and fanout behind the trees
@@ -76,9 +182,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, then hold, with both corners in every mode
+# Repair setup, then hold, with every corner in every mode
 # Hold is repaired here without margin; the margin is kept for the repair on
-# extracted wires after routing.
+# extracted wires after routing. Left to the routed repair alone, hold took as
+# many cells and cost the functional setup 0.7 ns.
 repair_timing -setup -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set latch_master [$db findMaster sg13g2_dllrq_1]
+set retime_master [$db findMaster sg13g2_dfrbpq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 
 # Find the slices in index order and the group clocks
@@ -208,6 +209,23 @@ proc lockup_latch {name clock x y} {
   return $latch
 }
 
+# Make a retiming flip-flop with its reset tied off, at a place in the top
+proc retime_flop {name clock x y} {
+  upvar block block retime_master retime_master tie_master tie_master
+  set flop [odb::dbInst_create $block $retime_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_reset_off]
+  [$tie findITerm L_HI] connect $high
+  [$flop findITerm RESET_B] connect $high
+  [$flop findITerm CLK] connect $clock
+  foreach inst [list $flop $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x 2880
+  }
+  return $flop
+}
+
 # Join a pin to a net, making a net for an output that has none
 proc output_net {block iterm name} {
   set net [$iterm getNet]
@@ -237,8 +255,8 @@ proc detach {iterm} {
 
 # Stitch each chain
 # scan_in, a latch on the undelayed clock, head flip-flops, a latch into the
-# slice, the slice segment, a latch out of the slice, tail flip-flops and
-# scan_out. The latches at the slice stand just north of its scan pins.
+# slice, the slice segment, a latch out of the slice, tail flip-flops, a retiming
+# flip-flop and scan_out. The latches at the slice stand just north of its scan pins.
 set row_height [expr {round(3.78 * $micron)}]
 set report [open $::env(CHAIN_REPORT) w]
 set lengths {}
@@ -304,6 +322,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set from [output_net $block [$inst findITerm Q] scan_chain_${chain}_[$inst getId]]
   }
 
+  # Retime the tail on the undelayed clock
+  # scan_out counts from the clock's edge at the pin, and the top's tail flip-flops launch two stagger
+  # steps later, past the output budget at the slow corner. A plain flip-flop on the second group's
+  # clock, one step before the top's, takes the tail's bit and drives the port early in the next cycle.
+  # The first group's clock would serve too, but its early registers pull the shift mode's mean arrival
+  # below the top's port registers by more than the port skew allows.
+  lassign [$scan_out_port getFirstPinLocation] ok out_x out_y
+  set retime [retime_flop scan_retime_out_$chain [lindex $slice_clocks 1] $out_x [expr {$out_y - 3 * $row_height}]]
+  [$retime findITerm D] connect $from
+  set from [output_net $block [$retime findITerm Q] scan_chain_${chain}_out]
+
   # Feed scan_out through the port buffer that held it low
   set port_buffer NULL
   foreach iterm [[$scan_out_port getNet] getITerms] {
@@ -318,7 +347,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   detach $buffer_input
   $buffer_input connect $from
 
-  set length [expr {[llength $head] + [dict get $segments $segment] + [llength $tail]}]
+  set length [expr {[llength $head] + [dict get $segments $segment] + [llength $tail] + 1}]
   lappend lengths $length
   puts $report "$chain $length"
   puts [format "scan stitch: chain %d, %d head, slice %d segment %d (%d), %d tail, %d flip-flops" \

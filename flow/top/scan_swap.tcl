@@ -3,8 +3,14 @@
 # Replace each flip-flop by its scan twin under the same name
 # The twins have two pins more, so each cell is made anew and its nets are
 # joined again by pin name. Every top flip-flop shifts on the top group's
-# clock and takes scan_en straight from the port. The shift data pins stay
-# open until the chains are stitched after placement.
+# clock. The shift data pins stay open until the chains are stitched after
+# placement.
+#
+# The flip-flops take scan enable from the late slices' latch, which is open
+# while the top's clock is low, and not straight from the port. scan_en counts
+# from the clock's edge at the pin, and the top's edge comes two stagger steps
+# and a tree later: on the port, hold at some 2,400 enables would each need
+# that much delay, and behind the latch only its one data pin does.
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -12,7 +18,7 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[[$block findInst u_late_scan_en_latch.u_cell] findITerm Q] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

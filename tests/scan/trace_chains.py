@@ -10,6 +10,7 @@ PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb|dlyg)\w*$")
 INVERTERS = re.compile(r"sg13g2_inv\w*$")
 LATCHES = re.compile(r"sg13g2_dl(lr|h)\w*$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w*$")
+RETIME_FLOPS = re.compile(r"sg13g2_dfrbpq\w*$")
 
 
 # Read structural Verilog
@@ -218,6 +219,8 @@ def successors(net, nets, cells, output_ports, inverted, seen):
                 flip = inverted ^ bool(INVERTERS.match(cell))
                 found.extend(successors(out, nets, cells, output_ports, flip, seen))
         elif SCAN_FLOPS.match(cell) and pin == "SCD":
+            found.append(("flop", instance, inverted))
+        elif RETIME_FLOPS.match(cell) and pin == "D" and instance.startswith("scan_retime_out_"):
             found.append(("flop", instance, inverted))
         elif LATCHES.match(cell) and pin == "D":
             found.append(("latch", instance, inverted))
