@@ -61,6 +61,44 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Give the slices' inputs a gate area
+# The slice's view gives most inputs no gate area, so the checker passed a long Metal4 wire into a slice
+# (ratio 284 and 297 at sign-off, against 200). Each such input gets a small gate area in this session,
+# before global routing, so that every antenna repair sees these nets.
+set slice_gate_area 0.02
+foreach master [list [$db findMaster crs_slice]] {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm hasDefaultAntennaModel] && [lindex [lindex [[$mterm getDefaultAntennaModel] getGateArea] 0] 0] ne ""} continue
+    $mterm createDefaultAntennaModel
+    [$mterm getDefaultAntennaModel] addGateAreaEntry $slice_gate_area
+  }
+}
+
+# Take out the diodes that landed far from the slice input they guard
+# Beside a slice's west or east edge the rows end, and such a diode was placed hundreds of microns away,
+# where it joined the wire only through Metal5: the router's checker counted it, sign-off did not.
+set far_diodes 0
+foreach diode [$block getInsts] {
+  if {![string match antenna_slice_* [$diode getName]]} continue
+  set net [[$diode findITerm A] getNet]
+  set pins [lmap iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $pins]} continue
+  lassign [$diode getLocation] x y
+  set nearest [tcl::mathfunc::min {*}[lmap pin $pins {
+    lassign [$pin getAvgXY] ok px py
+    expr {abs($px - $x) + abs($py - $y)}
+  }]]
+  if {$nearest > 40 * $micron} {
+    odb::dbInst_destroy $diode
+    incr far_diodes
+  }
+}
+puts "route: $far_diodes diodes far from their slice input taken out"
+
 # Route globally with room left on the crowded lower layers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -89,6 +127,14 @@ check_placement -verbose
 set out $::env(RESULTS_DIR)/route
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
+# Count the port budgets from the routed trees
+# The registers nearest the mean were named on the placement's estimates, and one of them landed 0.3 ns
+# from the routed mean, which hold repair then paid for at every replica output.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+time_ports_against_trees
+
 # Repair setup and hold on extracted wires, routing each round again
 # The router's own repair on extracted wires stands in a hook, so this script keeps to OpenROAD's commands.
 if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
@@ -96,19 +142,6 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
 }
 
 # Repair antennas at the slices' inputs on the detailed routes
-# The slice's view gives most inputs no gate area, so the checker passed a
-# long Metal4 wire on a slice input that a repair buffer brought there (ratio
-# 284 at sign-off, against 200). Each such input gets a small gate area in this
-# session, and the repair adds bridges or diodes on the routed wires.
-set slice_gate_area 0.02
-foreach master [list [$db findMaster crs_slice]] {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm hasDefaultAntennaModel] && [lindex [lindex [[$mterm getDefaultAntennaModel] getGateArea] 0] 0] ne ""} continue
-    $mterm createDefaultAntennaModel
-    [$mterm getDefaultAntennaModel] addGateAreaEntry $slice_gate_area
-  }
-}
 set violations [check_antennas -report_file $out/antenna_slices.rpt]
 puts "route: $violations antenna violations after the routed repair"
 if {$violations > 0} {

@@ -11,8 +11,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$queue_macro.lef
 read_lef $::env(SLICE_LEF)
 
-# Read the slow and fast corners, with the slice's view of each
-# The queue's fast view is the kit's only one, at -55 C.
+# Read the slow, typical and fast corners, with the slice's view of each
+# The queue's fast view is the kit's only one, at -55 C. The typical corner is timed too, because the
+# stagger's delay cells and the clock buffers scale apart, and shift hold at the inputs was worst there.
 set corner_libraries(slow) [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/${queue_macro}_slow_1p08V_125C.lib \
@@ -21,7 +22,12 @@ set corner_libraries(fast) [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform/lib/${queue_macro}_fast_1p32V_m55C.lib \
   [string map {_slow.lib _fast.lib} $::env(SLICE_LIB)]]
-foreach corner {slow fast} {
+set corner_libraries(typ) [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/${queue_macro}_typ_1p20V_25C.lib \
+  [string map {_slow.lib _typ.lib} $::env(SLICE_LIB)]]
+set corners {slow typ fast}
+foreach corner $corners {
   foreach library $corner_libraries($corner) {
     read_liberty $library
   }
@@ -43,7 +49,7 @@ proc read_mode_constraints {} {
 set ::clock_tree_built 0
 read_mode_constraints
 foreach mode $modes {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner)
   }
 }
@@ -54,37 +60,39 @@ set_mode func
 # loaded, the sign-off's helper ranks registers over the scenes of all modes, and it named a ring
 # flip-flop that clk reaches only in the test modes: the functional budgets then counted from the
 # clock's edge, 2 to 4 ns early, and hold repair padded every input. Each mode takes the register
-# nearest the mean over its own two scenes instead, as the sign-off finds it with one mode loaded.
+# nearest the mean over its own scenes instead, latches included, as the sign-off finds it with one
+# mode loaded. The wires must be estimated first, since they move the mean by up to 0.8 ns.
 proc name_core_references {} {
   foreach mode $::modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
     set arrivals {}
-    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock_pins] {
       set cell [$pin instance]
-      if {[get_property $cell is_macro]} continue
+      if {[string match {RM_IHPSG13_*} [get_property $cell ref_name]] || [get_property $cell ref_name] eq "crs_slice"} continue
       if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
       set times {}
-      foreach corner {slow fast} {
+      foreach corner $::corners {
         with_output_to_variable text [list report_arrival -scene ${mode}_$corner -digits 6 $pin]
-        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] ||
+            [regexp {\(clk \^\) r ---:--- f ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
           lappend times [expr {($early + $late) / 2}]
         }
       }
-      if {[llength $times] == 2} { dict set arrivals [get_full_name $pin] $times }
+      if {[llength $times] == [llength $::corners]} { dict set arrivals [get_full_name $pin] $times }
     }
     if {![dict size $arrivals]} { error "scenes: clk reaches no register in mode $mode" }
     set means {}
-    foreach corner {0 1} {
-      lappend means [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] { lindex $times $corner }]] / [dict size $arrivals]}]
+    foreach index [lsearch -all $::corners *] {
+      lappend means [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] { lindex $times $index }]] / [dict size $arrivals]}]
     }
     set ranked [lmap {pin times} $arrivals {
-      list [expr {max(abs([lindex $times 0] - [lindex $means 0]), abs([lindex $times 1] - [lindex $means 1]))}] $pin
+      list [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]] $pin
     }]
     set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
     set ::core_reference_pin($mode) [lindex $best 1]
-    puts [format "scenes: %s budgets count from %s, %.3f ns from the mean (slow %.3f, fast %.3f ns)" $mode \
-      [lindex $best 1] [lindex $best 0] {*}$means]
+    puts [format "scenes: %s budgets count from %s (%d registers), %.3f ns from the mean of %s ns" $mode \
+      [lindex $best 1] [dict size $arrivals] [lindex $best 0] [join [lmap mean $means { format %.3f $mean }] /]]
   }
   set_mode func
 }
@@ -95,13 +103,15 @@ proc time_ports_against_trees {} {
   name_core_references
   read_mode_constraints
 }
-if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
-  time_ports_against_trees
-}
 
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  estimate_parasitics -placement
+  time_ports_against_trees
+}
 
 # Report setup and hold of every scene
 proc report_scenes {label} {
