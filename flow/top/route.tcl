@@ -99,6 +99,21 @@ foreach diode [$block getInsts] {
 }
 puts "route: $far_diodes diodes far from their slice input taken out"
 
+# Keep Metal4 out of the strips beside the outer slices
+# The top ring's wires into slice 0's west pins ran down the strip on Metal4, which reaches the slice's
+# gates inside only at Metal5, and sign-off read ratios of 297 and 339 on them. On Metal2 the run joins
+# its driver from the first metal on, so the driver's own diffusion protects it.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set die [$block getDieArea]
+set outer_slices [lsort -integer -index 1 [lmap slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "crs_slice"} continue
+  list $slice [[$slice getBBox] xMin]
+}]]
+set west [[lindex $outer_slices 0 0] getBBox]
+set east [[lindex $outer_slices end 0] getBBox]
+odb::dbObstruction_create $block $metal4 [$die xMin] [$west yMin] [$west xMin] [$west yMax]
+odb::dbObstruction_create $block $metal4 [$east xMax] [$east yMin] [$die xMax] [$east yMax]
+
 # Route globally with room left on the crowded lower layers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
