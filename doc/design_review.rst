@@ -84,9 +84,11 @@ The other checks are make targets, listed in the README.
        the first capture pulse still sees ``scan_en`` high in the top and
        slices 0 and 1.
      - serious
-     - The top and slices 0 and 1 take ``scan_en`` straight from the port.
-       Slices 2 and 3 take it through a negative-level latch, open during the
-       dead time.
+     - Slices 0 and 1 take ``scan_en`` straight from the port. The top's
+       flip-flops and slices 2 and 3 take it through a negative-level latch
+       on the top's clock, open during the dead time. (The top first took it
+       from the port too; it moved behind the latch when the scan ports came
+       to be timed from the clock's edge at the pin.)
      - Stagger simulation checking ``scan_en`` at each group's first edge,
        and shift-mode timing at both corners in the sign-off runs.
    * - R8
@@ -119,9 +121,11 @@ The other checks are make targets, listed in the README.
        top's head flip-flops shift two steps later. This fails hold by about
        3 ns at the fast corner.
      - serious
-     - A negative-level lockup latch on the undelayed clock between each
-       ``scan_in`` and its head flip-flop. Scan ports are timed against the
-       undelayed clock in shift mode.
+     - A lockup element on the undelayed clock between each ``scan_in`` and
+       its head flip-flop: first a negative-level latch, now a flip-flop on
+       the falling edge of an inverted tree of its own, which needs no hold
+       delay on the port. Scan ports are timed from the clock's edge at the
+       pin in shift mode.
      - Scan shift simulation through the routed chains (``scan-sim``) and
        shift-mode timing. The locked ``scan_*`` limit counts from the top's
        delayed clock, so its sign-off item stays open.

@@ -215,11 +215,18 @@ and one round of setup repair follow, then detailed placement.
 Scan chains
 -----------
 
-Each of the 64 chains runs from ``scan_in[k]`` through a lockup latch on the
-undelayed clock, top head flip-flops, a latch into the slice, one of the
-slice's 16 segments, a latch out of the slice, top tail flip-flops and
+Each of the 64 chains runs from ``scan_in[k]`` through a lockup flip-flop,
+top head flip-flops, a latch into the slice, one of the slice's 16 segments, a
+latch out of the slice, top tail flip-flops, a retiming flip-flop and
 ``scan_out[k]``. Chain k takes segment k mod 16 of slice k / 16. The latches
-are ``sg13g2_dllrq_1`` with ``RESET_B`` tied high. A latch at a slice takes the
+are ``sg13g2_dllrq_1`` and the two flip-flops ``sg13g2_dfrbpq_1``, each with
+``RESET_B`` tied high. The lockup flip-flop takes ``scan_in`` on the falling
+edge of an inverted clock tree of its own, fed from the first group's stagger
+mux, and holds the bit past the later groups' edges without adding a shift
+stage. The retiming flip-flop runs on the second group's clock, one stagger
+step before the top, and drives ``scan_out`` early in the cycle. Both exist
+because the scan ports are timed from the clock's edge at the block's pin
+(the run record ``scan_pin_timing.rst``). A latch at a slice takes the
 earlier of the two groups: the slice's own clock net ahead of its pin for
 slices 0 and 1, the top's clock for slices 2 and 3. The latches stand just
 north of the slice's scan pins, which lie at the west end (inputs) and the
@@ -335,9 +342,9 @@ Timing
 
 The figures below are the flow's own, one session for each mode and corner,
 on the routed layout with extracted wires and the slice's own views. The
-sign-off run's figures are in the run records. In shift the scan ports count
-from the undelayed clock's arrival at the ``scan_in`` latches, and
-``scan_en`` from the top's mean arrival, as the other ports do.
+sign-off run's figures are in the run records. In shift the scan ports,
+``scan_en`` among them, count from the clock's edge at the block's pin, and
+the other ports from the mean arrival of the top's registers.
 
 .. list-table::
    :header-rows: 1

@@ -145,6 +145,37 @@ the top dropped 0.399% (VDD) and 0.735% (VSS) in shift, and 0.301% and 0.349%
 in functional mode at the default activity. The layout was not kept, for
 sign-off misses of its own (the run record ``shift_drop_replica_hold.rst``).
 
+Grid sizing at the top
+----------------------
+
+The shift-mode drop decides the top's grid. At 1.25 times shift power the
+block draws 145.8 mW, or 121.5 mA on each rail at 1.2 V, of which each slice
+takes 27.1 mA (26.0 mW). The top's share of the drop is 1.2%, 14.4 mV.
+
+With 12 um TopMetal2 straps the worst point was the west end of slice 0
+(2.27% on VDD). Its current came from the taps along the strips' TopMetal1
+straps, down the first channel's TopMetal1 pair and then west along the
+TopMetal2 straps over the slice, up to 1,950 um. A slice row of 805 um holds
+about ten VDD straps at the 82 um pitch. Fed from one end, a strap that
+carries a uniformly drawn current ``I`` over a length ``L`` drops
+``I R / 2``, with ``R = 0.0145 Ohm/sq x L / W`` for TopMetal2. For the ten
+12 um straps over slice 0 this is 27.1 mA x 0.234 Ohm / 2, or 3.2 mV, so the
+straps over the slice were not the main cost. The channel pair was: two 8 um
+TopMetal1 straps (0.021 Ohm/sq) of about 400 um from each strip to the middle
+of the row, each end carrying about a third of two slices' current, drop
+about 9.5 mV between them, and the strips' own TopMetal1 straps of 2.2 um
+added the rest.
+
+The grid therefore feeds each slice along its whole width from the long
+edges, not only through the channels. The TopMetal2 straps are 24 um wide
+with 2 um between them, 61% of the layer against the kit's 70% density
+limit, so that the south pair's VDD strap lies over both the south strip's
+TopMetal1 straps and the south ends of the slices' TopMetal1 VDD pins. The
+strips' TopMetal1 straps are 4.4 um wide. Halving the TopMetal2 resistance
+also halves the 3.2 mV along the row. The taps stay six a rail, three on
+each long edge, at the centres of the outer straps (VDD at y 43.78 and
+1,025.50 um, VSS at 17.78 and 999.50 um).
+
 IR maps
 -------
 

@@ -396,8 +396,10 @@ again.
 Lockup latches
 ~~~~~~~~~~~~~~
 
-Each top-level chain runs from ``scan_in`` through a lockup latch, top head
-flip-flops, one slice segment and top tail flip-flops to ``scan_out``. Every
+Each top-level chain runs from ``scan_in`` through a lockup flip-flop on the
+falling edge of the undelayed clock, top head flip-flops, one slice segment,
+top tail flip-flops and a retiming flip-flop on the second group's clock to
+``scan_out``. Every
 crossing between groups passes a negative-level lockup latch
 (``sg13g2_dllrq_1``) clocked by the earlier of its two groups. This meets hold
 into the later group by half a shift period and costs no setup into the earlier
@@ -407,13 +409,15 @@ all lockup latches are placed in the top beside the slices' scan pins, and they
 are clocked from the top's clock or from the slice's clock net ahead of its
 pin.
 
-The scan ports are timed against the undelayed clock arrival in shift mode,
-because the tester drives and samples them on the edge of ``clk`` at the port.
-The top's head flip-flops shift two steps later, so a new ``scan_in`` value
-would race their edge. A negative-level lockup latch on the undelayed clock is
-therefore placed between each ``scan_in`` and its head flip-flop. The
-``scan_out`` path from the top's tail flip-flops has 12 ns after the undelayed
-edge (20 ns less the 8 ns budget), which covers the two steps of delay.
+The scan ports are timed from the edge of ``clk`` at the block's pin in shift
+mode, because the tester drives and samples them on that edge. The top's head
+flip-flops shift two steps later, so a new ``scan_in`` value would race their
+edge. A lockup flip-flop on the falling edge of the undelayed clock therefore
+takes each ``scan_in`` mid-cycle and holds it past the later groups' edges. The
+``scan_out`` bit must be valid 12 ns after the pin's edge (20 ns less the 8 ns
+budget), which the top's tail flip-flops, two steps and a tree later (11.2 ns
+at the slow corner), cannot meet, so a retiming flip-flop on the second
+group's clock drives each ``scan_out``.
 
 Chains are balanced within 10% and none is longer than 320 flip-flops. The
 package sets 16 segments per slice, which gives 64 chains at the top. The final
@@ -422,13 +426,16 @@ chain count follows the flip-flop count at synthesis.
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` goes straight from the port to the top and to slices 0 and 1, whose
-clocks come first, so their hold needs no help. Slices 2 and 3 take it through
-a negative-level latch on the top's clock, which is open during the clock
+``scan_en`` goes straight from the port to slices 0 and 1, whose clocks come
+first. The top's flip-flops and slices 2 and 3 take it through a
+negative-level latch on the top's clock, which is open during the clock
 controller's 40 ns dead time. A positive-level latch would hold the old value
 into the first pulse after a change (finding R7). ``scan_en`` is timed as data
-at 20 ns. The ``scan_en`` pins of slices 0 and 1 are declared to the sign-off
-command as registers clocked apart, with that reason.
+at 20 ns from the clock's edge at the pin, so its hold at slices 0 and 1 and
+at the latch is met by a line of the stagger's own delay cells behind the
+port buffer, which scales with the stagger across corners. The ``scan_en``
+pins of slices 0 and 1 and the latch are declared to the sign-off command as
+registers clocked apart, with that reason.
 
 In shift mode the functional D inputs are not captured, but the kit's scan
 flip-flop checks D without a scan-enable condition. The shift constraints
