@@ -171,9 +171,10 @@ module crs_top
     );
   end
 
-  // Latch scan enable for the late slices
-  // Slices 2 and 3 are clocked after the top, so their scan enable passes a
-  // latch that is open while the top clock is low.
+  // Latch scan enable for the top and the late slices
+  // The top and slices 2 and 3 are clocked two or more stagger steps after
+  // the clock's edge at the pin, so their scan enable passes a latch that is
+  // open while the top clock is low.
   crs_lockup_latch u_late_scan_en_latch (
     .clk(top_clk),
     .d(scan_en),
@@ -257,10 +258,14 @@ module crs_top
   // Hypothesis queue
   assign queue_clear = flush || bist_end;
 
+  // Take the queue's scan enable from the latch, as the top's flip-flops do
+  // scan_en counts from the clock's edge at the pin in shift mode, and taken
+  // straight from the port it needed 7 ns of hold delay into the queue SRAM's
+  // enables at the slow corner, which also cost functional setup.
   crs_queue u_queue (
     .clk(top_clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
+    .scan_en(late_scan_en),
     .clear(queue_clear),
     .push_valid(push_valid),
     .push_data(push_data),
