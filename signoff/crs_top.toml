@@ -62,7 +62,7 @@ reason = "the early slices take scan_en straight from the port and shift one and
 
 [[timing.offset]]
 name = ["scan_lockup_in_*"]
-reason = "each scan_in lockup latch is clocked by a tree of its own from the first group's stagger mux, soon after the clock's edge at the pin, against which the scan ports are timed"
+reason = "each scan_in lockup flip-flop takes its bit on the falling edge of an inverted tree of its own from the first group's stagger mux, mid-cycle from the clock's edge at the pin against which the scan ports are timed"
 
 [[timing.offset]]
 name = ["scan_retime_out_*"]
@@ -134,9 +134,9 @@ reason = "in functional mode the slices' ring registers run on ring_clk, as the 
 [[crossing]]
 scheme = "static"
 from = ["scan_in", "scan_lockup_*", "u_top_ring.*"]
-to = ["scan_lockup_*", "u_slice*.scan_in"]
+to = ["scan_lockup_*", "scan_retime_out_*", "u_slice*.scan_in"]
 modes = ["func", "capture"]
-reason = "scan_en is low outside shift, so the chains' latches and the slices' scan inputs carry nothing that is captured"
+reason = "scan_en is low outside shift, so the chains' lockup elements, their retiming flip-flops and the slices' scan inputs carry nothing that is captured or observed"
 
 # Test modes, in which the resets bypass their synchronizers and the tester holds the ring inputs.
 [[crossing]]

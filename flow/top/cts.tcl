@@ -65,26 +65,26 @@ foreach {slice cell} $slice_clock_delays {
   set_dont_touch [get_cells ${slice}_clock_delay*]
 }
 
-# Clock the scan_in lockup latches early
-# The scan ports count from the clock's edge at the pin, so each scan_in latch must close soon after it.
-# On the first group's tree the latches were balanced against slice 0's inner latency, 1.9 ns after the
-# pin at the fast corner and 4 ns at the slow one, and each scan_in would have needed that much hold
-# delay. They move to a tree of their own, fed from the first group's stagger mux.
+# Clock the scan_in lockup flip-flops on an inverted tree of their own
+# The scan ports count from the clock's edge at the pin. On the first group's tree the lockup elements
+# were balanced against slice 0's inner latency, 1.9 ns after the pin at the fast corner and 4 ns at the
+# slow one. They move to a tree of their own behind an inverter at the first group's stagger mux, so
+# they take scan_in mid-cycle, clear of both its setup and its hold.
 set scan_root [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getNet]
 set scan_clock [odb::dbNet_create $block scan_in_clock]
 $scan_clock setSigType CLOCK
 set left_nets {}
 foreach inst [$block getInsts] {
-  if {![string match scan_lockup_in_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
-  set pin [$inst findITerm GATE_N]
+  if {![string match scan_lockup_in_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dfrbpq_1"} continue
+  set pin [$inst findITerm CLK]
   lappend left_nets [[$pin getNet] getName]
   $pin disconnect
   $pin connect $scan_clock
 }
 lassign [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getAvgXY] ok x y
-set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_in_clock_root]
+set root [odb::dbInst_create $block [$db findMaster sg13g2_inv_16] scan_in_clock_root]
 [$root findITerm A] connect $scan_root
-[$root findITerm X] connect $scan_clock
+[$root findITerm Y] connect $scan_clock
 $root setLocation $x [expr {$y - 4 * 3780}]
 $root setPlacementStatus PLACED
 
@@ -110,7 +110,7 @@ while {[llength $nets]} {
   }
   set nets [lsort -unique $next]
 }
-puts "cts: scan_in latches on their own clock net, $removed cells of the first group's tree removed"
+puts "cts: scan_in lockup flip-flops on their own inverted clock, $removed cells of the first group's tree removed"
 clock_tree_synthesis -clk_nets scan_in_clock -max_skew 0.1
 
 # Hang the late scan-enable latch above its own tree cells
@@ -189,6 +189,18 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
+
+# Leave the ports' hold to the repair on extracted wires
+# Their budgets count from the register nearest the mean, which moves by a few tenths of a nanosecond
+# from the placement's estimates to the routed trees, and delay cells added here for the replica
+# outputs and the load inputs stayed where the routed layout did not need them. The exceptions live
+# in this session only; the routing stage reads the constraints afresh.
+foreach mode $modes {
+  set_mode $mode
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+}
+set_mode func
 repair_timing -hold -hold_margin 0.0
 detailed_placement
 estimate_parasitics -placement

@@ -209,7 +209,7 @@ proc lockup_latch {name clock x y} {
   return $latch
 }
 
-# Make a retiming flip-flop with its reset tied off, at a place in the top
+# Make a plain flip-flop with its reset tied off, at a place in the top
 proc retime_flop {name clock x y} {
   upvar block block retime_master retime_master tie_master tie_master
   set flop [odb::dbInst_create $block $retime_master $name]
@@ -254,7 +254,7 @@ proc detach {iterm} {
 }
 
 # Stitch each chain
-# scan_in, a latch on the undelayed clock, head flip-flops, a latch into the
+# scan_in, a lockup flip-flop on the undelayed clock, head flip-flops, a latch into the
 # slice, the slice segment, a latch out of the slice, tail flip-flops, a retiming
 # flip-flop and scan_out. The latches at the slice stand just north of its scan pins.
 set row_height [expr {round(3.78 * $micron)}]
@@ -291,10 +291,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [pin_place $exit_pin] exit_x exit_y
   set latch_y [expr {$slice_top + 2 * $row_height}]
 
-  # Latch scan_in on the undelayed clock
-  set in_latch [lockup_latch scan_lockup_in_$chain $undelayed_clock $port_x [expr {$port_y - 3 * $row_height}]]
-  [$in_latch findITerm D] connect [$scan_in_port getNet]
-  set from [output_net $block [$in_latch findITerm Q] scan_chain_${chain}_in]
+  # Take scan_in on the undelayed clock's falling edge
+  # scan_in counts from the clock's edge at the pin and may change right after it, so a latch that
+  # closes on the rising edge needed hold delay on every port. A flip-flop on the inverted clock of its
+  # own tree (built with the clock trees) takes the bit mid-cycle and holds it past the later groups'
+  # edges, as a lockup latch would, without adding a shift stage.
+  set in_flop [retime_flop scan_lockup_in_$chain $undelayed_clock $port_x [expr {$port_y - 3 * $row_height}]]
+  [$in_flop findITerm D] connect [$scan_in_port getNet]
+  set from [output_net $block [$in_flop findITerm Q] scan_chain_${chain}_in]
 
   # Shift through the head
   set head [nearest_path $head_units $port_x $port_y]
@@ -377,3 +381,8 @@ puts [format "scan stitch: %d chains of %d to %d flip-flops, %d tie cells remove
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   insert_buffer -buffer_cell sg13g2_buf_2 -net scan_in\[$chain\] -buffer_name scan_in_port -net_name scan_in_buffered
 }
+
+# Keep the port buffers through repair
+# With no hold delay behind them, setup repair took them out as needless, and the ports then met the
+# lockup flip-flops unbuffered.
+set_dont_touch [get_cells scan_in_port*]

@@ -222,6 +222,9 @@ def successors(net, nets, cells, output_ports, inverted, seen):
             found.append(("flop", instance, inverted))
         elif RETIME_FLOPS.match(cell) and pin == "D" and instance.startswith("scan_retime_out_"):
             found.append(("flop", instance, inverted))
+        elif RETIME_FLOPS.match(cell) and pin == "D" and instance.startswith("scan_lockup_in_"):
+            # A falling-edge lockup flip-flop holds its bit for the later groups and adds no stage
+            found.append(("latch", instance, inverted))
         elif LATCHES.match(cell) and pin == "D":
             found.append(("latch", instance, inverted))
     return found
