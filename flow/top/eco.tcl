@@ -26,6 +26,58 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# Take out the hold cells that the routed replica outputs do not need
+# Hold repair on the routes padded each replica output for a reference register that moved again when
+# the routes were extracted: on the routed layout every replica output kept over 0.15 ns of hold slack,
+# with one or two delay cells each. A cell goes where every scene's slack, less its delay there, keeps
+# the margin, one cell a port; the hold repair below would restore any that fell short.
+proc output_hold_path {port scene} {
+  with_output_to_variable text [list report_checks -to [get_ports $port] -path_delay min -scenes $scene \
+    -format full -digits 4]
+  if {![regexp {(-?[0-9][0-9.]*)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+    return {}
+  }
+  set cells {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(hold[0-9]+)/X \(} $line -> delay cell]} {
+      dict set cells $cell $delay
+    }
+  }
+  list $slack $cells
+}
+set hold_margin 0.08
+set spare_cells {}
+set spare_nets {}
+foreach port [lsort [lmap object [get_ports {replica_data[*] replica_valid[*]}] { get_full_name $object }]] {
+  set views {}
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    set view [output_hold_path $port $scene]
+    if {[llength $view]} { lappend views $view }
+  }
+  if {![llength $views]} continue
+  set candidates [dict keys [lindex $views 0 1]]
+  foreach cell [lrange $candidates 0 0] {
+    set fits 1
+    foreach view $views {
+      lassign $view slack cells
+      set taken [expr {[dict exists $cells $cell] ? [dict get $cells $cell] : 0.0}]
+      foreach other $spare_cells { if {[dict exists $cells $other]} { set taken [expr {$taken + [dict get $cells $other]}] } }
+      if {$slack - $taken < $hold_margin} { set fits 0; break }
+    }
+    if {$fits} {
+      lappend spare_cells $cell
+      foreach iterm [[$block findInst $cell] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend spare_nets [$net getName] }
+      }
+    }
+  }
+}
+puts "eco: [llength $spare_cells] hold cells on replica outputs not needed"
+if {[llength $spare_cells]} {
+  remove_buffers {*}$spare_cells
+}
+
 # Mend capacitance and slew with room for the sign-off's extraction
 # Sign-off reads the slow corner's capacitance 12% above this extraction, and the last setup repair on
 # the routes runs after the design repair: one inverter read 307 fF at sign-off against 300.
@@ -34,7 +86,7 @@ repair_design -cap_margin 25 -slew_margin 20
 # Mend the last hold misses, at every corner
 # The typical corner had no scene in the routing stage's repair, and shift hold at the inputs was
 # worst there.
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 
 # Legalise the new and changed cells with every other cell locked
@@ -68,7 +120,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched $spare_nets]]
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue

@@ -42,6 +42,13 @@ proc read_mode_constraints {} {
   foreach mode $::modes {
     set ::SIGNOFF_MODE $mode
     read_sdc -mode $mode $::env(TOP_SDC)
+
+    # Keep more hold margin at the late scan-enable latch
+    # Sign-off read its data pin's hold 0.14 ns below this timer's, on every layout so far.
+    if {$mode eq "shift" && $::clock_tree_built} {
+      set_mode shift
+      set_clock_uncertainty -hold 0.25 [get_pins u_late_scan_en_latch.u_cell/GATE_N]
+    }
   }
   unset ::SIGNOFF_MODE
   set_mode func
@@ -74,8 +81,9 @@ proc name_core_references {} {
       set times {}
       foreach corner $::corners {
         with_output_to_variable text [list report_arrival -scene ${mode}_$corner -digits 6 $pin]
-        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] ||
-            [regexp {\(clk \^\) r ---:--- f ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set number {(-?[0-9][0-9.]*)}
+        if {[regexp "\\(clk \\^\\) r $number:$number" $text -> early late] ||
+            [regexp "\\(clk \\^\\) r ---:--- f $number:$number" $text -> early late]} {
           lappend times [expr {($early + $late) / 2}]
         }
       }
@@ -86,9 +94,12 @@ proc name_core_references {} {
     foreach index [lsearch -all $::corners *] {
       lappend means [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] { lindex $times $index }]] / [dict size $arrivals]}]
     }
-    set ranked [lmap {pin times} $arrivals {
-      list [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]] $pin
-    }]
+    # Name a flip-flop only, since a latch's enable pin carries its own hold margin in the flow
+    set ranked {}
+    dict for {pin times} $arrivals {
+      if {![string match */CLK $pin]} continue
+      lappend ranked [list [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]] $pin]
+    }
     set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
     set ::core_reference_pin($mode) [lindex $best 1]
     puts [format "scenes: %s budgets count from %s (%d registers), %.3f ns from the mean of %s ns" $mode \
