@@ -18,7 +18,7 @@ include tools/sims.mk
 include tools/analysis.mk
 include tools/views.mk
 
-.PHONY: test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
+.PHONY: antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
 	views-commit
 
 # Run the checks that every change must pass
@@ -63,6 +63,10 @@ floorplan-check: $(SLICE_EQUIV)/in/placed.v
 
 # Run the flow checks that CI adds to the tests
 ci-flow: slice-place slice-equiv slice-equiv-selftest early-slice early-top floorplan-check
+
+# Run the kit's antenna deck on the top's GDS, with a diode counted only where it joins (about 30 minutes)
+antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.sh
+	scripts/antenna_strict.sh $< crs_top build/antenna_strict
 
 # Rebuild every level to GDS and sign it off, with the project's own checks
 signoff: slice-signoff top-signoff own-checks
