@@ -118,8 +118,8 @@ $(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(
 
 # Fill, final database, netlist and timing
 top-final: $(TOP_BUILD)/final/summary.rpt
-$(TOP_BUILD)/final/crs_top.def: $(TOP_BUILD)/final/summary.rpt
-$(TOP_BUILD)/final/summary.rpt: $(TOP_BUILD)/eco/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
+# The final stage writes the DEF and the report together, so the GDS follows every new final layout
+$(TOP_BUILD)/final/summary.rpt $(TOP_BUILD)/final/crs_top.def &: $(TOP_BUILD)/eco/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
 	@mkdir -p $(@D)
 	$(top_env) STAGE_DB=$(TOP_BUILD)/eco/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
 
