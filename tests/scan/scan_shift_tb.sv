@@ -7,6 +7,7 @@ module scan_shift_tb;
   `include "chains.svh"
 
   localparam real PERIOD = 20.0;
+  localparam real INPUT_DELAY = 2.0;
   localparam int SEGMENTS = 6;
   localparam int SEGMENT = LONGEST + 9;
   localparam int SHIFTS = SEGMENTS * SEGMENT;
@@ -144,13 +145,25 @@ module scan_shift_tb;
     end
 
     // Shift every chain at once
-    // Outputs are compared at the end of each period, after the latest stagger group's edge.
+    // Each bit is driven 2 ns after the clock's edge at the pin, inside the 8 ns that the scan ports
+    // allow, and taken at the next edge. Outputs are compared 1 ns before the next edge, after the
+    // latest stagger group's edge.
+    // Give one edge ahead of the first shift, so that the first bit is driven after an edge too
+    #(PERIOD / 4) clk = 1'b1;
+    #(INPUT_DELAY);
+    for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][0];
+    #(PERIOD / 2 - INPUT_DELAY) clk = 1'b0;
+    #(PERIOD / 2);
     for (int shift = 0; shift < SHIFTS; shift++) begin
-      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][shift];
-      #(PERIOD / 4) clk = 1'b1;
-      #(PERIOD / 2) clk = 1'b0;
-      #(PERIOD / 4);
+      clk = 1'b1;
+      #(INPUT_DELAY);
+      if (shift + 1 < SHIFTS) begin
+        for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][shift + 1];
+      end
+      #(PERIOD / 2 - INPUT_DELAY) clk = 1'b0;
+      #(PERIOD / 2 - 1.0);
       for (int chain = 0; chain < CHAINS; chain++) compare(chain, shift);
+      #(1.0);
       if (shift % SEGMENT == SEGMENT - 1) $display("scan: segment %0d of %0d shifted", shift / SEGMENT + 1, SEGMENTS);
     end
 
