@@ -88,12 +88,18 @@ proc group_sinks {net} {
 }
 
 # Read a pin's rising clock arrival, midway between early and late
+# A pin behind an inverter, such as a scan_in lockup flip-flop's, rises on the clock's falling edge and
+# gives none.
 proc rise_arrival {pin_name} {
   with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin_name]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "stagger arrivals: no rising clk arrival at $pin_name"
+  set number {(-?[0-9][0-9.]*)}
+  if {[regexp "\\(clk \\^\\) r $number:$number" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
   }
-  expr {($early + $late) / 2.0}
+  if {[regexp {\(clk \^\) r ---:---} $text]} {
+    return ""
+  }
+  error "stagger arrivals: no rising clk arrival at $pin_name"
 }
 
 # Take each group's mean arrival
@@ -106,10 +112,15 @@ foreach group $groups {
   set lowest inf
   set highest -inf
   set count 0
+  set inverted 0
   foreach iterm [group_sinks $root] {
     set inst [$iterm getInst]
     set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
     set arrival [rise_arrival $name]
+    if {$arrival eq ""} {
+      incr inverted
+      continue
+    }
     set share 1
     if {[[$inst getMaster] getName] eq "crs_slice"} {
       set arrival [expr {$arrival + $slice_latency}]
@@ -123,6 +134,9 @@ foreach group $groups {
   }
   if {$count == 0} {
     error "stagger arrivals: group $group reaches no sink"
+  }
+  if {$inverted} {
+    puts "stagger arrivals: $group: $inverted sinks on the inverted clock left out"
   }
   lappend table [list $group $count [expr {$total / $weight}] $lowest $highest]
 }
