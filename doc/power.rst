@@ -87,9 +87,11 @@ and the slice's worst cell need not lie together.
 Results
 -------
 
-The figures below come from ``make -f tools/analysis.mk ir-drop``, run on the
-final (routed) databases of both levels, with extracted wires. Functional
-power is the workload's, from a sign-off run of each level's database.
+The figures below come from ``make ir-drop`` on the final (routed) databases
+of both levels, with extracted wires. Functional power is the workload's: the
+slice's from its whole sign-off run, the top's from a sign-off run of
+``--only timing,layout`` on the same top database (``build/signoff/top_tl``,
+passed to the check as ``IR_TOP_POWER_TABLE``).
 
 .. list-table::
    :header-rows: 1
@@ -103,47 +105,38 @@ power is the workload's, from a sign-off run of each level's database.
      - Result
    * - ``crs_slice``
      - functional
-     - 11.3 (workload)
-     - 0.123
-     - 0.116
+     - 11.60 (workload)
+     - 0.130
+     - 0.141
      - 0.8
      - pass
    * - ``crs_slice``
      - shift
-     - 26.0
-     - 0.060
-     - 0.063
+     - 26.21
+     - 0.065
+     - 0.066
      - 0.8
      - pass
    * - ``crs_top``
      - functional
-     - 64.7 (workload)
-     - 1.008
-     - 0.628
+     - 67.08 (workload)
+     - 0.482
+     - 0.453
      - 1.2
      - pass
    * - ``crs_top``
      - shift
-     - 116.6 (top 12.4, slices 4 x 26.0)
-     - 2.272
-     - 1.225
+     - 117.89
+     - 0.402
+     - 0.741
      - 1.2
-     - fail
+     - pass
 
-Shift power is the higher in both levels, as the specification expected.
-
-The top's shift drop misses its share. The drop across a slice's pins is under
-1 mV; the rest lies between the strips and the slices. Only the three TopMetal1
-channel pairs join the strips' grid to the TopMetal2 straps over the slices,
-so the far ends of slices 0 and 3 are fed through one channel pair and up to
-1,950 um of TopMetal2 (worst VDD point at the west end of slice 0).
-
-A trial grid with TopMetal2 straps of 24 um, 2 um apart, and strip TopMetal1
-straps of 4.4 um puts the south pair's VDD strap over the south ends of the
-slices' VDD pins as well as over the strip's TopMetal1. On that routed layout
-the top dropped 0.399% (VDD) and 0.735% (VSS) in shift, and 0.301% and 0.349%
-in functional mode at the default activity. The layout was not kept, for
-sign-off misses of its own (the run record ``shift_drop_replica_hold.rst``).
+Shift power is the higher in both levels, as the specification expected. The
+worst sum of the two levels is 0.81% on VSS in shift, against 2%. The earlier
+top, with 12 um TopMetal2 straps, dropped 2.27% on VDD in shift (the run
+record ``shift_drop_replica_hold.rst``); the next section gives the cause and
+the sizing of the present grid.
 
 Grid sizing at the top
 ----------------------

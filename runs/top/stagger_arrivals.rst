@@ -51,3 +51,20 @@ must:
 
 The extraction uses the kit's nominal rules. The sign-off command's minimum RC
 is 12% lower in capacitance at the fast corner; it was not used here.
+
+Final layout
+------------
+
+On the final layout, with the scan_in lockup flip-flops on an inverted tree
+of their own and delay cells on the slices' clock nets, ``make top-arrivals``
+reads (fast corner, shift mode; the 64 lockup flip-flops rise on the clock's
+falling edge and are left out of slice 0's group):
+
+.. code-block:: text
+
+   group     sinks   mean_ns    min_ns    max_ns  separation
+   slice0       33     2.001     1.709     2.003
+   slice1       97     3.388     3.160     3.394       1.388
+   top        2360     4.622     4.535     4.701       1.233
+   slice2        1     6.376     6.376     6.376       1.755
+   slice3        1     7.876     7.876     7.876       1.500
