@@ -126,9 +126,9 @@ The other checks are make targets, listed in the README.
        the falling edge of an inverted tree of its own, which needs no hold
        delay on the port. Scan ports are timed from the clock's edge at the
        pin in shift mode.
-     - Scan shift simulation through the routed chains (``scan-sim``) and
-       shift-mode timing. The locked ``scan_*`` limit counts from the top's
-       delayed clock, so its sign-off item stays open.
+     - Scan shift simulation through the routed chains (``scan-sim``), with
+       ``scan_in`` driven inside its 8 ns budget, and shift-mode timing, in
+       which the scan ports now count from the clock's edge at the pin.
    * - S3
      - With one generation bit, a drop and a new arrival within the four
        edges of a read flip the bit twice, so a stale word after a flush is
@@ -152,3 +152,17 @@ The other checks are make targets, listed in the README.
        waits for an empty queue and a clear bit in ``SLOT_BUSY`` before it
        overwrites a slot, as :doc:`interface` states.
      - Bench run ``order``.
+
+Runs on the final design
+------------------------
+
+Each finding was run again on the final design after the changes that the
+closure work made (the clock gates held open under reset, the scan ports timed
+from the pin, the new grid and tree). The whole sign-off runs of both levels
+ran the bench, with all twelve runs, on the RTL and on the synthesized and
+final netlists from three random starts and all ones, so R1 to R5, S1 and S3
+to S5 were run there. R6 and R7 were run by ``make stagger-sim`` at the slow
+and fast delays on the final netlist, R8 by ``make top-arrivals`` (1.233 ns at
+the least), R9 by shift-mode timing at every corner in the top's whole run and
+by ``make flat-timing``, and S2 by ``make scan-sim`` through all 64 top chains
+and by shift-mode timing.

@@ -340,11 +340,12 @@ moves all groups alike.
 Timing
 ------
 
-The figures below are the flow's own, one session for each mode and corner,
-on the routed layout with extracted wires and the slice's own views. The
-sign-off run's figures are in the run records. In shift the scan ports,
-``scan_en`` among them, count from the clock's edge at the block's pin, and
-the other ports from the mean arrival of the top's registers.
+The figures below are the flow's own, from the final stage's report
+(``build/flow_top/final/final.log``), on the routed layout with extracted wires
+and the slice's own views. The sign-off run's figures are in the run records.
+In shift the scan ports, ``scan_en`` among them, count from the clock's edge at
+the block's pin, and the other ports from the mean arrival of the top's
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -356,42 +357,55 @@ the other ports from the mean arrival of the top's registers.
      - Hold WNS (ns)
    * - func
      - slow
-     - 0.410
+     - 0.821
      - 0
-     - 0.268
+     - 0.260
+   * - func
+     - typ
+     - 1.962
+     - 0
+     - 0.150
    * - func
      - fast
-     - 2.493
+     - 2.525
      - 0
-     - 0.107
+     - 0.086
    * - shift
      - slow
      - 0.000
      - 0
-     - 0.245
+     - 0.260
    * - shift
-     - fast
+     - typ
      - 0.000
      - 0
-     - 0.071
+     - 0.151
+   * - shift
+     - fast
+     - 0.078
+     - 0
+     - 0.050
    * - capture
      - slow
-     - 0.410
+     - 0.821
      - 0
-     - 0.268
+     - 0.260
+   * - capture
+     - typ
+     - 1.961
+     - 0
+     - 0.150
    * - capture
      - fast
-     - 2.493
+     - 2.525
      - 0
-     - 0.107
+     - 0.086
 
-The zero setup slack in shift is that of the ``scan_in`` lockup latches, which
-borrow time while they are open; every flip-flop endpoint in shift has slack
-to spare. The cells that hold repair names as its own take 26,418 um2, 9.8% of
-the cell area of 269,460 um2. Counted with every delay cell outside the
-stagger they take 33,392 um2, 12.4%, over the 10% limit. Most of them sit on
-the replica path, where the slices' pins land earlier than the alignment
-flip-flops on routed wires (see the run records).
+The zero setup slack in shift is that of the lockup latches at the slices,
+which borrow time while they are open; every flip-flop endpoint in shift has
+slack to spare. Hold cells, counted with every delay cell outside the stagger,
+take 25,409 um2, 9.77% of the top's cell area of 260,018 um2
+(``make hold-area``); the run records give how they came under the 10% limit.
 
 Running and checking
 --------------------

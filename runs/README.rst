@@ -140,3 +140,41 @@ without fill.
      - 0
      - 269,460
      - ``signoff.csv``: SIGNOFF OPEN, sdc pending
+   * - slice 8, clock gates open under reset, frozen outline
+     - sign-off
+     - +0.307
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 529,420
+     - ``slice/reset_gate.rst``, ``signoff.csv``: SIGNOFF PASS
+   * - top 7, port references per mode, 24 um straps, slice clock delays
+     - final
+     - +0.73 (flow)
+     - 0
+     - +0.091 (flow)
+     - cleared in detail
+     - 0
+     - 240,530
+     - ``top/port_reference.rst`` (hold cells 5.38%)
+   * - top 8, scan ports from the pin: retiming, latched scan enable
+     - sign-off, timing and layout
+     - +0.676 (flow)
+     - 0
+     - +0.112 (flow)
+     - cleared in detail
+     - 0
+     - 264,549
+     - ``top/scan_pin_timing.rst`` (hold cells 12.37%)
+   * - top 9, falling-edge scan_in lockup, queue on the latched enable,
+       ECO takes out unneeded output hold cells
+     - sign-off, whole
+     - +0.542
+     - 0
+     - +0.075
+     - cleared in detail
+     - 0
+     - 260,018
+     - ``top/scan_pin_timing.rst``, ``top/hold_share_2.rst``,
+       ``top/signoff_final.rst``
