@@ -152,11 +152,28 @@ clock edge together with the top's registers. Treat the block's clock pins as
 sinks with that arrival as their insertion delay, so that the edge reaches
 the pin early by that amount.
 
-.. note::
+The mean arrival at the top's registers, from the top's whole sign-off run on
+the final layout, is:
 
-   The mean arrival of ``clk`` and ``ring_clk`` at the top's registers will be
-   given by the release run record, and this page quotes no figure for it
-   before that run exists.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and mode
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``, func and capture
+     - 3.97
+     - 2.53
+     - 1.70
+   * - ``clk``, shift (two stagger steps in)
+     - 10.49
+     - 6.64
+     - 4.52
+   * - ``ring_clk``, func
+     - 2.83
+     - 1.81
+     - 1.23
 
 In shift, the scan ports count from ``clk`` at the block's pin, so the
 tester's edge at the pin is the reference and no insertion delay is added.
@@ -248,14 +265,14 @@ not change before it.
      - in
      - shift
      - 8.0
-     - ``clk`` at the top's registers
+     - ``clk`` at the block's pin
 
 The period of ``clk`` is 8.511 ns in func and capture and 20 ns in shift, and
-that of ``ring_clk`` is 40 ns. The scan ports
-are timed against the clock's arrival at a lockup latch on the undelayed clock
-behind each ``scan_in``, which stands for the clock at the pin. ``scan_out``
-leaves the top's tail flip-flops, which shift two steps after the undelayed
-clock, and the 20 ns period less the 8 ns budget covers those steps.
+that of ``ring_clk`` is 40 ns. The scan ports, ``scan_en`` among them, are
+timed from the edge of ``clk`` at the block's pin. Each ``scan_in`` is taken
+by a lockup flip-flop on the falling edge of the undelayed clock, and each
+``scan_out`` is driven by a retiming flip-flop on the second stagger group's
+clock, so you can drive and sample them on the pin's edge.
 
 The other ports have no budget. ``test_mode`` is static in all modes and
 ``scan_en`` is held low outside shift. The scan ports carry nothing outside
@@ -365,15 +382,16 @@ Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` mod 16 of slice
    * - Chain segments in a slice
      - 16, of 231 or 232 flip-flops
    * - Flip-flops in a top chain
-     - 267 (55 chains) or 268 (9 chains)
+     - 268 or 269, the retiming flip-flop included
    * - Scan flip-flops in all
      - 17,093
-   * - Lockup latches
-     - 192, one behind each ``scan_in`` and one into and one out of each
-       slice segment
+   * - Lockup elements
+     - a falling-edge flip-flop behind each ``scan_in``, and a latch into and
+       one out of each slice segment (128)
 
-The chains at the top were checked by their structure, and no shift
-simulation through them has been run (the same run record).
+The gate-level shift simulation (``make scan-sim``) shifts through all 64 top
+chains of the final netlist, with ``scan_in`` driven 2 ns after the pin's edge
+(the run record *Scan ports timed at the pin*).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -458,11 +476,10 @@ the chip's grid up to the taps is not part of the block's budget, and you must
 budget it in the chip's own.
 
 The power of each mode is given below, at the typical corner (1.2 V, 25 C).
-The functional figures are the sustained workload's, from the whole sign-off
-run of each level (the project's table of sign-off figures, and the run record
-*Sign-off, whole run of the top* for the slices' share). The shift figures
-are from the project's IR check on the same routed databases, at 0.5
-transitions per shift cycle on all scan flip-flops (:doc:`power`, Results).
+The functional figures are the sustained workload's, from the sign-off runs of
+each level on the final layouts. The shift figures are from the project's IR
+check on the same routed databases, at 0.5 transitions per shift cycle on all
+scan flip-flops (:doc:`power`, Results).
 
 .. list-table::
    :header-rows: 1
@@ -472,23 +489,21 @@ transitions per shift cycle on all scan flip-flops (:doc:`power`, Results).
      - Of which slices (mW)
      - One slice (mW)
    * - func
-     - 64.7
-     - 45.1
-     - 11.3
+     - 67.1
+     - 46.4
+     - 11.6
    * - shift
-     - 116.6
-     - 4 x 26.0
-     - 26.0
+     - 117.9
+     - 4 x 26.2
+     - 26.2
 
-The runs give no figure for capture. These figures were made on the layout
-with 12 um TopMetal2 straps, and the power and drop of the present grid will
-be given by the release run record.
+The runs give no figure for capture. At 1.25 times these powers the top drops
+at most 0.48% (functional) and 0.74% (shift, VSS) from its taps, and a slice at
+most 0.14% from its pins.
 
 Open items
 ----------
 
-The block is not signed off. Each open item is listed with its figure in
-``signoff/pending``, and the Status section of the README gives the reasons.
-It holds two items at present: the top's static drop in shift (2.272% on VDD
-and 1.225% on VSS against the top's 1.2% share, on the 12 um strap grid) and
-the top's share of hold cells (12.75% of its cell area against under 10%).
+``signoff/pending`` is empty. The README's Status and Known weaknesses sections
+list what was left out of the runs, such as the kit's extra DRC rules in the
+top's whole run.
