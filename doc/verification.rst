@@ -66,10 +66,10 @@ coverage and mutants, at both levels.
      - 19 of 20 (95%)
      - 18 of 20 (90%)
 
-The top's figures are from ``signoff run signoff/crs_top.toml --only
-lock,design,bench,coverage,mutants`` (``make bench-top``) on commit 24afae4.
-The slice's figures are from its recorded whole run, which predates the
-``flush_commit`` run. The one branch not reached is
+The figures are from the whole sign-off runs of both levels on the final
+layouts (``signoff run signoff/crs_top.toml --record`` and the same for the
+slice), with all twelve runs of the bench; the top's whole run drew the same
+scores as ``make bench-top`` (96.7% and 95%). The one branch not reached is
 ``rtl/crs_slice_ring.sv`` line 142.
 
 Flush against commit
