@@ -4,7 +4,7 @@ Port budgets in the layout flow
 The top's layout stages hold every mode and corner in one session. Behind the
 clock tree, each port budget counts from a reference register whose clock
 arrives at the mean, and the constraints name that register through the
-sign-off command's mean-arrival helper. In the flow that helper ranked the
+sign-off command's mean-arrival procedure. In the flow that procedure ranked the
 registers over the scenes of all three modes at once and picked a ring
 flip-flop (``u_top_ring.u_flush_command.u_acknowledge_sync.first_stage``). In
 functional mode that flip-flop runs on ``ring_clk``, so ``clk`` has no arrival
@@ -33,7 +33,7 @@ Fix
 The flow now names each mode's reference register itself, over that mode's
 own scenes, with the wires estimated, and passes it to the constraints
 (``core_reference_pin``). Sign-off, which never sets it, still uses the
-helper. The typical corner was added to the flow's scenes at the same time,
+procedure. The typical corner was added to the flow's scenes at the same time,
 because sign-off's shift-mode hold at the inputs was worst there.
 
 .. list-table::
