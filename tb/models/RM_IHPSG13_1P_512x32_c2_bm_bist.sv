@@ -29,6 +29,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   logic [BITS-1:0] read_word = '0;
   string self_name = "";
   bit faulty = 1'b0;
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
   logic last_bist_en = 1'b0;
   logic last_enables = 1'b0;
 
@@ -54,18 +56,22 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     logic [BITS-1:0] result;
     result = word;
     if (faulty) begin
-      result[fault_bit % BITS] = fault_value;
+      result[stuck_bit % BITS] = stuck_value;
     end
     return result;
   endfunction
 
   // claim the injected fault
+  // The bit and its value are taken now and kept, whatever the bench plants after.
   always @(posedge A_CLK) begin
     if (fault_armed && !faulty && !A_BIST_EN && A_MEN && A_WEN) begin
       if (A_DIN[31:0] == fault_signature) begin
+        stuck_bit = fault_bit;
+        stuck_value = fault_value;
         faulty = 1'b1;
         fault_claims = fault_claims + 1;
-        $display("bench: stuck bit %0d at %0d injected in %s", fault_bit, fault_value, self_name);
+        fault_claimer = self_name;
+        $display("bench: stuck bit %0d at %0d injected in %s", stuck_bit, stuck_value, self_name);
       end
     end
   end
