@@ -41,6 +41,7 @@ expect_failure = bash -c '{ $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
 
 .PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-selftest stagger-sim stagger-sim-selftest \
 	xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-selftest bist-sim bist-sim-selftest sims-clean \
+	bist-campaign bist-campaign-rtl bist-campaign-selftest \
 	reset-level-sim reset-level-sim-rtl reset-level-sim-netlist reset-level-sim-selftest
 
 scan-sim: scan-sim-slice scan-sim-top
@@ -50,7 +51,6 @@ stagger-sim: $(SIMS_BUILD)/stagger/slow.passed $(SIMS_BUILD)/stagger/fast.passed
 xprop-sim: xprop-sim-rtl xprop-sim-netlist
 xprop-sim-rtl: $(SIMS_BUILD)/xprop/rtl.passed
 xprop-sim-netlist: $(SIMS_BUILD)/xprop/netlist.passed $(SIMS_BUILD)/xprop/layout.passed
-bist-sim: $(SIMS_BUILD)/bist/netlist.passed
 reset-level-sim: reset-level-sim-rtl reset-level-sim-netlist
 reset-level-sim-rtl: $(SIMS_BUILD)/reset_level/rtl.passed
 reset-level-sim-netlist: $(SIMS_BUILD)/reset_level/layout.passed
@@ -150,24 +150,75 @@ xprop-sim-selftest: $(RTL_SOURCES) $(XPROP_BENCH) tests/xprop/drop_reset.py
 	$(SIMS_PYTHON) tests/xprop/drop_reset.py rtl/crs_load_path.sv startup $(XPROP_MUTANT)
 	@$(call expect_failure,$(call xprop_run,$(filter-out rtl/crs_load_path.sv,$(RTL_SOURCES)) $(XPROP_MUTANT)),$(SIMS_BUILD)/xprop_selftest/xprop.log,xprop: FAIL)
 
-# Run BIST through the ring on the netlists, with and without a stuck bit
+# Run BIST through the ring, one simulator run a case file of tests/cases/bist
+# Each case plants its stuck bits, runs BIST and compares BIST_RESULT with the flags that the file
+# expects. A case's row (case, plants, expected flags, read flags, verdict) comes from the bench;
+# a run that ends without a row, or with an exit status that belies it, is written as FAIL.
+# The table rule writes every row, drops the rows that failed so that the next make runs them
+# again, and fails if any did. bist-sim is the campaign on the netlists.
 BIST_BENCH := $(SRAM_MODELS) tests/bist/bist_tb.sv
 bist_run = $(simulate) $(1) $(BIST_BENCH) $(KIT_MODELS) --top bist_tb
+BIST_CASE_DIR := tests/cases/bist
+BIST_CASES := $(sort $(filter-out $(BIST_CASE_DIR)/selftest_%,$(wildcard $(BIST_CASE_DIR)/*.case)))
+BIST_SELFTEST_CASES := $(sort $(wildcard $(BIST_CASE_DIR)/selftest_*.case))
+BIST_CAMPAIGN := $(SIMS_BUILD)/bist_campaign
+BIST_CAMPAIGN_RTL := $(SIMS_BUILD)/bist_campaign_rtl
+BIST_NETLIST_SOURCES = rtl/crs_pkg.sv $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST)
+BIST_TABLE_HEADER := $(shell printf '%-30s %-52s %-8s %-8s %s' case plants expected read verdict)
 
-$(SIMS_BUILD)/bist/netlist.passed: $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BENCH)
-	@mkdir -p $(@D)
-	@rm -f $@
-	$(call sims_logged,$(call bist_run,rtl/crs_pkg.sv $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST)),$(@D)/netlist.log)
-	@touch $@
+define bist_case_row
+@mkdir -p $(@D)
+@rm -f $@
+@$(call bist_run,$(1)) +case=$< > $(basename $@).log 2>&1; status=$$?; \
+	row=$$(sed -n 's/^bist: row //p' $(basename $@).log | tail -n 1); \
+	if [ -z "$$row" ]; then row="$* - - - FAIL"; fi; \
+	if [ $$status -ne 0 ] && [ "$${row##* }" = PASS ]; then row="$${row%PASS}FAIL"; fi; \
+	echo "$$row" > $@; \
+	echo "bist-campaign: $* $${row##* }, simulator exit $$status, log $(basename $@).log"; \
+	if [ "$${row##* }" != PASS ]; then grep -E '^bist: FAIL|FATAL|[Ee]rror' $(basename $@).log | head -n 20; fi
+endef
+
+define bist_table
+@{ echo '$(BIST_TABLE_HEADER)'; cat $^; } > $@
+@cat $@
+@failed=$$(awk '$$NF != "PASS" { print FILENAME }' $^); \
+	if [ -n "$$failed" ]; then rm -f $$failed; echo "bist-campaign: FAIL, $$(echo $$failed | wc -w) of $(words $^) cases failed"; exit 1; fi; \
+	echo "bist-campaign: PASS, $(words $^) cases"
+endef
+
+bist-campaign: $(BIST_CAMPAIGN)/table.txt
+bist-campaign-rtl: $(BIST_CAMPAIGN_RTL)/table.txt
+bist-sim: bist-campaign
+
+$(BIST_CAMPAIGN)/%.row: $(BIST_CASE_DIR)/%.case $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BENCH)
+	$(call bist_case_row,$(BIST_NETLIST_SOURCES))
+
+$(BIST_CAMPAIGN_RTL)/%.row: $(BIST_CASE_DIR)/%.case $(RTL_SOURCES) $(BIST_BENCH)
+	$(call bist_case_row,$(RTL_SOURCES))
+
+$(BIST_CAMPAIGN)/table.txt: $(patsubst $(BIST_CASE_DIR)/%.case,$(BIST_CAMPAIGN)/%.row,$(BIST_CASES))
+	$(bist_table)
+
+$(BIST_CAMPAIGN_RTL)/table.txt: $(patsubst $(BIST_CASE_DIR)/%.case,$(BIST_CAMPAIGN_RTL)/%.row,$(BIST_CASES))
+	$(bist_table)
+
+# Expect each self-test case, whose expected flags leave out a planted macro or name one not
+# planted, to fail on BIST_RESULT, on the RTL
+bist-campaign-selftest: $(RTL_SOURCES) $(BIST_BENCH) $(BIST_SELFTEST_CASES)
+	@mkdir -p $(SIMS_BUILD)/bist_campaign_selftest
+	@[ -n "$(BIST_SELFTEST_CASES)" ] || { echo "selftest: FAIL, no $(BIST_CASE_DIR)/selftest_*.case"; exit 1; }
+	@$(foreach case,$(BIST_SELFTEST_CASES),echo "selftest: $(case)"; \
+		$(call expect_failure,$(call bist_run,$(RTL_SOURCES)) +case=$(case),$(SIMS_BUILD)/bist_campaign_selftest/$(notdir $(basename $(case))).log,bist: FAIL .*BIST_RESULT) || exit 1;)
 
 # Expect a bank whose fail flag is never set to fail, on the RTL
 BIST_MUTANT := $(SIMS_BUILD)/bist_selftest/crs_bank.sv
+BIST_MUTANT_CASE := $(BIST_CASE_DIR)/slice3_bank2_bit5_sa1.case
 
-bist-sim-selftest: $(RTL_SOURCES) $(BIST_BENCH)
+bist-sim-selftest: $(RTL_SOURCES) $(BIST_BENCH) $(BIST_MUTANT_CASE)
 	@mkdir -p $(SIMS_BUILD)/bist_selftest
 	sed "s/fail_q <= 1'b1;/fail_q <= 1'b0;/" rtl/crs_bank.sv > $(BIST_MUTANT)
 	@! cmp -s rtl/crs_bank.sv $(BIST_MUTANT) || { echo "selftest: FAIL, the fail flag was not changed"; exit 1; }
-	@$(call expect_failure,$(call bist_run,$(filter-out rtl/crs_bank.sv,$(RTL_SOURCES)) $(BIST_MUTANT)),$(SIMS_BUILD)/bist_selftest/bist.log,bist: FAIL)
+	@$(call expect_failure,$(call bist_run,$(filter-out rtl/crs_bank.sv,$(RTL_SOURCES)) $(BIST_MUTANT)) +case=$(BIST_MUTANT_CASE),$(SIMS_BUILD)/bist_selftest/bist.log,bist: FAIL .*BIST_RESULT)
 
 # Hold a slice's resets low from power-up with no edge: the clock gates must stay open under reset
 RESET_LEVEL_BENCH := $(SRAM_MODELS) tests/reset/reset_level_tb.sv
