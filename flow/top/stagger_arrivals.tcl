@@ -3,18 +3,30 @@
 set_thread_count 4
 set platform $::env(PLATFORM_DIR)
 set queue_macro RM_IHPSG13_1P_256x64_c2_bm_bist
-set slice_fast [string map {_slow.lib _fast.lib} $::env(SLICE_LIB)]
-set least_separation [expr {[info exists ::env(LEAST_SEPARATION)] ? $::env(LEAST_SEPARATION) : 1.2}]
-puts "stagger arrivals: shift mode, fast corner, groups at least $least_separation ns apart"
+set corner [expr {[info exists ::env(ARRIVAL_CORNER)] ? $::env(ARRIVAL_CORNER) : "fast"}]
+set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set queue_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set slice_view [string map [list _slow.lib _$corner.lib] $::env(SLICE_LIB)]
 
-# Read the routed layout at the fast corner alone
+# Hold the separation at the fast corner, where the delay line is shortest
+# At the slow corner the groups are reported only, unless a separation is given.
+if {[info exists ::env(LEAST_SEPARATION)]} {
+  set least_separation $::env(LEAST_SEPARATION)
+} elseif {$corner eq "fast"} {
+  set least_separation 1.2
+} else {
+  set least_separation 0.0
+}
+puts "stagger arrivals: shift mode, $corner corner, groups at least $least_separation ns apart"
+
+# Read the routed layout at one corner alone
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$queue_macro.lef
 read_lef $::env(SLICE_LEF)
-read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $platform/lib/${queue_macro}_fast_1p32V_m55C.lib
-read_liberty $slice_fast
+read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+read_liberty $platform/lib/${queue_macro}_$queue_suffix.lib
+read_liberty $slice_view
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 if {[$block findInst u_stagger.u_top_mux.u_mux] eq "NULL"} {
@@ -47,7 +59,7 @@ proc view_latency {path} {
   }
   expr {([lindex $found 0] + [lindex $found 1]) / 2.0}
 }
-set slice_latency [view_latency $slice_fast]
+set slice_latency [view_latency $slice_view]
 
 # Count the slice's flip-flops, which shift at its pin's arrival plus that latency
 set slice_flops 0
@@ -143,6 +155,7 @@ foreach group $groups {
 
 # Report the groups and the gaps between neighbours
 set report [open $::env(ARRIVAL_REPORT) w]
+puts $report "shift mode, $corner corner, least separation $least_separation ns"
 puts $report [format "%-8s %6s %9s %9s %9s %11s" group sinks mean_ns min_ns max_ns separation]
 set previous ""
 set failed 0

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Release run"""
+
+import argparse
+import datetime
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+# Stages in order; the make calls of one stage run side by side
+STAGES = [
+    ("slice layout", [["slice-gds", "slice-views"]]),
+    ("slice sign-off, top layout", [["slice-signoff"], ["top-gds"]]),
+    ("top sign-off, own checks", [["top-signoff"], ["-j2", "release-checks"]]),
+    ("IR drop in both modes", [["ir-drop"]]),
+    ("hand-off views", [["views"]]),
+    ("view checks", [["views-check"]]),
+]
+
+SIGNOFF_LEVELS = ["crs_slice", "crs_top"]
+
+
+def now():
+    return datetime.datetime.now(datetime.timezone.utc)
+
+
+def stamp(moment):
+    return moment.strftime("%Y-%m-%d %H:%M:%S UTC")
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+# Run one stage, its make calls side by side, each into a log of its own
+def run_stage(index, name, calls, options):
+    processes = []
+    for number, targets in enumerate(calls):
+        log_path = os.path.join(options.out, "logs", f"{index}_{number}_{targets[-1]}.log")
+        command = [options.make, "--no-print-directory", f"SIGNOFF_JOBS={options.jobs}",
+                   f"SIGNOFF_FLAGS={options.flags}", *targets]
+        environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS")}
+        print(f"release: stage {index} ({name}): {' '.join(command)} > {log_path}", flush=True)
+        log = open(log_path, "w")
+        processes.append((targets, log_path, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
+                                                                   env=environment)))
+    failed = []
+    for targets, log_path, log, process in processes:
+        code = process.wait()
+        log.close()
+        if code != 0:
+            failed.append(f"make {' '.join(targets)} exited {code}, see {log_path}")
+    return failed
+
+
+# Read a file that a stage must have written
+def read_text(path, missing):
+    if not os.path.isfile(path):
+        missing.append(path)
+        return ""
+    with open(path) as stream:
+        return stream.read()
+
+
+def signoff_figures(build, missing):
+    results = {}
+    for level in SIGNOFF_LEVELS:
+        report_path = os.path.join(build, "signoff", level, "report.json")
+        text = read_text(report_path, missing)
+        if text:
+            report = json.loads(text)
+            results[level] = report
+    return results
+
+
+def verdict_line(log_text, level):
+    lines = [line for line in log_text.splitlines() if line.startswith("SIGNOFF ")]
+    return lines[-1] if lines else f"no verdict line for {level}"
+
+
+# Compare a figure with its limit: ("min", x), ("max", x) or ("below", x)
+def judged(value, limit):
+    if value is None:
+        return "missing"
+    kind, bound = limit
+    passed = {"min": value >= bound, "max": value <= bound, "below": value < bound}[kind]
+    return "met" if passed else "MISSED"
+
+
+def table_row(rows, figure, value, limit, source):
+    verdict = judged(value, limit)
+    shown = "missing" if value is None else (f"{value:.0f}" if abs(value) >= 1000 else f"{value:.3f}")
+    bound = {"min": "at least ", "max": "at most ", "below": "below "}[limit[0]] + f"{limit[1]:.10g}"
+    rows.append((figure, shown, bound, verdict, source))
+
+
+def number_after(pattern, text):
+    found = re.search(pattern, text, re.MULTILINE)
+    return float(found.group(1)) if found else None
+
+
+# Gather every figure with its limit
+def collect(options, missing):
+    build = options.build
+    rows = []
+    reports = signoff_figures(build, missing)
+
+    # Sign-off figures of each level
+    for level, report in reports.items():
+        figures = report.get("figures", {})
+        source = f"signoff {level}"
+        for figure, limit in [("setup_slack_ns", ("min", 0.0)), ("hold_slack_ns", ("min", 0.0)),
+                              ("port_skew_ns", ("max", 0.6)), ("drc_violations", ("max", 0)),
+                              ("lines_percent", ("min", 90.0)), ("branches_percent", ("min", 90.0)),
+                              ("mutants_percent", ("min", 85.0)), ("control_mutants_percent", ("min", 70.0))]:
+            table_row(rows, f"{level} {figure}", figures.get(figure), limit, source)
+        limit_ir = 0.96 if level == "crs_top" else 0.64
+        table_row(rows, f"{level} ir_drop_pct", figures.get("ir_drop_pct"), ("max", limit_ir), source)
+        if level == "crs_top":
+            for figure, limit in [("bench_samples_per_cycle", ("min", 128)), ("bench_starved_cycles", ("max", 0)),
+                                  ("bench_epoch_latency_cycles", ("max", 15)), ("die_area_um2", ("max", 8223000))]:
+                table_row(rows, f"{level} {figure}", figures.get(figure), limit, source)
+            power = figures.get("power_mw")
+            rows.append((f"{level} power_mw", "missing" if power is None else f"{power:.2f}", "recorded", "-", source))
+
+    # IR drop at 1.25 times the power of each mode
+    for level, limit in [("crs_slice", 0.8), ("crs_top", 1.2)]:
+        text = read_text(os.path.join(build, "analysis", "ir", level, "ir_drop.txt"), missing)
+        for mode, rail, worst in re.findall(r"^(func|shift)\s+(VDD|VSS)\s+\S+\s+(\S+)", text, re.MULTILINE):
+            table_row(rows, f"{level} IR {mode} {rail} pct", float(worst), ("max", limit), "make ir-drop")
+
+    # Hold cells at each level and for the block, four slices and the top
+    hold = {}
+    for level in ("crs_slice", "crs_top"):
+        text = read_text(os.path.join(build, "analysis", "hold", f"{level}.txt"), missing)
+        share = number_after(r"^hold_share_pct (\S+)", text)
+        area = number_after(r"^hold_area_um2 (\S+)", text)
+        cells = number_after(r"^cell_area_um2 (\S+)", text)
+        hold[level] = (area, cells)
+        table_row(rows, f"{level} hold cell share pct", share, ("below", 10.0), "make hold-area")
+    if all(None not in pair for pair in hold.values()):
+        block = 100.0 * (hold["crs_top"][0] + 4 * hold["crs_slice"][0]) / (hold["crs_top"][1] + 4 * hold["crs_slice"][1])
+        table_row(rows, "block hold cell share pct", round(block, 3), ("below", 10.0), "make hold-area")
+
+    # Flat timing, every mode at both corners
+    text = read_text(os.path.join(build, "analysis", "flat", "flat_timing.txt"), missing)
+    for mode, corner, setup, _, hold_slack, _ in re.findall(
+            r"^(func|shift|capture)\s+(slow|fast)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE):
+        table_row(rows, f"flat {mode} {corner} setup_wns", float(setup), ("min", 0.0), "make flat-timing")
+        table_row(rows, f"flat {mode} {corner} hold_wns", float(hold_slack), ("min", 0.0), "make flat-timing")
+
+    # Shift arrivals of the five groups
+    for corner, report_name in [("fast", "stagger_arrivals.rpt"), ("slow", "stagger_arrivals_slow.rpt")]:
+        text = read_text(os.path.join(build, "flow_top", "final", report_name), missing)
+        for group, separation in re.findall(r"^(slice1|top|slice2|slice3)\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)", text,
+                                            re.MULTILINE):
+            if corner == "fast":
+                table_row(rows, f"stagger {group} separation ns, fast", float(separation), ("min", 1.2),
+                          "make top-arrivals")
+            else:
+                rows.append((f"stagger {group} separation ns, slow", separation, "reported", "-", "make top-arrivals"))
+
+    # Sustained workload on the final netlists
+    text = read_text(os.path.join(build, "sims", "workload", "figures.txt"), missing)
+    for figure, limit in [("samples_per_cycle", ("min", 128)), ("starved_cycles", ("max", 0)),
+                          ("epoch_latency_cycles", ("max", 15))]:
+        table_row(rows, f"netlist workload {figure}", number_after(rf"^{figure} (\S+)", text), limit,
+                  "make workload-sim")
+    return rows, reports
+
+
+def write_summary(options, record, rows, reports, failures, missing):
+    path = os.path.join(options.out, "summary.txt")
+    build = options.build
+    with open(path, "w") as out:
+        out.write("Release run\n\n")
+        for key in ("commit", "tree", "start", "end", "wall"):
+            out.write(f"{key:<8} {record[key]}\n")
+        out.write("\nStages\n")
+        for name, seconds, result in record["stages"]:
+            out.write(f"  {name:<32} {seconds / 60.0:7.1f} min  {result}\n")
+        out.write("\nVerdicts\n")
+        for level in SIGNOFF_LEVELS:
+            log_text = read_text(os.path.join(options.out, "logs", record["signoff_logs"].get(level, "none")), [])
+            release_flag = reports.get(level, {}).get("release")
+            out.write(f"  {level:<10} {verdict_line(log_text, level)} (release {release_flag})\n")
+        out.write("\nFigures\n")
+        out.write(f"  {'figure':<44} {'value':>14} {'limit':>16}  {'result':<8} source\n")
+        for figure, value, bound, verdict, source in rows:
+            out.write(f"  {figure:<44} {value:>14} {bound:>16}  {verdict:<8} {source}\n")
+        out.write("\nBIST campaign\n")
+        out.write(read_text(os.path.join(build, "sims", "bist_campaign", "table.txt"), missing) or "  missing\n")
+        for line in failures:
+            out.write(f"FAILED {line}\n")
+        for line in missing:
+            out.write(f"MISSING {line}\n")
+        missed = [row[0] for row in rows if row[3] in ("MISSED", "missing")]
+        for figure in missed:
+            out.write(f"MISSED {figure}\n")
+        verdict = "PASS" if not failures and not missing and not missed else "FAIL"
+        out.write(f"\nrelease: {verdict}\n")
+    with open(os.path.join(options.out, "summary.json"), "w") as stream:
+        json.dump({"record": record, "figures": rows, "failures": failures, "missing": missing}, stream, indent=1)
+    return path, verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build both levels, sign them off and run every own check")
+    parser.add_argument("--out", default="build/release")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--jobs", default="8")
+    parser.add_argument("--flags", default="--release --record")
+    parser.add_argument("--allow-changes", action="store_true",
+                        help="run on a tree with uncommitted changes; the summary then names no release")
+    options = parser.parse_args()
+    os.makedirs(os.path.join(options.out, "logs"), exist_ok=True)
+
+    # Refuse a tree that is not one commit
+    changes = [line for line in git("status", "--porcelain").splitlines() if not line.endswith(" build")]
+    if changes and not options.allow_changes:
+        print("release: FAIL, the tree has uncommitted changes:\n  " + "\n  ".join(changes))
+        return 1
+    start = now()
+    record = {"commit": git("rev-parse", "HEAD"), "tree": "clean" if not changes else "CHANGED, no release",
+              "start": stamp(start), "stages": [], "signoff_logs": {}}
+    print(f"release: commit {record['commit']}, start {record['start']}", flush=True)
+
+    # Run the stages and stop at the first that fails
+    failures = []
+    for index, (name, calls) in enumerate(STAGES, start=1):
+        began = time.monotonic()
+        failed = run_stage(index, name, calls, options)
+        seconds = time.monotonic() - began
+        for number, targets in enumerate(calls):
+            for level, target in (("crs_slice", "slice-signoff"), ("crs_top", "top-signoff")):
+                if target in targets:
+                    record["signoff_logs"][level] = f"{index}_{number}_{targets[-1]}.log"
+        record["stages"].append((name, seconds, "FAIL" if failed else "pass"))
+        print(f"release: stage {index} ({name}) {'FAIL' if failed else 'pass'} in {seconds / 60.0:.1f} min",
+              flush=True)
+        if failed:
+            failures += failed
+            break
+
+    # Write the summary, also after a failure
+    end = now()
+    record["end"] = stamp(end)
+    record["wall"] = f"{(end - start).total_seconds() / 60.0:.1f} min"
+    missing = []
+    rows, reports = collect(options, missing)
+    path, verdict = write_summary(options, record, rows, reports, failures, missing)
+    with open(path) as stream:
+        print(stream.read(), end="")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
