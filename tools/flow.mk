@@ -107,7 +107,7 @@ $(SLICE_BUILD)/views/crs_slice.lef: $(SLICE_BUILD)/views/crs_slice_slow.lib
 
 # Sign-off of the routed slice
 slice-signoff: slice-gds slice-views
-	$(SIGNOFF) run signoff/crs_slice.toml --out $(SLICE_SIGNOFF)
+	$(SIGNOFF) run signoff/crs_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF)
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)/synth $(SLICE_BUILD)/floorplan $(SLICE_BUILD)/place $(SLICE_BUILD)/cts $(SLICE_BUILD)/grt \

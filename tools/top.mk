@@ -141,9 +141,15 @@ $(TOP_BUILD)/final/crs_top.gds: $(TOP_BUILD)/final/crs_top.def $(SLICE_SUM) flow
 # check with the least separation raised above one delay step, which must fail
 top_arrivals = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb $(LAYPNR)
 
-top-arrivals: $(TOP_BUILD)/final/stagger_arrivals.rpt
+top-arrivals: $(TOP_BUILD)/final/stagger_arrivals.rpt $(TOP_BUILD)/final/stagger_arrivals_slow.rpt
 $(TOP_BUILD)/final/stagger_arrivals.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
 	ARRIVAL_REPORT=$@.new $(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals.log flow/top/stagger_arrivals.tcl
+	@mv $@.new $@
+
+# Report the slow corner beside it; the separation limit holds at the fast corner
+$(TOP_BUILD)/final/stagger_arrivals_slow.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
+	ARRIVAL_CORNER=slow ARRIVAL_REPORT=$@.new $(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals_slow.log \
+		flow/top/stagger_arrivals.tcl
 	@mv $@.new $@
 
 top-arrivals-selftest: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
@@ -177,7 +183,7 @@ $(TOP_BUILD)/final/crs_top.png: $(TOP_BUILD)/final/crs_top.def flow/top/image.tc
 # Sign-off of the routed top, whole; it waits for the slice's whole run
 top-signoff: $(TOP_BUILD)/final/crs_top.gds
 	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
-	$(SIGNOFF) run signoff/crs_top.toml --out $(SIGNOFF_OUT)/crs_top
+	$(SIGNOFF) run signoff/crs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/crs_top
 
 $(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def flow/top/timing.tcl
 	$(top_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(TOP_BUILD)/place/timing_$*.log flow/top/timing.tcl

@@ -87,7 +87,7 @@ views-pins-top-selftest:
 
 # Top timed from the slices' views against flat timing
 # The flat run is the project's own flat-timing target, in a folder of the views' own, with the boundary points
-# added; its verdict on slack is its own, so only its reports are read here. Bound: 0.17 ns, 2% of the core
+# added, and must pass as it does alone. Bound: 0.17 ns, 2% of the core
 # period, the difference that the sign-off's record check takes for slack.
 VIEW_TIMING := $(VIEWS_BUILD)/timing
 VIEW_FLAT := $(VIEWS_BUILD)/analysis/flat
@@ -106,8 +106,7 @@ view_compare = $(PYTHON) scripts/compare_views_timing.py --flat $(VIEW_FLAT) --t
 views-timing: $(view_top_spefs) $(view_top_sdcs)
 	@mkdir -p $(VIEW_TIMING)
 	rm -f $(VIEW_FLAT)/*.points $(VIEW_TIMING)/*.points
-	FLAT_POINTS=flow/top/boundary_points.tcl $(MAKE) --no-print-directory flat-timing ANALYSIS=$(VIEWS_BUILD)/analysis \
-	  || echo "views-timing: flat timing gave its own FAIL; its reports are compared all the same"
+	FLAT_POINTS=flow/top/boundary_points.tcl $(MAKE) --no-print-directory flat-timing ANALYSIS=$(VIEWS_BUILD)/analysis
 	@status=0; for mode in $(VIEW_TIMING_MODES); do for corner in $(VIEW_TIMING_CORNERS); do \
 	  echo "views-timing: $$mode $$corner from the views"; \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_REPORTS=$(VIEW_TIMING) VIEW_SDC=$(VIEW_TOP)/crs_top_$$mode.sdc \

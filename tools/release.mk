@@ -1,0 +1,39 @@
+# Release run, the sustained workload on the final netlists, and what the whole sign-off runs read
+
+RELEASE_BUILD ?= build/release
+RELEASE_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
+.PHONY: release release-checks workload-sim workload-sim-selftest
+
+# Build both levels, sign them off and run every own check, from one commit
+release:
+	$(PYTHON) scripts/release.py --make $(MAKE) --out $(RELEASE_BUILD) --jobs $(RELEASE_JOBS)
+
+# Checks that read only the final databases, run beside the top's sign-off
+release-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-campaign bist-campaign-selftest workload-sim \
+	top-arrivals top-scan-enable flat-timing hold-area outline-check
+
+# Give the whole sign-off runs the views that they hold to the committed ones
+slice-signoff: $(view_slice_sdcs)
+top-signoff: views-top views-sdc
+
+# Run the sign-off testbench's sustained workload on the final netlists of both levels
+WORKLOAD_BUILD := $(SIMS_BUILD)/workload
+WORKLOAD_BENCH := $(SRAM_MODELS) tb/crs_top_tb.sv
+workload_run = $(simulate) $(1) $(WORKLOAD_BENCH) $(KIT_MODELS) --top crs_top_tb +test=workload
+
+workload-sim: $(WORKLOAD_BUILD)/netlist.passed
+
+$(WORKLOAD_BUILD)/netlist.passed: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(WORKLOAD_BENCH) scripts/workload_figures.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call sims_logged,$(call workload_run,rtl/crs_pkg.sv $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST)),$(@D)/netlist.log)
+	$(PYTHON) scripts/workload_figures.py $(@D)/netlist.log --out $(@D)/figures.txt
+	@touch $@
+
+# Expect a run with starved cycles to fail
+workload-sim-selftest:
+	@mkdir -p $(WORKLOAD_BUILD)/selftest
+	@$(call expect_failure,$(PYTHON) scripts/workload_figures.py tests/cases/workload/starved_run.txt \
+	  --out $(WORKLOAD_BUILD)/selftest/figures.txt,$(WORKLOAD_BUILD)/selftest/figures.log,workload: FAIL)
