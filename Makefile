@@ -17,6 +17,7 @@ include tools/top.mk
 include tools/sims.mk
 include tools/analysis.mk
 include tools/views.mk
+include tools/release.mk
 
 .PHONY: antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
 	views-commit
@@ -65,21 +66,22 @@ floorplan-check: $(SLICE_EQUIV)/in/placed.v
 ci-flow: slice-place slice-equiv slice-equiv-selftest early-slice early-top floorplan-check
 
 # Run the kit's antenna deck on the top's GDS, with a diode counted only where it joins (about 30 minutes)
-antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.sh
-	scripts/antenna_strict.sh $< crs_top build/antenna_strict
+antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py
+	$(PYTHON) scripts/antenna_strict.py $< crs_top build/antenna_strict
 
-# Rebuild every level to GDS and sign it off, with the project's own checks
-signoff: slice-signoff top-signoff own-checks
+# Rebuild every level to GDS in an empty build folder and sign it off with the release bars, with every own check
+signoff: release
 
-own-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-sim analysis top-arrivals top-scan-enable
+own-checks: release-checks ir-drop
 
 # Collect the hand-off views of both levels
 HANDOFF := build/handoff
 
 views: slice-gds slice-views top-gds views-top views-sdc
 	@mkdir -p $(HANDOFF)
-	@# Draw the IR maps; a drop over its limit is reported here, and the maps are handed over all the same
-	-$(MAKE) ir-drop
+	@for level in crs_slice crs_top; do for mode in func shift; do \
+	  test -f build/analysis/ir/$$level/ir_$$mode.png || { echo "views: no IR map for $$level $$mode; run make ir-drop"; exit 1; }; \
+	done; done
 	cp $(SLICE_BUILD)/final/crs_slice.gds $(SLICE_BUILD)/final/crs_slice.v $(HANDOFF)/
 	cp $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_*.lib $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/crs_slice_$(corner).spef) $(HANDOFF)/
