@@ -76,9 +76,9 @@ $(SLICE_EQUIV)/job.yaml: tools/equiv/slice_job.yaml
 # Prove the placed netlist equal to the RTL
 # The stamp is removed first, so that only a pass leaves it.
 $(SLICE_EQUIV)/passed: $(SLICE_EQUIV)/job.yaml $(SLICE_EQUIV)/in/ref.v $(SLICE_EQUIV)/in/net.v \
-  $(SLICE_EQUIV)/stages/hints.lec tools/equiv/run_eqcheck.sh
+  $(SLICE_EQUIV)/stages/hints.lec tools/equiv/run_eqcheck.py
 	@rm -f $@ $(SLICE_EQUIV)/report.json
-	tools/equiv/run_eqcheck.sh $(SLICE_EQUIV) job.yaml equivalent $(SLICE_EQUIV)/equiv.log
+	$(EQUIV_PYTHON) tools/equiv/run_eqcheck.py $(SLICE_EQUIV) job.yaml equivalent $(SLICE_EQUIV)/equiv.log
 	@touch $@
 
 # Change one gate of a copy of the netlist
@@ -105,9 +105,9 @@ $(SLICE_SELFTEST)/job.yaml: $(SLICE_EQUIV)/job.yaml
 
 # Expect the changed netlist to be found different
 slice-equiv-selftest: $(SLICE_SELFTEST)/job.yaml $(SLICE_SELFTEST)/in/ref.v $(SLICE_SELFTEST)/in/net.v \
-  $(SLICE_SELFTEST)/stages/hints.lec tools/equiv/run_eqcheck.sh
+  $(SLICE_SELFTEST)/stages/hints.lec tools/equiv/run_eqcheck.py
 	@rm -f $(SLICE_SELFTEST)/report.json
-	tools/equiv/run_eqcheck.sh $(SLICE_SELFTEST) job.yaml different $(SLICE_SELFTEST)/equiv.log
+	$(EQUIV_PYTHON) tools/equiv/run_eqcheck.py $(SLICE_SELFTEST) job.yaml different $(SLICE_SELFTEST)/equiv.log
 
 slice-equiv-clean:
 	rm -rf $(SLICE_EQUIV) $(SLICE_SELFTEST)
