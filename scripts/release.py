@@ -6,6 +6,7 @@ import datetime
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -46,13 +47,25 @@ def run_stage(index, name, calls, options):
         print(f"release: stage {index} ({name}): {' '.join(command)} > {log_path}", flush=True)
         log = open(log_path, "w")
         processes.append((targets, log_path, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
-                                                                   env=environment)))
+                                                                   env=environment, start_new_session=True)))
+
+    # Wait for every call, and stop the others once one fails
     failed = []
-    for targets, log_path, log, process in processes:
-        code = process.wait()
-        log.close()
-        if code != 0:
-            failed.append(f"make {' '.join(targets)} exited {code}, see {log_path}")
+    running = list(processes)
+    while running:
+        time.sleep(5)
+        for entry in list(running):
+            targets, log_path, log, process = entry
+            code = process.poll()
+            if code is None:
+                continue
+            running.remove(entry)
+            log.close()
+            if code != 0:
+                failed.append(f"make {' '.join(targets)} exited {code}, see {log_path}")
+                for other in running:
+                    print(f"release: stopping make {' '.join(other[0])}", flush=True)
+                    os.killpg(other[3].pid, signal.SIGTERM)
     return failed
 
 
@@ -213,7 +226,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--make", default="make")
     parser.add_argument("--jobs", default="8")
-    parser.add_argument("--flags", default="--release --record")
+    parser.add_argument("--flags", default="--release")
     parser.add_argument("--allow-changes", action="store_true",
                         help="run on a tree with uncommitted changes; the summary then names no release")
     options = parser.parse_args()
