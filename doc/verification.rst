@@ -140,3 +140,59 @@ whose draws differed.
    * - Clock-gate test enable stuck at 1; queue SRAM read enable stuck at 1
      - The first only stops clock gating (power). The second reads the queue
        SRAM in an idle cycle whose word nobody takes.
+
+BIST campaign
+-------------
+
+``make bist-campaign`` runs memory BIST through the ring on the final netlists
+of both levels, once for each case file in ``tests/cases/bist/``. A case
+plants stuck bits through the functional ports (a code word for a bank, the
+low half of a queue entry for the queue) and writes out the ``BIST_RESULT``
+flags that it expects, and the run passes only if the flags read back equal
+them exactly and ``STATUS.passed`` agrees. The queue's entry is flushed before
+BIST starts, since BIST is refused while the queue holds one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Plants
+     - Expected flags
+   * - ``clean``
+     - none
+     - ``00000``
+   * - ``slice0_bank1_bit0_sa1``
+     - slice 0 bank 1, bit 0 stuck at 1
+     - ``00002``
+   * - ``slice1_bank3_bit31_sa0``
+     - slice 1 bank 3, bit 31 stuck at 0
+     - ``00080``
+   * - ``slice2_bank0_bit16_sa0``
+     - slice 2 bank 0, bit 16 stuck at 0
+     - ``00100``
+   * - ``slice3_bank2_bit5_sa1``
+     - slice 3 bank 2, bit 5 stuck at 1
+     - ``04000``
+   * - ``queue_bit47_sa0``
+     - queue, bit 47 stuck at 0
+     - ``10000``
+   * - ``multi_each_slice_queue``
+     - one bank in each slice and the queue, both stuck values
+     - ``12418``
+   * - ``multi_slice2_banks_queue``
+     - all four banks of slice 2 and the queue
+     - ``10f00``
+
+Bit ``4S + B`` of the flags is bank ``B`` of slice ``S``, and bit 16 the
+queue. ``make bist-campaign-selftest`` runs two cases whose flags are wrong on
+purpose (a planted macro left out, a flag expected for a macro not planted),
+and passes only if the testbench fails both.
+
+Workload on the final netlists
+------------------------------
+
+``make workload-sim`` runs the testbench's ``workload`` run on the final
+netlists of both levels in the four-state simulator and holds its figures to
+the specification: at least 128 samples per cycle, no starved cycle and an
+epoch latency of at most 15 cycles. A recorded run with starved cycles must
+fail it (``make workload-sim-selftest``).
