@@ -433,7 +433,9 @@ as its header, which four bytes of any value follow.
 A set flag means that at least one read of that macro during the run returned
 a word other than the expected one. The flag names the macro, not the address.
 The flags are cleared at the next start. Epoch strobes during the run find no
-pending hypothesis, so ``replica_valid`` stays low.
+pending hypothesis, so ``replica_valid`` stays low. On the final netlists, runs
+with stuck bits planted in banks of every slice and in the queue raised
+exactly the planted macros' flags, up to five in one run (``runs/release.rst``).
 
 Supplies and power
 ------------------

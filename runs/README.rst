@@ -178,3 +178,13 @@ without fill.
      - 260,018
      - ``top/scan_pin_timing.rst``, ``top/hold_share_2.rst``,
        ``top/signoff_final.rst``
+   * - release 1.0, ``make signoff`` from a clean checkout (commit
+       ``1755845``), both levels
+     - sign-off, whole, with ``--release``
+     - +0.542 (top), +0.307 (slice)
+     - 0
+     - +0.075 (top), +0.067 (slice)
+     - cleared in detail
+     - 0
+     - 260,018 (top)
+     - ``release.rst``: SIGNOFF PASS at both levels
