@@ -217,9 +217,21 @@ Extra DRC rules on the release GDS
 The release GDS of the top differs from the one that the extra-rule run of the
 closure read only in its dates, so the decks run was made again on the release
 build with ``signoff/crs_top_extra.toml --only drc`` and its own output folder.
-The run started at 17:51 UTC beside the release run's third stage. The closure's
-run of the same deck took 108 minutes, and its result is added here when it
-ends.
+It ran from 17:51 UTC, beside the release run's third stage, for 84 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5041 s
+         note: black boxes, not checked inside: crs_slice (passed in build/signoff/crs_slice/report.json)
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+   SIGNOFF PARTIAL crs_top (not signed off): 1 passed; not run: lock, design, ...
+
+The deck ran 862 rules with no marker, and the database's wires and cells are
+all in the GDS. The slices are black boxes in this run, and the release run's
+slice sign-off also left the extra rules out, so the same deck was started on
+the release build's slice GDS (``signoff/crs_slice.toml --only drc``, its own
+output folder) after it. The closure's whole run of the slice passed them on a
+GDS of the same content.
 
 Earlier attempts
 ----------------
