@@ -228,10 +228,18 @@ It ran from 17:51 UTC, beside the release run's third stage, for 84 minutes:
 
 The deck ran 862 rules with no marker, and the database's wires and cells are
 all in the GDS. The slices are black boxes in this run, and the release run's
-slice sign-off also left the extra rules out, so the same deck was started on
+slice sign-off also left the extra rules out, so the same deck was then run on
 the release build's slice GDS (``signoff/crs_slice.toml --only drc``, its own
-output folder) after it. The closure's whole run of the slice passed them on a
-GDS of the same content.
+output folder), from 19:15 UTC for 34 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2014 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+   SIGNOFF PARTIAL crs_slice (not signed off): 1 passed; not run: lock, design, ...
+
+Both levels of the release GDS are clean against the kit's main and extra
+rules.
 
 Earlier attempts
 ----------------
