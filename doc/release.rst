@@ -74,8 +74,9 @@ Each figure is from the release run.
        232 in each slice, every chain shifts
    * - DRC and LVS
      - clean, no waiver
-     - clean at both levels; the kit's extra rules on the top in a run of
-       their own (``runs/release.rst``)
+     - clean at both levels; the kit's extra rules, which the release bars
+       leave out, clean on both levels' release GDS in runs of their own
+       (``runs/release.rst``)
    * - Testbench
      - 90% of lines and branches, 85% and 70% of mutants
      - 100% and 99.7%, 96.7% and 95% (top)
