@@ -16,12 +16,15 @@ STAGES = [
     ("slice layout", [["slice-gds", "slice-views"]]),
     ("slice sign-off, top layout", [["slice-signoff"], ["top-gds"]]),
     ("top sign-off, own checks", [["top-signoff"], ["-j2", "release-checks"]]),
-    ("IR drop in both modes", [["ir-drop"]]),
+    ("IR drop and stagger on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"]]),
     ("hand-off views", [["views"]]),
     ("view checks", [["views-check"]]),
 ]
 
 SIGNOFF_LEVELS = ["crs_slice", "crs_top"]
+
+# Hold cell shares: the top's bound of release 1.1, the slice and the block no higher than in release 1.0
+HOLD_LIMITS = {"crs_slice": ("max", 2.007), "crs_top": ("max", 7.0), "block": ("max", 2.857)}
 
 
 def now():
@@ -153,10 +156,10 @@ def collect(options, missing):
         area = number_after(r"^hold_area_um2 (\S+)", text)
         cells = number_after(r"^cell_area_um2 (\S+)", text)
         hold[level] = (area, cells)
-        table_row(rows, f"{level} hold cell share pct", share, ("below", 10.0), "make hold-area")
+        table_row(rows, f"{level} hold cell share pct", share, HOLD_LIMITS[level], "make hold-area")
     if all(None not in pair for pair in hold.values()):
         block = 100.0 * (hold["crs_top"][0] + 4 * hold["crs_slice"][0]) / (hold["crs_top"][1] + 4 * hold["crs_slice"][1])
-        table_row(rows, "block hold cell share pct", round(block, 3), ("below", 10.0), "make hold-area")
+        table_row(rows, "block hold cell share pct", round(block, 3), HOLD_LIMITS["block"], "make hold-area")
 
     # Flat timing, every mode at both corners
     text = read_text(os.path.join(build, "analysis", "flat", "flat_timing.txt"), missing)
@@ -165,16 +168,30 @@ def collect(options, missing):
         table_row(rows, f"flat {mode} {corner} setup_wns", float(setup), ("min", 0.0), "make flat-timing")
         table_row(rows, f"flat {mode} {corner} hold_wns", float(hold_slack), ("min", 0.0), "make flat-timing")
 
-    # Shift arrivals of the five groups
-    for corner, report_name in [("fast", "stagger_arrivals.rpt"), ("slow", "stagger_arrivals_slow.rpt")]:
-        text = read_text(os.path.join(build, "flow_top", "final", report_name), missing)
-        for group, separation in re.findall(r"^(slice1|top|slice2|slice3)\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)", text,
-                                            re.MULTILINE):
-            if corner == "fast":
-                table_row(rows, f"stagger {group} separation ns, fast", float(separation), ("min", 1.2),
-                          "make top-arrivals")
+    # Stagger gaps between neighbouring groups, the scan_in event and the latch windows
+    for corner in ("fast", "slow"):
+        text = read_text(os.path.join(build, "flow_top", "arrivals", f"stagger_{corner}.rpt"), missing)
+        held = corner == "fast"
+        pairs = re.findall(r"^(\w+-\w+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE)
+        if len(pairs) != 4:
+            table_row(rows, f"stagger pairs read, {corner}", None, ("min", 4), "make top-arrivals")
+        for pair, mean_gap, gap, derated in pairs:
+            if held:
+                table_row(rows, f"stagger {pair} gap ns, fast", float(gap), ("min", 1.2), "make top-arrivals")
             else:
-                rows.append((f"stagger {group} separation ns, slow", separation, "reported", "-", "make top-arrivals"))
+                rows.append((f"stagger {pair} gap ns, slow", gap, "reported", "-", "make top-arrivals"))
+            rows.append((f"stagger {pair} mean gap / derated gap ns, {corner}", f"{mean_gap} / {derated}", "reported",
+                         "-", "make top-arrivals"))
+        for group, distance in re.findall(r"^  to (\w+)\s+(\S+)", text, re.MULTILINE):
+            if held:
+                table_row(rows, f"scan_in event to {group} ns, fast", float(distance), ("min", 1.2), "make top-arrivals")
+        if not held:
+            for first, second, room in re.findall(r"^  (\w+)\s+to (\w+)\s+\S+ ns, derated \S+ ns, (\S+) ns inside",
+                                                  text, re.MULTILINE):
+                table_row(rows, f"latch window {first} to {second} room ns, slow", float(room), ("min", 1.0),
+                          "make top-arrivals")
+            table_row(rows, "latch least time left to lend ns, slow",
+                      number_after(r"^least time left to lend (\S+)", text), ("min", 0.0), "make top-arrivals")
 
     # Sustained workload on the final netlists
     text = read_text(os.path.join(build, "sims", "workload", "figures.txt"), missing)
