@@ -162,6 +162,7 @@ HOLD_PATTERN ?= hold*
 HOLD_DELAY_CELLS ?= sg13g2_dly*
 HOLD_EXCLUDE ?= u_stagger.*
 HOLD_LIMIT_PCT ?= 10
+HOLD_TOP_LIMIT_PCT ?= 7
 HOLD_DIR := $(ANALYSIS)/hold
 hold_env = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_EXCLUDE='$(HOLD_EXCLUDE)'
 
@@ -171,7 +172,7 @@ hold-area:
 	$(hold_env) HOLD_LEVEL=crs_slice HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DB=$(ANALYSIS_SLICE_ODB) HOLD_LEFS="$(ANALYSIS_BANK_LEF)" \
 	  HOLD_OUT=$(HOLD_DIR)/crs_slice.txt $(LAYPNR) -log $(HOLD_DIR)/crs_slice.log scripts/hold_area.tcl > /dev/null || status=1; \
 	grep '^hold_area' $(HOLD_DIR)/crs_slice.log; \
-	$(hold_env) HOLD_LEVEL=crs_top HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DB=$(ANALYSIS_TOP_ODB) HOLD_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
+	$(hold_env) HOLD_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) HOLD_LEVEL=crs_top HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DB=$(ANALYSIS_TOP_ODB) HOLD_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
 	  HOLD_OUT=$(HOLD_DIR)/crs_top.txt $(LAYPNR) -log $(HOLD_DIR)/crs_top.log scripts/hold_area.tcl > /dev/null || status=1; \
 	grep '^hold_area' $(HOLD_DIR)/crs_top.log; \
 	exit $$status

@@ -10,9 +10,10 @@ SIGNOFF_FLAGS ?=
 release:
 	$(PYTHON) scripts/release.py --make $(MAKE) --out $(RELEASE_BUILD) --jobs $(RELEASE_JOBS)
 
-# Checks that read only the final databases, run beside the top's sign-off
+# Checks that read only the final databases, run beside the top's sign-off; the stagger check
+# reads the top's sign-off wires and follows it
 release-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-campaign bist-campaign-selftest workload-sim \
-	top-arrivals top-scan-enable flat-timing hold-area outline-check
+	top-scan-enable flat-timing hold-area outline-check
 
 # Give the whole sign-off runs the views that they hold to the committed ones
 slice-signoff: $(view_slice_sdcs)

@@ -137,27 +137,48 @@ $(TOP_BUILD)/final/crs_top.gds: $(TOP_BUILD)/final/crs_top.def $(SLICE_SUM) flow
 		-rd out=$@.new,$(TOP_BUILD)/final/gds.log)
 	@mv $@.new $@
 
-# Stagger arrivals at the fast corner, from the routed layout, and the same
-# check with the least separation raised above one delay step, which must fail
-top_arrivals = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb $(LAYPNR)
+# Stagger gaps at the fast corner and latch windows at the slow one, on the
+# wires that sign-off extracts (minimum RC fast, maximum RC slow), so they
+# follow the whole runs; the slice's inner latency comes from a view of its
+# own written on the same wires
+ARRIVAL_DIR := $(TOP_BUILD)/arrivals
+ARRIVAL_TOP_SPEFS ?= $(SIGNOFF_OUT)/crs_top/parasitics
+ARRIVAL_SLICE_SPEFS ?= $(SIGNOFF_OUT)/crs_slice/parasitics
+arrival_spef = $(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C).spef
+slice_latency_view = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SLICE_BUILD) VIEW_CORNER=$(1) \
+	SLICE_DB=$(SLICE_BUILD)/final/crs_slice.odb VIEW_SDC=$(SLICE_BUILD)/views/crs_slice_views_$(1).sdc \
+	VIEW_SPEF=$(ARRIVAL_SLICE_SPEFS)/$(call arrival_spef,$(1)) VIEW_OUT=$(ARRIVAL_DIR)/crs_slice_$(1).lib \
+	$(LAYPNR) -log $(ARRIVAL_DIR)/slice_latency_$(1).log flow/top/slice_latency_view.tcl > /dev/null
+top_arrivals = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb ARRIVAL_CORNER=$(1) \
+	ARRIVAL_SPEF=$(or $(3),$(ARRIVAL_TOP_SPEFS))/$(call arrival_spef,$(1)) SLICE_LATENCY_LIB=$(ARRIVAL_DIR)/crs_slice_$(1).lib \
+	ARRIVAL_REPORT=$(ARRIVAL_DIR)/$(2).rpt $(LAYPNR) -log $(ARRIVAL_DIR)/$(2).log flow/top/stagger_arrivals.tcl > /dev/null
 
-top-arrivals: $(TOP_BUILD)/final/stagger_arrivals.rpt $(TOP_BUILD)/final/stagger_arrivals_slow.rpt
-$(TOP_BUILD)/final/stagger_arrivals.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
-	ARRIVAL_REPORT=$@.new $(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals.log flow/top/stagger_arrivals.tcl
-	@mv $@.new $@
+top-arrivals: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl flow/top/slice_latency_view.tcl
+	@mkdir -p $(ARRIVAL_DIR)
+	@rm -f $(ARRIVAL_DIR)/*.rpt
+	$(call slice_latency_view,fast)
+	$(call slice_latency_view,slow)
+	@status=0; \
+	$(call top_arrivals,slow,stagger_slow) || status=1; \
+	cat $(ARRIVAL_DIR)/stagger_slow.rpt; grep '^stagger arrivals: \(FAIL\|pass\)' $(ARRIVAL_DIR)/stagger_slow.log; \
+	$(call top_arrivals,fast,stagger_fast) || status=1; \
+	cat $(ARRIVAL_DIR)/stagger_fast.rpt; grep '^stagger arrivals: \(FAIL\|pass\)' $(ARRIVAL_DIR)/stagger_fast.log; \
+	exit $$status
 
-# Report the slow corner beside it; the separation limit holds at the fast corner
-$(TOP_BUILD)/final/stagger_arrivals_slow.rpt: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
-	ARRIVAL_CORNER=slow ARRIVAL_REPORT=$@.new $(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals_slow.log \
-		flow/top/stagger_arrivals.tcl
-	@mv $@.new $@
-
+# A bound above one delay step and a missing input must both fail
 top-arrivals-selftest: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.tcl
-	@if LEAST_SEPARATION=2.0 ARRIVAL_REPORT=$(TOP_BUILD)/final/stagger_arrivals_raised.rpt \
-		$(top_arrivals) -log $(TOP_BUILD)/final/stagger_arrivals_raised.log flow/top/stagger_arrivals.tcl; then \
+	@mkdir -p $(ARRIVAL_DIR)/selftest
+	@if LEAST_SEPARATION=2.0 $(call top_arrivals,fast,selftest/raised); then \
 		echo "stagger arrivals: self-test FAIL, 2.0 ns passed"; exit 1; \
 	else \
+		grep '^stagger arrivals: FAIL' $(ARRIVAL_DIR)/selftest/raised.log; \
 		echo "stagger arrivals: self-test pass, 2.0 ns was refused"; \
+	fi
+	@if $(call top_arrivals,fast,selftest/missing,$(ARRIVAL_DIR)/selftest/none); then \
+		echo "stagger arrivals: self-test FAIL, a missing extraction passed"; exit 1; \
+	else \
+		grep 'is missing' $(ARRIVAL_DIR)/selftest/missing.log; \
+		echo "stagger arrivals: self-test pass, the missing extraction was refused"; \
 	fi
 
 # Every scan flip-flop's and slice's scan enable follows scan_en in the final
