@@ -16,6 +16,7 @@ include tools/top.mk
 -include tools/equiv.mk
 include tools/sims.mk
 include tools/analysis.mk
+include tools/margins.mk
 include tools/views.mk
 include tools/release.mk
 
