@@ -166,3 +166,82 @@ and fast delays on the final netlist, R8 by ``make top-arrivals`` (1.233 ns at
 the least), R9 by shift-mode timing at every corner in the top's whole run and
 by ``make flat-timing``, and S2 by ``make scan-sim`` through all 64 top chains
 and by shift-mode timing.
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which works on the three thin margins of release
+1.0 at the top's clock tree, was reviewed against the released design before
+any change. Each finding below came with a failing case. The figures of the
+runs that cover them are in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Sign-off holds the port registers to the mean arrival of every
+       register on ``clk``. In shift that mean sat 0.44 ns below the top's
+       group at the slow corner: the 64 ``scan_in`` lockup flip-flops counted
+       only 1.5 ns after the falling edge, and the retiming flip-flops and the
+       latches of slices 0 and 1 shift one or two steps early. The shift port
+       skew was 0.578 ns against a limit of 0.6, and balancing the tree per
+       corner does not move it.
+     - serious
+     - The ``scan_in`` lockup flip-flops take their inverted tree from the
+       top group's stagger mux, half a period and two steps after the pin's
+       edge, and each early slice's latches and retiming flip-flops sit behind
+       a delay cell with that slice's registers. The port registers then lie
+       between the functional and shift means, within their limits in every
+       mode.
+     - Port skew in all three modes in the top's whole run.
+   * - U2
+     - Counted flip-flop to flip-flop, two stagger pairs of release 1.0 were
+       under 1.2 ns: slice 0 to slice 1 and slice 1 to the top, caused by the
+       replica-hold delay cells on the slices' clock nets and by each group's
+       latches and retiming flip-flops ahead of its registers.
+     - serious
+     - Slice 0 takes no clock delay and slice 1 a small one that centres it
+       between slice 0 and the top; slices 2 and 3 keep the full delay, which
+       the replica path's hold needs. Latches and retiming flip-flops are
+       balanced with their group.
+     - ``make top-arrivals`` on the 1.0 layout (fails, 1.033 and 1.108 ns)
+       and on the 1.1 layout.
+   * - U3
+     - Read literally, the strict measure put the ``scan_in`` lockup
+       flip-flops (falling edge) in slice 0's group, and took the slice's
+       latency from a nominal-RC view at its smallest-slew entry.
+     - serious
+     - Each element counts at its own switching edge, the lockup flip-flops
+       as an event of their own held 1.2 ns from every group, and the slice's
+       minimum and maximum latency come from a view written on sign-off's
+       minimum-RC wires, read at the pin's real slew.
+     - ``make top-arrivals`` report and its self-test, which fails on a bound
+       above one step and on a missing extraction.
+   * - U4
+     - Taking out load-input hold cells by the flow's margin broke hold at
+       sign-off once (-0.025 ns at ``load_data[23]``, shift, fast), and the
+       shift mean below the top's group makes input hold harder.
+     - serious
+     - Hold cells come out only where sign-off's own scenes keep the margin:
+       a recovery stage times every mode and corner in a session of its own
+       on sign-off's extraction, with the budgets counted from the mean
+       arrival, takes out what the slack can spare and pads every endpoint
+       under the floor; a second round pads on the new extraction.
+     - Hold slack at every scene of the top's whole run, at least +0.05 ns.
+   * - U5
+     - A seventh delay cell a step would widen the gaps, but the top to
+       slice 3 at the slow corner would reach about 9.4 ns with the derate,
+       against the 10 ns half period that the top-clocked lockup latch gives,
+       and the delay line is frozen RTL.
+     - serious
+     - Six cells a step. The slow-corner window from the top's group to
+       slices 0 and 3, derated, is held 1 ns inside the half period, and each
+       latch's borrowed time is reported against what it can lend.
+     - The latch windows in ``make top-arrivals`` in the release run, and
+       shift timing at the slow corner in the top's whole run.

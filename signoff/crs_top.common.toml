@@ -2,9 +2,13 @@
 design = "design.json"
 patience = 4
 
+# The layout is the final one; the hold recovery extracts the ECO's layout with -D layout=FOLDER.
+[vars]
+layout = "build/flow_top/final"
+
 [files]
 synth = "build/flow_top/synth/crs_top.v"
-def = "build/flow_top/final/crs_top.def"
+def = "$layout/crs_top.def"
 gds = "build/flow_top/final/crs_top.gds"
 
 [[mode]]
@@ -62,7 +66,7 @@ reason = "the early slices take scan_en straight from the port and shift one and
 
 [[timing.offset]]
 name = ["scan_lockup_in_*"]
-reason = "each scan_in lockup flip-flop takes its bit on the falling edge of an inverted tree of its own from the first group's stagger mux, mid-cycle from the clock's edge at the pin against which the scan ports are timed"
+reason = "each scan_in lockup flip-flop takes its bit on the falling edge of an inverted tree of its own from the top group's stagger mux, half a period and two stagger steps after the clock's edge at the pin against which the scan ports are timed"
 
 [[timing.offset]]
 name = ["scan_retime_out_*"]

@@ -48,15 +48,14 @@ clock_tree_synthesis -max_skew 0.1
 set_mode func
 set_propagated_clock [all_clocks]
 
-# Delay each slice's clock to the south strip's arrival
-# The tree takes a slice's clock pin for a sink and misses most of the slice's
-# inner latency: on the routed layout at the fast corner, slices 1 and 2 (next
-# to the root) landed 0.24 to 0.27 ns and slices 0 and 3 0.03 to 0.07 ns ahead
-# of the output-align flip-flops that take their outputs, and twice that at
-# the slow corner. A delay cell on each slice's leaf net, kept as placed,
-# closes the gap at both corners, so the replica path needs few hold cells.
-set slice_clock_delays {u_slice0 sg13g2_dlygate4sd1_1 u_slice1 sg13g2_dlygate4sd3_1
-  u_slice2 sg13g2_dlygate4sd3_1 u_slice3 sg13g2_dlygate4sd1_1}
+# Delay the later slices' clocks for the replica outputs
+# A slice's registers sit its inner latency behind its pin. The alignment flip-flops take the slices'
+# outputs with no hold cell only when each slice's registers take the edge a little after the top's,
+# which delay cells on the slice's clock net give. In shift that delay narrows the stagger on the
+# group's early side: slice 0 takes none, since slice 1 must then sit 1.2 ns after slice 0's latest
+# register and 1.2 ns before the top's earliest, and one small cell centres slice 1 between them.
+# Slices 2 and 3 follow the top and take the full delay.
+set slice_clock_delays {u_slice1 sg13g2_dlygate4sd1_1 u_slice2 sg13g2_dlygate4sd3_1 u_slice3 sg13g2_dlygate4sd1_1}
 foreach {slice cell} $slice_clock_delays {
   lassign [[[$block findInst $slice] findITerm clk] getAvgXY] ok x y
   set location [list [expr {[ord::dbu_to_microns $x] + 6.0}] [expr {[ord::dbu_to_microns $y] + 10.0}]]
@@ -68,9 +67,11 @@ foreach {slice cell} $slice_clock_delays {
 # Clock the scan_in lockup flip-flops on an inverted tree of their own
 # The scan ports count from the clock's edge at the pin. On the first group's tree the lockup elements
 # were balanced against slice 0's inner latency, 1.9 ns after the pin at the fast corner and 4 ns at the
-# slow one. They move to a tree of their own behind an inverter at the first group's stagger mux, so
-# they take scan_in mid-cycle, clear of both its setup and its hold.
-set scan_root [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getNet]
+# slow one. They take a tree of their own behind an inverter at the top group's stagger mux, so they
+# take scan_in half a period and two steps after the pin's edge, clear of both its setup and its hold.
+# Behind the first group's mux they also counted into the shift mode's mean arrival only 1.5 ns after
+# the falling edge at the slow corner, which pulled that mean 0.24 ns below the top's port registers.
+set scan_root [[[$block findInst u_stagger.u_top_mux.u_mux] findITerm X] getNet]
 set scan_clock [odb::dbNet_create $block scan_in_clock]
 $scan_clock setSigType CLOCK
 set left_nets {}
@@ -81,7 +82,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
   $pin connect $scan_clock
 }
-lassign [[[$block findInst u_stagger.u_slice0_mux.u_mux] findITerm X] getAvgXY] ok x y
+lassign [[[$block findInst u_stagger.u_top_mux.u_mux] findITerm X] getAvgXY] ok x y
 set root [odb::dbInst_create $block [$db findMaster sg13g2_inv_16] scan_in_clock_root]
 [$root findITerm A] connect $scan_root
 [$root findITerm Y] connect $scan_clock
@@ -112,6 +113,40 @@ while {[llength $nets]} {
 }
 puts "cts: scan_in lockup flip-flops on their own inverted clock, $removed cells of the first group's tree removed"
 clock_tree_synthesis -clk_nets scan_in_clock -max_skew 0.1
+
+# Move each early slice's latches and retiming flip-flops behind a delay cell
+# They hang off the slice's own branch and took the edge about 0.3 ns before the slice's registers,
+# which narrowed the stagger to the group before and pulled the shift mode's mean arrival down. The
+# delay cell goes on every branch that leaves the path to the slice's pin.
+foreach slice {u_slice0 u_slice1} {
+  set pin_buffer [lindex [lmap inst [$block getInsts] {
+    if {![string match ${slice}_clock_pin* [$inst getName]]} continue
+    set inst
+  }] 0]
+  set root [[[$block findInst u_stagger.u_[string map {u_ {}} $slice]_mux.u_mux] findITerm X] getNet]
+  set on_path [$pin_buffer getName]
+  set net [[$pin_buffer findITerm A] getNet]
+  set branches 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] eq $on_path || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+      string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"
+    }]
+    if {[llength $loads]} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $loads] \
+        -buffer_name ${slice}_latch_delay_$branches -net_name ${slice}_latch_delay_$branches
+      incr branches
+    }
+    if {$net eq $root} break
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    set on_path [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  set_dont_touch [get_cells ${slice}_latch_delay_*]
+  puts "cts: $slice latches and retiming flip-flops behind $branches delay cells"
+}
 
 # Hang the late scan-enable latch above its own tree cells
 # The tree gave the latch a branch of its own, which closed it about 0.4 ns after the top's registers

@@ -49,6 +49,15 @@ proc read_mode_constraints {} {
       set_mode shift
       set_clock_uncertainty -hold 0.25 [get_pins u_late_scan_en_latch.u_cell/GATE_N]
     }
+
+    # Leave the scan_in lockup flip-flops' hold to sign-off
+    # Their inverted clock comes through two steps of the delay line, and with every corner in one
+    # session the routed repair padded each scan_in by up to 4.3 ns. Timed one corner at a time, as
+    # sign-off times them, the padded paths kept 6.3 ns of hold slack at the slow corner.
+    if {$mode eq "shift" && $::clock_tree_built} {
+      set_mode shift
+      set_false_path -hold -from [get_ports scan_in*] -to [get_pins scan_lockup_in_*/D]
+    }
   }
   unset ::SIGNOFF_MODE
   set_mode func

@@ -1,12 +1,77 @@
-Hold cells and port skew of release 1.0
-=======================================
+Margins of release 1.0
+======================
 
-These figures describe the released top layout
-(``build/flow_top/final/crs_top.odb``), timed on the sign-off's extracted
-parasitics (``build/signoff/crs_top/parasitics``), one mode and corner a
-session. You can reproduce them with ``make margins-hold-cells`` and
-``make margins-port-skew`` once ``tools/margins.mk`` is included. The reports
-are written to ``build/analysis/margins/``.
+These figures describe the released top layout of release 1.0 (commit
+``1755845``, ``build/flow_top/final/crs_top.odb``), timed on the sign-off's
+extracted parasitics of that layout (``build/signoff/crs_top/parasitics``:
+minimum RC at the fast corner, maximum RC at the slow one), one mode and
+corner a session. They were measured before any change for release 1.1.
+``make top-arrivals`` gives the stagger, the latch windows and the borrowing,
+``make margins-hold-cells`` the hold cells and ``make margins-port-skew`` the
+port skew. The reports are written to ``build/flow_top/arrivals/`` and
+``build/analysis/margins/``.
+
+Stagger, register to register
+-----------------------------
+
+Each group is counted from its earliest to its latest rising clock arrival at
+any flip-flop or latch. A slice counts at its pin's arrival plus its inner
+minimum or maximum latency, read at the pin's real slew from a view of the
+slice written on the sign-off's minimum-RC wires with no derate (1.218 to
+1.306 ns behind the pin at a 0.098 ns slew, fast corner). The check holds
+every neighbouring pair to 1.2 ns at the fast corner in shift mode, and it
+fails on this layout:
+
+.. code-block:: text
+
+   shift mode, fast corner, fast_1p32V_m40C.spef, slice latency from crs_slice_fast.lib
+   group     sinks   mean_ns  early_ns   late_ns  earliest and latest register
+   slice0       33     2.118     1.797     2.165  scan_lockup_entry_12/GATE_N, u_slice0/clk
+   slice1       97     3.470     3.197     3.521  scan_retime_out_5/CLK, u_slice1/clk
+   top        2360     4.707     4.628     4.768  u_late_scan_en_latch.u_cell/GATE_N, u_dispatcher.far_entry[184]$_DFFE_PN0P_/CLK
+   slice2        1     6.432     6.388     6.476  u_slice2/clk, u_slice2/clk
+   slice3        1     7.944     7.900     7.988  u_slice3/clk, u_slice3/clk
+
+   pair              mean_gap       gap derated_gap
+   slice0-slice1        1.352     1.033       0.774  under 1.2
+   slice1-top           1.237     1.108       0.859  under 1.2
+   top-slice2           1.725     1.620       1.370
+   slice2-slice3        1.512     1.424       1.162
+
+   scan_in lockup flip-flops: 64 on the falling edge, 10.731 to 10.740 ns
+   Error: stagger_arrivals.tcl, 310 stagger arrivals: FAIL, 2 figures under their bounds
+
+Release 1.0 met the stagger between group means (1.233 ns at the least, on the
+nominal extraction) but not register to register. Two causes show in the
+table. Slice 1's retiming flip-flops and lockup latches take their edge
+0.32 ns before slice 1's registers, and the delay cell on slice 1's clock net
+(added for the replica path's hold) moves slice 1 0.3 ns towards the top,
+whose earliest register is the late scan-enable latch. The derated gap takes
+5% more of the later group's unshared path and 5% less of the earlier one's,
+counted from the delay-line tap that both share.
+
+Latch windows and borrowing at the slow corner
+----------------------------------------------
+
+The lockup latches of slices 2 and 3 run on the top's clock and bridge up to
+two stagger steps. The widest distance from any register of the top's group to
+any of slice 0's, and from the top's group to slice 3's, with the 5% derate on
+the unshared paths, must stay 1 ns inside the 10 ns half period of the shift
+clock. On this layout it does:
+
+.. code-block:: text
+
+   latch windows against the 10.000 ns half period
+     slice0 to top        7.221 ns, derated 7.958 ns, 2.042 ns inside
+     top    to slice3     7.886 ns, derated 8.636 ns, 1.364 ns inside
+
+   u_late_scan_en_latch.u_cell              borrows   0.667 of   9.542 ns, slack   0.000
+   least time left to lend 8.875 ns
+
+Of the 129 latches, only the late scan-enable latch borrows (0.667 ns of the
+9.542 ns that it can lend); the 128 lockup latches borrow nothing. The
+sign-off's shift setup of 0.000 ns at the slow corner is that latch's borrowed
+time, not a missing margin.
 
 Hold cells by what they serve
 -----------------------------
