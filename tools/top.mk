@@ -42,7 +42,7 @@ top_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
 .PHONY: top-eco top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
 	top-scan top-cts top-route top-final top-gds top-signoff top-arrivals top-arrivals-selftest top-picture \
-	top-scan-enable top-timing-final
+	top-scan-enable top-timing-final top-recover
 
 top-synth: $(TOP_BUILD)/synth/crs_top.v
 top-abstract: $(TOP_BUILD)/abstract/crs_slice.lef
@@ -119,9 +119,38 @@ $(TOP_BUILD)/route/crs_top.def: $(TOP_BUILD)/cts/crs_top.def $(TOP_SDC_FILES) $(
 # Fill, final database, netlist and timing
 top-final: $(TOP_BUILD)/final/summary.rpt
 # The final stage writes the DEF and the report together, so the GDS follows every new final layout
-$(TOP_BUILD)/final/summary.rpt $(TOP_BUILD)/final/crs_top.def &: $(TOP_BUILD)/eco/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
+$(TOP_BUILD)/final/summary.rpt $(TOP_BUILD)/final/crs_top.def &: $(TOP_BUILD)/pad/crs_top.def $(TOP_SDC_FILES) $(top_stage_scripts) flow/top/final.tcl
 	@mkdir -p $(@D)
-	$(top_env) STAGE_DB=$(TOP_BUILD)/eco/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
+	$(top_env) STAGE_DB=$(TOP_BUILD)/pad/crs_top.odb CLOCK_TREE_BUILT=1 $(LAYPNR) -log $(@D)/final.log flow/top/final.tcl
+
+# Hold recovery in two rounds, each on sign-off's extraction of the layout before it, timed one mode
+# and corner a session: the first takes out the hold cells that sign-off's slack can spare and pads the
+# endpoints under the floor, the second pads what the first left under it
+recover_spef = $(1)/signoff/parasitics/$(if $(filter fast,$(2)),fast_1p32V_m40C,$(if $(filter typ,$(2)),typ_1p20V_25C,slow_1p08V_125C)).spef
+recover_tables = $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(1)/tables/slack_$(mode)_$(corner).txt))
+
+define recover_round
+$(2)/signoff/parasitics/fast_1p32V_m40C.spef: $(1)/crs_top.def
+	@mkdir -p $(2)
+	$$(SIGNOFF) run signoff/crs_top.toml --only parasitics -D layout=$(1) -j 4 --out $(2)/signoff \
+		> $(2)/parasitics.log 2>&1 || { tail -5 $(2)/parasitics.log; exit 1; }
+	@test -f $$(call recover_spef,$(2),slow) -a -f $$(call recover_spef,$(2),typ) -a -f $$@
+
+$$(call recover_tables,$(2)): $(2)/tables/slack_%.txt: $(2)/signoff/parasitics/fast_1p32V_m40C.spef flow/top/hold_slack_table.tcl
+	@mkdir -p $$(@D)
+	$$(top_env) STAGE_DB=$(1)/crs_top.odb TABLE_MODE=$$(word 1,$$(subst _, ,$$*)) TABLE_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+		TABLE_SPEF=$$(call recover_spef,$(2),$$(word 2,$$(subst _, ,$$*))) TABLE_HOLD_FLOOR=0.12 TABLE_OUT=$$@.new \
+		laypnr -threads 1 -no_splash -exit -log $$(@D)/slack_$$*.log flow/top/hold_slack_table.tcl > /dev/null
+	@mv $$@.new $$@
+
+$(2)/crs_top.def: $$(call recover_tables,$(2)) $$(TOP_SDC_FILES) $$(top_stage_scripts) flow/top/hold_recovery.tcl
+	$$(top_env) STAGE_DB=$(1)/crs_top.odb CLOCK_TREE_BUILT=1 TABLE_DIR=$(2)/tables RECOVER_STEP=$(3) RECOVER_OUT=$(2) \
+		$$(LAYPNR) -log $(2)/recover.log flow/top/hold_recovery.tcl
+endef
+
+top-recover: $(TOP_BUILD)/pad/crs_top.def
+$(eval $(call recover_round,$(TOP_BUILD)/eco,$(TOP_BUILD)/recover,remove))
+$(eval $(call recover_round,$(TOP_BUILD)/recover,$(TOP_BUILD)/pad,pad))
 
 # ECO on the routed layout: limits with sign-off's margin, the last hold misses, new routes
 top-eco: $(TOP_BUILD)/eco/crs_top.def
@@ -234,4 +263,5 @@ $(TOP_BUILD)/scan/check_floorplan.log: $(TOP_BUILD)/scan/crs_top.def scripts/che
 
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/abstract $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/scan \
-		$(TOP_BUILD)/cts $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/final
+		$(TOP_BUILD)/cts $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/recover $(TOP_BUILD)/pad $(TOP_BUILD)/final \
+		$(TOP_BUILD)/arrivals
