@@ -221,9 +221,9 @@ latch out of the slice, top tail flip-flops, a retiming flip-flop and
 ``scan_out[k]``. Chain k takes segment k mod 16 of slice k / 16. The latches
 are ``sg13g2_dllrq_1`` and the two flip-flops ``sg13g2_dfrbpq_1``, each with
 ``RESET_B`` tied high. The lockup flip-flop takes ``scan_in`` on the falling
-edge of an inverted clock tree of its own, fed from the first group's stagger
-mux, and holds the bit past the later groups' edges without adding a shift
-stage. The retiming flip-flop runs on the second group's clock, one stagger
+edge of an inverted clock tree of its own, fed from the top group's stagger
+mux, and holds the bit until the head flip-flops' next edge without adding a
+shift stage. The retiming flip-flop runs on the second group's clock, one stagger
 step before the top, and drives ``scan_out`` early in the cycle. Both exist
 because the scan ports are timed from the clock's edge at the block's pin
 (the run record ``scan_pin_timing.rst``). A latch at a slice takes the
@@ -291,51 +291,79 @@ extracted wires with a margin of 0.06 ns, which stands for the sign-off
 command's minimum RC. Filler cells alone fill the rows, because decap cells
 break the kit's Metal1 spacing rule.
 
+Hold recovery
+-------------
+
+The routing stages time every mode and corner in one session, where the delay
+line's clocks mix corners and the port budgets count from a register of the
+flow's choosing, so their hold repair pads paths that sign-off passes with
+room to spare. Two rounds after the ECO stage correct this on sign-off's own
+terms. Each round runs the sign-off command's extraction on the layout before
+it (``--only parasitics``), then times every mode and corner in a session of
+its own on those wires with the port budgets counted from the mean arrival,
+and writes each hold cell's slack and delay and every endpoint under 0.12 ns.
+The first round takes out each hold cell whose slack, less its delay and that
+of every cell already taken from the same paths, keeps 0.1 ns in every scene
+(0.2 ns on paths into the SRAM, whose hold time follows its input slew), turns
+a port's delay cell back into a buffer, mends slew and capacitance, and pads
+every endpoint under 0.08 ns with a delay cell where its setup slack allows.
+The second round only pads, on the extraction of the first round's layout.
+Changed nets are routed again in each round.
+
 Stagger arrivals
 ----------------
 
-In shift, consecutive groups must reach their sinks at least 1.2 ns apart at
-the fast corner. The stagger check reads the routed database at the fast
-corner in shift mode, extracts the wires and takes each group's mean rising
-arrival over its sinks. A slice's clock pin counts once for each of its 3,701
-flip-flops, at its arrival plus the latency inside the slice. It exits with an
-error when two neighbours are closer than 1.2 ns; with the bound raised to
-2.0 ns it must fail, which ``top-arrivals-selftest`` shows.
+In shift, neighbouring groups must be at least 1.2 ns apart at the fast
+corner, counted from the latest register of the earlier group to the earliest
+of the later one. The stagger check reads the routed database in shift mode
+on the top sign-off run's extraction (minimum RC at the fast corner), with no
+derate. Every flip-flop and latch counts at its rising clock arrival. A slice
+counts at its pin's arrival plus its inner minimum or maximum latency at the
+pin's slew, read from a view of the slice written on the slice sign-off run's
+extraction. The ``scan_in`` lockup flip-flops rise on the falling edge and
+are an event of their own, which must also stay 1.2 ns from every group in
+the same cycle and its neighbours. The report gives each pair's gap between
+group means, and its gap with 5% more delay on the later group's unshared path
+and 5% less on the earlier one's, counted from the delay-line tap that both
+share.
+
+At the slow corner, on maximum RC, the check holds the lockup latches'
+windows: the widest distance from any register of slice 0's group to any of
+the top's, and from the top's to slice 3's, with the same derate, must stay
+1 ns inside the 10 ns half period of the shift clock. It also reports each
+latch's borrowed time against the time that it can lend. With the bound
+raised to 2.0 ns, or without the extraction, the check must fail, which
+``top-arrivals-selftest`` shows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Sinks
-     - Mean arrival (ns)
-     - Separation (ns)
-   * - slice 0
-     - 97
-     - 1.749
-     -
-   * - slice 1
-     - 33
-     - 3.028
-     - 1.280
-   * - top
-     - 2,360
-     - 4.677
-     - 1.649
-   * - slice 2
-     - 1
-     - 5.976
-     - 1.299
-   * - slice 3
-     - 1
-     - 7.640
-     - 1.664
+   * - Pair
+     - Gap, fast (ns)
+     - Gap between means (ns)
+     - Derated gap (ns)
+   * - slice 0 to slice 1
+     - 1.325
+     - 1.413
+     - 1.073
+   * - slice 1 to top
+     - 1.366
+     - 1.476
+     - 1.119
+   * - top to slice 2
+     - 1.501
+     - 1.603
+     - 1.247
+   * - slice 2 to slice 3
+     - 1.404
+     - 1.492
+     - 1.146
 
-The slice groups count the latches that they clock as sinks besides the slice
-pin. The slices' arrivals include the 1.133 ns that their fast view gives for
-the clock inside the slice. Every separation is above 1.2 ns, the smallest by
-80 ps, between slice 0 and slice 1. The extraction uses the kit's nominal
-rules; the sign-off command's minimum RC is 12% lower in capacitance, which
-moves all groups alike.
+One delay step is about 1.49 ns at the fast corner. The 0.3 ns that a step
+leaves above 1.2 ns pays for the slice's inner spread (0.09 ns), the top
+group's spread (0.12 ns) and the delay on slice 1's clock. The latch windows
+at the slow corner are 2.084 and 1.668 ns inside the half period, and only the
+late scan-enable latch borrows (0.710 ns of 9.554 ns).
 
 Timing
 ------
@@ -357,55 +385,56 @@ registers.
      - Hold WNS (ns)
    * - func
      - slow
-     - 0.821
+     - 0.852
      - 0
-     - 0.260
+     - 0.269
    * - func
      - typ
-     - 1.962
+     - 1.905
      - 0
-     - 0.150
+     - 0.158
    * - func
      - fast
-     - 2.525
+     - 2.489
      - 0
-     - 0.086
+     - 0.098
    * - shift
      - slow
      - 0.000
      - 0
-     - 0.260
+     - 0.269
    * - shift
      - typ
      - 0.000
      - 0
-     - 0.151
+     - 0.157
    * - shift
      - fast
-     - 0.078
+     - 0.058
      - 0
-     - 0.050
+     - 0.052
    * - capture
      - slow
-     - 0.821
+     - 0.852
      - 0
-     - 0.260
+     - 0.269
    * - capture
      - typ
-     - 1.961
+     - 1.905
      - 0
-     - 0.150
+     - 0.158
    * - capture
      - fast
-     - 2.525
+     - 2.489
      - 0
-     - 0.086
+     - 0.098
 
-The zero setup slack in shift is that of the lockup latches at the slices,
-which borrow time while they are open; every flip-flop endpoint in shift has
-slack to spare. Hold cells, counted with every delay cell outside the stagger,
-take 25,409 um2, 9.77% of the top's cell area of 260,018 um2
-(``make hold-area``); the run records give how they came under the 10% limit.
+The zero setup slack in shift is that of the late scan-enable latch, which
+borrows time while it is open (0.71 ns of the 9.55 ns that it can lend at the
+slow corner); the lockup latches borrow nothing, and every flip-flop endpoint
+in shift has slack to spare. Hold cells, counted with every delay cell outside the stagger,
+take 6.86% of the top's cell area (``make hold-area``, limit 7%); the run
+records give how they came under it.
 
 Running and checking
 --------------------
@@ -435,6 +464,10 @@ folder, so a run restarts from the stage that changed.
    * - ``top-route``
      - antenna diodes, global route, repair, detailed route, repair on
        extracted wires
+   * - ``top-eco``
+     - the ECO on the routed layout: limits, last hold misses, new routes
+   * - ``top-recover``
+     - the two hold recovery rounds on sign-off's extraction
    * - ``top-final``
      - fillers, final database, DEF and netlist, timing of every scene
    * - ``top-timing-final``

@@ -270,7 +270,7 @@ not change before it.
 The period of ``clk`` is 8.511 ns in func and capture and 20 ns in shift, and
 that of ``ring_clk`` is 40 ns. The scan ports, ``scan_en`` among them, are
 timed from the edge of ``clk`` at the block's pin. Each ``scan_in`` is taken
-by a lockup flip-flop on the falling edge of the undelayed clock, and each
+by a lockup flip-flop on the falling edge of the top group's clock, and each
 ``scan_out`` is driven by a retiming flip-flop on the second stagger group's
 clock, so you can drive and sample them on the pin's edge.
 

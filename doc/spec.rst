@@ -397,7 +397,7 @@ Lockup latches
 ~~~~~~~~~~~~~~
 
 Each top-level chain runs from ``scan_in`` through a lockup flip-flop on the
-falling edge of the undelayed clock, top head flip-flops, one slice segment,
+falling edge of the top group's clock, top head flip-flops, one slice segment,
 top tail flip-flops and a retiming flip-flop on the second group's clock to
 ``scan_out``. Every
 crossing between groups passes a negative-level lockup latch
@@ -412,8 +412,11 @@ pin.
 The scan ports are timed from the edge of ``clk`` at the block's pin in shift
 mode, because the tester drives and samples them on that edge. The top's head
 flip-flops shift two steps later, so a new ``scan_in`` value would race their
-edge. A lockup flip-flop on the falling edge of the undelayed clock therefore
-takes each ``scan_in`` mid-cycle and holds it past the later groups' edges. The
+edge. A lockup flip-flop on the falling edge of the top group's clock therefore
+takes each ``scan_in`` half a period after the head flip-flops' edge and holds
+it until their next one. On the top group's clock, rather than the undelayed
+one, it also counts into the shift mode's mean register arrival next to the
+top's port registers. The
 ``scan_out`` bit must be valid 12 ns after the pin's edge (20 ns less the 8 ns
 budget), which the top's tail flip-flops, two steps and a tree later (11.2 ns
 at the slow corner), cannot meet, so a retiming flip-flop on the second
