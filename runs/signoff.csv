@@ -20,16 +20,16 @@ crs_top,bench_cycles,17063
 crs_top,bench_epoch_latency_cycles,9
 crs_top,bench_samples_per_cycle,128
 crs_top,bench_starved_cycles,0
-crs_top,cell_area_um2,267426
+crs_top,cell_area_um2,259750
 crs_top,core_area_um2,8.13976e+06
 crs_top,die_area_um2,8.22182e+06
-crs_top,excepted_endpoints,11698
+crs_top,excepted_endpoints,11690
 crs_top,exceptions,34
-crs_top,hold_slack_ns,0.075302
+crs_top,hold_slack_ns,0.086682
 crs_top,max_delays_ns,68.511
 crs_top,period_ns,8.511
-crs_top,power_mw,67.0786
+crs_top,power_mw,67.0793
 crs_top,setup_slack_ns,0
 crs_top,synth_cells,6232
-crs_top,timed_endpoints,26764
-crs_top,wire_length_um,2.33835e+06
+crs_top,timed_endpoints,26760
+crs_top,wire_length_um,2.32629e+06
