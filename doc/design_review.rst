@@ -123,8 +123,9 @@ The other checks are make targets, listed in the README.
      - serious
      - A lockup element on the undelayed clock between each ``scan_in`` and
        its head flip-flop: first a negative-level latch, now a flip-flop on
-       the falling edge of an inverted tree of its own, which needs no hold
-       delay on the port. Scan ports are timed from the clock's edge at the
+       the falling edge of an inverted tree of its own (from release 1.1
+       behind the top group's stagger mux), which needs no hold delay on the
+       port. Scan ports are timed from the clock's edge at the
        pin in shift mode.
      - Scan shift simulation through the routed chains (``scan-sim``), with
        ``scan_in`` driven inside its 8 ns budget, and shift-mode timing, in
@@ -245,3 +246,16 @@ runs that cover them are in ``runs/release.rst``.
        latch's borrowed time is reported against what it can lend.
      - The latch windows in ``make top-arrivals`` in the release run, and
        shift timing at the slow corner in the top's whole run.
+
+The release 1.1 run covered each finding (``runs/release.rst``). U1: the top's
+whole run read the port skew at 0.203 ns (func), 0.398 ns (shift) and
+0.203 ns (capture) at the slow corner. U2 and U3: ``make top-arrivals`` failed
+on the release 1.0 layout (1.033 and 1.108 ns, ``runs/top/margins_baseline.rst``)
+and passed on the release 1.1 layout with 1.325, 1.366, 1.501 and 1.404 ns,
+the ``scan_in`` lockup event 5.826 ns or more from every group; its self-test
+refused a 2.0 ns bound and a missing extraction. U4: the top's whole run read
+hold at +0.087 ns at the least over every mode and corner (+0.152 ns typical,
++0.279 ns slow). U5: the latch windows at the slow corner were 2.084 and
+1.668 ns inside the half period, only the late scan-enable latch borrowed
+(0.710 of 9.554 ns), and shift timing at the slow corner passed in the whole
+run.

@@ -1,5 +1,146 @@
+Releases
+========
+
+Each release of Giske-CRS is the hard block ``crs_top`` with four placements
+of the hardened slice ``crs_slice``, built by one ``make signoff`` from a clean
+checkout of its commit into an empty build folder. To rebuild a release,
+check out its commit and run ``make signoff``; the driver stops at the first
+stage that fails and writes its summary to ``build/release/summary.txt``.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit ``f2e3881``. It changes the top's layout
+only: the RTL, the delay line (six cells a step), the slice's netlist and
+layout, the outline and the testbench are those of release 1.0, and the
+slice's GDS is the same file. The release run was made on 2026-12-20 and is
+recorded in ``runs/release.rst``; both whole sign-off runs end SIGNOFF PASS
+with the release bars.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.0 met the stagger between group means but not from register to
+register, and three of its margins were thin. Release 1.1 moves the top's
+clocks and hold cells to the causes that the 1.0 reports showed
+(``runs/top/margins_baseline.rst``, ``runs/top/margins_11.rst``):
+
+* The ``scan_in`` lockup flip-flops take their inverted tree from the top
+  group's stagger mux. On the first group's mux they counted into the shift
+  mode's mean arrival 1.5 ns after the falling edge and held the port
+  registers 0.58 ns off that mean.
+* Slice 0 takes no clock delay cell and slice 1 a small one, so that slice 1
+  sits between slice 0's latest register and the top's earliest. Slices 2 and
+  3 keep the delay that the replica path's hold needs. The latches and
+  retiming flip-flops of slices 0 and 1 sit behind a delay cell with their
+  slice's registers.
+* Two hold recovery rounds follow the ECO stage. They time every mode and
+  corner in a session of its own on the sign-off command's extraction, take
+  out the hold cells that sign-off's slack can spare and pad every endpoint
+  under 0.08 ns.
+* The stagger check counts from register to register on the sign-off runs'
+  extraction, holds the ``scan_in`` lockup flip-flops' event apart from every
+  group, and bounds the lockup latches' windows at the slow corner.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Release 1.0's criteria hold, with the release 1.1 targets beside them. Each
+figure is from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Whole sign-off, both levels, release bars
+     - SIGNOFF PASS, nothing open
+     - slice PASS (31), top PASS (32)
+     - slice PASS (31), top PASS (32)
+   * - Top setup, func, every corner
+     - at least +0.40 ns
+     - +0.542 ns
+     - +0.656 ns
+   * - Hold, every mode and corner, both levels
+     - at least +0.05 ns
+     - slice +0.067 ns, top +0.075 ns
+     - slice +0.067 ns, top +0.087 ns
+   * - Stagger, register to register, shift, fast, minimum RC
+     - at least 1.2 ns for every pair
+     - 1.033, 1.108, 1.620, 1.424 ns (not met)
+     - 1.325, 1.366, 1.501, 1.404 ns
+   * - ``scan_in`` lockup event to every group, fast
+     - at least 1.2 ns
+     - not measured
+     - 5.826 ns at the least
+   * - Lockup-latch windows at slow, derated
+     - at least 1 ns inside 10 ns
+     - 2.042 and 1.364 ns inside
+     - 2.084 and 1.668 ns inside
+   * - Shift port skew
+     - at most 0.5 ns (sign-off's limit 0.6)
+     - 0.578 ns
+     - 0.398 ns; func 0.203 and capture 0.203 ns (limit 0.5)
+   * - Top hold cells
+     - at most 7% of the top's cell area
+     - 9.77%
+     - 6.86%
+   * - Slice and block hold cells
+     - not above release 1.0
+     - 2.01%, 2.86%
+     - 2.01%, 2.52%
+   * - Flat timing, every mode, slow and fast
+     - non-negative
+     - met
+     - met
+   * - Static IR drop at 1.25 times each mode's power
+     - 0.8% slice, 1.2% top
+     - 0.141%, 0.741%
+     - 0.141%, 0.741%
+   * - Throughput, starvation and epoch latency, final netlists
+     - 128, 0, at most 15 cycles
+     - 128, 0, 9
+     - 128, 0, 9
+   * - Memory BIST campaign on the final netlists
+     - every case passes
+     - 8 of 8
+     - 8 of 8
+   * - Outline
+     - unchanged
+     - frozen
+     - unchanged
+
+Open items
+~~~~~~~~~~
+
+No target is open, and ``signoff/pending`` is empty.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The top's hold cells take 6.86% of its cell area against a bound of 7%.
+  Almost half of them pad the replica outputs, which the recovery keeps: its
+  own sessions read those outputs at about 0.09 ns, while the sign-off
+  command's output-hold items read 0.22 ns, and the difference was not
+  traced.
+* The hold recovery uses the sign-off command's extraction inside the flow,
+  so the top's layout depends on that command's parasitics step. Its margins
+  (0.1 ns kept, 0.2 ns on paths into the SRAM, 0.08 ns floor) come from four
+  trial layouts, not from a bound.
+* The stagger's tightest pair is slice 0 to slice 1, 0.125 ns above 1.2 ns.
+  Slice 1's small clock delay cell sets both of its gaps.
+* The top's shift setup slack of 0.000 ns is time borrowed through the late
+  scan-enable latch (0.71 ns of the 9.55 ns that it can lend at the slow
+  corner). Release 1.0's documents gave it to the slices' lockup latches,
+  which borrow nothing.
+* The remaining weaknesses of release 1.0 below stand, less the thin margins
+  and the load inputs' hold cells, which the recovery now judges on sign-off's
+  scenes.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Giske-CRS is the hard block ``crs_top`` with four placements of
 the hardened slice ``crs_slice``, built from commit ``1755845``. Its RTL is the
@@ -13,10 +154,11 @@ levels from RTL to GDS, ran the sign-off command's whole run at both levels
 with the release bars, every own check of the project, the BIST campaign, the
 sustained workload on the final netlists, and the hand-off views with their
 consumer checks. Both whole runs end SIGNOFF PASS. The record of the run, with
-its summary, is ``runs/release.rst``.
+its summary, is ``runs/release.rst``. To rebuild release 1.0, check out commit
+``1755845`` and run ``make signoff``.
 
 What you receive
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make signoff`` leaves the hand-off views in ``build/handoff/``: the GDS and
 final netlist of both levels, the LEF of both, Liberty and SPEF for the slow,
@@ -27,7 +169,7 @@ release build. :doc:`integration` says how to place, clock, test and power the
 block.
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 Each figure is from the release run.
 
@@ -85,12 +227,12 @@ Each figure is from the release run.
      - 8,221,824 um\ :sup:`2`
 
 Open items
-----------
+~~~~~~~~~~
 
 No target of the specification is open, and ``signoff/pending`` is empty.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Three margins are thin: the top's hold cells take 9.77% of its cell area
   (limit under 10%), the stagger's step from slice 1 to the top is 1.233 ns (at

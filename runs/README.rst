@@ -188,3 +188,33 @@ without fill.
      - 0
      - 260,018 (top)
      - ``release.rst``: SIGNOFF PASS at both levels
+   * - top 11 B, no slice clock delays, ``scan_in`` lockup tree from the
+       top group's mux
+     - final, no sign-off run
+     - +0.568 (flow)
+     - 0
+     - +0.070 (flow)
+     - cleared in detail
+     - 0
+     - 273,719
+     - ``top/margins_11.rst``: hold cells 14.63%
+   * - top 11 C, slice 1 on a small delay, the flow leaves ``scan_in``
+       hold to sign-off, two hold recovery rounds
+     - sign-off, partial and whole with ``--record``
+     - +0.656
+     - 0
+     - +0.087
+     - cleared in detail
+     - 0
+     - 252,211
+     - ``top/margins_11.rst``, ``top/margins_baseline.rst``
+   * - release 1.1, ``make signoff`` from a clean checkout (commit
+       ``f2e3881``), both levels
+     - sign-off, whole, with ``--release``
+     - +0.656 (top), +0.307 (slice)
+     - 0
+     - +0.087 (top), +0.067 (slice)
+     - cleared in detail
+     - 0
+     - 252,211 (top)
+     - ``release.rst``: SIGNOFF PASS at both levels
