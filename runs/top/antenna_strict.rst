@@ -32,3 +32,14 @@ written.
 
 The layout that passes has Metal4 kept out of the strips beside the outer
 slices and no diode more than 40 um from the slice input that it guards.
+
+Release 1.1
+-----------
+
+The top's layout changed in release 1.1, so ``make antenna-strict`` was run
+again on the release build's top GDS (commit ``f2e3881``), from 22:31 to
+23:00 UTC on one core, beside the release run's third stage:
+
+.. code-block:: text
+
+   antenna_summary: 31 rules checked, 0 markers
