@@ -13,9 +13,11 @@ Release 1.1
 Release 1.1 is built from commit ``f2e3881``. It changes the top's layout
 only: the RTL, the delay line (six cells a step), the slice's netlist and
 layout, the outline and the testbench are those of release 1.0, and the
-slice's GDS is the same file. The release run was made on 2026-12-20 and is
-recorded in ``runs/release.rst``; both whole sign-off runs end SIGNOFF PASS
-with the release bars.
+slice's GDS is the same file. The release run was made on 2026-12-20 from
+22:14 to 22:56 UTC (41.3 minutes) and is recorded in ``runs/release.rst``;
+both whole sign-off runs end SIGNOFF PASS with the release bars. You receive
+the same set of views as with release 1.0 (below), the top's built again from
+its new layout and committed in ``views/crs_top/``.
 
 What changed
 ~~~~~~~~~~~~
@@ -107,6 +109,11 @@ figure is from the release run.
      - every case passes
      - 8 of 8
      - 8 of 8
+   * - DRC and LVS, both levels
+     - clean, no waiver
+     - clean; extra rules clean in runs of their own
+     - clean; extra rules clean on the new top GDS in a run of its own, the
+       slice's GDS unchanged
    * - Outline
      - unchanged
      - frozen
