@@ -19,6 +19,19 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Add the spare clusters on the slice's clock, off the chains, once the cells are legal
+# Each cluster holds two of every gate and full ones four flip-flops, which comes to about 2% of the cells.
+set spare_clock [[[ord::get_db_block] findBTerm clk] getNet]
+set spare_copies 2
+set spare_gate_radius 190
+set spare_register_radius 392
+set spare_row_reach 20
+set spare_out $results/place
+source [file dirname [info script]]/../spares.tcl
+
+# Legalize the clusters
+detailed_placement
 check_placement
 report_design_area
 

@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }

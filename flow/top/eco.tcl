@@ -46,8 +46,8 @@ proc output_hold_path {port scene} {
   list $slack $cells
 }
 set hold_margin 0.08
-set spare_cells {}
-set spare_nets {}
+set unneeded_cells {}
+set unneeded_nets {}
 foreach port [lsort [lmap object [get_ports {replica_data[*] replica_valid[*]}] { get_full_name $object }]] {
   set views {}
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
@@ -61,21 +61,21 @@ foreach port [lsort [lmap object [get_ports {replica_data[*] replica_valid[*]}] 
     foreach view $views {
       lassign $view slack cells
       set taken [expr {[dict exists $cells $cell] ? [dict get $cells $cell] : 0.0}]
-      foreach other $spare_cells { if {[dict exists $cells $other]} { set taken [expr {$taken + [dict get $cells $other]}] } }
+      foreach other $unneeded_cells { if {[dict exists $cells $other]} { set taken [expr {$taken + [dict get $cells $other]}] } }
       if {$slack - $taken < $hold_margin} { set fits 0; break }
     }
     if {$fits} {
-      lappend spare_cells $cell
+      lappend unneeded_cells $cell
       foreach iterm [[$block findInst $cell] getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend spare_nets [$net getName] }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend unneeded_nets [$net getName] }
       }
     }
   }
 }
-puts "eco: [llength $spare_cells] hold cells on replica outputs not needed"
-if {[llength $spare_cells]} {
-  remove_buffers {*}$spare_cells
+puts "eco: [llength $unneeded_cells] hold cells on replica outputs not needed"
+if {[llength $unneeded_cells]} {
+  remove_buffers {*}$unneeded_cells
 }
 
 # Mend capacitance and slew with room for the sign-off's extraction
@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique [concat $touched $spare_nets]]
+set touched [lsort -unique [concat $touched $unneeded_nets]]
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue

@@ -28,6 +28,20 @@ unset_case_analysis [get_pins u_late_scan_en_latch.u_cell/Q]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Add the spare clusters on the top group's clock, off the chains, once the cells are legal
+set spare_clock [[[[ord::get_db_block] findInst u_stagger.u_top_mux.u_mux] findITerm X] getNet]
+set spare_copies 1
+set spare_gate_radius 190
+set spare_register_radius 396
+# Repair adds buffers up to about 100 um from the cells that stand here, in rows that are empty now.
+set spare_row_reach 100
+set spare_out $out
+source [file join [file dirname [info script]] .. spares.tcl]
+
+# Legalize the clusters
+detailed_placement
+global_connect
 check_placement -verbose
 
 # Save the stitched placement

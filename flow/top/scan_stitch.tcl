@@ -57,7 +57,7 @@ if {$chain_count != 4 * $segment_count} {
 # straight into its second stage. Units are cut at four flip-flops.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -362,7 +362,7 @@ close $report
 # Remove the tie cells that held the slices' scan inputs and scan_out
 set removed 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   set net [$output getNet]
   if {$net eq "NULL"} {
