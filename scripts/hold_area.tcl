@@ -20,9 +20,17 @@ read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Judge the spares apart
+source [file join [file dirname [info script]] spare_rules.tcl]
+set spares_pass [spare_verdict $block "hold_area: $level"]
+
 # Sum the standard cells and the hold buffers
-# Fill, decap and antenna cells are no logic and count in neither sum.
+# Fill, decap and antenna cells are no logic and count in neither sum. Spares
+# are summed apart, so that their buffers and delay cells never count as hold
+# cells and the share stays one of the working logic.
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set hold_area 0.0
 set cells 0
 set holds 0
@@ -34,9 +42,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  set name [$inst getName]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
-  set name [$inst getName]
   set excluded [expr {$exclude ne "" && [string match $exclude $name]}]
   if {[string match $pattern $name]} {
     set by_name [expr {$by_name + $area}]
@@ -60,6 +73,7 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold_area: %s: %d of %d cells are hold cells (names %s%s%s), %.0f of %.0f um2, %.2f%% (limit under %g%%); by name alone %.2f%%" \
   $level $holds $cells $pattern [expr {$delay_cells ne "" ? ", delay cells $delay_cells" : ""}] \
   [expr {$exclude ne "" ? ", less $exclude" : ""}] $hold_area $cell_area $share $limit [expr {100.0 * $by_name / $cell_area}]]
+puts [format "hold_area: %s: %d spare cells, %.0f um2, left out of both sums" $level $spares $spare_area]
 set summary [open $::env(HOLD_OUT) w]
 puts $summary "level $level"
 puts $summary "database $::env(HOLD_DB)"
@@ -72,9 +86,15 @@ puts $summary [format "hold_area_um2 %.1f" $hold_area]
 puts $summary "cells $cells"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "hold_share_pct %.3f" $share]
+puts $summary "spare_cells $spares"
+puts $summary [format "spare_area_um2 %.1f" $spare_area]
 close $summary
 if {$share >= $limit} {
   puts "hold_area: $level: FAIL, hold buffers take $share% of the cell area"
+  exit 1
+}
+if {!$spares_pass} {
+  puts "hold_area: $level: FAIL, the spares are not fully tied off or too few"
   exit 1
 }
 puts "hold_area: $level: pass"

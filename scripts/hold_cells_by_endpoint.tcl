@@ -35,6 +35,10 @@ read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Judge the spares apart
+source [file join [file dirname [info script]] spare_rules.tcl]
+set spares_pass [spare_verdict $block hold_cells]
+
 proc is_hold {inst} {
   global pattern delay_cells exclude
   set name [$inst getName]
@@ -219,10 +223,19 @@ set cell_area 0.0
 set cells 0
 set holds 0
 set hold_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_skipped $master]} continue
   set size [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+
+  # Leave the spares out of the cell area, as the hold-area count does
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $size}]
+    incr spares
+    continue
+  }
   set cell_area [expr {$cell_area + $size}]
   incr cells
   if {![is_hold $inst]} continue
@@ -252,6 +265,10 @@ foreach inst [$block getInsts] {
   lappend listing [list $name [$master getName] $size $class $sources $ends]
 }
 puts "hold_cells: $holds hold cells of $cells cells"
+puts [format "hold_cells: %d spare cells, %.1f um2, left out" $spares $spare_area]
+if {!$spares_pass} {
+  fail "the spares are not fully tied off or too few"
+}
 if {$cells == 0 || $holds == 0} {
   fail "no standard cells or no hold cells in $::env(HOLD_DB)"
 }
@@ -265,11 +282,16 @@ if {$summed != $holds} {
   fail "the classes hold $summed cells, not $holds"
 }
 set counted ""
+set spares_counted ""
 set reference [open $::env(HOLD_COUNT)]
 foreach line [split [read $reference] \n] {
   regexp {^hold_cells (\d+)$} $line -> counted
+  regexp {^spare_cells (\d+)$} $line -> spares_counted
 }
 close $reference
+if {$spares_counted ne "" && $spares_counted != $spares} {
+  fail "$spares spare cells here against $spares_counted by the hold-area count in $::env(HOLD_COUNT)"
+}
 if {$counted eq ""} {
   fail "no hold_cells line in $::env(HOLD_COUNT)"
 }
@@ -283,6 +305,7 @@ set out [open $report_path w]
 puts $out "database $::env(HOLD_DB)"
 puts $out "hold cells: names $pattern, delay cells $delay_cells, less $exclude"
 puts $out [format "cells %d, cell area %.1f um2" $cells $cell_area]
+puts $out [format "spares %d, %.1f um2, in neither" $spares $spare_area]
 puts $out ""
 puts $out [format "%-58s %6s %10s %8s" class cells area_um2 share_pct]
 foreach class $classes {

@@ -7,12 +7,13 @@ read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_lef $::env(SLICE_LEF)
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. .. scripts spare_rules.tcl]
 
-# Break one flip-flop's scan enable for the self-test
+# Break one functional flip-flop's scan enable for the self-test
 if {[info exists ::env(BREAK_SCAN_ENABLE)]} {
   foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL"} continue
+    if {$pin eq "NULL" || [is_spare $inst]} continue
     $pin disconnect
     $pin connect [odb::dbNet_create $block broken_scan_enable]
     odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] broken_scan_enable_tie
@@ -21,6 +22,11 @@ if {[info exists ::env(BREAK_SCAN_ENABLE)]} {
     break
   }
 }
+
+# Judge the spares apart
+# Spare flip-flops hold their scan enable low on a tie of their own and stand in
+# no chain, so they are held to being fully tied off instead.
+set spares_pass [spare_verdict $block "scan enable"]
 
 # Follow a pin's driver back to a port or to some other cell
 # Buffers and inverters are passed, and the inversions counted. The late
@@ -65,6 +71,7 @@ proc source_of {iterm} {
 set checked 0
 set wrong {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   set pins {}
   if {[$inst findITerm SCE] ne "NULL"} {
     lappend pins [$inst findITerm SCE]
@@ -85,5 +92,8 @@ if {[llength $wrong]} {
     puts "scan enable: $line"
   }
   error "scan enable: FAIL, [llength $wrong] pins do not follow scan_en"
+}
+if {!$spares_pass} {
+  error "scan enable: FAIL, the spare flip-flops are not fully tied off or too few"
 }
 puts "scan enable: pass, every scan flip-flop and slice follows scan_en through buffers only"

@@ -2,6 +2,7 @@
 """Scan chain tracer"""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -11,6 +12,32 @@ INVERTERS = re.compile(r"sg13g2_inv\w*$")
 LATCHES = re.compile(r"sg13g2_dl(lr|h)\w*$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w*$")
 RETIME_FLOPS = re.compile(r"sg13g2_dfrbpq\w*$")
+CLOCK_CELLS = re.compile(r"sg13g2_(buf|inv)_\d+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+
+# Spare cells by role: cell function, inputs, output
+# Spares stand flat at their level's top as spare_f<k>_<role><n> (full
+# clusters) and spare_g<k>_<role><n> (no flip-flops).
+SPARE_NAME = re.compile(r"spare_([fg])(\d+)_([a-z]+)(\d+)$")
+SPARE_CELLS = {
+    "inv": (r"sg13g2_inv_\d+", ["A"], "Y"),
+    "buf": (r"sg13g2_buf_\d+", ["A"], "X"),
+    "dly": (r"sg13g2_dlygate4sd\d_\d+", ["A"], "X"),
+    "nand": (r"sg13g2_nand2_\d+", ["A", "B"], "Y"),
+    "nor": (r"sg13g2_nor2_\d+", ["A", "B"], "Y"),
+    "and": (r"sg13g2_and2_\d+", ["A", "B"], "X"),
+    "or": (r"sg13g2_or2_\d+", ["A", "B"], "X"),
+    "xor": (r"sg13g2_xor2_\d+", ["A", "B"], "X"),
+    "xnor": (r"sg13g2_xnor2_\d+", ["A", "B"], "Y"),
+    "aoi": (r"sg13g2_a21oi_\d+", ["A1", "A2", "B1"], "Y"),
+    "oai": (r"sg13g2_o21ai_\d+", ["A1", "A2", "B1"], "Y"),
+    "mux": (r"sg13g2_mux2_\d+", ["A0", "A1", "S"], "X"),
+    "dff": (r"sg13g2_sdfrbpq_\d+", ["D", "SCD", "SCE", "RESET_B", "CLK"], "Q"),
+    "tielo": (r"sg13g2_tielo", [], "L_LO"),
+    "tiehi": (r"sg13g2_tiehi", [], "L_HI"),
+}
+TIE_FANOUT = 8
+TOP_CLOCK_MUX = "u_stagger.u_top_mux.u_mux"
 
 
 # Read structural Verilog
@@ -163,8 +190,10 @@ class Graph:
         self.parent[self.find(a)] = self.find(b)
 
 
-def flatten(modules, top):
+def flatten(modules, top, levels=None):
+    """Nets, cells and top ports of the flat design; levels, where given, takes each module instance's ports."""
     graph = Graph()
+    paths = {}
 
     def local(path, net):
         if net.startswith("1'b"):
@@ -172,6 +201,7 @@ def flatten(modules, top):
         return f"{path}/{net}"
 
     def walk(module, path):
+        paths[path] = module
         for left, right in module.assigns:
             graph.union(local(path, left), local(path, right))
         for cell, name, pins in module.instances:
@@ -199,6 +229,10 @@ def flatten(modules, top):
     for port in module.ports:
         for bit in bits_of(module.widths.get(port)):
             ports[net_name(port, bit)] = graph.find(local("", net_name(port, bit)))
+    if levels is not None:
+        for path, child in paths.items():
+            levels[path] = (child.name, {net_name(port, bit): graph.find(local(path, net_name(port, bit)))
+                                         for port in child.ports for bit in bits_of(child.widths.get(port))})
     return nets, cells, ports
 
 
@@ -258,12 +292,126 @@ def trace(chain, nets, cells, ports, output_ports):
             return None, f"chain {chain}: {name} has no output"
 
 
+# Judge the spare cells
+def split_path(instance):
+    prefix, _, leaf = instance.rpartition("/")
+    return prefix, leaf.lstrip("\\")
+
+
+def spare_role(instance, cell):
+    match = SPARE_NAME.match(split_path(instance)[1])
+    if not match or match.group(3) not in SPARE_CELLS or not re.fullmatch(SPARE_CELLS[match.group(3)][0], cell):
+        return None
+    if match.group(1) == "g" and match.group(3) == "dff":
+        return None
+    return match.group(3)
+
+
+def clock_roots(levels, cells):
+    """The net that each level's clock tree grows from: the slice's clk port, the top group's mux output."""
+    muxes = {}
+    for instance, (cell, pins) in cells.items():
+        prefix, leaf = split_path(instance)
+        if leaf == TOP_CLOCK_MUX and "X" in pins:
+            muxes[prefix] = pins["X"]
+    roots = {}
+    for path, (module, ports) in levels.items():
+        if module == "crs_slice" and "clk" in ports:
+            roots[path] = ports["clk"]
+        elif module == "crs_top" and path in muxes:
+            roots[path] = muxes[path]
+    return roots
+
+
+def clock_depth(net, root, drivers, cells):
+    """Cells between a clock pin's net and the root, through buffers and inverters, or -1."""
+    for depth in range(64):
+        if net == root:
+            return depth
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return -1
+        cell, pins = cells[found[0][0]]
+        if not CLOCK_CELLS.match(cell) or "A" not in pins:
+            return -1
+        net = pins["A"]
+    return -1
+
+
+def check_spares(nets, cells, ports, levels):
+    """Count each level's spares and list what keeps any from being fully tied off."""
+    drivers = defaultdict(list)
+    for instance, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net].append((instance, pin))
+    roots = clock_roots(levels, cells)
+    port_nets = set(ports.values())
+    roles = {}
+    counts = defaultdict(lambda: defaultdict(int))
+    faults = []
+    for instance, (cell, pins) in cells.items():
+        prefix, leaf = split_path(instance)
+        if not leaf.startswith("spare_"):
+            continue
+        role = spare_role(instance, cell)
+        if role is None or levels.get(prefix, ("",))[0] not in ("crs_slice", "crs_top"):
+            faults.append(f"{instance} ({cell}) fits no spare role")
+            continue
+        roles[instance] = role
+        counts[prefix]["flops" if role == "dff" else "ties" if role.startswith("tie") else "gates"] += 1
+
+    def tie_of(net):
+        if net is None:
+            return "open"
+        if net in port_nets:
+            return f"on port net {net}"
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return f"on {net} with {len(found)} drivers"
+        source = found[0][0]
+        if roles.get(source) in ("tielo", "tiehi"):
+            return roles[source]
+        return f"on {net} from {source}"
+
+    for instance, role in roles.items():
+        cell, pins = cells[instance]
+        _, inputs, output = SPARE_CELLS[role]
+        out = pins.get(output)
+        loads = [entry for entry in nets.get(out, []) if entry != (instance, output)] if out else []
+        if out in port_nets:
+            faults.append(f"{instance}/{output} drives a port")
+        if role in ("tielo", "tiehi"):
+            if len(loads) > TIE_FANOUT:
+                faults.append(f"{instance}/{output} drives {len(loads)} pins, over {TIE_FANOUT}")
+            for load, pin in loads:
+                if load not in roles or pin in OUTPUT_PINS:
+                    faults.append(f"{instance}/{output} drives {load}/{pin}")
+            continue
+        if loads:
+            faults.append(f"{instance}/{output} drives {len(loads)} pins")
+        for pin in inputs:
+            if role == "dff" and pin == "CLK":
+                root = roots.get(split_path(instance)[0])
+                if root is None or clock_depth(pins.get(pin), root, drivers, cells) < 0:
+                    faults.append(f"{instance}/CLK is off the clock tree")
+                continue
+            tie = tie_of(pins.get(pin))
+            if tie not in ("tielo", "tiehi"):
+                faults.append(f"{instance}/{pin} is {tie}")
+            elif role == "dff" and tie != ("tiehi" if pin == "RESET_B" else "tielo"):
+                faults.append(f"{instance}/{pin} is on a {tie} net")
+    return counts, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, help="SystemVerilog include with the chain table")
     parser.add_argument("--report", help="chain report, one 'CHAIN LENGTH' a line")
+    parser.add_argument("--spares", type=int, default=int(os.environ.get("SPARE_MINIMUM") or 0),
+                        help="fewest spare cells that each level must hold (SPARE_MINIMUM, else 0)")
     args = parser.parse_args()
 
     print(f"trace: reading {' '.join(args.netlists)}")
@@ -271,11 +419,14 @@ def main():
     if args.top not in modules:
         print(f"trace: FAIL no module {args.top}")
         return 1
-    nets, cells, ports = flatten(modules, args.top)
+    levels = {}
+    nets, cells, ports = flatten(modules, args.top, levels)
     output_ports = {name: net for name, net in ports.items() if name.startswith("scan_out[")}
     chains = len([name for name in ports if name.startswith("scan_in[")])
-    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOPS.match(cell)}
-    print(f"trace: {len(cells)} cells, {len(scan_flops)} scan flip-flops, {chains} chains")
+    spare_flops = {name for name, (cell, _) in cells.items()
+                   if SCAN_FLOPS.match(cell) and split_path(name)[1].startswith("spare_")}
+    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOPS.match(cell)} - spare_flops
+    print(f"trace: {len(cells)} cells, {len(scan_flops)} scan flip-flops, {len(spare_flops)} spare flip-flops, {chains} chains")
 
     # Trace every chain
     errors = []
@@ -301,6 +452,26 @@ def main():
     missing = sorted(scan_flops - set(owner))
     if missing:
         errors.append(f"{len(missing)} scan flip-flops in no chain, first {missing[0]}")
+
+    # Check that the spares are fully tied off and in no chain
+    counts, faults = check_spares(nets, cells, ports, levels)
+    chained = sorted(spare_flops & set(owner))
+    if chained:
+        faults.append(f"{len(chained)} spare flip-flops in a chain, first {chained[0]}")
+    for path, (module, _) in sorted(levels.items()):
+        if module not in ("crs_slice", "crs_top"):
+            continue
+        count = counts.get(path, {})
+        total = sum(count.values())
+        print(f"trace: spares in {path or module}: {total} ({count.get('flops', 0)} flip-flops, "
+              f"{count.get('gates', 0)} gates, {count.get('ties', 0)} ties), "
+              f"{'not fully tied off' if faults else 'fully tied off'}")
+        if total < args.spares:
+            errors.append(f"{path or module} holds {total} spare cells where at least {args.spares} are expected")
+    for fault in faults[:20]:
+        errors.append(fault)
+    if faults:
+        errors.append(f"{len(faults)} spare faults, the spares are not fully tied off")
 
     # Write the table for the bench
     lengths = [length for length, _ in table]
