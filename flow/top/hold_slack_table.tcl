@@ -26,19 +26,93 @@ read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
 # Time the mode on sign-off's wires, its budgets counted from the mean arrival
+# Sign-off reads the wires ahead of the constraints, so that the reference register is named on them,
+# and again after, since a load set in between is timed on the old reduced nets.
+read_spef $::env(TABLE_SPEF)
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(TOP_SDC)
 read_spef $::env(TABLE_SPEF)
 
+# Collect the port budgets that count from a reference register
+set written [file join [file dirname $::env(TABLE_OUT)] constraints_${mode}_$corner.sdc]
+write_sdc -no_timestamp -digits 6 $written
+set stream [open $written]
+set lines [split [read $stream] \n]
+close $stream
+set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]+\}\] \[get_ports \{([^\}]+)\}\]$}
+set referenced {}
+foreach line $lines {
+  if {![regexp {^set_(input|output)_delay } $line] || ![string match {*-reference_pin*} $line]} continue
+  if {![regexp $pattern $line -> direction delay clock side port]} {
+    error "hold slack table: unparsed port delay in $written: $line"
+  }
+  dict lappend referenced [list $clock $direction $side $delay] $port
+}
+
+# Count every port budget from sign-off's reference register
+# Sign-off's arrival script takes the mean over every register, latches included, of the midway between
+# the early and late arrival of its active edge, and names the register whose rising arrival is nearest.
+# Its version for this timer leaves latches and falling-edge registers out and names another register
+# (in shift u_output_align.valid_q[28], 47 ps later than sign-off's late scan-enable latch).
+# Sign-off's timer then counts each budget from the reference's arrival on the budget's own side,
+# early for -min and late for -max, with no credit for the clock path shared with the launch. This
+# timer times outputs against the other side less that credit. Each budget is therefore set again
+# against the clock's edge, offset by that arrival.
+set number {(-?[0-9][0-9.]*|---)}
+foreach clock [lsort -unique [lmap key [dict keys $referenced] { lindex $key 0 }]] {
+  set clock_fall [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 1]]
+  set active {}
+  set rising {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set column [expr {[get_property $pin lib_pin_name] eq "GATE_N" ? 1 : 0}]
+    set early {}
+    set late {}
+    foreach {mark offset} [list {\^} 0.0 v $clock_fall] {
+      if {![regexp "\\($clock $mark\\) r $number:$number f $number:$number" $text -> rise_early rise_late fall_early fall_late]} continue
+      set times [lindex [list [list $rise_early $rise_late] [list $fall_early $fall_late]] $column]
+      if {$offset == 0.0 && "---" ni [list $rise_early $rise_late]} {
+        dict set rising [get_full_name $pin] [list [expr {($rise_early + $rise_late) / 2}] $rise_early $rise_late]
+      }
+      if {"---" in $times} continue
+      lappend early [expr {[lindex $times 0] - $offset}]
+      lappend late [expr {[lindex $times 1] - $offset}]
+    }
+    if {[llength $early]} {
+      dict set active [get_full_name $pin] [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}]
+    }
+  }
+  if {![dict size $rising]} {
+    error "hold slack table: $clock reaches no register in $mode mode"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $active]] / [dict size $active]}]
+  set ranked [lmap {pin times} $rising { list [expr {abs([lindex $times 0] - $mean)}] $pin {*}[lrange $times 1 2] }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference early late
+  puts [format "hold slack table: %s budgets count from %s at %.4f ns early, %.4f ns late, %.4f ns from the mean over %d registers" \
+    $clock $reference $early $late $offset [dict size $active]]
+  dict for {key ports} $referenced {
+    lassign $key budget_clock direction side delay
+    if {$budget_clock ne $clock} continue
+    set arrival [expr {$side eq "min" ? $early : $late}]
+    set value [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+    unset_${direction}_delay -$side -clock [get_clocks $clock] [get_ports $ports]
+    set_${direction}_delay -$side -clock [get_clocks $clock] -add_delay $value [get_ports $ports]
+  }
+}
+
 # Write each hold cell's worst hold slack and its least delay
-# Hold cells are those that the hold-area count takes: hold* and every delay cell outside the stagger.
+# Hold cells are those that the hold-area count takes: hold* and every delay cell outside the stagger and
+# the spare clusters.
 set table [open $::env(TABLE_OUT) w]
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match u_stagger.* $name]} continue
+  if {[string match u_stagger.* $name] || [string match spare_* $name]} continue
   if {![string match hold* $name] && ![string match sg13g2_dly* $master]} continue
   set output [get_pins $name/X]
   set slack [get_property $output slack_min]
