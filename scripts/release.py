@@ -19,12 +19,16 @@ STAGES = [
     ("IR drop and stagger on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"]]),
     ("hand-off views", [["views"]]),
     ("view checks", [["views-check"]]),
+    ("layout digests", [["layout-digests"]]),
 ]
 
 SIGNOFF_LEVELS = ["crs_slice", "crs_top"]
 
-# Hold cell shares: the top's bound of release 1.1, the slice and the block no higher than in release 1.0
-HOLD_LIMITS = {"crs_slice": ("max", 2.007), "crs_top": ("max", 7.0), "block": ("max", 2.857)}
+# Hold cell shares: release 1.2's bounds at each level, the block no higher than in release 1.0
+HOLD_LIMITS = {"crs_slice": ("max", 2.5), "crs_top": ("max", 7.0), "block": ("max", 2.857)}
+
+# Spare cell shares and reach at each level
+SPARE_LIMITS = {"crs_slice": 3.0, "crs_top": 5.0}
 
 
 def now():
@@ -129,7 +133,7 @@ def collect(options, missing):
         figures = report.get("figures", {})
         source = f"signoff {level}"
         for figure, limit in [("setup_slack_ns", ("min", 0.0)), ("hold_slack_ns", ("min", 0.0)),
-                              ("port_skew_ns", ("max", 0.6)), ("drc_violations", ("max", 0)),
+                              ("port_skew_ns", ("max", 0.5)), ("drc_violations", ("max", 0)),
                               ("lines_percent", ("min", 90.0)), ("branches_percent", ("min", 90.0)),
                               ("mutants_percent", ("min", 85.0)), ("control_mutants_percent", ("min", 70.0))]:
             table_row(rows, f"{level} {figure}", figures.get(figure), limit, source)
@@ -193,6 +197,14 @@ def collect(options, missing):
             table_row(rows, "latch least time left to lend ns, slow",
                       number_after(r"^least time left to lend (\S+)", text), ("min", 0.0), "make top-arrivals")
 
+    # Final layouts' digests, the start of a later metal-only change
+    text = read_text(os.path.join(options.out, "layout_digests.txt"), missing)
+    digests = re.findall(r"^([0-9a-f]{64})  (\S+)$", text, re.MULTILINE)
+    for value, name in digests:
+        rows.append((f"digest {name}", value[:12], "recorded", "-", "make layout-digests"))
+    if text and len(digests) != 4:
+        table_row(rows, "layout digests read", len(digests), ("min", 4), "make layout-digests")
+
     # Sustained workload on the final netlists
     text = read_text(os.path.join(build, "sims", "workload", "figures.txt"), missing)
     for figure, limit in [("samples_per_cycle", ("min", 128)), ("starved_cycles", ("max", 0)),
@@ -221,6 +233,10 @@ def write_summary(options, record, rows, reports, failures, missing):
         out.write(f"  {'figure':<44} {'value':>14} {'limit':>16}  {'result':<8} source\n")
         for figure, value, bound, verdict, source in rows:
             out.write(f"  {figure:<44} {value:>14} {bound:>16}  {verdict:<8} {source}\n")
+        out.write("\nLayout digests (SHA-256, GDS dates set to zero)\n")
+        for line in read_text(os.path.join(options.out, "layout_digests.txt"), []).splitlines():
+            if not line.startswith("#"):
+                out.write(f"  {line}\n")
         out.write("\nBIST campaign\n")
         out.write(read_text(os.path.join(build, "sims", "bist_campaign", "table.txt"), missing) or "  missing\n")
         for line in failures:
