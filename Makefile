@@ -17,6 +17,8 @@ include tools/top.mk
 include tools/sims.mk
 include tools/analysis.mk
 include tools/margins.mk
+include tools/correlation.mk
+include tools/spares.mk
 include tools/views.mk
 include tools/release.mk
 

@@ -7,7 +7,7 @@ SLICE_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 endif
 SLICE_SDC ?= constraints/crs_slice.sdc
 SLICE_FLOORPLAN := $(addprefix flow/slice/,load.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
-SLICE_PLACE := $(addprefix flow/slice/,load.tcl place.tcl scan_stitch.tcl)
+SLICE_PLACE := $(addprefix flow/slice/,load.tcl place.tcl scan_stitch.tcl) flow/spares.tcl flow/spare_sites.py
 SLICE_STAGE = flow/slice/load.tcl flow/slice/$(1).tcl flow/slice/report.tcl flow/slice/overflow.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

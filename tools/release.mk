@@ -4,7 +4,7 @@ RELEASE_BUILD ?= build/release
 RELEASE_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: release release-checks workload-sim workload-sim-selftest
+.PHONY: release release-checks workload-sim workload-sim-selftest layout-digests layout-digests-selftest start-check
 
 # Build both levels, sign them off and run every own check, from one commit
 release:
@@ -38,3 +38,28 @@ workload-sim-selftest:
 	@mkdir -p $(WORKLOAD_BUILD)/selftest
 	@$(call expect_failure,$(PYTHON) scripts/workload_figures.py tests/cases/workload/starved_run.txt \
 	  --out $(WORKLOAD_BUILD)/selftest/figures.txt,$(WORKLOAD_BUILD)/selftest/figures.log,workload: FAIL)
+
+# Digests of both levels' final DEF and GDS, the start of a later metal-only change
+LAYOUT_FILES = $(SLICE_BUILD)/final/crs_slice.def $(SLICE_BUILD)/final/crs_slice.gds \
+	$(TOP_BUILD)/final/crs_top.def $(TOP_BUILD)/final/crs_top.gds
+START_DIGESTS ?= views/start_digests.txt
+
+layout-digests: $(LAYOUT_FILES) scripts/layout_digest.py
+	@mkdir -p $(RELEASE_BUILD)
+	$(PYTHON) scripts/layout_digest.py $(LAYOUT_FILES) --write $(RELEASE_BUILD)/layout_digests.txt
+
+# Hold a rebuilt start to the committed digests, ahead of any change on it
+start-check: $(LAYOUT_FILES) scripts/layout_digest.py
+	$(PYTHON) scripts/layout_digest.py $(LAYOUT_FILES) --check $(START_DIGESTS)
+
+# Expect one changed byte in a copy of the top's DEF to fail the comparison
+layout-digests-selftest: layout-digests
+	@mkdir -p $(RELEASE_BUILD)/digest_selftest
+	@cp $(LAYOUT_FILES) $(RELEASE_BUILD)/digest_selftest/
+	@sed -i '0,/DESIGN crs_top ;/s//DESIGN crs_tOp ;/' $(RELEASE_BUILD)/digest_selftest/crs_top.def
+	@if $(PYTHON) scripts/layout_digest.py $(addprefix $(RELEASE_BUILD)/digest_selftest/,$(notdir $(LAYOUT_FILES))) \
+		--check $(RELEASE_BUILD)/layout_digests.txt; then \
+		echo "layout digest: self-test FAIL, a changed DEF passed"; exit 1; \
+	else \
+		echo "layout digest: self-test pass, the changed DEF was caught"; \
+	fi

@@ -99,7 +99,7 @@ $(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FIL
 # Scan chains, stitched by place
 top-scan: $(TOP_BUILD)/scan/crs_top.def
 $(TOP_BUILD)/scan/crs_top.def: $(TOP_BUILD)/place/crs_top.def $(SLICE_CHAINS) flow/top/setup.tcl flow/top/scan.tcl \
-  flow/top/scan_stitch.tcl
+  flow/top/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py
 	@mkdir -p $(@D)
 	$(top_env) $(LAYPNR) -log $(@D)/scan.log flow/top/scan.tcl
 
