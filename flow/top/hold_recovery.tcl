@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 set block [ord::get_db_block]
 set out $::env(RECOVER_OUT)
 file mkdir $out
-set margin [expr {[info exists ::env(RECOVER_MARGIN)] ? $::env(RECOVER_MARGIN) : 0.07}]
+set margin [expr {[info exists ::env(RECOVER_MARGIN)] ? $::env(RECOVER_MARGIN) : 0.06}]
 
 # Read each mode and corner's hold slack and delay at every hold cell
 # The tables come from sessions of one mode and corner on sign-off's extracted wires, with the port
@@ -111,13 +111,39 @@ proc reaches_macro {inst} {
 # on the slices' clocks and on scan_en are kept, since they set the stagger and the scan enable's timing.
 # A path into a macro keeps more: the SRAM's hold time grows with its input slew, which a removed cell
 # changes, and one such path read 0.08 ns less at sign-off than its table gave.
-# The tables follow sign-off's own budgets and read at most 2 ps above it, so a margin of 0.07 ns
+# The tables follow sign-off's own budgets and read at most 2 ps above it, so a margin of 0.06 ns
 # keeps 0.05 ns with room for the reroute.
 set macro_margin 0.08
+
 set ranked [lsort -real -decreasing -index 1 [lmap name [dict keys $budget] {
   set master [[$block findInst $name] getMaster]
   list $name [expr {[$master getWidth] * [$master getHeight]}]
 }]]
+
+# Keep the hold cells on the late scan-enable latch's input and on the enable that it drives
+# Its data time is borrowed in shift and the enable runs the length of the block. A cell taken out
+# there moved fanout repair onto that path, which cost 0.56 ns of shift setup at the slow corner, and
+# the latch's data pin is left to the delay line on scan_en, which the routing stages size.
+set latch [$block findInst u_late_scan_en_latch.u_cell]
+set latch_cells [dict create]
+foreach {pin forward} {Q 1 D 0} {
+  set queue [list [[$latch findITerm $pin] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[expr {$forward ? [$iterm isInputSignal] : [$iterm isOutputSignal]}] == 0} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $latch_cells [$inst getName]]} continue
+      set inputs [lmap other [$inst getITerms] { if {![$other isInputSignal]} continue; set other }]
+      set outputs [lmap other [$inst getITerms] { if {![$other isOutputSignal]} continue; set other }]
+      if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+      dict set latch_cells [$inst getName] 1
+      set next [[lindex [expr {$forward ? $outputs : $inputs}] 0] getNet]
+      if {$next ne "NULL"} { lappend queue $next }
+    }
+  }
+}
+puts "hold recovery: [dict size $latch_cells] buffers and delay cells on the late scan-enable latch's paths kept"
 
 # Take nothing out in the second round
 # It only pads, on the extraction of the first round's layout, since taking a cell out also sharpens
@@ -130,6 +156,7 @@ foreach entry [expr {$step eq "remove" ? $ranked : {}}] {
   set needed [expr {[reaches_macro $inst] ? $margin + $macro_margin : $margin}]
   if {[dict get $budget $name] < $needed} continue
   if {[$inst isDoNotTouch] || [string match u_slice* $name] || [string match scan_en_delay_* $name]} continue
+  if {[dict exists $latch_cells $name]} continue
   lappend picked $name
   set taken [dict get $::hold_delays $name]
   foreach other [concat [path_cells $inst 1] [path_cells $inst 0]] {
@@ -143,14 +170,17 @@ puts "hold recovery: $step round, [llength $picked] hold cells can go"
 # Pad the endpoints that sign-off reads under the floor
 # The routing stages' repair passed them in their own scenes; a delay cell ahead of the pin meets the
 # floor where the pin's setup slack allows it.
-set floor [expr {[info exists ::env(RECOVER_FLOOR)] ? $::env(RECOVER_FLOOR) : 0.07}]
+set floor [expr {[info exists ::env(RECOVER_FLOOR)] ? $::env(RECOVER_FLOOR) : 0.06}]
 set padded {}
 dict for {pin entry} $short {
   lassign $entry slack setup kind
   if {$slack >= $floor} continue
   if {$kind eq "port"} {
-    puts "hold recovery: note, port $pin reads $slack ns and is left to the port's own buffer"
-    continue
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      puts "hold recovery: note, port $pin reads $slack ns and is left to the port's own buffer"
+      continue
+    }
   }
   set cell [expr {$floor - $slack < 0.1 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
   if {![string is double -strict $setup] || $setup < 1.0} {
@@ -208,7 +238,16 @@ set index 0
 foreach entry $padded {
   lassign $entry pin cell slack
   incr index
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_${step}_$index -net_name hold_${step}_$index
+  set bterm [$block findBTerm $pin]
+  if {$bterm ne "NULL"} {
+    # Put an output's cell between its last cell and the port
+    set driver [lindex [lmap iterm [[$bterm getNet] getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    lassign [$driver getAvgXY] ok x y
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_${step}_$index -net_name hold_${step}_$index
+  } else {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_${step}_$index -net_name hold_${step}_$index
+  }
   puts "hold recovery: $cell ahead of $pin, which read $slack ns"
 }
 

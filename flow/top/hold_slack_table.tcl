@@ -91,13 +91,32 @@ foreach clock [lsort -unique [lmap key [dict keys $referenced] { lindex $key 0 }
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $active]] / [dict size $active]}]
   set ranked [lmap {pin times} $rising { list [expr {abs([lindex $times 0] - $mean)}] $pin {*}[lrange $times 1 2] }]
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference early late
+  set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+  lassign [lindex $ranked 0] offset reference early late
   puts [format "hold slack table: %s budgets count from %s at %.4f ns early, %.4f ns late, %.4f ns from the mean over %d registers" \
     $clock $reference $early $late $offset [dict size $active]]
+
+  # Take the harder of the registers that tie for the reference
+  # Registers within 3 ps of the nearest distance to the mean can each be sign-off's pick: in capture mode
+  # at the fast corner two lay 0.14 ps apart, with early arrivals 0.043 ns apart, and the tables named
+  # the other one. Each budget counts from whichever of them leaves the port less slack.
+  set tied [lmap entry $ranked { if {[lindex $entry 0] > $offset + 0.003} break; set entry }]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $tied { lindex $entry 2 }]]
+  set latest_early [tcl::mathfunc::max {*}[lmap entry $tied { lindex $entry 2 }]]
+  set earliest_late [tcl::mathfunc::min {*}[lmap entry $tied { lindex $entry 3 }]]
+  set latest [tcl::mathfunc::max {*}[lmap entry $tied { lindex $entry 3 }]]
+  if {[llength $tied] > 1} {
+    puts [format "hold slack table: %s has %d registers that tie for the reference, early %.4f to %.4f ns, late %.4f to %.4f ns" \
+      $clock [llength $tied] $earliest $latest_early $earliest_late $latest]
+  }
   dict for {key ports} $referenced {
     lassign $key budget_clock direction side delay
     if {$budget_clock ne $clock} continue
-    set arrival [expr {$side eq "min" ? $early : $late}]
+    if {$side eq "min"} {
+      set arrival [expr {$direction eq "input" ? $earliest : $latest_early}]
+    } else {
+      set arrival [expr {$direction eq "input" ? $latest : $earliest_late}]
+    }
     set value [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
     unset_${direction}_delay -$side -clock [get_clocks $clock] [get_ports $ports]
     set_${direction}_delay -$side -clock [get_clocks $clock] -add_delay $value [get_ports $ports]
@@ -140,7 +159,7 @@ set short 0
 foreach line [split $text \n] {
   if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin kind slack]} continue
   if {$kind in {input output}} {
-    puts $table "port $pin $slack -"
+    puts $table "port $pin $slack [get_property [get_ports $pin] slack_max]"
   } else {
     puts $table "endpoint $pin $slack [get_property [get_pins $pin] slack_max]"
   }

@@ -25,6 +25,68 @@ global_connect
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins u_late_scan_en_latch.u_cell/Q]
+
+# Split the late scan enable into a branch for each stretch of a strip
+# The latch drives the enable of some 2,300 flip-flops and the late slices' pins across the whole block.
+# Repair alone built that net up to 26 buffers deep, 8.6 ns at the slow corner against the 8 ns that shift
+# leaves behind the latch. A buffer at the centre of each 1 mm of each strip, fed by one trunk buffer a
+# strip, leaves repair only local trees. The buffers that placement put on the net go first.
+set block [ord::get_db_block]
+set enable_net [[[$block findInst u_late_scan_en_latch.u_cell] findITerm Q] getNet]
+set tree {}
+set queue [list $enable_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lappend tree [$inst getName]
+    lappend queue [[$inst findITerm X] getNet]
+  }
+}
+if {[llength $tree]} {
+  remove_buffers {*}$tree
+}
+set regions [dict create]
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] ok x y
+  set strip [expr {$y < [[$block getDieArea] yMax] / 2 ? "south" : "north"}]
+  dict lappend regions [list $strip [expr {$x / 1000000}]] $iterm
+}
+set branches [dict create]
+dict for {key iterms} $regions {
+  lassign $key strip stretch
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+  set pins [lmap iterm $iterms { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $location \
+    -buffer_name scan_enable_${strip}_$stretch -net_name scan_enable_${strip}_$stretch
+  dict lappend branches $strip [list scan_enable_${strip}_$stretch/A {*}$location]
+}
+lassign [[[$block findInst u_late_scan_en_latch.u_cell] findITerm Q] getAvgXY] ok latch_x latch_y
+dict for {strip entries} $branches {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry pin x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {([ord::dbu_to_microns $latch_x] + $sum_x / [llength $entries]) / 2}] \
+    [expr {([ord::dbu_to_microns $latch_y] + $sum_y / [llength $entries]) / 2}]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap entry $entries { lindex $entry 0 }]] \
+    -location $location -buffer_name scan_enable_$strip -net_name scan_enable_$strip
+}
+puts "scan: late scan enable's [llength $tree] buffers taken out, split into [dict size $regions] branches on [dict size $branches] trunks"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -32,7 +94,7 @@ detailed_placement
 # Add the spare clusters on the top group's clock, off the chains, once the cells are legal
 set spare_clock [[[[ord::get_db_block] findInst u_stagger.u_top_mux.u_mux] findITerm X] getNet]
 set spare_copies 1
-set spare_gate_radius 190
+set spare_gate_radius 187
 set spare_register_radius 396
 # Repair adds buffers up to about 100 um from the cells that stand here, in rows that are empty now.
 set spare_row_reach 100

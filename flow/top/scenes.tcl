@@ -44,10 +44,12 @@ proc read_mode_constraints {} {
     read_sdc -mode $mode $::env(TOP_SDC)
 
     # Keep more hold margin at the late scan-enable latch
-    # Sign-off read its data pin's hold 0.14 ns below this timer's, on every layout so far.
+    # Sign-off read its data pin's hold 0.14 ns below the routing stages' timer on the layouts of
+    # releases 1.0 and 1.1, and 0.29 ns below on the first layout with spare cells. The gap lies in the
+    # routing stages' extraction of the tree below the stagger mux and of the data path.
     if {$mode eq "shift" && $::clock_tree_built} {
       set_mode shift
-      set_clock_uncertainty -hold 0.25 [get_pins u_late_scan_en_latch.u_cell/GATE_N]
+      set_clock_uncertainty -hold 0.4 [get_pins u_late_scan_en_latch.u_cell/GATE_N]
     }
 
     # Leave the scan_in lockup flip-flops' hold to sign-off
