@@ -13,7 +13,7 @@ release:
 # Checks that read only the final databases, run beside the top's sign-off; the stagger check
 # reads the top's sign-off wires and follows it
 release-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-campaign bist-campaign-selftest workload-sim \
-	top-scan-enable flat-timing hold-area outline-check
+	top-scan-enable flat-timing hold-area outline-check spares spares-selftest spares-checks spares-checks-selftest
 
 # Give the whole sign-off runs the views that they hold to the committed ones
 slice-signoff: $(view_slice_sdcs)

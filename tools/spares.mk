@@ -12,7 +12,7 @@ SPARES_TOP_LIMIT_PCT ?= 5
 
 # The chain, scan-enable and hold checks fail where a level holds fewer spare
 # cells than this. Layouts made before the spares hold none.
-SPARE_MINIMUM ?= 0
+SPARE_MINIMUM ?= 1
 export SPARE_MINIMUM
 SPARES_EXPECTED ?= 1
 
