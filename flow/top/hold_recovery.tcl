@@ -145,6 +145,28 @@ foreach {pin forward} {Q 1 D 0} {
 }
 puts "hold recovery: [dict size $latch_cells] buffers and delay cells on the late scan-enable latch's paths kept"
 
+# Keep the hold cells on the ring hops from one slice to the next
+# Without its cell a hop hangs the next slice's input on the channel's long Metal4 wire, whose diode
+# sign-off's antenna check counts only from the higher metal that joins it (ratio 286 against 200 at
+# u_slice2/ring_in_valid), while the flow's check passed it.
+proc drives_block {net output} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [expr {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]} { return 1 }
+  }
+  return 0
+}
+set hop_cells [dict create]
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  if {$input eq "NULL" || $output eq "NULL"} continue
+  if {[drives_block [$input getNet] 1] && [drives_block [$output getNet] 0]} {
+    dict set hop_cells [$inst getName] 1
+  }
+}
+puts "hold recovery: [dict size $hop_cells] cells on ring hops between slices kept"
+
 # Take nothing out in the second round
 # It only pads, on the extraction of the first round's layout, since taking a cell out also sharpens
 # the slew into the cells behind it, which no table foretells.
@@ -156,7 +178,7 @@ foreach entry [expr {$step eq "remove" ? $ranked : {}}] {
   set needed [expr {[reaches_macro $inst] ? $margin + $macro_margin : $margin}]
   if {[dict get $budget $name] < $needed} continue
   if {[$inst isDoNotTouch] || [string match u_slice* $name] || [string match scan_en_delay_* $name]} continue
-  if {[dict exists $latch_cells $name]} continue
+  if {[dict exists $latch_cells $name] || [dict exists $hop_cells $name]} continue
   lappend picked $name
   set taken [dict get $::hold_delays $name]
   foreach other [concat [path_cells $inst 1] [path_cells $inst 0]] {
