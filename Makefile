@@ -22,7 +22,7 @@ include tools/spares.mk
 include tools/views.mk
 include tools/release.mk
 
-.PHONY: antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
+.PHONY: spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
 	views-commit
 
 # Run the checks that every change must pass
@@ -67,6 +67,14 @@ floorplan-check: $(SLICE_EQUIV)/in/placed.v
 
 # Run the flow checks that CI adds to the tests
 ci-flow: slice-place slice-equiv slice-equiv-selftest early-slice early-top floorplan-check
+
+# Draw both levels' spare clusters over their final layouts, for the floorplan document
+spare-maps: $(SLICE_BUILD)/final/crs_slice.def $(TOP_BUILD)/final/crs_top.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py $(SLICE_BUILD)/final/crs_slice.def doc/spares_slice.png --width 800 \
+		--lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+	$(PYTHON) scripts/spare_map.py $(TOP_BUILD)/final/crs_top.def doc/spares_top.png --width 1600 \
+		--lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef --lef $(PLATFORM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--lef $(SLICE_BUILD)/views/crs_slice.lef
 
 # Run the kit's antenna deck on the top's GDS, with a diode counted only where it joins (about 30 minutes)
 antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py

@@ -259,3 +259,83 @@ hold at +0.087 ns at the least over every mode and corner (+0.152 ns typical,
 1.668 ns inside the half period, only the late scan-enable latch borrowed
 (0.710 of 9.554 ns), and shift timing at the slow corner passed in the whole
 run.
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, which adds spare cells at both levels for later
+metal-only changes, was reviewed against the released design, the flow, the
+project's own checks and the sign-off command's notes on frozen, equivalence
+and ECOs. Each finding came with a failing case. The figures of the runs
+that cover them are in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The chain trace (``make scan-sim`` and the slice's floorplan check in
+       CI) fails any scan flip-flop on no chain, and the scan-enable check
+       fails any enable that does not reach ``scan_en``. The slice stitches
+       right after global placement, so spares inserted then would be
+       stitched, and the hold-cell count takes every delay cell outside the
+       delay line, the spares' too.
+     - serious
+     - Spares go in after stitching, and the stitchers skip ``spare_*``. The
+       chain trace, the scan-enable check and both hold-cell counts take
+       spares as a class of their own, pass one that is fully tied off and
+       fail one that is not. Spare buffers and delay cells never count as
+       hold cells.
+     - ``make spares-checks`` on the 1.2 layouts and
+       ``make spares-checks-selftest``, in which each check fails on a spare
+       flip-flop whose ``SCE`` is left open.
+   * - V2
+     - A full cluster is about 270 um2. The top's strips are 7.85 mm long,
+       so a 200 um reach takes about 46 clusters, 4.9% of the top's cells,
+       against a 3% cap.
+     - serious
+     - The top's budget is at most 5% of its own cell area, the slice's
+       about 2% and at most 3%. Gate-only clusters fill in between full ones,
+       spare flip-flops must reach every register within 400 um and gate
+       types every cell within 200 um.
+     - ``make spares`` (shares and distances at both levels) and
+       ``make spares-selftest``, which fails on a 1 um bound, an open enable,
+       a flip-flop on the root net and a missing database.
+   * - V3
+     - Fill and decap after the spares would break Metal1 spacing, since the
+       kit's decap cells break M1.b beside routed wires.
+     - serious
+     - Fill stays plain fillers after routing, with no decap. Static IR needs
+       none.
+     - DRC in both whole runs and the kit's extra rules on both levels' GDS.
+   * - V4
+     - With their clocks tied low, spare flip-flops would need a leaf net
+       later. The slice's leaves carry eight loads, the fanout limit, the base
+       layers allow no new clock buffer, and a higher tree net moves a bit by
+       a buffer's delay against hold margins under 0.1 ns. At the top the bit
+       must be on the top group's tree.
+     - serious
+     - Spare flip-flops take their level's clock before the tree is built
+       (the slice's ``clk``, the top group's clock behind its stagger mux),
+       so the tree balances them. A later change rewires only data, reset
+       and scan pins.
+     - Clocks and electrical items in both whole runs, the stagger check
+       with the spare flip-flops in the top's group, and the spare report's
+       check that each spare flip-flop is a leaf of its group's tree.
+   * - V5
+     - The next change rebuilds the 1.2 database with make and runs its ECO
+       on the rebuild, so the frozen check would compare a rebuild with
+       itself and pass one that drifted from 1.2's masks.
+     - serious
+     - The 1.2 release record holds full digests of both levels' final DEF
+       and GDS, the GDS with its dates set to zero
+       (``scripts/layout_digest.py``). ``make start-check`` compares a
+       rebuilt start with them, and the next change runs it before its ECO.
+     - The digests in the release run, compared with a second build of the
+       same commit, and ``make layout-digests-selftest``, which fails on one
+       changed byte.

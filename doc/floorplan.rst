@@ -257,8 +257,14 @@ late and must not drive ``scan_out`` itself.
    * - Lockup latches
      - 192, one on each ``scan_in`` and two at each slice segment
 
-``scan_en`` reaches every top flip-flop and the early slices through a buffer
-tree from the port, and the late slices through the latch in the RTL.
+``scan_en`` reaches the early slices through a buffer tree from the port. The
+late scan-enable latch drives every top flip-flop and the late slices. That
+net was first left to repair, which built it up to 26 buffers deep, 8.6 ns at
+the slow corner against the 8 ns that shift leaves behind the latch. The scan
+stage now takes those buffers out and splits the net into a branch buffer
+(``sg13g2_buf_8``) at the centre of each 1 mm of each strip, fed by one
+``sg13g2_buf_16`` trunk buffer a strip, and repair builds only the local
+trees below the branches.
 
 Clock trees
 -----------
@@ -300,15 +306,32 @@ flow's choosing, so their hold repair pads paths that sign-off passes with
 room to spare. Two rounds after the ECO stage correct this on sign-off's own
 terms. Each round runs the sign-off command's extraction on the layout before
 it (``--only parasitics``), then times every mode and corner in a session of
-its own on those wires with the port budgets counted from the mean arrival,
-and writes each hold cell's slack and delay and every endpoint under 0.12 ns.
+its own on those wires, and writes each hold cell's slack and delay and every
+endpoint under 0.12 ns. The port budgets in those sessions count as sign-off
+counts them: from the register nearest the mean arrival of every register,
+latches included, at that register's early arrival for hold and late arrival
+for setup, with no credit for the shared clock path. On release 1.1's layout
+every class of endpoint then agreed with sign-off within 2 ps where the
+tables read more hold slack (``runs/top/hold_correlation.rst``). Where
+registers tie for the reference within 3 ps, a port's budget counts from the
+one that leaves it less slack, since the two timers can name different ones
+(in capture mode at the fast corner two registers 0.14 ps apart had early
+arrivals 0.043 ns apart).
+
 The first round takes out each hold cell whose slack, less its delay and that
-of every cell already taken from the same paths, keeps 0.1 ns in every scene
-(0.2 ns on paths into the SRAM, whose hold time follows its input slew), turns
-a port's delay cell back into a buffer, mends slew and capacitance, and pads
-every endpoint under 0.08 ns with a delay cell where its setup slack allows.
-The second round only pads, on the extraction of the first round's layout.
-Changed nets are routed again in each round.
+of every cell already taken from the same paths, keeps 0.06 ns in every scene
+(0.14 ns on paths into the SRAM, whose hold time follows its input slew),
+turns a port's delay cell back into a buffer, mends slew and capacitance, and
+pads every endpoint under 0.06 ns with a delay cell where its setup slack
+allows, an output between its last cell and the port. It keeps every cell on
+the late scan-enable latch's input and on the enable that it drives, since
+the latch's data time is borrowed in shift and a cell taken out there moved
+fanout repair onto the enable. It also keeps the cells on the ring hops from
+one slice to the next: without one, the next slice's input hung on the
+channel's long Metal4 wire, whose diode sign-off's antenna check counts only
+from the higher metal that joins it. The second round
+only pads, on the extraction of the first round's layout. Changed nets are
+routed again in each round.
 
 Stagger arrivals
 ----------------
@@ -364,6 +387,139 @@ leaves above 1.2 ns pays for the slice's inner spread (0.09 ns), the top
 group's spread (0.12 ns) and the delay on slice 1's clock. The latch windows
 at the slow corner are 2.084 and 1.668 ns inside the half period, and only the
 late scan-enable latch borrows (0.710 ns of 9.554 ns).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function needs new
+metal and via masks only. The spares stand in clusters, named ``spare_f<k>_*``
+(full) and ``spare_g<k>_*`` (gates only), flat at the level's top. Every input
+is tied to a tie cell of its own cluster and every output is left open. The
+gates and ties are dont_touch. The flip-flops are not, because the tree
+builder stops on a dont_touch sink.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Slice, full
+     - Slice, gates only
+     - Top, full
+     - Top, gates only
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``
+     - 2 each
+     - 2 each
+     - 1 each
+     - 1 each
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+       ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
+     - 2 each
+     - 2 each
+     - 1 each
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1`` (the design's scan flip-flop with reset)
+     - 4
+     - 0
+     - 2
+     - 0
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``sg13g2_tielo``
+     - 7
+     - 5
+     - 3
+     - 2
+   * - Area (um2)
+     - 561
+     - 293
+     - 281
+     - 146
+
+The smallest drive strengths are used, because a fix mostly drives one or two
+nearby loads and the top's budget is tight. The slice has room for two of
+each gate in every cluster. A tie cell drives at most eight pins, the fanout
+limit of the cells' Liberty that sign-off's electrical check holds, so a
+cluster has one tie-high cell (the flip-flops' ``RESET_B`` and some gate
+inputs) and as many tie-low cells as its other inputs need. The flip-flops'
+``D``, ``SCD`` and ``SCE`` are tied low. They are on no scan chain.
+
+The clusters go in after scan stitching and before the clock tree, at the end
+of the slice's placement and of the top's scan stage, once the other cells are
+legal (``flow/spares.tcl``). A spare flip-flop's ``CLK`` joins the level's
+clock at that point: the slice's ``clk`` and, at the top, the top group's
+clock behind its stagger mux. The tree builder then balances them with their
+group. Sites lie on rows only, and the floorplan cuts the rows back around
+every macro's halo and leaves none in the channels. Neither level has a
+placement blockage under its grid. The sites are planned by
+``flow/spare_sites.py`` from the placed cells and from the row points near
+them, where buffers of the clock tree and hold repair can land later (20 um
+from a cell at the slice, 100 um at the top). Each band of cells is swept
+from west to east, and every new site must reach the westmost cell not yet
+covered, within 185 um (slice 188 um) for the gates and 394 um (slice 390 um)
+for the flip-flops. That leaves 12 to 15 um for the spread of a cluster and
+for legalization against the 200 um and 400 um rules. The full clusters are the
+fewest of those sites that reach every register. The gates of a cluster are
+packed around its site, with the flip-flops and ties in the rows above and
+below.
+
+.. list-table:: Spares of release 1.2 (``make spares`` in the release run)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Clusters, full and gates only
+     - 8 and 25
+     - 20 and 43
+   * - Spare cells, of them flip-flops
+     - 1,038, 32
+     - 1,005, 40
+   * - Spare area, share of the other standard cells
+     - 11,848 um2, 2.25% (at most 3%)
+     - 11,944 um2, 4.82% (at most 5%)
+   * - Farthest cell from a spare of each gate type
+     - 197.0 um (``a21oi``)
+     - 196.8 um (``and2``)
+   * - Farthest register from a spare flip-flop
+     - 370.2 um
+     - 371.8 um
+   * - Spare flip-flops on a leaf of their group's tree
+     - 32 of 32, 21 cells below ``clk``
+     - 40 of 40, 22 to 27 cells below the top group's mux
+
+.. figure:: spares_slice.png
+
+   The slice, with full clusters in red and gate-only clusters in orange
+   (``make spare-maps``).
+
+.. figure:: spares_top.png
+
+   The top: clusters in both strips and beside the queue.
+
+A later change of function uses the spares with new metal and vias only.
+You may rewire a spare gate's inputs from its tie net to the logic and take
+its output to new loads, and rewire a spare flip-flop's ``D``, ``RESET_B``,
+``SCD`` and ``SCE``. Its ``CLK`` stays on the leaf that it has, so no tree
+buffer or leaf changes. To put a new flip-flop on a scan chain, cut the
+chain's wire between two neighbouring flip-flops, take the earlier one's
+``Q`` to the spare's ``SCD`` and the spare's ``Q`` to the later one's
+``SCD``, and join its ``SCE`` to the nearest branch of the scan enable (at
+the top, the late scan-enable latch's tree). The chain grows by one
+flip-flop, which the chain trace reports. Before the change, rebuild the
+release and run ``make start-check``: it stops unless the rebuilt DEF and GDS
+of both levels match ``views/start_digests.txt``. The change's sign-off
+configuration then freezes, against that final DEF, the base layers (the
+same cells in the same places, fill too), the pins, their order and the
+outline:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow_top/final/crs_top.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
 
 Timing
 ------

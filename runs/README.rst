@@ -218,3 +218,49 @@ without fill.
      - 0
      - 252,211 (top)
      - ``release.rst``: SIGNOFF PASS at both levels
+   * - top 12 A, spares planned on the placed cells, enable left to repair
+     - sign-off, partial
+     - -0.592 (shift)
+     - -4.49
+     - -0.072
+     - cleared in detail
+     - 0
+     - 250,999
+     - ``top/spares_12.rst``: spare reach 227.5 um, shift setup and latch
+       hold missed
+   * - top 12 B, late scan enable split into branches, latch cells kept
+     - sign-off, partial
+     - +0.579 (func)
+     - 0
+     - +0.083
+     - cleared in detail
+     - 0
+     - not counted
+     - ``top/spares_12.rst``: spare reach 201.3 um
+   * - top 12 C, spare radius 185 um, recovery margin 0.07 ns
+     - sign-off, partial
+     - +0.500 (func)
+     - 0
+     - +0.085
+     - cleared in detail
+     - 0
+     - 247,990
+     - ``top/spares_12.rst``: hold cells 6.95%
+   * - top 12 D, recovery margin 0.06 ns
+     - sign-off, partial
+     - +0.491 (func)
+     - 0
+     - +0.040
+     - cleared in detail
+     - 0
+     - 247,811
+     - ``top/spares_12.rst``: a replica output under 0.05 ns
+   * - top 12 E, tied references, outputs padded, ring hop cells kept
+     - sign-off, partial and whole with ``--record``
+     - +0.493 (func)
+     - 0
+     - +0.064
+     - cleared in detail
+     - 0
+     - 247,920
+     - ``top/spares_12.rst``, ``release.rst``

@@ -197,6 +197,18 @@ def collect(options, missing):
             table_row(rows, "latch least time left to lend ns, slow",
                       number_after(r"^least time left to lend (\S+)", text), ("min", 0.0), "make top-arrivals")
 
+    # Spare cells at each level
+    for level in SIGNOFF_LEVELS:
+        text = read_text(os.path.join(build, "analysis", "spares", f"{level}.log"), missing)
+        table_row(rows, f"{level} spare share pct", number_after(rf"^spares: {level} share_pct (\S+)", text),
+                  ("max", SPARE_LIMITS[level]), "make spares")
+        for role, distance in re.findall(rf"^spares: {level} distance_um (\w+) (\S+) limit", text, re.MULTILINE):
+            table_row(rows, f"{level} farthest from a spare {role} um", float(distance),
+                      ("max", 400.0 if role == "dff" else 200.0), "make spares")
+        verdict = re.search(rf"^spares: {level} (PASS|FAIL)$", text, re.MULTILINE)
+        table_row(rows, f"{level} spare report passed", 1 if verdict and verdict.group(1) == "PASS" else 0,
+                  ("min", 1), "make spares")
+
     # Final layouts' digests, the start of a later metal-only change
     text = read_text(os.path.join(options.out, "layout_digests.txt"), missing)
     digests = re.findall(r"^([0-9a-f]{64})  (\S+)$", text, re.MULTILINE)
