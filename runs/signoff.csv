@@ -3,33 +3,33 @@ crs_slice,bench_cycles,17063
 crs_slice,bench_epoch_latency_cycles,9
 crs_slice,bench_samples_per_cycle,128
 crs_slice,bench_starved_cycles,0
-crs_slice,cell_area_um2,529422
+crs_slice,cell_area_um2,539465
 crs_slice,core_area_um2,1.51722e+06
 crs_slice,die_area_um2,1.55708e+06
 crs_slice,excepted_endpoints,256
 crs_slice,exceptions,7
-crs_slice,hold_slack_ns,0.066569
+crs_slice,hold_slack_ns,0.065344
 crs_slice,max_delays_ns,8.511
 crs_slice,period_ns,8.511
-crs_slice,power_mw,11.6043
-crs_slice,setup_slack_ns,0.307071
+crs_slice,power_mw,12.1088
+crs_slice,setup_slack_ns,0.355977
 crs_slice,synth_cells,30768
 crs_slice,timed_endpoints,38629
-crs_slice,wire_length_um,1.93861e+06
+crs_slice,wire_length_um,1.98096e+06
 crs_top,bench_cycles,17063
 crs_top,bench_epoch_latency_cycles,9
 crs_top,bench_samples_per_cycle,128
 crs_top,bench_starved_cycles,0
-crs_top,cell_area_um2,259750
+crs_top,cell_area_um2,267463
 crs_top,core_area_um2,8.13976e+06
 crs_top,die_area_um2,8.22182e+06
-crs_top,excepted_endpoints,11690
+crs_top,excepted_endpoints,11702
 crs_top,exceptions,34
-crs_top,hold_slack_ns,0.086682
+crs_top,hold_slack_ns,0.064062
 crs_top,max_delays_ns,68.511
 crs_top,period_ns,8.511
-crs_top,power_mw,67.0793
+crs_top,power_mw,69.278
 crs_top,setup_slack_ns,0
 crs_top,synth_cells,6232
-crs_top,timed_endpoints,26760
-crs_top,wire_length_um,2.32629e+06
+crs_top,timed_endpoints,26764
+crs_top,wire_length_um,2.30245e+06
