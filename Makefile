@@ -83,7 +83,7 @@ antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py
 # Rebuild every level to GDS in an empty build folder and sign it off with the release bars, with every own check
 signoff: release
 
-own-checks: release-checks ir-drop top-arrivals top-arrivals-selftest
+own-checks: release-checks ir-drop top-arrivals top-arrivals-selftest flat-timing-signoff flat-timing-signoff-selftest
 
 # Collect the hand-off views of both levels
 HANDOFF := build/handoff

@@ -18,10 +18,18 @@ read_verilog $level_dir/crs_top.v
 link_design -hier crs_top
 
 # Read each level's parasitics
-foreach instance $block_instances {
-  read_spef -path $instance $level_dir/crs_slice.spef
+# Read each level's wires, the flow's own or a sign-off run's of this corner
+set slice_spef [expr {[info exists ::env(FLAT_SLICE_SPEF)] ? $::env(FLAT_SLICE_SPEF) : "$level_dir/crs_slice.spef"}]
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : "$level_dir/crs_top.spef"}]
+foreach spef [list $slice_spef $top_spef] {
+  if {![file exists $spef]} {
+    error "flat timing: $spef is missing"
+  }
 }
-read_spef $level_dir/crs_top.spef
+foreach instance $block_instances {
+  read_spef -path $instance $slice_spef
+}
+read_spef $top_spef
 
 # Carry exceptions on a slice into the flat design
 # The constraints name a slice as a cell and its ports as its pins, as the
@@ -128,8 +136,58 @@ if {[info exists ::env(FLAT_SELF_TEST)]} {
 if {$propagate} {
   set_propagated_clock [all_clocks]
 }
+
+# Set the port budgets as a sign-off run applied them
+# The budget helper's version for this timer names another reference register than sign-off's, and
+# this timer counts an output's hold from the reference's late arrival where sign-off takes the early
+# one with no reconvergence credit. Each budget that counts from a reference register is set again from
+# sign-off's own constraints, against the clock's edge offset by the reference's early arrival for
+# -min and its late arrival for -max.
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  set stream [open $::env(FLAT_BUDGETS)]
+  set lines [split [read $stream] \n]
+  close $stream
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+  set budgets {}
+  foreach line $lines {
+    if {![string match {*-reference_pin*} $line]} continue
+    if {![regexp $pattern $line -> direction delay clock side reference port]} {
+      error "flat timing: unparsed port budget in $::env(FLAT_BUDGETS): $line"
+    }
+    lappend budgets [list $direction $delay $clock $side $reference $port]
+  }
+  if {![llength $budgets]} {
+    error "flat timing: no port budget with a reference register in $::env(FLAT_BUDGETS)"
+  }
+  foreach key [lsort -unique [lmap budget $budgets { list [lindex $budget 0] [lindex $budget 2] [lindex $budget 5] }]] {
+    lassign $key direction clock port
+    unset_${direction}_delay -clock [get_clocks $clock] [get_ports $port]
+  }
+  set number {(-?[0-9][0-9.]*)}
+  set arrivals [dict create]
+  foreach budget $budgets {
+    lassign $budget direction delay clock side reference port
+    if {![dict exists $arrivals $reference]} {
+      with_output_to_variable text [list report_arrival -digits 6 [get_pins $reference]]
+      if {![regexp "\\($clock \\^\\) r $number:$number" $text -> early late]} {
+        error "flat timing: no rising arrival of $clock at $reference"
+      }
+      dict set arrivals $reference [list $early $late]
+    }
+    lassign [dict get $arrivals $reference] early late
+    set arrival [expr {$side eq "min" ? $early : $late}]
+    set value [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+    set_${direction}_delay $value -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
+  }
+  puts "flat_timing: [llength $budgets] port budgets set as in $::env(FLAT_BUDGETS)"
+}
+
 set parasitics {}
 foreach level {crs_slice crs_top} {
+  if {[info exists ::env(FLAT_SLICE_SPEF)]} {
+    lappend parasitics "$level sign-off"
+    continue
+  }
   set source [open $level_dir/$level.parasitics]
   lappend parasitics "$level [lindex [read $source] 0]"
   close $source

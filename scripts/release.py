@@ -16,7 +16,8 @@ STAGES = [
     ("slice layout", [["slice-gds", "slice-views"]]),
     ("slice sign-off, top layout", [["slice-signoff"], ["top-gds"]]),
     ("top sign-off, own checks", [["top-signoff"], ["-j2", "release-checks"]]),
-    ("IR drop and stagger on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"]]),
+    ("IR drop, stagger and flat timing on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"],
+                                                           ["flat-timing-signoff", "flat-timing-signoff-selftest"]]),
     ("hand-off views", [["views"]]),
     ("view checks", [["views-check"]]),
     ("layout digests", [["layout-digests"]]),
@@ -165,12 +166,12 @@ def collect(options, missing):
         block = 100.0 * (hold["crs_top"][0] + 4 * hold["crs_slice"][0]) / (hold["crs_top"][1] + 4 * hold["crs_slice"][1])
         table_row(rows, "block hold cell share pct", round(block, 3), HOLD_LIMITS["block"], "make hold-area")
 
-    # Flat timing, every mode at both corners
-    text = read_text(os.path.join(build, "analysis", "flat", "flat_timing.txt"), missing)
+    # Flat timing, every mode at both corners, on the sign-off runs' wires and port budgets
+    text = read_text(os.path.join(build, "analysis", "flat", "signoff", "flat_timing.txt"), missing)
     for mode, corner, setup, _, hold_slack, _ in re.findall(
             r"^(func|shift|capture)\s+(slow|fast)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE):
-        table_row(rows, f"flat {mode} {corner} setup_wns", float(setup), ("min", 0.0), "make flat-timing")
-        table_row(rows, f"flat {mode} {corner} hold_wns", float(hold_slack), ("min", 0.0), "make flat-timing")
+        table_row(rows, f"flat {mode} {corner} setup_wns", float(setup), ("min", 0.0), "make flat-timing-signoff")
+        table_row(rows, f"flat {mode} {corner} hold_wns", float(hold_slack), ("min", 0.0), "make flat-timing-signoff")
 
     # Stagger gaps between neighbouring groups, the scan_in event and the latch windows
     for corner in ("fast", "slow"):

@@ -43,3 +43,15 @@ again on the release build's top GDS (commit ``f2e3881``), from 22:31 to
 .. code-block:: text
 
    antenna_summary: 31 rules checked, 0 markers
+
+Release 1.2
+-----------
+
+``make antenna-strict`` ran on the development build's top GDS of release 1.2
+from 03:43 to 04:16 UTC on 2026-12-21 (33 minutes on one core). That GDS has
+the same SHA-256 (dates set to zero) as the release build's, which
+``runs/release.rst`` lists:
+
+.. code-block:: text
+
+   antenna_summary: 31 rules checked, 0 markers

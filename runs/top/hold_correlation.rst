@@ -255,5 +255,55 @@ What was not compared
 * Recovery and removal checks are not in the class tables.
 * The stagger mux's early and late delays were measured, not traced to their cause in the router's
   timer.
-* The routing stages' extraction was not changed. A rebuilt layout has not been recovered with these
-  tables or signed off, and the margins above were not applied.
+* The routing stages' extraction was not changed. The routing stages keep 0.35 ns more hold at the
+  late scan-enable latch's ``GATE_N`` to cover it (``runs/top/spares_12.rst``).
+
+Release 1.2 layout
+------------------
+
+The tables were then used on the release 1.2 layout with the margins of 0.06 ns (0.14 ns into the
+SRAM), outputs padded where short, and tied references taken at their worst. ``make hold-correlation``
+on the development layout of commit ``1676cc6`` (the same DEF and GDS as the release build, by their
+digests) and the top's whole sign-off run with ``--record`` of 2026-12-21 gives the largest
+difference per class over the nine scenes (flow less sign-off, ns):
+
+.. code-block:: text
+
+   largest max   outputs                 -0.0292 at func typ
+   largest max   inputs                  -0.0550 at capture fast
+   largest max   macro_pins              -0.0306 at func slow
+   largest max   latches                 -0.0367 at func slow
+   largest max   register_to_register    -0.0266 at shift typ
+   largest min   outputs                 -0.0371 at capture fast
+   largest min   inputs                  -0.0333 at shift slow
+   largest min   macro_pins              +0.0001 at func slow
+   largest min   latches                 -0.0282 at capture slow
+   largest min   register_to_register    -0.0283 at func slow
+
+The flow reads at most 0.9 ps more setup slack than sign-off (register to register, func, slow) and
+0.2 ps more hold slack (latches), and otherwise less. The outputs at the fast corner read 37 ps less
+in capture mode, where two registers tie for the reference and the tables take the harder one. The
+fast-corner rows:
+
+.. code-block:: text
+
+   func     fast  max   outputs                  3.1913  3.192604   -0.0013  load_ready
+   func     fast  max   inputs                   2.3784  2.393628   -0.0152  u_load_path.port_data[18]$_DFFE_PN0P_/D
+   func     fast  max   macro_pins               3.1233  3.139521   -0.0162  u_slice2/scan_in[13]
+   func     fast  max   latches                  2.8292  2.844340   -0.0151  scan_lockup_entry_30/D
+   func     fast  max   register_to_register     2.8457  2.864535   -0.0188  u_queue.head_data_q[29]$_DFFE_PN0P_/SCD
+   func     fast  min   outputs                  0.1192  0.119973   -0.0008  replica_data[447]
+   func     fast  min   inputs                   0.1538  0.155656   -0.0019  u_top_ring.u_node.idle_before$_DFF_P_/D
+   func     fast  min   macro_pins               0.0641  0.064062   +0.0000  u_queue.u_sram.u_macro/A_BIST_REN
+   func     fast  min   latches                  0.0870  0.086756   +0.0002  scan_lockup_entry_41/D
+   func     fast  min   register_to_register     0.0757  0.078457   -0.0028  u_dispatcher.far_entry[91]$_DFFE_PN0P_/SCD, u_output_align.data_q[155]$_DFF_PN0_/D
+   capture  fast  max   outputs                  3.1913  3.192604   -0.0013  load_ready
+   capture  fast  max   inputs                   2.3386  2.393628   -0.0550  u_load_path.port_data[18]$_DFFE_PN0P_/D
+   capture  fast  max   macro_pins               3.1233  3.139521   -0.0162  u_slice2/scan_in[13]
+   capture  fast  max   latches                  2.8292  2.844340   -0.0151  scan_lockup_entry_30/D
+   capture  fast  max   register_to_register     2.8457  2.864535   -0.0188  u_queue.head_data_q[29]$_DFFE_PN0P_/SCD
+   capture  fast  min   outputs                  0.0829  0.119973   -0.0371  replica_data[447]
+   capture  fast  min   inputs                   0.4352  0.450474   -0.0153  u_epoch_pipe.input_tag[5]$_DFFE_PN0P_/D
+   capture  fast  min   macro_pins               0.0641  0.064062   +0.0000  u_queue.u_sram.u_macro/A_BIST_REN
+   capture  fast  min   latches                  0.0870  0.086756   +0.0002  scan_lockup_entry_41/D
+   capture  fast  min   register_to_register     0.0757  0.078457   -0.0028  u_dispatcher.far_entry[91]$_DFFE_PN0P_/SCD, u_output_align.data_q[155]$_DFF_PN0_/D
