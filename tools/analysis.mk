@@ -36,7 +36,8 @@ ANALYSIS_SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 analysis_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
 .PHONY: ir-drop ir-drop-slice ir-drop-top ir-drop-selftest flat-timing flat-timing-selftest \
-	hold-area hold-area-selftest outline-check outline-check-selftest analysis analysis-selftest analysis-clean
+	hold-area hold-area-selftest outline-check outline-check-selftest analysis analysis-selftest analysis-clean \
+	flat-timing-signoff flat-timing-signoff-selftest
 
 analysis: ir-drop flat-timing hold-area outline-check
 analysis-selftest: ir-drop-selftest flat-timing-selftest hold-area-selftest outline-check-selftest
@@ -145,6 +146,37 @@ flat-timing: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef
 	    $(FLAT_DIR)/flat_$${mode}_$$corner.txt | tee -a $(FLAT_DIR)/flat_timing.txt; \
 	done; done; \
 	[ $$status = 0 ] && echo "flat-timing: pass" || { echo "flat-timing: FAIL, negative slack or a run that did not finish"; exit 1; }
+
+# Flat timing on the sign-off runs' wires and port budgets, each corner with its own RC as sign-off
+# extracts it; it follows both whole runs, whose extraction and constraints it reads
+FLAT_SIGNOFF_DIR := $(FLAT_DIR)/signoff
+
+flat-timing-signoff: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef
+	@mkdir -p $(FLAT_SIGNOFF_DIR)
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  libs="$(flat_libs_slow)"; [ $$corner = fast ] && libs="$(flat_libs_fast)"; \
+	  sc=slow_1p08V_125C; [ $$corner = fast ] && sc=fast_1p32V_m40C; \
+	  $(flat_env) FLAT_REPORTS=$(FLAT_SIGNOFF_DIR) FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/crs_slice/parasitics/$$sc.spef \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/crs_top/parasitics/$$sc.spef FLAT_BUDGETS=$(SIGNOFF_OUT)/crs_top/timing/$$mode/$$sc/effective.sdc \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    $(LAYPNR) -log $(FLAT_SIGNOFF_DIR)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null || status=1; \
+	  grep -E '^flat_timing' $(FLAT_SIGNOFF_DIR)/flat_$${mode}_$$corner.log; \
+	done; done; \
+	printf '%-8s %-5s %10s %10s %10s %10s\n' mode corner setup_wns setup_tns hold_wns hold_tns | tee $(FLAT_SIGNOFF_DIR)/flat_timing.txt; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  awk -v m=$$mode -v c=$$corner '{v[$$1]=$$2} END {printf "%-8s %-5s %10s %10s %10s %10s\n", m, c, v["setup_wns_ns"], v["setup_tns_ns"], v["hold_wns_ns"], v["hold_tns_ns"]}' \
+	    $(FLAT_SIGNOFF_DIR)/flat_$${mode}_$$corner.txt | tee -a $(FLAT_SIGNOFF_DIR)/flat_timing.txt; \
+	done; done; \
+	[ $$status = 0 ] && echo "flat-timing-signoff: pass" || { echo "flat-timing-signoff: FAIL, negative slack or a run that did not finish"; exit 1; }
+
+# A missing sign-off extraction must stop the run
+flat-timing-signoff-selftest: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef
+	@mkdir -p $(FLAT_SIGNOFF_DIR)/selftest
+	@if $(flat_env) FLAT_REPORTS=$(FLAT_SIGNOFF_DIR)/selftest FLAT_SLICE_SPEF=$(FLAT_SIGNOFF_DIR)/selftest/none.spef \
+	  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/crs_top/parasitics/slow_1p08V_125C.spef FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(flat_libs_slow)" \
+	  $(LAYPNR) -log $(FLAT_SIGNOFF_DIR)/selftest/flat.log scripts/flat_timing.tcl > /dev/null; then \
+	  echo "flat-timing-signoff-selftest: FAIL, a missing extraction passed"; exit 1; \
+	else grep -m1 'is missing' $(FLAT_SIGNOFF_DIR)/selftest/flat.log; echo "flat-timing-signoff-selftest: pass, the missing extraction was refused"; fi
 
 # Double the late delays in one run, which must then fail
 flat-timing-selftest: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef

@@ -10,10 +10,10 @@ SIGNOFF_FLAGS ?=
 release:
 	$(PYTHON) scripts/release.py --make $(MAKE) --out $(RELEASE_BUILD) --jobs $(RELEASE_JOBS)
 
-# Checks that read only the final databases, run beside the top's sign-off; the stagger check
-# reads the top's sign-off wires and follows it
+# Checks that read only the final databases, run beside the top's sign-off; the stagger check and
+# flat timing read the sign-off runs' wires and follow them
 release-checks: scan-sim stagger-sim xprop-sim reset-level-sim bist-campaign bist-campaign-selftest workload-sim \
-	top-scan-enable flat-timing hold-area outline-check spares spares-selftest spares-checks spares-checks-selftest
+	top-scan-enable hold-area outline-check spares spares-selftest spares-checks spares-checks-selftest
 
 # Give the whole sign-off runs the views that they hold to the committed ones
 slice-signoff: $(view_slice_sdcs)
