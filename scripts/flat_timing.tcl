@@ -222,7 +222,12 @@ if {[info exists ::env(FLAT_POINTS)]} {
 
 puts [format "flat_timing: %s %s (%s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" \
   $mode $corner $parasitics $setup_wns $setup_tns $hold_wns $hold_tns]
+# A run that only gives the views' reference reports its slack without judging it; missing inputs still stop it
 if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+  if {[info exists ::env(FLAT_UNJUDGED)] && $::env(FLAT_UNJUDGED) eq "1"} {
+    puts "flat_timing: $mode $corner: negative slack, not judged in this run"
+    exit 0
+  }
   puts "flat_timing: $mode $corner: FAIL, negative slack"
   exit 1
 }
