@@ -145,7 +145,8 @@ flat-timing: $(FLAT_DIR)/crs_slice.spef $(FLAT_DIR)/crs_top.spef
 	  awk -v m=$$mode -v c=$$corner '{v[$$1]=$$2} END {printf "%-8s %-5s %10s %10s %10s %10s\n", m, c, v["setup_wns_ns"], v["setup_tns_ns"], v["hold_wns_ns"], v["hold_tns_ns"]}' \
 	    $(FLAT_DIR)/flat_$${mode}_$$corner.txt | tee -a $(FLAT_DIR)/flat_timing.txt; \
 	done; done; \
-	[ $$status = 0 ] && echo "flat-timing: pass" || { echo "flat-timing: FAIL, negative slack or a run that did not finish"; exit 1; }
+	[ $$status = 0 ] && echo "flat-timing: $(if $(filter 1,$(FLAT_UNJUDGED)),every run finished, slack not judged,pass)" \
+	  || { echo "flat-timing: FAIL, negative slack or a run that did not finish"; exit 1; }
 
 # Flat timing on the sign-off runs' wires and port budgets, each corner with its own RC as sign-off
 # extracts it; it follows both whole runs, whose extraction and constraints it reads

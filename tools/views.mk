@@ -87,7 +87,9 @@ views-pins-top-selftest:
 
 # Top timed from the slices' views against flat timing
 # The flat run is the project's own flat-timing target, in a folder of the views' own, with the boundary points
-# added, and must pass as it does alone. Bound: 0.17 ns, 2% of the core
+# added, on the same extraction as the views. It is the reference here and its slack is not judged: the release
+# judges flat slack on the sign-off runs' wires (flat-timing-signoff). A flat run that does not finish still
+# fails. Bound: 0.17 ns, 2% of the core
 # period, the difference that the sign-off's record check takes for slack.
 VIEW_TIMING := $(VIEWS_BUILD)/timing
 VIEW_FLAT := $(VIEWS_BUILD)/analysis/flat
@@ -106,7 +108,7 @@ view_compare = $(PYTHON) scripts/compare_views_timing.py --flat $(VIEW_FLAT) --t
 views-timing: $(view_top_spefs) $(view_top_sdcs)
 	@mkdir -p $(VIEW_TIMING)
 	rm -f $(VIEW_FLAT)/*.points $(VIEW_TIMING)/*.points
-	FLAT_POINTS=flow/top/boundary_points.tcl $(MAKE) --no-print-directory flat-timing ANALYSIS=$(VIEWS_BUILD)/analysis
+	FLAT_POINTS=flow/top/boundary_points.tcl FLAT_UNJUDGED=1 $(MAKE) --no-print-directory flat-timing ANALYSIS=$(VIEWS_BUILD)/analysis
 	@status=0; for mode in $(VIEW_TIMING_MODES); do for corner in $(VIEW_TIMING_CORNERS); do \
 	  echo "views-timing: $$mode $$corner from the views"; \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_REPORTS=$(VIEW_TIMING) VIEW_SDC=$(VIEW_TOP)/crs_top_$$mode.sdc \
