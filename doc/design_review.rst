@@ -339,3 +339,25 @@ that cover them are in ``runs/release.rst``.
      - The digests in the release run, compared with a second build of the
        same commit, and ``make layout-digests-selftest``, which fails on one
        changed byte.
+
+The release 1.2 run (commit ``1c85919``) covered each finding
+(``runs/release.rst``). V1: in the
+release checks the chain trace found 1,038 spares in the slice and 1,005 at
+the top, fully tied off, and traced every chain; the scan-enable check
+checked 2,297 pins; both hold-cell counts left the spares out (slice 1.91%,
+top 6.90%); and each check failed on a spare flip-flop whose ``SCE`` was left
+open, the chain trace also on too few spares. V2: ``make spares`` read 2.25%
+at the slice and 4.82% at the top, every gate type within 197.0 um and
+196.8 um and every register within 370.2 um and 371.8 um of a spare
+flip-flop; its self-test refused a 1 um bound, an open enable, a flip-flop on
+the root net and a missing database. V3: DRC passed in both whole runs,
+which leave the kit's extra rules out, and the extra rules passed on each
+level's GDS in a run of its own; the release's final DEFs hold fill cells
+``sg13g2_fill_1`` to ``_8`` only, and no decap cell. V4: clocks and electrical items passed in
+both whole runs, the stagger check counted the top's 40 spare flip-flops in
+its group (2,400 sinks) and passed, and every spare flip-flop was a leaf of
+its group's tree (32 of 32, 40 of 40). V5: the release run wrote the digests
+of both levels' final DEF and GDS, equal to those committed in
+``views/start_digests.txt``; a second clean build matched them in
+``make start-check``, and ``make layout-digests-selftest`` failed a DEF with
+one changed byte.

@@ -353,8 +353,8 @@ is high. A pattern is applied as follows:
    until the test ends. Hold ``ring_clk`` low and the ring inputs still for
    the whole test.
 #. With ``clk`` stopped low, set ``scan_en`` high.
-#. Shift at 50 MHz. The longest chain has 268 flip-flops, so a load takes 268
-   shift cycles.
+#. Shift at 50 MHz. The longest chain has 269 flip-flops, the retiming
+   flip-flop included, so a load takes 269 shift cycles.
 #. Stop ``clk`` low and set ``scan_en`` low.
 #. Give the launch and capture pulses 8.511 ns apart, with ``scan_en`` low.
 #. Stop ``clk`` low, set ``scan_en`` high and shift the response out while the
@@ -382,7 +382,7 @@ Chain ``k`` runs from ``scan_in[k]`` through segment ``k`` mod 16 of slice
    * - Chain segments in a slice
      - 16, of 231 or 232 flip-flops
    * - Flip-flops in a top chain
-     - 268 or 269, the retiming flip-flop included
+     - 267 to 269, the retiming flip-flop included (release 1.2)
    * - Scan flip-flops in all
      - 17,093
    * - Lockup elements

@@ -7,6 +7,204 @@ checkout of its commit into an empty build folder. To rebuild a release,
 check out its commit and run ``make signoff``; the driver stops at the first
 stage that fails and writes its summary to ``build/release/summary.txt``.
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit ``1c85919``. It adds spare cells at both
+levels, so that a later change of function needs new metal and via masks
+only, and brings the top's hold recovery in line with sign-off. The RTL, the
+testbench, the outline and the delay line are those of release 1.1. Both
+levels are rebuilt from placement on. The release run was made on
+2026-12-21 from 06:46 to 07:10 UTC (23.6 minutes) and is recorded in
+``runs/release.rst``; both whole sign-off runs end SIGNOFF PASS with the
+release bars. Three earlier attempts did not pass (the two that built both
+levels gave the same layouts by digest): two stopped on flat timing read on
+the flow's nominal extraction,
+which the release now reads on the sign-off runs' wires, and one was cut off
+by a machine stop (``runs/release.rst``, "Earlier attempts"). You receive the
+same views as with release 1.1, built again
+from the new layouts and committed in ``views/``, and
+``views/start_digests.txt`` with the digests of both levels' final DEF and GDS.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare clusters stand at both levels, added after scan stitching and before
+  the clock tree (``flow/spares.tcl``, ``flow/spare_sites.py``). The slice
+  holds 8 full and 25 gate-only clusters, 2.25% of its cells, and the top 20
+  full and 43 gate-only, 4.82%. Every cell lies within 200 um of each spare
+  gate type and every register within 400 um of a spare flip-flop, and each
+  spare flip-flop is a leaf of its group's tree (:doc:`floorplan`, "Spare
+  cells"). ``make spares`` measures all of it.
+* The chain trace, the scan-enable check and the hold-cell counts take the
+  spares as a class of their own and fail one that is not fully tied off.
+* The hold recovery's tables count the port budgets as sign-off does: from
+  sign-off's reference register at its early arrival for hold, with no
+  reconvergence credit, and from the harder of the registers that tie for
+  it. The replica outputs, which the tables read at 0.09 ns where sign-off
+  read 0.22 ns, now agree within 2 ps (``runs/top/hold_correlation.rst``).
+  The recovery keeps 0.06 ns (0.14 ns into the SRAM) and pads outputs too.
+* The late scan-enable latch's enable is split into a branch buffer for each
+  1 mm of each strip. Left to repair, it had grown 26 buffers deep and
+  failed shift setup by 0.59 ns once the spares went in
+  (``runs/top/spares_12.rst``). The recovery keeps the cells on the latch's
+  paths and on the ring hops between slices.
+* Flat timing is judged on the sign-off runs' wires and port budgets, each
+  corner on its own extraction (``make flat-timing-signoff``, after both
+  whole runs). ``make flat-timing``, on the flow's nominal extraction at both
+  corners, stays as the reference against which the view checks compare the
+  hand-off views, with its slack reported and not judged there.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+The criteria of release 1.1 hold, with release 1.2's beside them. Each 1.2
+figure is from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - Whole sign-off, both levels, release bars
+     - SIGNOFF PASS, nothing open
+     - slice PASS (31), top PASS (32)
+     - slice PASS (31), top PASS (32)
+   * - Function unchanged
+     - lock, ``equiv`` and ``rtl`` pass
+     - pass
+     - pass at both levels
+   * - Spares, share of the other cells
+     - slice about 2%, at most 3%; top at most 5%
+     - none
+     - slice 2.25%, top 4.82%
+   * - Spares, farthest cell or register
+     - 200 um to each gate type, 400 um to a flip-flop
+     - none
+     - slice 197.0 and 370.2 um, top 196.8 and 371.8 um
+   * - Spare flip-flops on their group's tree
+     - every one
+     - none
+     - 32 of 32 (slice), 40 of 40 (top)
+   * - Top setup, func, every corner
+     - at least +0.40 ns
+     - +0.656 ns
+     - +0.493 ns (slow; typical +1.703, fast +2.394)
+   * - Slice setup, func
+     - at least +0.25 ns
+     - +0.307 ns
+     - +0.356 ns
+   * - Hold, every mode and corner, both levels
+     - at least +0.05 ns
+     - slice +0.067 ns, top +0.087 ns
+     - slice +0.065 ns, top +0.064 ns
+   * - Stagger, register to register, shift, fast, minimum RC
+     - at least 1.2 ns for every pair, spare flip-flops in the top's group
+     - 1.325, 1.366, 1.501, 1.404 ns
+     - 1.337, 1.238, 1.283, 1.370 ns, with the top's 40 spare flip-flops in its group
+   * - ``scan_in`` lockup event to every group, fast
+     - at least 1.2 ns
+     - 5.826 ns at the least
+     - 5.917 ns at the least
+   * - Lockup-latch windows at slow, derated
+     - at least 1 ns inside 10 ns
+     - 2.084 and 1.668 ns inside
+     - 1.700 and 1.932 ns inside
+   * - Shift port skew
+     - at most 0.5 ns
+     - 0.398 ns; func and capture 0.203 ns
+     - 0.425 ns; func 0.265 ns, capture 0.278 ns
+   * - Top hold cells
+     - at most 7% (aim: not above 6.86%)
+     - 6.86%
+     - 6.90% (aim missed by 0.04 points)
+   * - Slice hold cells
+     - at most 2.5%
+     - 2.01%
+     - 1.91%
+   * - Flat timing, every mode, slow and fast
+     - non-negative
+     - met
+     - met on the sign-off runs' wires: hold +0.064 ns, func setup
+       +0.463 ns at the least (1.1's figure is on the flow's nominal
+       extraction; see the known weaknesses)
+   * - Static IR drop at 1.25 times each mode's power
+     - 0.8% slice, 1.2% top
+     - 0.141%, 0.741%
+     - slice 0.132%, top 0.742% (shift, VSS)
+   * - Throughput, starvation and epoch latency, final netlists
+     - 128, 0, at most 15 cycles
+     - 128, 0, 9
+     - 128, 0, 9
+   * - Memory BIST campaign on the final netlists
+     - every case passes
+     - 8 of 8
+     - 8 of 8
+   * - Scan chains
+     - as in 1.1, spares on none
+     - 64 of 268 and 269 (top), 16 of 231 and 232 (slice)
+     - 64 of 267 to 269 (top; one chain of 267, as the stitching follows
+       the new placement), 16 of 231 and 232 (slice); spares on none
+   * - DRC and LVS, both levels
+     - clean, no waiver
+     - clean; extra rules clean
+     - clean; extra rules clean at both levels, each in a run of its own
+   * - Outline
+     - unchanged
+     - 7,866.72 x 1,045.14 um
+     - unchanged
+
+Open items
+~~~~~~~~~~
+
+* The aim for the top's hold cells, not above release 1.1's 6.86%, is missed
+  at 6.90% (the limit of 7% is met). Three layouts tried it
+  (``runs/top/spares_12.rst``, rows 12 C to 12 E of ``runs/README.rst``): a
+  recovery margin of 0.07 ns read 6.95%; 0.06 ns left a replica output under
+  0.05 ns at sign-off; tied reference registers taken at their worst, the
+  outputs padded and the ring-hop cells kept read 6.90%. What limits it is
+  the cells that the recovery keeps on the late scan-enable latch's paths
+  and on the ring hops, which the latch fix of 12 B and the antenna fix of
+  12 E needed.
+* ``signoff/pending`` is empty; no sign-off item is open.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The top's hold cells take 6.90% of its cell area, against 7%, 0.04
+  points above release 1.1's 6.86%. The recovery now keeps the cells on the
+  late scan-enable latch's paths and the ring hops, and pads two replica
+  outputs that tied references left short.
+* The stagger's tightest pair is slice 1 to the top, 0.038 ns above 1.2 ns.
+  Its earliest top register is a replica alignment flip-flop.
+* A spare gate type's farthest cell is 196.8 um away at the top and 197.0 um
+  at the slice, with 200 um allowed. The plan allows 12 to 15 um for a
+  cluster's spread and legalization, and a layout change that moves buffers
+  into rows far from the placed cells can use it up.
+* The late scan-enable latch borrows 1.355 ns of the 9.525 ns that it can
+  lend at the slow corner, up from 0.71 ns, since the routing stages keep
+  0.35 ns more hold at its ``GATE_N`` than sign-off asks. That margin covers
+  a gap between the routing stages' extraction and sign-off's (0.14 ns on
+  release 1.1's layout, 0.29 ns on the first layout with spares) that was
+  traced to the extraction but not removed.
+* The spare clusters use the smallest drive strengths. A fix that drives a
+  long net will need two spare buffers in series.
+* The hold recovery's own sessions name the port budgets' reference register
+  by sign-off's rule, but ties within 3 ps are taken at their worst, which
+  keeps some cells that sign-off could spare.
+* On the flow's own nominal extraction, which no sign-off corner uses, flat
+  timing at the slow corner misses hold by up to 0.166 ns on five paths into
+  slice 1's retiming flip-flops, a lockup flip-flop and slice 2's BIST
+  inputs; release 1.1's layout read +0.267 ns there. On the sign-off runs'
+  slow extraction the same paths keep +0.134 ns. The recovery takes out hold
+  cells by sign-off's scenes, as this release intends, so a timer that reads
+  the slow cells with less wire capacitance than sign-off's slow corner will
+  see these paths short.
+* The slice's spares take 2.25% of its other cells, against about 2% (at
+  most 3%).
+
 Release 1.1
 -----------
 

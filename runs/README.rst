@@ -264,3 +264,14 @@ without fill.
      - 0
      - 247,920
      - ``top/spares_12.rst``, ``release.rst``
+   * - release 1.2, ``make signoff`` from a clean checkout (commit
+       ``1c85919``), both levels
+     - sign-off, whole, with ``--release``
+     - +0.493 (top), +0.356 (slice)
+     - 0
+     - +0.064 (top), +0.065 (slice)
+     - cleared in detail
+     - 0
+     - 247,920 (top)
+     - ``release.rst``: SIGNOFF PASS at both levels, the same layouts as
+       12 E by digest

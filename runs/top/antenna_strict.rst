@@ -55,3 +55,11 @@ the same SHA-256 (dates set to zero) as the release build's, which
 .. code-block:: text
 
    antenna_summary: 31 rules checked, 0 markers
+
+It ran again on the top GDS of a second clean build of commit ``c39ad67``,
+whose digest is also the release's, from 06:18 to 06:39 UTC on 2026-12-21
+(21 minutes on one core), with the same result:
+
+.. code-block:: text
+
+   antenna_summary: 31 rules checked, 0 markers
