@@ -220,23 +220,244 @@ not held to a bound.
 ``make views-read-selftest`` gave it a slice view cut in half, which it
 refused.
 
+Release 1.3 views on sign-off's wires
+-------------------------------------
+
+The 1.3 views and their check were first run on the 1.2 layouts, since the
+changed databases do not exist yet: the final databases in
+``build/flow_slice/final/`` and ``build/flow_top/final/``, with the
+extraction of the 1.2 sign-off runs in ``build/signoff/crs_slice/`` and
+``build/signoff/crs_top/``. The outputs went to a development folder. When
+the changed layouts are built, run the same targets without the overrides.
+
+.. code-block:: text
+
+   make handoff HANDOFF_OUT=build/eco/h2dev \
+     HANDOFF_SLICE_DB=build/flow_slice/final/crs_slice.odb HANDOFF_SLICE_SIGNOFF=build/signoff/crs_slice \
+     HANDOFF_TOP_DB=build/flow_top/final/crs_top.odb HANDOFF_TOP_SIGNOFF=build/signoff/crs_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time from an empty output folder (s)
+   * - ``handoff-slice-views``
+     - 22
+   * - ``handoff-top-views``
+     - 18
+   * - ``handoff-check``
+     - 27
+   * - ``handoff-check-selftest``
+     - 2
+   * - ``handoff``, with its check
+     - 30
+
+A second run of the slice's slow session and the top's fast shift session
+wrote files equal byte for byte to the first. Both LEF files are equal to
+1.2's. The mode SDC files differ from 1.2's only in the register that each
+level's port budgets count from.
+
+The sign-off extraction moves the wires as the design review expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nominal, 1.2 (pF)
+     - Slow (pF)
+     - Typical (pF)
+     - Fast (pF)
+   * - ``crs_slice``
+     - 322.3
+     - 352.1 (+9.3%)
+     - 314.4 (-2.5%)
+     - 276.6 (-14.2%)
+   * - ``crs_top``
+     - 376.2
+     - 415.1 (+10.3%)
+     - 370.6 (-1.5%)
+     - 326.2 (-13.3%)
+
+The models move with them. At slow the block's clock-to-output arcs are
+0.34 to 0.47 ns later than 1.2's, so a chip timed from the 1.2 models was that
+much optimistic there. At fast they are later too, and so is the slice's
+clock-to-replica arc. Sign-off's extraction sets its own via resistances and
+carries 2.7 times the nominal wire resistance at the top (3.36 against
+1.24 Mohm summed over the SPEF), which outweighs the 13% less capacitance.
+The figures are the first table entry (fastest clock, no load) of each arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - 1.2 (ns)
+     - 1.3 (ns)
+   * - slice ``clk`` to ``replica_data[0]``
+     - slow
+     - 3.152
+     - 3.231
+   * - slice ``clk`` to ``replica_data[0]``
+     - fast
+     - 1.339
+     - 1.356
+   * - block ``clk`` to ``replica_data[0]``, func
+     - slow
+     - 4.466
+     - 4.805
+   * - block ``clk`` to ``replica_data[0]``, func
+     - fast
+     - 1.979
+     - 2.049
+   * - block ``clk`` to ``load_ready``, func
+     - slow
+     - 4.704
+     - 5.175
+   * - block ``clk`` to ``load_ready``, func
+     - fast
+     - 2.098
+     - 2.220
+
+The first check failed the block's outputs by up to 0.41 ns, with both setup
+and hold optimistic, which no shift of an arc gives. The model writer bakes
+the block's derates into the setup and hold checks but leaves the
+clock-to-output arcs underated: a slice model written with the derates taken
+off had the same clock-to-output tables, and setup and hold checks 0.14 ns
+lower. The
+wrapper had taken the derates out with the other inner constraints. With the
+block's derates kept in the chip constraints, every output agrees within
+0.023 ns.
+
+The same run failed ``scan_en`` in shift at fast by 6.8 ns. The flat run's
+worst path from ``scan_en`` ends at the late slices' scan-enable latch, which
+borrows 0.04 ns (2.6 ns at slow) and so reports zero slack:
+
+.. code-block:: text
+
+   0.042   14.156   time borrowed from endpoint
+           0.000   slack (MET)
+
+The check now takes a borrowing latch's figure from the paths that start at
+its D pin (7.86 ns at fast, 2.07 ns at slow), and the next path, into slice
+0's clock gate, is then the group's worst.
+
+``make handoff-check`` then passed both checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Mode
+     - Most optimistic (ns)
+     - Most pessimistic (ns)
+   * - ``epoch_inputs``
+     - func
+     - +0.004 (setup, fast)
+     - -0.004 (hold, fast)
+   * - ``load_inputs``
+     - func
+     - +0.001 (setup, fast)
+     - -0.008 (setup, slow)
+   * - ``load_outputs``
+     - func
+     - +0.003 (hold, fast)
+     - -0.007 (setup, slow)
+   * - ``replica_outputs``
+     - func
+     - +0.003 (hold, fast)
+     - -0.009 (setup, slow)
+   * - ``ring_inputs``
+     - func
+     - +0.000 (hold, slow)
+     - -0.002 (setup, fast)
+   * - ``ring_outputs``
+     - func
+     - -0.011 (setup, fast)
+     - -0.023 (setup, slow)
+   * - ``scan_inputs``
+     - shift
+     - +0.004 (setup, fast)
+     - -0.005 (hold, slow)
+   * - ``scan_enable``
+     - shift
+     - +0.000 (hold, slow)
+     - -0.102 (setup, slow)
+   * - ``scan_outputs``
+     - shift
+     - +0.002 (hold, fast)
+     - -0.009 (setup, slow)
+
+.. code-block:: text
+
+   top models: pass, 36 figures compared, none optimistic by more than 0.010 ns
+   slice models: pass, 112 figures compared, none optimistic by more than 0.010 ns
+
+No slice model figure is optimistic at all. The replica paths are 0.019 to
+0.044 ns pessimistic, in setup and hold alike. On ``replica_data[0]`` of slice
+0 at slow the clock latency at the slice's pin and the reconvergence credit
+equal the flat run's, and the model's late arc ends 0.035 ns later and its
+early arc 0.034 ns earlier than the flat path through the slice. The ring hops
+are 0.013 to 0.141 ns pessimistic, apart from the known cases of the 1.2 run
+(func setup, and slice 3 to ``ring_out_valid`` in shift and capture). Into the
+slices, ``scan_en`` in shift is the most pessimistic (0.099 ns at slow, 1.2
+had 0.139 ns), and the block's model takes this from the slice model, whose
+``scan_en`` check is the same when the slice is characterised in shift mode.
+Its cause inside the slice's model was not traced.
+
+The figures are slacks against budgets that count from the clock's edge at the
+pin, not sign-off's, so the inputs' hold slack is negative by about the clock
+latency (-2.88 ns at slow). They are compared and not judged.
+
+``make handoff-check-selftest`` timed func at the slow corner from each
+level's fast models, and both comparisons failed, as they must:
+
+.. code-block:: text
+
+   top models: FAIL, 7 figures out of bounds
+   handoff-check-selftest: top models pass, the fast models at the slow corner were caught
+   slice models: FAIL, 9 figures out of bounds
+   handoff-check-selftest: slice models pass, the fast models at the slow corner were caught
+
 Not checked
 -----------
+
+Release 1.2:
 
 * ``make views`` was not run whole, since as it stands it starts the flows'
   stage rules; its parts were: ``views-top``, ``views-sdc``, ``views-check``
   and ``views-commit``. The IR maps were not redrawn.
 * The top's own Liberty views are written but read by nothing here: no chip
-  timing uses them yet.
+  timing uses them. The 1.3 models are read by the chip wrapper of
+  ``handoff-check``.
 * The slice's per-mode SDC is written but read by nothing here, since the top
   reads the slice by its Liberty view. The top's per-mode SDC is read by
   ``views-timing``.
 * The typical corner was not timed from the views.
 * There is one RC model, so the SPEF of the slow and fast corners carries no
-  wider RC than the typical one.
+  wider RC than the typical one. The 1.3 views take sign-off's extraction of
+  each corner instead.
 * The pin check compares rectangles on the metal pin datatypes; blockages,
   antenna figures and the outline are not compared.
 * The top is being rebuilt from the edits in the work tree. Its next final
   layout makes these views stale: run ``make views`` and
   ``make views-commit`` again, and the sign-off's ``rebuilt`` check shows
   any view left behind.
+
+Release 1.3:
+
+* Every figure above is of the 1.2 layouts. The changed layouts need their
+  own run of ``make handoff``, after the sign-off command's extraction of
+  each.
+* The typical models are written and not checked; the check times the slow
+  and fast corners only.
+* The block has no capture model, since the chip times it in func and shift
+  only. The slice models are checked in capture as well.
+* Ports bounded only by a maximum delay have no group in the check: both
+  resets, the scan ports outside shift and the ring ports in shift.
+* The wrapper has no chip wires or cells other than the port drivers
+  (``sg13g2_buf_2``) and loads (20 fF) of the block's constraints.
+* Only the flow's timer read the 1.3 views. They were not read in OpenROAD as
+  ``views-read`` does for 1.2, and ``views-pins`` was not run on the 1.3 LEF
+  files, which equal 1.2's here.
+* For a borrowing latch the check takes the slack of the paths behind it and
+  not the latch's remaining borrow window (6.9 ns at slow here).

@@ -1,0 +1,231 @@
+# Metal-only change on a routed level
+
+set platform $::env(PLATFORM_DIR)
+set level $::env(ECO_LEVEL)
+set out $::env(ECO_OUT)
+file mkdir $out
+set_thread_count 4
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc eco_fail {message} {
+  puts "eco: $::level FAIL, $message"
+  exit 1
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco: FAIL, net $name is not in the database"
+    exit 1
+  }
+  return $net
+}
+
+# Find the net behind the input buffer of a port, its antenna diodes aside
+proc port_buffer_net {port} {
+  set net [find_net $port]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    puts "eco: FAIL, port $port does not feed one input buffer"
+    exit 1
+  }
+  set buffer [[lindex $loads 0] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  puts "eco: FAIL, the input buffer of $port drives nothing"
+  exit 1
+}
+
+# Read the change: sources, gates, rewired registers and where they lie
+source $::env(ECO_SPEC)
+
+# Note each cell's place and master, which the change must keep
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# List the cells and the spares for the choice
+set roles {inv sg13g2_inv_1 buf sg13g2_buf_1 dly sg13g2_dlygate4sd1_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
+  and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1 xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
+  mux sg13g2_mux2_1 dff sg13g2_sdfrbpq_1}
+set cells_file [open $out/cells.txt w]
+set spares_file [open $out/spares.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  set name [$inst getName]
+  if {[regexp {^spare_[fg][0-9]+_([a-z]+)[0-9]+$} $name -> role]} {
+    if {[dict exists $roles $role]} {
+      puts $spares_file [format "%s %s %.3f %.3f" $name $role $x $y]
+    }
+    continue
+  }
+  if {![string match CORE* [$master getType]]} continue
+  set register [expr {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
+  puts $cells_file [format "%s %.3f %.3f %d" [string map {" " _} $name] $x $y $register]
+}
+close $cells_file
+close $spares_file
+
+# Place each gate where its registers lie
+set needs_file [open $out/needs.txt w]
+foreach {gate role pins} $eco_gates {
+  set xs {}
+  set ys {}
+  foreach name [dict get $eco_places $gate] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { eco_fail "register $name is not in the database" }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  }
+  set farthest [expr {[info exists eco_distances] && [dict exists $eco_distances $gate] ? \
+    [dict get $eco_distances $gate] : $::env(ECO_MAX_DISTANCE)}]
+  puts $needs_file [format "%s %s %.3f %.3f %s" $gate $role [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $farthest]
+}
+close $needs_file
+
+# Choose the spares
+if {[catch {exec python3 [file dirname [info script]]/pick_spares.py $out/cells.txt $out/spares.txt $out/needs.txt \
+  --out $out/choice.txt 2>@ stdout} text]} {
+  puts $text
+  eco_fail "no spares for the change"
+}
+puts $text
+set chosen {}
+foreach line [split [string trim [read [set handle [open $out/choice.txt]]]] \n] {
+  dict set chosen [lindex $line 0] [lindex $line 1]
+}
+close $handle
+
+# Open the routes for the change
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Note the old data nets of the rewired registers
+set touched {}
+foreach {flop pin gate} $eco_rewire {
+  set inst [$block findInst $flop]
+  if {$inst eq "NULL"} { eco_fail "register $flop is not in the database" }
+  set iterm [$inst findITerm $pin]
+  dict set eco_sources ${gate}_in [$iterm getNet]
+}
+
+# Take each spare's pins off their ties and give its output a net
+foreach {gate role pins} $eco_gates {
+  set inst [$block findInst [dict get $chosen $gate]]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 0
+    lappend touched [$net getName]
+    $iterm disconnect
+  }
+  set net [odb::dbNet_create $block eco_$gate]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  dict set eco_sources $gate $net
+  lappend touched eco_$gate
+}
+
+# Wire the gates' inputs, ties from the spare's own cluster
+foreach {gate role pins} $eco_gates {
+  set inst [$block findInst [dict get $chosen $gate]]
+  regexp {^(spare_[fg][0-9]+)_} [$inst getName] -> cluster
+  foreach {pin source} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { eco_fail "[$inst getName] has no pin $pin" }
+    if {$source in {high low}} {
+      set net [$block findNet ${cluster}_[string map {high hi low lo} $source]0]
+      if {$net eq "NULL"} { eco_fail "cluster $cluster has no tie-$source net" }
+      $net setDoNotTouch 0
+    } elseif {[dict exists $eco_sources $source]} {
+      set net [dict get $eco_sources $source]
+    } else {
+      eco_fail "gate $gate reads $source, which is neither a source nor a gate"
+    }
+    $iterm connect $net
+    lappend touched [$net getName]
+    puts "eco: $gate [$inst getName]/$pin <- [$net getName]"
+  }
+}
+
+# Rewire the registers
+foreach {flop pin gate} $eco_rewire {
+  set iterm [[$block findInst $flop] findITerm $pin]
+  lappend touched [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [dict get $eco_sources $gate]
+  puts "eco: $flop/$pin <- eco_$gate"
+}
+
+# List the spares used, which become logic
+set handle [open $out/spares_used.txt w]
+puts $handle "# Spare cells that the $level revision change uses as logic, written by flow/eco/revision.tcl"
+foreach {gate role pins} $eco_gates {
+  puts $handle [dict get $chosen $gate]
+}
+close $handle
+
+# Route the touched nets again
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set wire [[find_net $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Antennas are mended by the router alone, since no diode may be added
+set violations [check_antennas -report_file $out/antenna.rpt]
+puts "eco: $violations antenna violations"
+
+# Hold every cell to its place and master
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    puts "eco: cell $name changed: $now"
+    incr moved
+  }
+}
+if {$moved || [llength [$block getInsts]] != [dict size $before]} {
+  eco_fail "$moved cells moved or changed, [llength [$block getInsts]] cells against [dict size $before]"
+}
+if {$violations > 0} {
+  eco_fail "$violations antenna violations on the new wires"
+}
+
+# Save the changed layout
+write_db $out/$level.odb
+write_def $out/$level.def
+write_verilog $out/$level.v
+puts "eco: $level pass, [llength [dict keys $chosen]] spares used"

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Release run of a metal-only change on release 1.2"""
+
+import argparse
+import json
+import os
+import re
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import release  # noqa: E402
+
+# Stages in order; the make calls of one stage run side by side
+# Release 1.2 is rebuilt first and held to its digests; every later stage works on the changed layouts.
+STAGES = [
+    ("release 1.2 slice layout, patched sources", [["slice-gds", "slice-views"], ["eco-source", "eco-synth"]]),
+    ("release 1.2 top layout, start check", [["top-gds", "eco-start"]]),
+    ("slice change", [["eco-slice"]]),
+    ("slice sign-off", [["eco-slice-signoff"]]),
+    ("slice views, top before and its change", [["eco-slice-views", "eco-top-before", "eco-top"]]),
+    ("top sign-off, own checks", [["eco-top-signoff"], ["eco-checks"]]),
+    ("IR drop, stagger and flat timing on sign-off wires", [["eco-late-checks"]]),
+    ("hand-off views and their check", [["eco-handoff"]]),
+    ("layout digests", [["eco-layout-digests"]]),
+]
+
+SIGNOFF_TARGETS = {"crs_slice": "eco-slice-signoff", "crs_top": "eco-top-signoff"}
+
+
+# Figures that only the change has
+def change_figures(options, missing):
+    rows = []
+    build = options.build
+
+    # Frozen, equivalence and RTL checks of each changed level
+    for level in release.SIGNOFF_LEVELS:
+        text = release.read_text(os.path.join(build, "signoff", level, "report.json"), missing)
+        if not text:
+            continue
+        report = json.loads(text)
+        figures = report.get("figures", {})
+        for figure in ("cells_added", "cells_removed", "cells_moved", "cells_resized"):
+            release.table_row(rows, f"{level} {figure}", figures.get(figure), ("max", 0), f"signoff {level}")
+        checks = {check.get("name"): check.get("status") for check in report.get("checks", [])}
+        for check in ("frozen", "equiv", "rtl", "bench", "lock"):
+            release.table_row(rows, f"{level} {check} passed", 1 if checks.get(check) == "PASS" else 0, ("min", 1),
+                              f"signoff {level}")
+
+    # Masks that change, and the register read on the changed netlists
+    for level in release.SIGNOFF_LEVELS:
+        text = release.read_text(os.path.join(build, "analysis", "masks", f"{level}.txt"), missing)
+        verdict = re.search(r"^masks: \S+ (PASS|FAIL)", text, re.MULTILINE)
+        release.table_row(rows, f"{level} base layers unchanged", 1 if verdict and verdict.group(1) == "PASS" else 0,
+                          ("min", 1), "make eco-masks")
+        changed = re.search(r"^masks: \S+ changed (.*)$", text, re.MULTILINE)
+        rows.append((f"{level} masks that change", changed.group(1) if changed else "missing", "recorded", "-",
+                     "make eco-masks"))
+    text = release.read_text(os.path.join(build, "sims", "revision", "revision.log"), missing)
+    release.table_row(rows, "REVISION read at every node", 1 if re.search(r"^revision: PASS", text, re.MULTILINE)
+                      else 0, ("min", 1), "make revision-sim")
+
+    # Top hold with the slices' corrected models, before the change
+    text = release.read_text(os.path.join(build, "top_before_shift.txt"), missing)
+    under = re.search(r"^hold endpoints under \S+ ns with the changed models: (\d+)", text, re.MULTILINE)
+    rows.append(("top hold endpoints under 0.05 ns before the change", under.group(1) if under else "missing",
+                 "recorded", "-", "make eco-top-before"))
+
+    # The top's models against flat timing
+    text = release.read_text(os.path.join(build, "views", "checks", "handoff_check.txt"), missing)
+    verdict = re.search(r"^handoff-check: (PASS|FAIL)", text, re.MULTILINE)
+    release.table_row(rows, "hand-off models within 10 ps optimism", 1 if verdict and verdict.group(1) == "PASS"
+                      else 0, ("min", 1), "make handoff-check")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Rebuild release 1.2, make the change, sign it off, run every check")
+    parser.add_argument("--out", default="build/eco/release")
+    parser.add_argument("--build", default="build/eco")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--jobs", default="8")
+    parser.add_argument("--flags", default="--release")
+    parser.add_argument("--allow-changes", action="store_true",
+                        help="run on a tree with uncommitted changes; the summary then names no release")
+    options = parser.parse_args()
+    os.makedirs(os.path.join(options.out, "logs"), exist_ok=True)
+
+    # Refuse a tree that is not one commit
+    changes = [line for line in release.git("status", "--porcelain").splitlines() if not line.endswith(" build")]
+    if changes and not options.allow_changes:
+        print("release: FAIL, the tree has uncommitted changes:\n  " + "\n  ".join(changes))
+        return 1
+    start = release.now()
+    record = {"commit": release.git("rev-parse", "HEAD"), "tree": "clean" if not changes else "CHANGED, no release",
+              "start": release.stamp(start), "stages": [], "signoff_logs": {}}
+    print(f"release: commit {record['commit']}, start {record['start']}", flush=True)
+
+    # Run the stages and stop at the first that fails
+    failures = []
+    for index, (name, calls) in enumerate(STAGES, start=1):
+        began = time.monotonic()
+        failed = release.run_stage(index, name, calls, options)
+        seconds = time.monotonic() - began
+        for number, targets in enumerate(calls):
+            for level, target in SIGNOFF_TARGETS.items():
+                if target in targets:
+                    record["signoff_logs"][level] = f"{index}_{number}_{targets[-1]}.log"
+        record["stages"].append((name, seconds, "FAIL" if failed else "pass"))
+        print(f"release: stage {index} ({name}) {'FAIL' if failed else 'pass'} in {seconds / 60.0:.1f} min",
+              flush=True)
+        if failed:
+            failures += failed
+            break
+
+    # Write the summary, also after a failure
+    end = release.now()
+    record["end"] = release.stamp(end)
+    record["wall"] = f"{(end - start).total_seconds() / 60.0:.1f} min"
+    missing = []
+    rows, reports = release.collect(options, missing)
+    rows += change_figures(options, missing)
+    path, verdict = release.write_summary(options, record, rows, reports, failures, missing)
+    with open(path) as stream:
+        print(stream.read(), end="")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
