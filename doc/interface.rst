@@ -401,6 +401,11 @@ Top registers (node 0):
      - ``ID``
      - read
      - 31:8 0x435253 ("CRS"), 7:0 ``N``.
+   * - 7
+     - ``REVISION``
+     - read
+     - 15:8 release of the base layers, 7:0 metal revision, 31:16 zero.
+       Reads 0x00001201 in release 1.3.
 
 Slice registers (nodes 1 to 4):
 
@@ -438,10 +443,23 @@ Slice registers (nodes 1 to 4):
      - read
      - ``N-1:0`` channels running a current hypothesis; ``N+15:16`` channels
        holding a pending one.
+   * - 6
+     - ``REVISION``
+     - read
+     - As at the top node.
 
 Counters are cleared by ``CONTROL.clear`` and by a core reset. A ring read of a
 register that the core updates in the same cycle returns the old or the new
 value, never a mix of bits.
+
+``REVISION`` tells you which masks a part was made with. It exists from release
+1.3 on, and every node returns the same value. Bits 15:8 give the release whose
+base layers the part carries, as major and minor nibbles (0x12 for release
+1.2). Bits 7:0 count the metal-only changes made on those base layers, and
+release 1.3 is the first (1). A release that makes the base masks again changes
+bits 15:8 and starts bits 7:0 again at 0. A write to ``REVISION`` changes
+nothing and returns its own data. In releases before 1.3 the index holds no
+register, so its frames pass unchanged.
 
 Memory BIST
 -----------

@@ -68,7 +68,7 @@ Units
      - Routes each bank's registered read word to the requesting channel
    * - slice
      - ``crs_slice_ring``
-     - Ring node of the slice (status, channel enables)
+     - Ring node of the slice (status, channel enables, revision)
    * - top
      - ``crs_dispatcher`` with ``crs_queue``
      - 256x64 hypothesis queue, pop and route to the pending registers
@@ -87,7 +87,7 @@ Units
      - Final replica registers on the south edge, equal depth for all slices
    * - top
      - ``crs_top_ring``
-     - Ring node of the top (control, BIST, status)
+     - Ring node of the top (control, BIST, status, revision)
    * - top
      - ``crs_clock_stagger``
      - Delay line and clock muxes for the staggered shift clocks
@@ -704,6 +704,44 @@ The north strip was first 150 um, as the plan's 7,250 x 910 um block assumed.
 With the clock, epoch and load pins above the queue the top's global route did
 not converge, so the pins were moved beside the queue and the strip grew to
 200 um. This brings the block from 7.9:1 to 7.5:1.
+
+Mask revision
+-------------
+
+From release 1.3 on, the ring node of the top and of every slice holds a
+read-only ``REVISION`` register (top register 7, slice register 6), so that
+software can tell which masks a part was made with. Its bits and its value are
+specified in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Changes when
+   * - Base-layer release
+     - 15:8
+     - The base masks (the layers below Metal1) are made again. It then holds
+       that release as major and minor nibbles.
+   * - Metal revision
+     - 7:0
+     - A change is made in the metal and via masks alone. It counts such
+       changes on the same base layers and starts again at 0 with new ones.
+
+Release 1.3 is the first metal-only change on the base layers of release 1.2,
+and it adds the register itself. The value comes from two constants in
+``crs_pkg`` (``BASE_LAYER_RELEASE`` and ``METAL_REVISION``). The RTL change
+raises the register count of ``crs_top_ring`` and ``crs_slice_ring`` by one and
+adds a case to each read mux. The value sets only bits 0, 9 and 12, and each
+of them already has a ``read_word`` flip-flop at both levels, so the spare
+cells supply a few gates and no flip-flop is added. The new gates sit on the
+ring input's path to ``read_word``. In capture that path runs on the core clock,
+and in release 1.2 the slice keeps +1.05 ns there at bit 0 and +1.19 ns at bits
+9 and 12 at the slow corner, after the 4.5 ns of its ring input budget.
+
+The RTL and the testbench of release 1.2 stay as they are, so that make
+rebuilds the release 1.2 layouts on which the change is made. The change is a
+patch in ``eco/`` that make applies to a copy (``eco/README.rst``).
 
 Status
 ------
