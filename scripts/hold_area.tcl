@@ -34,6 +34,8 @@ set spares 0
 set hold_area 0.0
 set cells 0
 set holds 0
+set used 0
+set used_holds 0
 set by_name 0.0
 set by_cell 0.0
 foreach inst [$block getInsts] {
@@ -55,9 +57,14 @@ foreach inst [$block getInsts] {
     set by_name [expr {$by_name + $area}]
   }
   set delay [expr {$delay_cells ne "" && [string match $delay_cells [$master getName]]}]
-  if {!$excluded && ([string match $pattern $name] || $delay)} {
+  set used_hold [spare_used_hold $inst]
+  if {!$excluded && ([string match $pattern $name] || $delay || $used_hold)} {
     set hold_area [expr {$hold_area + $area}]
     incr holds
+  }
+  if {[is_used_spare $inst]} {
+    incr used
+    incr used_holds $used_hold
   }
   if {$excluded && [string match $pattern $name]} {
     puts "hold_area: $level: note, $name matches both $pattern and the exclusion $exclude"
@@ -74,6 +81,9 @@ puts [format "hold_area: %s: %d of %d cells are hold cells (names %s%s%s), %.0f 
   $level $holds $cells $pattern [expr {$delay_cells ne "" ? ", delay cells $delay_cells" : ""}] \
   [expr {$exclude ne "" ? ", less $exclude" : ""}] $hold_area $cell_area $share $limit [expr {100.0 * $by_name / $cell_area}]]
 puts [format "hold_area: %s: %d spare cells, %.0f um2, left out of both sums" $level $spares $spare_area]
+if {$spare_used_file ne ""} {
+  puts "hold_area: $level: $used used spares counted as cells, $used_holds of them buffers and delay cells counted as hold cells"
+}
 set summary [open $::env(HOLD_OUT) w]
 puts $summary "level $level"
 puts $summary "database $::env(HOLD_DB)"
@@ -88,6 +98,11 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "hold_share_pct %.3f" $share]
 puts $summary "spare_cells $spares"
 puts $summary [format "spare_area_um2 %.1f" $spare_area]
+if {$spare_used_file ne ""} {
+  puts $summary "used_list $spare_used_file"
+  puts $summary "used_cells $used"
+  puts $summary "used_hold_cells $used_holds"
+}
 close $summary
 if {$share >= $limit} {
   puts "hold_area: $level: FAIL, hold buffers take $share% of the cell area"

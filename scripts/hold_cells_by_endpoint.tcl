@@ -45,7 +45,7 @@ proc is_hold {inst} {
   if {[string match $exclude $name]} {
     return 0
   }
-  expr {[string match $pattern $name] || [string match $delay_cells [[$inst getMaster] getName]]}
+  expr {[string match $pattern $name] || [string match $delay_cells [[$inst getMaster] getName]] || [spare_used_hold $inst]}
 }
 
 proc is_skipped {master} {
@@ -266,6 +266,9 @@ foreach inst [$block getInsts] {
 }
 puts "hold_cells: $holds hold cells of $cells cells"
 puts [format "hold_cells: %d spare cells, %.1f um2, left out" $spares $spare_area]
+if {$spare_used_file ne ""} {
+  puts "hold_cells: [dict size $spare_used] used spares in $spare_used_file, counted as cells"
+}
 if {!$spares_pass} {
   fail "the spares are not fully tied off or too few"
 }

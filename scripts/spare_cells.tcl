@@ -79,6 +79,7 @@ if {[info exists ::env(SPARE_BREAK)] && $::env(SPARE_BREAK) ne ""} {
 set cells {}
 set registers {}
 set spares {}
+set used {}
 set unknown {}
 set cell_area 0.0
 set spare_area 0.0
@@ -103,6 +104,9 @@ foreach inst [$block getInsts] {
   if {![string match CORE* $type]} {
     lappend unknown "[$inst getName] ([$master getName], $type)"
     continue
+  }
+  if {[is_used_spare $inst]} {
+    lappend used [list $inst [spare_role $inst]]
   }
   set cell_area [expr {$cell_area + $area}]
   lappend cells [list [$inst getName] $x $y]
@@ -147,6 +151,27 @@ foreach role $roles {
   }
 }
 figure "count total [llength $spares]" [judge {[llength $spares] > 0}]
+
+# Count the spares that the change took, which are logic now
+set used_roles {}
+if {$spare_used_file ne ""} {
+  set used_count {}
+  foreach entry $used {
+    lassign $entry inst role
+    dict incr used_count "$role [[$inst getMaster] getName]"
+    regexp {^spare_([fg][0-9]+)_} [$inst getName] -> cluster
+    dict set used_roles $cluster,$role 1
+  }
+  foreach key [lsort [dict keys $used_count]] {
+    figure "used $key [dict get $used_count $key]"
+  }
+  figure "used total [llength $used] of [dict size $spare_used] listed in $spare_used_file, counted as cells"
+  set used_faults [spare_used_faults $block]
+  foreach fault [lrange $used_faults 0 19] {
+    figure "used $fault" FAIL
+  }
+  figure "used_faults [llength $used_faults]" [judge {[llength $used_faults] == 0}]
+}
 if {![llength $spares]} {
   finish
 }
@@ -162,6 +187,8 @@ figure "agreed_cells [expr {[llength $spares] - [llength $other_cells]}] of [lle
 
 # Check each cluster's make-up
 # A cluster holds every gate role and a tie, and a full one flip-flops too.
+# A role that the change took counts as held, since the rules on the spares
+# left are those of reach.
 set full 0
 set gate_only 0
 set incomplete {}
@@ -171,11 +198,12 @@ foreach key [lsort -dictionary [dict keys $clusters]] {
   incr [expr {$kind eq "f" ? "full" : "gate_only"}]
   set wanted [expr {$kind eq "f" ? [concat $spare_gate_roles dff] : $spare_gate_roles}]
   foreach role $wanted {
-    if {![dict exists $clusters $key,$role]} {
+    if {![dict exists $clusters $key,$role] && ![dict exists $used_roles $key,$role]} {
       lappend incomplete "spare_$key has no $role"
     }
   }
-  if {![dict exists $clusters $key,tielo] && ![dict exists $clusters $key,tiehi]} {
+  if {![dict exists $clusters $key,tielo] && ![dict exists $clusters $key,tiehi]
+      && ![dict exists $used_roles $key,tielo] && ![dict exists $used_roles $key,tiehi]} {
     lappend incomplete "spare_$key has no tie cell"
   }
 }

@@ -14,6 +14,7 @@ COLOURS = {
     "macro": (70, 90, 140),
     "gate": (230, 140, 0),
     "full": (210, 0, 0),
+    "used": (0, 150, 60),
 }
 
 
@@ -49,6 +50,18 @@ def read_def(path, sizes):
     return die, placed
 
 
+def read_used(path):
+    names = []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if len(line.split()) != 1:
+            sys.exit(f"spare map: line {number} of {path} is not one instance name")
+        names.append(line)
+    return names
+
+
 def write_png(path, pixels, width, height):
     raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -69,6 +82,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--used", help="list of the spares that a change took, one a line, marked apart")
     args = parser.parse_args()
 
     die, placed = read_def(args.def_file, lef_sizes(args.lef))
@@ -111,9 +125,28 @@ def main():
         for row in range(max(0, centre_y - marker), min(height, centre_y + marker + 1)):
             for column in range(max(0, centre_x - marker), min(width, centre_x + marker + 1)):
                 pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
+
+    # Ring each used spare, over the clusters
+    used = read_used(args.used) if args.used else []
+    spares = {name: (x, y, box_width, box_height) for name, master, x, y, box_width, box_height in placed
+              if name.startswith("spare_")}
+    missing = [name for name in used if name not in spares]
+    if missing:
+        sys.exit(f"spare map: {len(missing)} listed spares are no spare of the layout, first {missing[0]}")
+    ring = marker + max(3, marker // 2)
+    thickness = max(2, marker // 3)
+    for name in used:
+        x, y, box_width, box_height = spares[name]
+        centre_x = int((x + box_width / 2 - die[0]) * scale)
+        centre_y = int((die[3] - y - box_height / 2) * scale)
+        for row in range(max(0, centre_y - ring), min(height, centre_y + ring + 1)):
+            for column in range(max(0, centre_x - ring), min(width, centre_x + ring + 1)):
+                if max(abs(row - centre_y), abs(column - centre_x)) > ring - thickness:
+                    pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(COLOURS["used"])
     write_png(args.png, pixels, width, height)
     full = sum(1 for entry in clusters.values() if entry[0] == "f")
-    print(f"spare map: {args.png}, {full} full and {len(clusters) - full} gate clusters, {width} x {height} pixels")
+    print(f"spare map: {args.png}, {full} full and {len(clusters) - full} gate clusters, {width} x {height} pixels"
+          + (f", {len(used)} used spares ringed in green" if args.used else ""))
     if not clusters:
         sys.exit("spare map: no spare cluster in the layout")
 

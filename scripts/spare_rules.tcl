@@ -19,8 +19,56 @@ set spare_functions {
 set spare_gate_roles {inv buf dly nand nor and or xor xnor aoi oai mux}
 set spare_tie_fanout 8
 
-proc is_spare {inst} {
+# Read the spares that a metal-only change has taken into the logic
+# SPARES_USED names a list, one instance a line, with # comments. Those cells
+# are judged as logic from here on: every rule on spares covers the rest.
+proc spare_read_used {path} {
+  global spare_used spare_used_problems
+  if {![file readable $path]} {
+    lappend spare_used_problems "the list $path is missing"
+    return
+  }
+  set handle [open $path]
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength [split $line]] != 1} {
+      lappend spare_used_problems "line $number of $path is not one instance name: $line"
+    } elseif {[dict exists $spare_used $line]} {
+      lappend spare_used_problems "$line is listed twice in $path"
+    } else {
+      dict set spare_used $line $number
+    }
+  }
+  close $handle
+}
+
+set spare_used [dict create]
+set spare_used_problems {}
+set spare_used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$spare_used_file ne ""} {
+  spare_read_used $spare_used_file
+}
+
+proc spare_named {inst} {
   string match spare_* [$inst getName]
+}
+
+proc is_spare {inst} {
+  global spare_used
+  expr {[string match spare_* [$inst getName]] && ![dict exists $spare_used [$inst getName]]}
+}
+
+proc is_used_spare {inst} {
+  global spare_used
+  dict exists $spare_used [$inst getName]
+}
+
+# A used spare buffer or delay cell counts as a hold cell, as the change may mend hold with them
+proc spare_used_hold {inst} {
+  expr {[is_used_spare $inst] && [spare_role $inst] in {buf dly}}
 }
 
 # Name the role of a spare, or nothing where it breaks the naming convention
@@ -113,7 +161,7 @@ proc spare_tie {net} {
     return "on [$net getName] with [llength $drivers] drivers"
   }
   set inst [[lindex $drivers 0] getInst]
-  if {[is_spare $inst] && [spare_role $inst] in {tielo tiehi}} {
+  if {[spare_named $inst] && [spare_role $inst] in {tielo tiehi}} {
     return [spare_role $inst]
   }
   return "on [$net getName] from [$inst getName]"
@@ -147,7 +195,7 @@ proc spare_faults {inst role root} {
         lappend faults "$pin drives [llength $loads] pins, over $spare_tie_fanout"
       }
       foreach load $loads {
-        if {![is_spare [$load getInst]] || ![$load isInputSignal]} {
+        if {![spare_named [$load getInst]] || ![$load isInputSignal]} {
           lappend faults "$pin drives [[$load getInst] getName]/[[$load getMTerm] getName]"
         }
       }
@@ -243,6 +291,46 @@ proc spare_break {block mode} {
   return 1
 }
 
+# Hold the list of used spares to the layout
+# Every name must be a spare of the block, and every one must have been
+# rewired: a listed spare that is still fully tied off, or whose output drives
+# nothing, is not logic.
+proc spare_used_faults {block} {
+  global spare_used spare_used_problems
+  set faults $spare_used_problems
+  set root [spare_clock_root $block]
+  foreach name [dict keys $spare_used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is listed as used but is no instance of [$block getName]"
+      continue
+    }
+    if {![string match spare_* $name]} {
+      lappend faults "$name is listed as used but is no spare"
+      continue
+    }
+    set role [spare_role $inst]
+    if {$role eq ""} {
+      lappend faults "$name is listed as used but fits no spare role"
+      continue
+    }
+    if {![llength [spare_faults $inst $role $root]]} {
+      lappend faults "$name is listed as used but is still fully tied off"
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {!$loads} {
+      lappend faults "$name is listed as used but its output drives nothing"
+    }
+  }
+  return $faults
+}
+
 # Judge the spares of a block for a check and print one line for them
 # Returns 1 when they pass. SPARE_MINIMUM asks for at least that many spares,
 # so that a layout that should hold spares can't pass without them.
@@ -273,6 +361,19 @@ proc spare_verdict {block prefix} {
   if {$count < $minimum} {
     puts "$prefix: spare FAIL, $count spares where at least $minimum are expected"
     set passed 0
+  }
+
+  # Judge the used spares, where a list names them
+  global spare_used spare_used_file
+  if {$spare_used_file ne ""} {
+    set used_faults [spare_used_faults $block]
+    puts "$prefix: used spares [dict size $spare_used] in $spare_used_file, judged as logic"
+    foreach fault [lrange $used_faults 0 19] {
+      puts "$prefix: spare FAIL, $fault"
+    }
+    if {[llength $used_faults]} {
+      set passed 0
+    }
   }
   return $passed
 }

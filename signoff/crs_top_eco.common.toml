@@ -55,9 +55,11 @@ model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHP
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
-# The changed slice, by the views written from its changed layout on the sign-off extraction of each corner
+# The changed slice, by the views written from its changed layout on the sign-off extraction of each corner,
+# judged by the changed slice's own whole run
 [[macro]]
 name = "crs_slice"
+report = "build/eco/signoff/crs_slice/report.json"
 lef = "build/eco/views/crs_slice/crs_slice.lef"
 gds = "build/eco/flow_slice/final/crs_slice.gds"
 lib = { slow = "build/eco/views/crs_slice/crs_slice_slow.lib", typical = "build/eco/views/crs_slice/crs_slice_typ.lib", fast = "build/eco/views/crs_slice/crs_slice_fast.lib" }

@@ -13,16 +13,17 @@ dict set eco_sources header_n [find_net _00587_]
 dict set eco_sources mine_n [find_net _26231_]
 
 # Decode index 6 with the header, and set bits 0, 9 and 12 of the read word
-# The read word of index 6 was zero, and so was the replace flag of its frame, so XOR and the multiplexer
-# with one input tied high serve as OR here; they spread the change over more spare types.
+# The read word of index 6 was zero, and so was the replace flag of its frame, so XOR and a multiplexer that
+# passes its select serve as OR here; they spread the change over more spare types. No input is tied, since
+# each cluster's tie-high cell already drives its fanout limit.
 set eco_gates {
   index_low nor {A in3 B in0}
   index_high and {A in2 B in1}
   index_n nand {A index_low B index_high}
-  revision oai {A1 index_n A2 header_n B1 high}
+  revision aoi {A1 index_n A2 index_n B1 header_n}
   word0 or {A word0_in B revision}
   word9 xor {A word9_in B revision}
-  word12 mux {S revision A0 word12_in A1 high}
+  word12 mux {S revision A0 word12_in A1 revision}
   other_frame or {A mine_n B in7}
   replace_read nor {A index_n B other_frame}
   replace xor {A replace_in B replace_read}

@@ -338,8 +338,9 @@ def clock_depth(net, root, drivers, cells):
     return -1
 
 
-def check_spares(nets, cells, ports, levels):
-    """Count each level's spares and list what keeps any from being fully tied off."""
+def check_spares(nets, cells, ports, levels, used=frozenset()):
+    """Count each level's spares, list what keeps any from being fully tied off, and what keeps a used one from
+    being logic."""
     drivers = defaultdict(list)
     for instance, (cell, pins) in cells.items():
         for pin, net in pins.items():
@@ -347,6 +348,8 @@ def check_spares(nets, cells, ports, levels):
                 drivers[net].append((instance, pin))
     roots = clock_roots(levels, cells)
     port_nets = set(ports.values())
+    # A used spare is logic, but its ties may still serve the spares left
+    named = {}
     roles = {}
     counts = defaultdict(lambda: defaultdict(int))
     faults = []
@@ -356,7 +359,11 @@ def check_spares(nets, cells, ports, levels):
             continue
         role = spare_role(instance, cell)
         if role is None or levels.get(prefix, ("",))[0] not in ("crs_slice", "crs_top"):
-            faults.append(f"{instance} ({cell}) fits no spare role")
+            if instance not in used:
+                faults.append(f"{instance} ({cell}) fits no spare role")
+            continue
+        named[instance] = role
+        if instance in used:
             continue
         roles[instance] = role
         counts[prefix]["flops" if role == "dff" else "ties" if role.startswith("tie") else "gates"] += 1
@@ -370,38 +377,82 @@ def check_spares(nets, cells, ports, levels):
         if len(found) != 1:
             return f"on {net} with {len(found)} drivers"
         source = found[0][0]
-        if roles.get(source) in ("tielo", "tiehi"):
-            return roles[source]
+        if named.get(source) in ("tielo", "tiehi"):
+            return named[source]
         return f"on {net} from {source}"
 
-    for instance, role in roles.items():
+    def loads_of(instance, role):
+        cell, pins = cells[instance]
+        out = pins.get(SPARE_CELLS[role][2])
+        return [entry for entry in nets.get(out, []) if entry != (instance, SPARE_CELLS[role][2])] if out else []
+
+    def faults_of(instance, role):
+        found = []
         cell, pins = cells[instance]
         _, inputs, output = SPARE_CELLS[role]
         out = pins.get(output)
-        loads = [entry for entry in nets.get(out, []) if entry != (instance, output)] if out else []
+        loads = loads_of(instance, role)
         if out in port_nets:
-            faults.append(f"{instance}/{output} drives a port")
+            found.append(f"{instance}/{output} drives a port")
         if role in ("tielo", "tiehi"):
             if len(loads) > TIE_FANOUT:
-                faults.append(f"{instance}/{output} drives {len(loads)} pins, over {TIE_FANOUT}")
+                found.append(f"{instance}/{output} drives {len(loads)} pins, over {TIE_FANOUT}")
             for load, pin in loads:
-                if load not in roles or pin in OUTPUT_PINS:
-                    faults.append(f"{instance}/{output} drives {load}/{pin}")
-            continue
+                if load not in named or pin in OUTPUT_PINS:
+                    found.append(f"{instance}/{output} drives {load}/{pin}")
+            return found
         if loads:
-            faults.append(f"{instance}/{output} drives {len(loads)} pins")
+            found.append(f"{instance}/{output} drives {len(loads)} pins")
         for pin in inputs:
             if role == "dff" and pin == "CLK":
                 root = roots.get(split_path(instance)[0])
                 if root is None or clock_depth(pins.get(pin), root, drivers, cells) < 0:
-                    faults.append(f"{instance}/CLK is off the clock tree")
+                    found.append(f"{instance}/CLK is off the clock tree")
                 continue
             tie = tie_of(pins.get(pin))
             if tie not in ("tielo", "tiehi"):
-                faults.append(f"{instance}/{pin} is {tie}")
+                found.append(f"{instance}/{pin} is {tie}")
             elif role == "dff" and tie != ("tiehi" if pin == "RESET_B" else "tielo"):
-                faults.append(f"{instance}/{pin} is on a {tie} net")
-    return counts, faults
+                found.append(f"{instance}/{pin} is on a {tie} net")
+        return found
+
+    for instance, role in roles.items():
+        faults.extend(faults_of(instance, role))
+
+    # Hold each used spare to being rewired
+    used_faults = []
+    for instance in sorted(used):
+        role = named.get(instance)
+        if role is None:
+            used_faults.append(f"{instance} is listed as used but fits no spare role")
+        elif not faults_of(instance, role):
+            used_faults.append(f"{instance} is listed as used but is still fully tied off")
+        elif not loads_of(instance, role) and cells[instance][1].get(SPARE_CELLS[role][2]) not in port_nets:
+            used_faults.append(f"{instance} is listed as used but its output drives nothing")
+    return counts, faults, used_faults
+
+
+def read_used(argument, top):
+    """The module and the names of one list of used spares, given as FILE or MODULE=FILE, and its faults."""
+    module, _, path = argument.rpartition("=")
+    module = module or top
+    names = []
+    problems = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return module, path, [], [f"the list of used spares {path} can't be read: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if len(line.split()) != 1:
+            problems.append(f"line {number} of {path} is not one instance name: {line}")
+        elif line in names:
+            problems.append(f"{line} is listed twice in {path}")
+        else:
+            names.append(line)
+    return module, path, names, problems
 
 
 def main():
@@ -412,7 +463,11 @@ def main():
     parser.add_argument("--report", help="chain report, one 'CHAIN LENGTH' a line")
     parser.add_argument("--spares", type=int, default=int(os.environ.get("SPARE_MINIMUM") or 0),
                         help="fewest spare cells that each level must hold (SPARE_MINIMUM, else 0)")
+    parser.add_argument("--used", action="append", default=[],
+                        help="list of used spares, FILE for the top module (SPARES_USED) or MODULE=FILE")
     args = parser.parse_args()
+    if os.environ.get("SPARES_USED"):
+        args.used.insert(0, os.environ["SPARES_USED"])
 
     print(f"trace: reading {' '.join(args.netlists)}")
     modules = parse_netlist(args.netlists)
@@ -423,13 +478,32 @@ def main():
     nets, cells, ports = flatten(modules, args.top, levels)
     output_ports = {name: net for name, net in ports.items() if name.startswith("scan_out[")}
     chains = len([name for name in ports if name.startswith("scan_in[")])
+
+    # Take the used spares of every instance of their module as logic
+    errors = []
+    used = set()
+    for argument in args.used:
+        module, path, names, problems = read_used(argument, args.top)
+        errors.extend(problems)
+        places = sorted(place for place, (name, _) in levels.items() if name == module)
+        if not places:
+            errors.append(f"no instance of {module}, which the list {path} is for")
+        for name in names:
+            instances = [f"{place}/{name}" if place else name for place in places]
+            if not all(instance in cells for instance in instances):
+                errors.append(f"{name} is listed as used in {path} but is no instance of {module}")
+            elif not name.startswith("spare_"):
+                errors.append(f"{name} is listed as used in {path} but is no spare")
+            else:
+                used.update(instances)
+        print(f"trace: used spares of {module}: {len(names)} listed in {path}, traced as logic in "
+              f"{len(places)} {'instance' if len(places) == 1 else 'instances'}")
     spare_flops = {name for name, (cell, _) in cells.items()
-                   if SCAN_FLOPS.match(cell) and split_path(name)[1].startswith("spare_")}
+                   if SCAN_FLOPS.match(cell) and split_path(name)[1].startswith("spare_") and name not in used}
     scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOPS.match(cell)} - spare_flops
     print(f"trace: {len(cells)} cells, {len(scan_flops)} scan flip-flops, {len(spare_flops)} spare flip-flops, {chains} chains")
 
     # Trace every chain
-    errors = []
     table = []
     owner = {}
     for chain in range(chains):
@@ -454,7 +528,7 @@ def main():
         errors.append(f"{len(missing)} scan flip-flops in no chain, first {missing[0]}")
 
     # Check that the spares are fully tied off and in no chain
-    counts, faults = check_spares(nets, cells, ports, levels)
+    counts, faults, used_faults = check_spares(nets, cells, ports, levels, used)
     chained = sorted(spare_flops & set(owner))
     if chained:
         faults.append(f"{len(chained)} spare flip-flops in a chain, first {chained[0]}")
@@ -472,6 +546,7 @@ def main():
         errors.append(fault)
     if faults:
         errors.append(f"{len(faults)} spare faults, the spares are not fully tied off")
+    errors.extend(used_faults[:20])
 
     # Write the table for the bench
     lengths = [length for length, _ in table]
