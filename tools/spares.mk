@@ -10,6 +10,11 @@ SPARES_SLICE_LIMIT_PCT ?= 3
 SPARES_SLICE_AIM_PCT ?= 2
 SPARES_TOP_LIMIT_PCT ?= 5
 
+# Spares that a metal-only change took into the logic, one list a level; a layout
+# made before the change has none
+SPARES_USED_SLICE ?=
+SPARES_USED_TOP ?=
+
 # The chain, scan-enable and hold checks fail where a level holds fewer spare
 # cells than this. Layouts made before the spares hold none.
 SPARE_MINIMUM ?= 1
@@ -22,9 +27,9 @@ SPARES_EXPECTED ?= 1
 spares_env = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LIB=$(SPARES_LIB) SPARE_GATE_LIMIT_UM=$(SPARES_GATE_LIMIT_UM) \
 	SPARE_FLOP_LIMIT_UM=$(SPARES_FLOP_LIMIT_UM)
 spares_slice = $(spares_env) SPARE_LEVEL=crs_slice SPARE_DB=$(SPARES_SLICE_ODB) SPARE_LEFS="$(ANALYSIS_BANK_LEF)" \
-	SPARE_SHARE_LIMIT_PCT=$(SPARES_SLICE_LIMIT_PCT) SPARE_SHARE_AIM_PCT=$(SPARES_SLICE_AIM_PCT)
+	SPARE_SHARE_LIMIT_PCT=$(SPARES_SLICE_LIMIT_PCT) SPARE_SHARE_AIM_PCT=$(SPARES_SLICE_AIM_PCT) SPARES_USED=$(SPARES_USED_SLICE)
 spares_top = $(spares_env) SPARE_LEVEL=crs_top SPARE_DB=$(SPARES_TOP_ODB) SPARE_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
-	SPARE_SHARE_LIMIT_PCT=$(SPARES_TOP_LIMIT_PCT)
+	SPARE_SHARE_LIMIT_PCT=$(SPARES_TOP_LIMIT_PCT) SPARES_USED=$(SPARES_USED_TOP)
 spares_run = rm -f $(2).log; $(1) SPARE_REPORT=$(2).txt $(LAYPNR) -log $(2).log scripts/spare_cells.tcl > /dev/null
 
 spares:
@@ -59,21 +64,25 @@ spares-selftest:
 # Each check runs on the final layouts with at least SPARES_EXPECTED spare cells
 # a level. The chain trace reads the netlists that the scan simulation writes.
 spares_hold_area = $(hold_env) HOLD_PATTERN='$(HOLD_PATTERN)' $(if $(filter crs_top,$(1)),HOLD_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) \
-	HOLD_LEVEL=crs_top HOLD_DB=$(SPARES_TOP_ODB) HOLD_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)", \
-	HOLD_LEVEL=crs_slice HOLD_DB=$(SPARES_SLICE_ODB) HOLD_LEFS="$(ANALYSIS_BANK_LEF)") HOLD_OUT=$(2).txt \
+	HOLD_LEVEL=crs_top HOLD_DB=$(SPARES_TOP_ODB) HOLD_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
+	SPARES_USED=$(or $(3),$(SPARES_USED_TOP)), \
+	HOLD_LEVEL=crs_slice HOLD_DB=$(SPARES_SLICE_ODB) HOLD_LEFS="$(ANALYSIS_BANK_LEF)" SPARES_USED=$(or $(3),$(SPARES_USED_SLICE))) \
+	HOLD_OUT=$(2).txt \
 	$(LAYPNR) -log $(2).log scripts/hold_area.tcl > /dev/null
-spares_hold_cells = $(margins_hold_cells) HOLD_DB=$(SPARES_TOP_ODB) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_COUNT=$(1) \
+spares_hold_cells = $(margins_hold_cells) HOLD_DB=$(SPARES_TOP_ODB) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_COUNT=$(1) SPARES_USED=$(or $(3),$(SPARES_USED_TOP)) \
 	HOLD_REPORT=$(2).txt $(LAYPNR) -log $(2).log scripts/hold_cells_by_endpoint.tcl > /dev/null
-spares_scan_enable = $(top_env) STAGE_DB=$(SPARES_TOP_ODB) $(LAYPNR) -log $(1).log flow/top/scan_enable_check.tcl > /dev/null
-spares_chains = $(SIMS_PYTHON) tests/scan/trace_chains.py $(1) --out $(2).svh
+spares_scan_enable = $(top_env) STAGE_DB=$(SPARES_TOP_ODB) SPARES_USED=$(or $(2),$(SPARES_USED_TOP)) $(LAYPNR) -log $(1).log flow/top/scan_enable_check.tcl > /dev/null
+spares_chains = SPARES_USED=$(or $(4),$(if $(filter crs_top,$(3)),$(SPARES_USED_TOP),$(SPARES_USED_SLICE))) \
+	$(SIMS_PYTHON) tests/scan/trace_chains.py $(1) \
+	$(if $(and $(filter crs_top,$(3)),$(SPARES_USED_SLICE)),--used crs_slice=$(SPARES_USED_SLICE)) --out $(2).svh
 
 spares-checks: $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	@mkdir -p $(SPARES_DIR)/checks
 	@export SPARE_MINIMUM=$(SPARES_EXPECTED); status=0; \
-	$(call spares_chains,$(SLICE_SIM_NETLIST) --top crs_slice,$(SPARES_DIR)/checks/chains_slice) \
+	$(call spares_chains,$(SLICE_SIM_NETLIST) --top crs_slice,$(SPARES_DIR)/checks/chains_slice,crs_slice) \
 	  > $(SPARES_DIR)/checks/chains_slice.log 2>&1 || status=1; \
 	grep -E '^trace: (spares|FAIL|every)' $(SPARES_DIR)/checks/chains_slice.log; \
-	$(call spares_chains,$(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --top crs_top,$(SPARES_DIR)/checks/chains_top) \
+	$(call spares_chains,$(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --top crs_top,$(SPARES_DIR)/checks/chains_top,crs_top) \
 	  > $(SPARES_DIR)/checks/chains_top.log 2>&1 || status=1; \
 	grep -E '^trace: (spares|FAIL|every)' $(SPARES_DIR)/checks/chains_top.log; \
 	$(call spares_scan_enable,$(SPARES_DIR)/checks/scan_enable) || status=1; \

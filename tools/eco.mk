@@ -1,0 +1,149 @@
+# Release 1.3 metal-only change: start check, the change at each level, its sign-off runs
+
+ECO_BUILD ?= build/eco
+ECO_SIGNOFF ?= $(ECO_BUILD)/signoff
+ECO_SLICE_FINAL := $(ECO_BUILD)/flow_slice/final
+ECO_TOP_FINAL := $(ECO_BUILD)/flow_top/final
+ECO_SLICE_VIEWS := $(ECO_BUILD)/flow_slice/views
+ECO_LAYPNR ?= laypnr -threads 4 -no_splash -exit
+ECO_STAGE_SCRIPTS := flow/eco/revision.tcl flow/eco/pick_spares.py
+
+# The spares of a top cluster each serve cells that no other cluster of their type reaches, so the
+# change takes the ones that lengthen the reach least within this distance of the ring node, which the
+# ring's capture timing allows (4.8 ns of setup slack at the node's read word in release 1.2).
+ECO_TOP_DISTANCE_UM ?= 250
+ECO_SLICE_DISTANCE_UM ?= 250
+
+.PHONY: eco-start eco-slice eco-top eco-slice-signoff eco-top-signoff eco-top-before eco-top-before-selftest \
+	eco-slice-views eco-layout-digests
+
+# Rebuild release 1.2 and hold it to the committed digests before any change
+eco-start: $(ECO_BUILD)/start.passed
+
+$(ECO_BUILD)/start.passed: $(LAYOUT_FILES) $(START_DIGESTS) scripts/layout_digest.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON) scripts/layout_digest.py $(LAYOUT_FILES) --check $(START_DIGESTS)
+	@touch $@
+
+# Slice change on its final database
+eco-slice: $(ECO_SLICE_FINAL)/crs_slice.gds
+
+$(ECO_SLICE_FINAL)/crs_slice.def: $(ECO_BUILD)/start.passed $(ECO_STAGE_SCRIPTS) flow/eco/slice_revision.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_slice ECO_OUT=$(@D) ECO_DB=$(SLICE_BUILD)/final/crs_slice.odb \
+	  ECO_LEFS="$(SRAM_DIR)/lef/$(BANK_MACRO).lef" ECO_SPEC=flow/eco/slice_revision.tcl \
+	  ECO_MAX_DISTANCE=$(ECO_SLICE_DISTANCE_UM) $(ECO_LAYPNR) -log $(@D)/eco.log flow/eco/revision.tcl
+	@grep -q '^eco: crs_slice pass' $(@D)/eco.log || { echo "eco.mk: the slice's change did not finish"; rm -f $@; exit 1; }
+
+$(ECO_SLICE_FINAL)/crs_slice.gds: $(ECO_SLICE_FINAL)/crs_slice.def flow/slice/gds.py
+	$(call logged,$(KLAYOUT_PYTHON) flow/slice/gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_DIR)/lef/$(BANK_MACRO).lef --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  --gds $(SRAM_DIR)/gds/$(BANK_MACRO).gds --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_' --top crs_slice \
+	  --out $@,$(ECO_SLICE_FINAL)/gds.log)
+
+# Whole sign-off runs of the changed levels
+eco-slice-signoff: $(ECO_SLICE_FINAL)/crs_slice.gds eco-synth eco-source
+	$(SIGNOFF) run signoff/crs_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/crs_slice
+
+eco-top-signoff: $(ECO_TOP_FINAL)/crs_top.gds eco-synth eco-source
+	@test -f $(ECO_SLICE_VIEWS)/crs_slice_fast.lib || { echo "eco.mk: build the slice's views first (make handoff-slice-views)"; exit 1; }
+	$(SIGNOFF) run signoff/crs_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/crs_top
+
+# The rebuilt release 1.2 top timed in sign-off with the changed slice's models, and the shift by endpoint class
+# Both runs time the same rebuilt top layout: the reference with release 1.2's slice models, the other with the
+# models that the changed slice's sign-off extraction gives. The second is a measurement, so its slack may
+# fail; a run that does not finish still stops the rule.
+ECO_BEFORE := $(ECO_SIGNOFF)/crs_top.before
+ECO_REFERENCE := $(ECO_SIGNOFF)/crs_top.reference
+
+eco-top-before:
+	@test -f $(ECO_SLICE_VIEWS)/crs_slice_fast.lib || { echo "eco.mk: build the slice's views first (make eco-slice-views)"; exit 1; }
+	@status=0; \
+	$(SIGNOFF) run signoff/crs_top.toml --only timing -j 4 --out $(ECO_REFERENCE) > $(ECO_BUILD)/top_reference.log 2>&1 & \
+	reference=$$!; \
+	$(SIGNOFF) run signoff/crs_top_eco.toml --only timing -D layout=$(TOP_BUILD)/final -j 4 --out $(ECO_BEFORE) \
+	  > $(ECO_BUILD)/top_before.log 2>&1; \
+	grep -q '^SIGNOFF \(PARTIAL\|FAIL\)' $(ECO_BUILD)/top_before.log || status=1; \
+	wait $$reference || status=1; \
+	grep -h '^SIGNOFF\|^FAIL' $(ECO_BUILD)/top_reference.log $(ECO_BUILD)/top_before.log; \
+	[ $$status = 0 ] || { echo "eco-top-before: a timing run failed, see $(ECO_BUILD)/top_*.log"; exit 1; }
+	$(PYTHON) scripts/slack_shift.py $(ECO_REFERENCE)/timing $(ECO_BEFORE)/timing --bar 0.05 \
+	  --out $(ECO_BUILD)/top_before_shift.txt
+
+# A reference run with one endpoint class missing must fail
+eco-top-before-selftest:
+	@mkdir -p $(ECO_BUILD)/selftest/shift
+	@if $(PYTHON) scripts/slack_shift.py $(SIGNOFF_OUT)/crs_top/timing $(ECO_BUILD)/selftest/shift/none --bar 0.05 \
+	  --out $(ECO_BUILD)/selftest/shift/shift.txt > $(ECO_BUILD)/selftest/shift/shift.log 2>&1; then \
+	  echo "eco-top-before-selftest: FAIL, a missing run was compared"; exit 1; \
+	else grep -m1 'FAIL' $(ECO_BUILD)/selftest/shift/shift.log; echo "eco-top-before-selftest: pass, the missing run was refused"; fi
+
+# Top change on its final database, on the changed slice's abstract
+eco-top: $(ECO_TOP_FINAL)/crs_top.gds
+
+$(ECO_TOP_FINAL)/crs_top.def: $(ECO_BUILD)/start.passed $(ECO_STAGE_SCRIPTS) flow/eco/top_revision.tcl
+	@test -f $(ECO_SLICE_VIEWS)/crs_slice.lef || { echo "eco.mk: build the slice's views first (make handoff-slice-views)"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_top ECO_OUT=$(@D) ECO_DB=$(TOP_BUILD)/final/crs_top.odb \
+	  ECO_LEFS="$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ECO_SLICE_VIEWS)/crs_slice.lef" \
+	  ECO_SPEC=flow/eco/top_revision.tcl ECO_MAX_DISTANCE=$(ECO_TOP_DISTANCE_UM) \
+	  $(ECO_LAYPNR) -log $(@D)/eco.log flow/eco/revision.tcl
+	@grep -q '^eco: crs_top pass' $(@D)/eco.log || { echo "eco.mk: the top's change did not finish"; rm -f $@; exit 1; }
+	@grep -h '^eco: \|^pick_spares: ' $(@D)/eco.log > $(@D)/summary.rpt
+
+$(ECO_TOP_FINAL)/crs_top.gds: $(ECO_TOP_FINAL)/crs_top.def $(ECO_SLICE_FINAL)/crs_slice.gds flow/top/gds.py
+	$(call logged,PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/gds.py \
+		-rd def_file=$< -rd slice_lef=$(ECO_SLICE_VIEWS)/crs_slice.lef -rd slice_gds=$(ECO_SLICE_FINAL)/crs_slice.gds \
+		-rd out=$@.new,$(ECO_TOP_FINAL)/gds.log)
+	@mv $@.new $@
+
+# The changed slice's views, also where the checks of a level above look for them
+eco-slice-views: handoff-slice-views
+	@mkdir -p $(ECO_BUILD)/flow_slice/views
+	cp $(HANDOFF_SLICE_VIEWS)/crs_slice.lef $(foreach corner,slow typ fast,$(HANDOFF_SLICE_VIEWS)/crs_slice_$(corner).lib) \
+	  $(ECO_BUILD)/flow_slice/views/
+
+# Digests of both changed levels' final DEF and GDS
+ECO_LAYOUT_FILES := $(ECO_SLICE_FINAL)/crs_slice.def $(ECO_SLICE_FINAL)/crs_slice.gds \
+	$(ECO_TOP_FINAL)/crs_top.def $(ECO_TOP_FINAL)/crs_top.gds
+ECO_RELEASE ?= $(ECO_BUILD)/release
+
+eco-layout-digests: $(ECO_LAYOUT_FILES) scripts/layout_digest.py
+	@mkdir -p $(ECO_RELEASE)
+	$(PYTHON) scripts/layout_digest.py $(ECO_LAYOUT_FILES) --write $(ECO_RELEASE)/layout_digests.txt
+
+# The project's own checks on the changed layouts
+# They are the release 1.2 targets, pointed at the changed databases, the changed levels' sign-off runs and
+# folders of their own under the change's build folder. The final files come from the change and not from
+# the flow's stages, so make is told not to remake them.
+ECO_CHECK_VARS := SLICE_BUILD=$(ECO_BUILD)/flow_slice TOP_BUILD=$(ECO_BUILD)/flow_top SIGNOFF_OUT=$(ECO_SIGNOFF) \
+	ANALYSIS=$(ECO_BUILD)/analysis SIMS_BUILD=$(ECO_BUILD)/sims RELEASE_BUILD=$(ECO_RELEASE) \
+	SPARES_USED_SLICE=$(ECO_SLICE_FINAL)/spares_used.txt SPARES_USED_TOP=$(ECO_TOP_FINAL)/spares_used.txt
+ECO_KEEP := $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_TOP_FINAL)/summary.rpt $(ECO_SLICE_FINAL)/crs_slice.odb \
+	$(ECO_TOP_FINAL)/crs_top.odb)
+eco_make = $(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_CHECK_VARS)
+
+.PHONY: eco-checks eco-late-checks eco-handoff
+
+eco-checks: $(ECO_LAYOUT_FILES)
+	$(eco_make) -j2 release-checks revision-sim revision-sim-selftest eco-masks eco-masks-selftest spares-used-selftest
+
+eco-late-checks: $(ECO_LAYOUT_FILES)
+	@test -f $(ECO_SIGNOFF)/crs_top/report.json || { echo "eco.mk: run the changed top's sign-off first"; exit 1; }
+	$(eco_make) ir-drop top-arrivals top-arrivals-selftest flat-timing-signoff flat-timing-signoff-selftest
+
+eco-handoff: $(ECO_LAYOUT_FILES)
+	@test -f $(ECO_SIGNOFF)/crs_top/report.json || { echo "eco.mk: run the changed top's sign-off first"; exit 1; }
+	$(MAKE) --no-print-directory handoff-top-views handoff-check handoff-check-selftest handoff
+
+# Release run of the change: rebuild release 1.2, check its digests, make the change, sign off both levels with
+# the release bars and run every own check
+ECO_RELEASE_JOBS ?= 8
+.PHONY: release-eco
+
+release-eco:
+	$(PYTHON) scripts/release_eco.py --make $(MAKE) --out $(ECO_RELEASE) --build $(ECO_BUILD) --jobs $(ECO_RELEASE_JOBS)
