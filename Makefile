@@ -20,9 +20,13 @@ include tools/margins.mk
 include tools/correlation.mk
 include tools/spares.mk
 include tools/views.mk
+include tools/handoff.mk
 include tools/release.mk
+include tools/eco_source.mk
+include tools/eco.mk
+include tools/eco_checks.mk
 
-.PHONY: spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
+.PHONY: release-1.2 spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
 	views-commit
 
 # Run the checks that every change must pass
@@ -80,8 +84,11 @@ spare-maps: $(SLICE_BUILD)/final/crs_slice.def $(TOP_BUILD)/final/crs_top.def sc
 antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py
 	$(PYTHON) scripts/antenna_strict.py $< crs_top build/antenna_strict
 
-# Rebuild every level to GDS in an empty build folder and sign it off with the release bars, with every own check
-signoff: release
+# Rebuild release 1.2 in an empty build folder, make release 1.3's metal-only change at both levels, and sign
+# the changed levels off with the release bars, with every own check; make release-1.2 signs off release 1.2 alone
+signoff: release-eco
+
+release-1.2: release
 
 own-checks: release-checks ir-drop top-arrivals top-arrivals-selftest flat-timing-signoff flat-timing-signoff-selftest
 
