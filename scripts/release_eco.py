@@ -14,7 +14,8 @@ import release  # noqa: E402
 # Stages in order; the make calls of one stage run side by side
 # Release 1.2 is rebuilt first and held to its digests; every later stage works on the changed layouts.
 STAGES = [
-    ("release 1.2 slice layout, patched sources", [["slice-gds", "slice-views"], ["eco-source", "eco-synth"]]),
+    ("release 1.2 slice layout, patched sources", [["slice-gds", "slice-views"],
+                                                   ["eco-source", "eco-synth", "eco-bench-selftest"]]),
     ("release 1.2 top layout, start check", [["top-gds", "eco-start"]]),
     ("slice change", [["eco-slice"]]),
     ("slice sign-off", [["eco-slice-signoff"]]),
@@ -56,6 +57,11 @@ def change_figures(options, missing):
         changed = re.search(r"^masks: \S+ changed (.*)$", text, re.MULTILINE)
         rows.append((f"{level} masks that change", changed.group(1) if changed else "missing", "recorded", "-",
                      "make eco-masks"))
+    text = release.read_text(os.path.join(options.out, "logs", "1_1_eco-bench-selftest.log"), missing)
+    for bench, name in (("the locked testbench", "locked bench fails on the patched RTL"),
+                        ("the patched testbench", "patched bench fails on release 1.2's RTL")):
+        passed = re.search(rf"^eco-bench-selftest: PASS, {bench} failed at every node", text, re.MULTILINE)
+        release.table_row(rows, name, 1 if passed else 0, ("min", 1), "make eco-bench-selftest")
     text = release.read_text(os.path.join(build, "sims", "revision", "revision.log"), missing)
     release.table_row(rows, "REVISION read at every node", 1 if re.search(r"^revision: PASS", text, re.MULTILINE)
                       else 0, ("min", 1), "make revision-sim")
@@ -66,11 +72,12 @@ def change_figures(options, missing):
     rows.append(("top hold endpoints under 0.05 ns before the change", under.group(1) if under else "missing",
                  "recorded", "-", "make eco-top-before"))
 
-    # The top's models against flat timing
-    text = release.read_text(os.path.join(build, "views", "checks", "handoff_check.txt"), missing)
-    verdict = re.search(r"^handoff-check: (PASS|FAIL)", text, re.MULTILINE)
-    release.table_row(rows, "hand-off models within 10 ps optimism", 1 if verdict and verdict.group(1) == "PASS"
-                      else 0, ("min", 1), "make handoff-check")
+    # Both levels' models against flat timing on the same extraction
+    for level, label in (("top", "top models"), ("slice", "slice models")):
+        text = release.read_text(os.path.join(build, "views", "checks", f"{level}_models.log"), missing)
+        verdict = re.search(rf"^{label}: (pass|FAIL), (\d+) figures compared", text, re.MULTILINE)
+        release.table_row(rows, f"{label} within 10 ps of flat timing", 1 if verdict and verdict.group(1) == "pass" else 0,
+                          ("min", 1), "make handoff-check")
     return rows
 
 
