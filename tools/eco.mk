@@ -147,3 +147,16 @@ ECO_RELEASE_JOBS ?= 8
 
 release-eco:
 	$(PYTHON) scripts/release_eco.py --make $(MAKE) --out $(ECO_RELEASE) --build $(ECO_BUILD) --jobs $(ECO_RELEASE_JOBS)
+
+# The kit's extra DRC rules on each changed GDS, each in a run of its own, and the stricter antenna deck on the
+# changed top
+.PHONY: eco-extra-drc-slice eco-extra-drc-top eco-antenna-strict
+
+eco-extra-drc-slice: $(ECO_SLICE_FINAL)/crs_slice.gds
+	$(SIGNOFF) run signoff/crs_slice_eco.toml --only drc -j 2 --out $(ECO_SIGNOFF)/crs_slice.extra
+
+eco-extra-drc-top: $(ECO_TOP_FINAL)/crs_top.gds
+	$(SIGNOFF) run signoff/crs_top_eco_extra.toml --only drc -j 2 --out $(ECO_SIGNOFF)/crs_top.extra
+
+eco-antenna-strict: $(ECO_TOP_FINAL)/crs_top.gds scripts/antenna_strict.py
+	$(PYTHON) scripts/antenna_strict.py $< crs_top $(ECO_BUILD)/antenna_strict
