@@ -6,7 +6,7 @@ Release 1.3 adds a read-only ``REVISION`` register to the ring node of the top
 masks alone on the base layers of release 1.2. ``rtl/`` and ``tb/`` stay at
 release 1.2, so that make rebuilds the release 1.2 layouts on which the change
 is made, and ``tb/`` stays equal to the locked testbench. The change is kept
-here as two patches, which make applies to a copy.
+here as patches, which make applies to a copy in the order below.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,20 @@ here as two patches, which make applies to a copy.
        ``REVISION``, and every node reads ``REVISION``, writes it and reads it
        again. The writes to indices without a writable register stay as they
        are, because ``REVISION`` is not writable.
+   * - ``crs_mutant_tb.patch``
+     - Not part of the register. It adds a core reset pulse between two clock
+       edges in capture mode at the end of the ``reset_core`` run, after which
+       every replica register must read idle from the first edge. It catches
+       a slice mutant that the release 1.2 bench let survive
+       (``runs/mutant_repeat.rst``).
 
-Both are for ``patch -p1`` from the project's root.
+All are for ``patch -p1`` from the project's root.
 
 Building from them
 ------------------
 
 ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/source/`` and
-applies both patches with ``--forward --fuzz=0``, so a hunk that does not fit
+applies the patches with ``--forward --fuzz=0``, so a hunk that does not fit
 release 1.2 exactly stops it. It also writes ``design.json`` and
 ``designs/crs_slice.json`` there, with their file lists pointing into the copy.
 Only files whose content changed are replaced, so the stages after it are not

@@ -137,6 +137,104 @@ run (the 1.2 release run had only a DRC job beside it). When a run reads
 86.7%, look up mutant 22 in ``mutants/mutants.csv`` before you look for a
 change in the bench.
 
+A test for survivor 29
+----------------------
+
+Mutants 26, 29 and 31 survive in every run of release 1.2, and again in the
+whole run of the release 1.3 sources in ``build/eco/signoff/crs_slice``, which
+draws the same mutants. Mutant 29 takes the reset off ``sample_valid`` in
+channel 0 of slice 0, the flip-flop that drives the slice's
+``replica_valid[0]``. It is not equivalent, because the proofs find a
+difference at the slice's own ports within 13 frames
+(``mutants/proofs/proof29.log`` or ``spread29.log``).
+
+The interface document (Clocks and resets) requires every register that the
+core reset clears to clear on the level, and lets both resets bypass their
+synchronizers in shift and capture. In functional mode the mutant cannot show
+at the top's ports. The synchronizer and the slice's reset pipeline hold the
+reset for at least two edges, the channel's clock gate is open under reset, so
+``sample_valid`` takes the cleared ``interpolate_valid`` at the first of them,
+and the output alignment register is held in reset meanwhile. In capture mode a
+reset pulse shorter than a clock period reaches every register with no edge
+under it. Only the level can then clear ``sample_valid``, and with the mutant
+the first edge after the pulse takes a high valid into the output alignment
+register.
+
+``eco/crs_mutant_tb.patch`` adds this case to the end of run ``reset_core``,
+and make applies it after ``eco/crs_revision_tb.patch``. A workload block runs
+on every channel, and ``test_mode`` rises at a falling edge of ``clk`` with
+``ring_clk`` low, so that the ring's clock mux passes no extra edge. ``rst_n``
+is then low from 1/8 to 3/8 of a period after an edge. Eight cycles later the
+bench returns to functional mode and reads every register. The bench's check at
+every edge expects the replica port idle from the pulse on. The bench already
+has twelve runs, the most that the sign-off command takes, so no run was added.
+Run ``reset_core`` grows from 33,313 to 35,221 cycles, and the twelve runs
+took 6.7 s together.
+
+With mutant 29 on, run ``reset_core`` fails at the second edge after the pulse:
+
+.. code-block:: text
+
+   bench: core reset pulsed between edges 33593 and 33594
+   BENCH FAIL cycle 33595: edge 33594 channel 0: valid 1 data 0000, expected idle
+
+You can repeat it with ``build/eco/h5dev/mutants/mutants/runs/29.log.cmd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Testbench
+     - All mutants
+     - Control mutants
+     - Mutant 22
+     - Mutant 29
+   * - Whole run of the 1.3 sources, ``build/eco/signoff/crs_slice``
+     - revision patch
+     - 86.667%, 26 of 30
+     - 90%, 18 of 20
+     - survived
+     - survived
+   * - Mutant check, ``build/eco/h5dev/private_mutants``, 09:35 UTC
+     - revision and mutant patches
+     - 90%, 27 of 30
+     - 90%, 18 of 20
+     - survived
+     - caught (``reset_core``)
+   * - Mutant check, ``build/eco/h5dev/mutants``, 09:53 UTC
+     - revision and mutant patches
+     - 93.333%, 28 of 30
+     - 90%, 18 of 20
+     - equivalent, proved in 10.23 s
+     - caught (``reset_core``)
+
+The first mutant check ran from a private copy of the patched sources while
+the whole runs of both levels still read ``build/eco/source``. The second ran
+``signoff/crs_slice_eco.toml`` after ``make eco-source`` and took 3 minutes
+(bench 46 s, mutants 180 s). Mutant 22 still decides between the two figures,
+as described above, but a busy run now has one mutant to spare. The benches of
+both levels pass with the patch (``--only lock,design,bench``, 24 s for the
+slice and 27 s for the top).
+
+Mutants 26 and 31 stay. Mutant 31 keeps a prefetch word whose generation is
+old. Such a word follows only a drop, flush or disable, and it comes back
+within four edges of its grant. The next hypothesis for that channel waits for
+the released credit, which passes the slice's release register, the
+dispatcher's credit register and both dispatch stages, so it reaches the
+channel six edges after the release at the earliest, when the stale word has
+gone. The drop and flush sweeps of run ``swap`` already place drops on
+prefetches in flight. Mutant 26 changes only the order of refill grants in
+bank 1 when channel 7 waits together with lower channels, which are then all
+served first. Samples change only if a window runs dry, which takes a wait of
+about nine cycles (Read path and refill bound in the specification). A scratch
+testbench ran 240 blocks with seven channels of slice 0 on bank 1, random start
+phases near the wrap of the 10,230-chip code and steps near half a chip, and
+did not catch it. Mutants 92 and 104 of the control draw also stay. Mutant 92
+would let a code write through while BIST holds bank 0, but ``load_ready`` is
+low through the whole run and BIST starts only with no write in flight.
+Mutant 104 holds a BIST enable high in the idle cycles of the March run, which
+the macro ignores.
+
 Not checked
 -----------
 
@@ -145,3 +243,10 @@ Not checked
   from the times of their log files.
 * No run on an idle machine was made at ``d23f096``. Both runs of this record
   shared the machine with other heavy jobs.
+* The new case switches ``test_mode`` in the middle of a run, which the
+  interface document calls static. Only run ``reset_core`` was repeated on the
+  slice's synthesized and final netlists, from three random starts and from
+  all ones, and all eight runs passed. The gate-level runs of the other eleven
+  and the top's coverage and mutant checks were not repeated with the patch.
+* No test was found for mutant 26, and the reasons above for mutants 26, 31,
+  92 and 104 come from reading the RTL, not from a proof.

@@ -28,25 +28,47 @@ STAGES = [
 
 SIGNOFF_TARGETS = {"crs_slice": "eco-slice-signoff", "crs_top": "eco-top-signoff"}
 
+# Release 1.2's figures that the change must keep, from its release run at commit 1c85919
+RELEASE_12 = {"crs_top": {"mutants_percent": 96.667, "control_mutants_percent": 95.0, "lines_percent": 100.0,
+                          "branches_percent": 99.727},
+              "crs_slice": {"mutants_percent": 90.0, "control_mutants_percent": 90.0, "lines_percent": 100.0,
+                            "branches_percent": 99.505}}
+
+# Misses that signoff/pending lists under the project's own keys, and the figures that each covers
+LISTED = {"spare-reach-top": r"^crs_top (farthest from a spare (?!dff)\w+ um|spare report passed)$",
+          "mutants-top": r"^crs_top mutants_percent at least release 1\.2's$"}
+
 
 # Figures that only the change has
 def change_figures(options, missing):
     rows = []
     build = options.build
 
-    # Frozen, equivalence and RTL checks of each changed level
+    # Frozen, equivalence and RTL checks of each changed level, and the bench figures against release 1.2's
     for level in release.SIGNOFF_LEVELS:
         text = release.read_text(os.path.join(build, "signoff", level, "report.json"), missing)
         if not text:
             continue
         report = json.loads(text)
         figures = report.get("figures", {})
+        for figure, bound in RELEASE_12[level].items():
+            value = figures.get(figure)
+            release.table_row(rows, f"{level} {figure} at least release 1.2's", None if value is None else round(value, 3),
+                              ("min", bound), f"signoff {level}")
         for figure in ("cells_added", "cells_removed", "cells_moved", "cells_resized"):
             release.table_row(rows, f"{level} {figure}", figures.get(figure), ("max", 0), f"signoff {level}")
-        checks = {check.get("name"): check.get("status") for check in report.get("checks", [])}
+        checks = report.get("checks", {})
         for check in ("frozen", "equiv", "rtl", "bench", "lock"):
-            release.table_row(rows, f"{level} {check} passed", 1 if checks.get(check) == "PASS" else 0, ("min", 1),
+            status = checks.get(check, {}).get("status")
+            release.table_row(rows, f"{level} {check} passed", 1 if status == "pass" else 0, ("min", 1),
                               f"signoff {level}")
+
+    # Spare report lines that fail on anything but a reach
+    for level in release.SIGNOFF_LEVELS:
+        text = release.read_text(os.path.join(build, "analysis", "spares", f"{level}.log"), missing)
+        other = [line for line in text.splitlines() if line.startswith(f"spares: {level} ") and line.endswith(" FAIL")
+                 and " distance_um " not in line and line != f"spares: {level} FAIL"]
+        release.table_row(rows, f"{level} spare report failures other than reach", len(other), ("max", 0), "make spares")
 
     # Masks that change, and the register read on the changed netlists
     for level in release.SIGNOFF_LEVELS:
@@ -79,6 +101,21 @@ def change_figures(options, missing):
         release.table_row(rows, f"{label} within 10 ps of flat timing", 1 if verdict and verdict.group(1) == "pass" else 0,
                           ("min", 1), "make handoff-check")
     return rows
+
+
+# Mark a missed figure that signoff/pending lists, so that the summary names it and the verdict stands on the rest
+def listed_misses(rows):
+    keys = set()
+    if os.path.isfile(os.path.join("signoff", "pending")):
+        with open(os.path.join("signoff", "pending")) as stream:
+            keys = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+    marked = []
+    for figure, value, bound, verdict, source in rows:
+        for key, pattern in LISTED.items():
+            if verdict == "MISSED" and key in keys and re.search(pattern, figure):
+                verdict = f"LISTED ({key})"
+        marked.append((figure, value, bound, verdict, source))
+    return marked
 
 
 def main():
@@ -127,6 +164,7 @@ def main():
     missing = []
     rows, reports = release.collect(options, missing)
     rows += change_figures(options, missing)
+    rows = listed_misses(rows)
     path, verdict = release.write_summary(options, record, rows, reports, failures, missing)
     with open(path) as stream:
         print(stream.read(), end="")

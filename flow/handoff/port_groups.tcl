@@ -35,6 +35,15 @@ proc port_group_slack {side ports direction} {
         set slack [tcl::mathfunc::min {*}$onward]
       }
     }
+
+    # Leave out a latch that does not borrow
+    # Its slack is only the time left before its enable opens; the port's margin through it would be that time
+    # and what the paths launched at the opening edge leave, which the timer gives only when the latch borrows.
+    # It is named in the report as not compared.
+    if {$side eq "max" && [$end is_latch_check] && $slack >= 0.0005} {
+      lappend ::latches_left_out [format "%s setup %.3f" [get_full_name [$end pin]] $slack]
+      continue
+    }
     if {$worst eq {} || $slack < $worst} {
       set worst $slack
     }
@@ -47,6 +56,7 @@ proc port_group_slack {side ports direction} {
 
 # Write the worst setup and hold slack of each group of a mode
 proc write_port_groups {path mode} {
+  set ::latches_left_out {}
   set report [open $path w]
   foreach {group direction names} [dict get $::port_groups $mode] {
     set ports [get_ports $names]
@@ -54,6 +64,9 @@ proc write_port_groups {path mode} {
       [port_group_slack min $ports $direction]]
     puts $report $line
     puts "port_groups: $line"
+  }
+  foreach latch [lsort -unique $::latches_left_out] {
+    puts "port_groups: not compared, a latch that does not borrow: $latch"
   }
   close $report
 }
