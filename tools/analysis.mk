@@ -203,10 +203,11 @@ hold-area:
 	@mkdir -p $(HOLD_DIR)
 	@status=0; \
 	$(hold_env) HOLD_LEVEL=crs_slice HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DB=$(ANALYSIS_SLICE_ODB) HOLD_LEFS="$(ANALYSIS_BANK_LEF)" \
+	  SPARES_USED=$(SPARES_USED_SLICE) \
 	  HOLD_OUT=$(HOLD_DIR)/crs_slice.txt $(LAYPNR) -log $(HOLD_DIR)/crs_slice.log scripts/hold_area.tcl > /dev/null || status=1; \
 	grep '^hold_area' $(HOLD_DIR)/crs_slice.log; \
 	$(hold_env) HOLD_LIMIT_PCT=$(HOLD_TOP_LIMIT_PCT) HOLD_LEVEL=crs_top HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DB=$(ANALYSIS_TOP_ODB) HOLD_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
-	  HOLD_OUT=$(HOLD_DIR)/crs_top.txt $(LAYPNR) -log $(HOLD_DIR)/crs_top.log scripts/hold_area.tcl > /dev/null || status=1; \
+	  SPARES_USED=$(SPARES_USED_TOP) HOLD_OUT=$(HOLD_DIR)/crs_top.txt $(LAYPNR) -log $(HOLD_DIR)/crs_top.log scripts/hold_area.tcl > /dev/null || status=1; \
 	grep '^hold_area' $(HOLD_DIR)/crs_top.log; \
 	exit $$status
 
@@ -220,13 +221,15 @@ hold-area-selftest:
 
 # Slice utilization and channels
 OUTLINE_DIR := $(ANALYSIS)/outline
+# A metal-only change has no floorplan or placement of its own: it takes those of the layout it changed.
+OUTLINE_SLICE_BUILD ?= $(SLICE_BUILD)
 outline_check = $(PYTHON) scripts/slice_outline.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(ANALYSIS_BANK_LEF) \
-	--lef $(ANALYSIS_QUEUE_LEF) --lef $(ANALYSIS_SLICE_LEF) --slice-def floorplan=$(SLICE_BUILD)/floorplan/crs_slice.def \
+	--lef $(ANALYSIS_QUEUE_LEF) --lef $(ANALYSIS_SLICE_LEF) --slice-def floorplan=$(OUTLINE_SLICE_BUILD)/floorplan/crs_slice.def \
 	--top-def $(ANALYSIS_TOP_DEF)
 
 outline-check:
 	@mkdir -p $(OUTLINE_DIR)
-	$(call analysis_logged,$(outline_check) --slice-def place=$(SLICE_BUILD)/place/crs_slice.def \
+	$(call analysis_logged,$(outline_check) --slice-def place=$(OUTLINE_SLICE_BUILD)/place/crs_slice.def \
 	  $(if $(wildcard $(SLICE_BUILD)/final/crs_slice.def),--slice-def final=$(SLICE_BUILD)/final/crs_slice.def),$(OUTLINE_DIR)/outline.log)
 
 outline-check-selftest:

@@ -65,8 +65,11 @@ $(TOP_SIM_NETLIST): $(TOP_SIM_DB) tools/sims/write_netlist.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$< NETLIST=$@ $(SIMS_LAYPNR) -log $(@D)/netlist.log tools/sims/write_netlist.tcl
 
 # Trace the chains, then shift through them
-# The shift runs even when tracing fails, so that both reports are seen.
-scan_run = $(SIMS_PYTHON) tests/scan/trace_chains.py $(2) --top $(3) --out $(1)/chains.svh; traced=$$?; \
+# The shift runs even when tracing fails, so that both reports are seen. Spares that a metal-only change used
+# are logic, by each level's list.
+scan_run = SPARES_USED=$(if $(filter crs_top,$(3)),$(SPARES_USED_TOP),$(SPARES_USED_SLICE)) \
+	$(SIMS_PYTHON) tests/scan/trace_chains.py $(2) --top $(3) \
+	$(if $(and $(filter crs_top,$(3)),$(SPARES_USED_SLICE)),--used crs_slice=$(SPARES_USED_SLICE)) --out $(1)/chains.svh; traced=$$?; \
 	$(simulate) $(if $(filter crs_top,$(3)),+define+SCAN_TOP) +incdir+$(1) $(4) $(SRAM_MODELS) $(2) \
 	tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb; shifted=$$?; \
 	echo "scan: trace exit $$traced, shift exit $$shifted"; [ $$traced -eq 0 ] && [ $$shifted -eq 0 ]

@@ -213,7 +213,7 @@ top-arrivals-selftest: $(TOP_BUILD)/final/summary.rpt flow/top/stagger_arrivals.
 # Every scan flip-flop's and slice's scan enable follows scan_en in the final
 # layout, which is what makes the functional paths between groups dead in
 # shift; the same check with one enable tied low must fail
-top_scan_enable = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb $(LAYPNR)
+top_scan_enable = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb SPARES_USED=$(SPARES_USED_TOP) $(LAYPNR)
 
 top-scan-enable: $(TOP_BUILD)/final/summary.rpt flow/top/scan_enable_check.tcl
 	$(top_scan_enable) -log $(TOP_BUILD)/final/scan_enable.log flow/top/scan_enable_check.tcl
