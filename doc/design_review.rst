@@ -361,3 +361,82 @@ of both levels' final DEF and GDS, equal to those committed in
 ``views/start_digests.txt``; a second clean build matched them in
 ``make start-check``, and ``make layout-digests-selftest`` failed a DEF with
 one changed byte.
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, which adds a read-only ``REVISION`` register at
+each ring node as a metal-only change on release 1.2's base layers and
+writes the hand-off views on each corner's sign-off extraction, was reviewed
+against the released design, its make rules, views and records, and the
+sign-off command's notes on frozen, equivalence, ECOs and the lock. Each
+finding came with a failing case. The figures of the runs that cover them
+are in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The top's floorplan, tree and GDS rules depend on a digest of the
+       slice's LEF, its three Liberty views and its final database, and the
+       tree takes the slice's latency per corner from them. Writing those
+       views on sign-off's extraction changes the top's inputs, so the
+       rebuilt top no longer matches release 1.2's digests; writing them
+       into the slice's build after the change makes the top rebuild from
+       its floorplan, and frozen fails on moved cells.
+     - serious
+     - Every script and view path that the release 1.2 build reads stays as
+       released. The change and its views are made by new scripts
+       (``flow/eco/``, ``flow/handoff/``) into folders of their own under
+       ``build/eco/``, and the top's change reads only the rebuilt top's
+       database and the changed slice's new views.
+     - ``make eco-start`` in the release run (rebuilt DEF and GDS equal to
+       ``views/start_digests.txt``), and frozen at both levels.
+   * - W2
+     - The ring test reads every index above the last register at each node
+       and expects its data back unchanged. After the change, index 7 at
+       node 0 and 6 at nodes 1 to 4 return ``0x00001201``, so the locked
+       bench fails on the changed RTL and netlists at both levels.
+     - serious
+     - The testbench part of the change is a patch written from the new
+       register entry of the interface document: the reads of indices
+       without a register start above ``REVISION``, and every node reads
+       ``REVISION``, writes it and reads it again. ``tb/`` stays equal to
+       the locked testbench.
+     - The bench of both changed levels' whole runs, and
+       ``make eco-bench-selftest``: the locked bench fails on the patched
+       RTL, and the patched bench on release 1.2's RTL, each at every node.
+   * - W3
+     - The top is timed by the slices' Liberty models, which release 1.2
+       characterised on the flow's nominal wires at every corner. On
+       sign-off's extraction the slices' arcs move, while many of the top's
+       endpoints kept only about 0.06 ns of hold, and a metal-only change
+       can add no cell.
+     - serious
+     - Before the change, the rebuilt top is timed in sign-off with the
+       changed slice's models and nothing else changed, and the shift is
+       recorded by endpoint class. An endpoint that falls under its bar is
+       mended in the same change with spare cells.
+     - ``make eco-top-before`` (``scripts/slack_shift.py``) and the top's
+       whole run on the changed layout, with flat timing on the sign-off
+       wires.
+   * - W4
+     - A top cluster holds one gate of each type, most cells are reached by
+       one cluster only, and the farthest cells already sit 189 to 197 um
+       away. Taking the nearest clusters' gates for the decode leaves cells
+       beyond 200 um of any spare of that type.
+     - serious
+     - The change takes for each gate the nearest spare whose use keeps the
+       reach of the spares left (``flow/eco/pick_spares.py``), and where none
+       within the distance that the ring's timing allows keeps it, the one
+       that lengthens it least. ``make spares`` judges the changed layouts
+       by the release 1.2 rules over the spares left, and a reach that could
+       not be kept is a listed miss.
+     - ``make spares`` on the changed layouts in the release run, and the
+       spare choice in each level's change log.

@@ -461,3 +461,8 @@ Release 1.3:
   files, which equal 1.2's here.
 * For a borrowing latch the check takes the slack of the paths behind it and
   not the latch's remaining borrow window (6.9 ns at slow here).
+* A latch that does not borrow is left out of its group's figure. On the
+  changed top the late scan-enable latch no longer borrows at the fast
+  corner (its data comes 0.12 ns before the enable opens), so the
+  ``scan_enable`` group's fast setup figure there stands on the paths into
+  slices 0 and 1 alone, and the margin through the latch is not compared.
