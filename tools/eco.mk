@@ -17,12 +17,18 @@ ECO_SLICE_DISTANCE_UM ?= 250
 .PHONY: eco-start eco-slice eco-top eco-slice-signoff eco-top-signoff eco-top-before eco-top-before-selftest \
 	eco-slice-views eco-layout-digests
 
-# Rebuild release 1.2 and hold it to the committed digests before any change
+# Hold the rebuilt release 1.2 to the committed digests before any change
+# Release 1.2 is built first by its own targets (make slice-gds slice-views, then make top-gds), as the
+# release run's first stages do. The check names the layouts in its recipe and not as prerequisites, so
+# that the change's rules, which make may run side by side, never walk the release 1.2 flow's own rules.
 eco-start: $(ECO_BUILD)/start.passed
 
-$(ECO_BUILD)/start.passed: $(LAYOUT_FILES) $(START_DIGESTS) scripts/layout_digest.py
+$(ECO_BUILD)/start.passed: $(START_DIGESTS) scripts/layout_digest.py
 	@mkdir -p $(@D)
 	@rm -f $@
+	@for layout in $(LAYOUT_FILES); do \
+	  test -f $$layout || { echo "eco.mk: $$layout is missing; build release 1.2 first"; exit 1; }; \
+	done
 	$(PYTHON) scripts/layout_digest.py $(LAYOUT_FILES) --check $(START_DIGESTS)
 	@touch $@
 
