@@ -521,6 +521,69 @@ outline:
    start = "build/flow_top/final/crs_top.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
 
+Release 1.3 uses the spares for the ``REVISION`` register
+(``flow/eco/revision.tcl`` with ``flow/eco/slice_revision.tcl`` and
+``flow/eco/top_revision.tcl``). For each gate of the change,
+``flow/eco/pick_spares.py`` takes the nearest spare of its type whose use
+keeps that type's reach among the spares left, the used spares counted as
+cells to reach. Where no spare within the distance that the gate's timing
+allows keeps the reach (250 um from the ring node's registers, 100 um from
+the last scan-enable delay cell for the top's buffer), it takes the one that
+lengthens the reach least. No input is tied: a gate that needs fewer inputs
+takes one input twice, and a multiplexer or XOR stands in for OR where its
+other input is zero whenever the new term is one. Each level writes the list
+of the spares it used (``spares_used.txt`` beside the changed layout), which
+the chain trace, the scan-enable check, the hold-cell counts and
+``make spares`` read, so that the used spares count as logic.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Cluster (site, um)
+     - Spares used
+     - Function
+   * - slice
+     - ``spare_f0`` (195, 414)
+     - ``nor1``, ``nand1``, ``xor1``, ``mux0``, ``or1``
+     - index 6 decode, read word bits 9 and 12, frame match and type
+   * - slice
+     - ``spare_g2`` (260, 474)
+     - ``and1``, ``a21oi``, ``or0``, ``nor0``, ``xor0``
+     - index 6 decode with the header, read word bit 0, replace flag
+   * - top
+     - ``spare_f5`` (2,362, 948)
+     - ``and0``, ``nand0``, ``a21oi``, ``xor0``, ``inv0``, ``xnor0``,
+       ``nor0``, ``o21ai``
+     - index 7 decode with the header, read word bits 9 and 12, replace flag
+   * - top
+     - ``spare_g16`` (2,748, 947)
+     - ``or0``, ``mux0``, ``xnor0``
+     - index decode, read word bit 0, replace flag
+   * - top
+     - ``spare_g17`` (3,114, 943)
+     - ``buf0``
+     - slice 0's scan enable, one stagger delay earlier
+       (``runs/release.rst``, release 1.3)
+
+The slice keeps every reach, because each of its clusters holds two of each
+gate and the change takes at most one of a type from a cluster. The top's
+clusters hold one of each, and every spare within 1 mm of the top's ring node
+is the only one of its type for some cells: the nearest whose use keeps the
+reach lies 6 mm away, too far for the ring's capture timing and for a spare's
+drive. The top's change therefore lengthens the reach of eleven gate types
+to 268 to 283 um, a listed miss (``signoff/pending``). Flip-flop reach and
+both levels' shares are unchanged, since no spare flip-flop is used.
+
+.. figure:: spares_used_slice.png
+
+   The changed slice, with the used spares ringed in green
+   (``make eco-spare-maps``).
+
+.. figure:: spares_used_top.png
+
+   The changed top, with the used spares ringed in green.
+
 Timing
 ------
 

@@ -5,7 +5,244 @@ Each release of Giske-CRS is the hard block ``crs_top`` with four placements
 of the hardened slice ``crs_slice``, built by one ``make signoff`` from a clean
 checkout of its commit into an empty build folder. To rebuild a release,
 check out its commit and run ``make signoff``; the driver stops at the first
-stage that fails and writes its summary to ``build/release/summary.txt``.
+stage that fails and writes its summary to ``build/release/summary.txt``
+(``build/eco/release/summary.txt`` from release 1.3 on, whose ``make signoff``
+rebuilds release 1.2 first and then makes the change).
+
+Release 1.3
+-----------
+
+Release 1.3 is built from commit ``50c2caf``. It is a change of function in
+the metal and via masks alone: release 1.2's base layers carry a read-only
+``REVISION`` register at each ring node (top register 7, slice register 6,
+``0x00001201``), made from spare cells. The same release writes the hand-off
+views on the sign-off command's extraction of each corner. The released
+layouts are release 1.2's base layers with release 1.3's metal.
+``make signoff`` rebuilds release 1.2 at both levels, stops unless the
+rebuilt DEF and GDS match ``views/start_digests.txt``, patches a copy of the
+RTL and testbench, makes the change on the slice and then on the top, signs
+off both changed levels with the release bars and runs every own check. The
+release run was made on 2026-12-21 from 10:36 to 11:14 UTC (37.3 minutes)
+and is recorded in ``runs/release.rst``; both whole sign-off runs end
+SIGNOFF PASS. One earlier attempt stopped at its sixth stage, before any
+check ran on the changed layouts (``runs/release.rst``, release 1.3).
+``make release-1.2`` still rebuilds and signs off release 1.2 on its own.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL and testbench change is three patches in ``eco/``, which make
+  applies to a copy in ``build/eco/source/``: the register count in
+  ``crs_top_ring`` (7 to 8) and ``crs_slice_ring`` (6 to 7), one case of each
+  read mux and the revision constants in ``crs_pkg``; the testbench's
+  register loops, which now start above ``REVISION`` and read and write it
+  at every node; and a reset pulse between two clock edges for a slice
+  mutant that survived (``eco/README.rst``). ``rtl/`` and ``tb/`` stay at
+  release 1.2, and ``tb/`` equals the locked testbench. The patched RTL is
+  synthesised by the frozen script; that netlist is what ``equiv`` compares.
+* The change itself rewires spare gates only (``flow/eco/``): 10 in the
+  slice and 12 at the top, no tie input. No cell is added, removed, moved or
+  resized, no antenna diode or filler changes, and the grid on TopMetal1 and
+  TopMetal2 stays. The router mends the new wires' antennas alone (no
+  violation). The masks that change are Via1 to Metal5; Metal1 and every
+  layer below it are unchanged at both levels (``make eco-masks``).
+* The top's change also mends the one endpoint that the slices' corrected
+  models broke: slice 0's ``scan_en`` in shift at the slow corner, -0.043 ns
+  before the change and +0.430 ns after it, now driven by a spare buffer
+  from one stagger delay earlier (``runs/top/slice_model_shift.rst``). No hold endpoint fell under
+  +0.05 ns with those models.
+* The spare choice keeps every reach in the slice. At the top it cannot:
+  eleven gate types now reach 268.1 to 282.9 um, against 200 um
+  (:doc:`floorplan`, "Spare cells"; ``signoff/pending``).
+* The hand-off views of both levels are written from the changed databases
+  on sign-off's own extraction of each corner (maximum RC slow, minimum RC
+  fast, typical), and their Liberty models are characterised on those SPEF.
+  The top's models cover func, and shift for the scan ports, at every
+  corner; the top's sign-off reads the slices by the new models. A check
+  times a chip wrapper with the block as one cell and holds every port
+  group to flat timing of the block's netlists (``make handoff-check``).
+  The views and their check are described in ``views/README.rst`` and
+  ``runs/views.rst``.
+* The chain trace, the scan-enable check, the hold-cell counts and
+  ``make spares`` read each level's list of used spares and take those cells
+  as logic.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+The criteria of release 1.2 hold, with the change's own beside them. Each
+1.3 figure is from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - Release 1.2
+     - Release 1.3
+   * - Whole sign-off, both levels, release bars
+     - SIGNOFF PASS, nothing open
+     - slice PASS (31), top PASS (32)
+     - slice PASS (31), top PASS (32)
+   * - Start rebuilt, digests
+     - equal to ``views/start_digests.txt``
+     - written
+     - equal (``make eco-start``)
+   * - Frozen against the rebuilt release 1.2 DEF
+     - base layers, pins, pin order, outline, TopMetal1 and TopMetal2 kept;
+       no cell added, removed, moved or resized
+     - none
+     - pass at both levels; 0 cells; 29 nets rerouted (slice), 36 (top)
+   * - Function
+     - lock passes; ``equiv`` and ``rtl`` against the patched RTL
+     - pass
+     - pass at both levels
+   * - ``REVISION`` on the changed netlists
+     - reads ``0x00001201`` at every node, a write changes nothing
+     - none
+     - 5 of 5 nodes (``make revision-sim``); fails on 1.2's netlists
+   * - Bench records
+     - the locked bench fails on the patched RTL, the patched bench on 1.2's
+     - none
+     - both fail at every node, and only there (``make eco-bench-selftest``)
+   * - Masks that change
+     - nothing below Metal1
+     - none
+     - Via1, Metal2 to Metal5, Via2 to Via4, at both levels
+   * - Top setup, func, every corner
+     - at least +0.40 ns
+     - +0.493 ns (slow)
+     - +0.489 ns (slow; typical +1.703, fast +2.393)
+   * - Slice setup, func
+     - at least +0.25 ns
+     - +0.356 ns
+     - +0.355 ns; capture at the changed ring node +0.587 ns
+   * - Hold, every mode and corner, both levels
+     - at least +0.05 ns
+     - slice +0.065 ns, top +0.064 ns
+     - slice +0.065 ns, top +0.064 ns
+   * - Stagger, register to register, shift, fast, minimum RC
+     - at least 1.2 ns for every pair
+     - 1.337, 1.238, 1.283, 1.370 ns
+     - 1.337, 1.237, 1.283, 1.370 ns
+   * - ``scan_in`` lockup event to every group, fast
+     - at least 1.2 ns
+     - 5.917 ns at the least
+     - 5.919 ns at the least
+   * - Lockup-latch windows at slow, derated
+     - at least 1 ns inside 10 ns
+     - 1.700 and 1.932 ns inside
+     - 1.700 and 1.932 ns inside; 8.679 ns left to lend
+   * - Shift port skew
+     - at most 0.5 ns
+     - 0.425 ns
+     - 0.424 ns
+   * - Top hold cells
+     - at most 7%
+     - 6.90%
+     - 6.90% (the used spare buffer counted as a hold cell)
+   * - Slice hold cells
+     - at most 2.5%
+     - 1.91%
+     - 1.91%
+   * - Spares, share of the other cells, over the spares left
+     - slice at most 3%, top at most 5%
+     - slice 2.25%, top 4.82%
+     - slice 2.23%, top 4.76%
+   * - Spares, farthest cell or register, over the spares left
+     - 200 um to each gate type, 400 um to a flip-flop
+     - slice 197.0 and 370.2 um, top 196.8 and 371.8 um
+     - slice 197.0 and 370.2 um; top 268.1 to 282.9 um for eleven types
+       (listed miss; ``dly`` 189.3 um) and 371.8 um
+   * - Flat timing on the sign-off runs' wires, every mode, slow and fast
+     - non-negative
+     - hold +0.064 ns, func setup +0.463 ns
+     - hold +0.064 ns, func setup +0.459 ns, shift setup 0.000 ns (latch)
+   * - Static IR drop at 1.25 times each mode's power
+     - 0.8% slice, 1.2% top
+     - slice 0.132%, top 0.742%
+     - slice 0.132%, top 0.742% (shift, VSS)
+   * - Throughput, starvation and epoch latency, final netlists
+     - 128, 0, at most 15 cycles
+     - 128, 0, 9
+     - 128, 0, 9
+   * - Memory BIST campaign on the final netlists
+     - every case passes
+     - 8 of 8
+     - 8 of 8
+   * - Scan chains
+     - as in 1.2, used spares logic
+     - 64 of 267 to 269, 16 of 231 and 232
+     - the same
+   * - Coverage and mutants, patched RTL and testbench
+     - at least release 1.2's
+     - top 100%, 99.73%, 96.7% and 95%; slice 100%, 99.50%, 90% and 90%
+     - top 100%, 99.73%, 93.3% (listed miss) and 95%; slice 100%, 99.50%,
+       90% and 90%
+   * - Hand-off models against flat timing
+     - never more than 10 ps optimistic
+     - not checked on sign-off's extraction
+     - top +0.004 ns, slices -0.010 ns at the most optimistic; pessimism to
+       0.102 ns (top ``scan_en``)
+   * - DRC, LVS, antennas
+     - clean, no waiver
+     - clean; extra rules clean
+     - clean; the kit's extra rules and the stricter antenna deck clean on
+       the changed GDS (``runs/release.rst``)
+   * - Outline
+     - unchanged
+     - 7,866.72 x 1,045.14 um
+     - unchanged
+
+Open items
+~~~~~~~~~~
+
+* The top's spare reach is missed for eleven gate types, at 268.1 to
+  282.9 um against 200 um (``signoff/pending``, ``spare-reach-top``). Every
+  spare within 1 mm of the top's ring node is the only one of its type for
+  some cells; the nearest whose use keeps a type's reach lies 6 mm away, at
+  the east end of the north strip, where a spare's drive could not carry the
+  ring's capture-mode paths. The change takes the spares that lengthen the
+  reach least within 250 um of the node. Three choices were tried: the
+  nearest cluster for every gate (g15, 275 to 284 um, a routed layout);
+  the least lengthening within 250 um (f5, g16 and g17, 268 to 283 um,
+  released); and the spare choice with no bound on distance, which found
+  the only reach-keeping spares in g40 and g41, 6.0 to 6.1 mm away (no
+  layout was made).
+* The top's mutant figure is 93.3% against release 1.2's 96.7% (the limit
+  of 85% is met; ``signoff/pending``, ``mutants-top``). Mutant 17, the clock
+  gate's test enable stuck at one, is drawn again and was proved equivalent
+  in release 1.2 in about 2 s; on the patched design its proof runs out of
+  the sign-off command's fixed processor time (47 s) in every run: the
+  release run, two bench runs, and a run at patience 12, which does not
+  lengthen that limit. An equivalent mutant cannot be caught by a test.
+* ``signoff/pending`` holds these two rows under project keys; no sign-off
+  item is open.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The slice's mutant figure still turns on mutant 22, an equivalent mutant
+  whose proof takes 9 to 21 s of processor time against 16 s, depending on
+  the load (``runs/mutant_repeat.rst``): release 1.2's release run read
+  90.0% and a run at ``d23f096`` 86.7%. The new test for survivor 29 gives
+  the figure one mutant to spare: 90.0% in the release run with mutant 22
+  surviving, 93.3% where its proof ends in time.
+* The new test pulses the core reset in capture mode, which the interface
+  document does not specify as a use; it is there to reach a register that
+  functional mode resets through its synchronizer.
+* The top's new logic sits 220 to 240 um from the ring node's registers.
+  Its capture-mode paths keep +1.762 ns at the slow corner (the replace
+  flag; release 1.2 kept +5.76 ns there) and +2.920 ns at the read word;
+  the used spares are the smallest drive strengths.
+* The model check leaves out a latch that does not borrow: on the changed
+  top the late scan-enable latch no longer borrows at the fast corner, so
+  the ``scan_enable`` group's fast figure stands on the paths into slices 0
+  and 1 (``runs/views.rst``).
+* The release 1.2 weaknesses that this change leaves as they were still
+  hold: the stagger's tightest pair (slice 1 to the top, now 0.037 ns above
+  1.2 ns), the late latch's extraction gap at the routing stages, and the
+  slow-corner hold on the flow's nominal extraction.
 
 Release 1.2
 -----------
