@@ -203,3 +203,21 @@ handoff: handoff-check
 	cp $(handoff_files) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_files)) > SHA256SUMS
 	@echo "handoff: $(words $(handoff_files)) files in $(HANDOFF_DIR)"
+
+# Copy the small views of the changed levels into views/release13/, for chip integration
+# The SPEF, the GDS and the netlists stay in the build's hand-off folder.
+HANDOFF_COMMITTED := views/release13
+HANDOFF_COMMIT_FILES := crs_slice.lef crs_slice_slow.lib crs_slice_typ.lib crs_slice_fast.lib crs_slice_func.sdc \
+	crs_slice_shift.sdc crs_slice_capture.sdc crs_top.lef $(foreach mode,func shift,$(foreach corner,slow typ fast,crs_top_$(mode)_$(corner).lib)) \
+	crs_top_func.sdc crs_top_shift.sdc crs_top_capture.sdc
+.PHONY: handoff-commit
+
+handoff-commit:
+	@for view in $(HANDOFF_COMMIT_FILES); do \
+	  test -f $(HANDOFF_DIR)/$$view || { echo "handoff-commit: $(HANDOFF_DIR)/$$view is missing; run make handoff"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_COMMITTED)/crs_slice $(HANDOFF_COMMITTED)/crs_top
+	@for view in $(HANDOFF_COMMIT_FILES); do \
+	  case $$view in crs_slice*) level=crs_slice;; *) level=crs_top;; esac; \
+	  cp $(HANDOFF_DIR)/$$view $(HANDOFF_COMMITTED)/$$level/; echo "handoff-commit: $(HANDOFF_COMMITTED)/$$level/$$view"; \
+	done
