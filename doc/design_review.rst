@@ -440,3 +440,22 @@ are in ``runs/release.rst``.
        not be kept is a listed miss.
      - ``make spares`` on the changed layouts in the release run, and the
        spare choice in each level's change log.
+
+The release 1.3 run (commit ``50c2caf``) covered each finding
+(``runs/release.rst``). W1: ``make eco-start`` found the rebuilt release 1.2
+DEF and GDS of both levels equal to ``views/start_digests.txt`` before the
+change, and frozen passed at both levels with no base-layer, pin, outline or
+grid change and no cell added, removed, moved or resized. W2: both changed
+levels' benches passed on the patched RTL and testbench; the locked bench
+failed on the patched RTL and the patched bench on release 1.2's RTL, each at
+every node and nowhere else, and the gate-level read found ``0x00001201`` at
+every node of the changed netlists. W3: with the changed slice's models, no
+hold endpoint of the rebuilt top fell under +0.05 ns (the least stayed
++0.064 ns), and one setup endpoint failed, slice 0's ``scan_en`` in shift at
+the slow corner (-0.043 ns); the top's change mended it with a spare buffer,
+and the changed top's whole run read hold +0.064 ns and that path +0.430 ns,
+with flat timing on the sign-off wires at +0.064 ns of hold. W4: the slice's
+change kept every reach (197.0 um at the most), while the top's lengthened
+eleven gate types to 268.1 to 282.9 um, since no spare within 1 mm of the
+ring node could be taken without it; that miss is listed in
+``signoff/pending``.
