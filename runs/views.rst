@@ -418,6 +418,38 @@ level's fast models, and both comparisons failed, as they must:
    slice models: FAIL, 9 figures out of bounds
    handoff-check-selftest: slice models pass, the fast models at the slow corner were caught
 
+On the changed layouts, in the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 run (commit ``50c2caf``) wrote the views from the changed
+databases and the changed levels' whole sign-off runs, and ran the check and
+its self-test in its eighth stage (0.7 minutes, ``make eco-handoff``). The
+changed top's whole run read the slices by these slice models. Both
+comparisons pass:
+
+.. code-block:: text
+
+   top models: model minus flat slack in ns, positive where the model is optimistic, bound +0.010
+     epoch_inputs           most optimistic +0.004 (setup func fast), most pessimistic -0.005 (hold func slow)
+     load_inputs            most optimistic +0.001 (setup func fast), most pessimistic -0.008 (setup func slow)
+     replica_outputs        most optimistic +0.003 (hold func fast), most pessimistic -0.009 (setup func slow)
+     ring_outputs           most optimistic -0.011 (hold func fast), most pessimistic -0.023 (setup func slow)
+     scan_inputs            most optimistic +0.004 (setup shift fast), most pessimistic -0.005 (hold shift slow)
+     scan_enable            most optimistic +0.001 (hold shift slow), most pessimistic -0.102 (setup shift slow)
+     scan_outputs           most optimistic +0.002 (hold shift fast), most pessimistic -0.010 (setup shift slow)
+   top models: pass, 36 figures compared, none optimistic by more than 0.010 ns
+   slice models: pass, 112 figures compared, none optimistic by more than 0.010 ns
+
+The slice models are 0.019 to 0.045 ns pessimistic on the replica paths and
+0.013 ns or more on the ring hops, as on the 1.2 layouts. On the changed top
+the late scan-enable latch does not borrow at the fast corner: its data comes
+0.122 ns before its enable opens, since the change's scan-enable buffer took a
+load off the last delay cell. The check leaves such a latch out of the
+``scan_enable`` group's fast setup figure and names it in the flat run's log;
+a first version, which took the latch's 0.122 ns as the group's margin, read
+the block's model as 6.96 ns optimistic there. The self-test failed both
+levels' fast models at the slow corner, as above.
+
 Not checked
 -----------
 
