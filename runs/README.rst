@@ -275,3 +275,32 @@ without fill.
      - 247,920 (top)
      - ``release.rst``: SIGNOFF PASS at both levels, the same layouts as
        12 E by digest
+   * - top before the change: rebuilt 1.2 top with the changed slice's models
+     - sign-off, timing only
+     - -0.043 (shift, slice 0's ``scan_en``)
+     - -0.043
+     - +0.064
+     - not routed again
+     - not run
+     - 247,920
+     - ``top/slice_model_shift.rst``: mended in the change by a spare buffer
+   * - release 1.3 attempt, ``make signoff`` (commit ``ae41b0c``)
+     - stage 6 of 9, the changed slice signed off
+     - +0.355 (slice)
+     - 0
+     - +0.065 (slice)
+     - none
+     - 0
+     - unchanged
+     - ``release.rst``: two make calls rewrote release 1.2's file lists at once
+   * - release 1.3, ``make signoff`` from a clean checkout (commit
+       ``50c2caf``), both changed levels
+     - sign-off, whole, with ``--release``
+     - +0.489 (top), +0.355 (slice)
+     - 0
+     - +0.064 (top), +0.065 (slice)
+     - none, 29 and 36 nets rerouted
+     - 0
+     - unchanged (no cell added, removed or moved)
+     - ``release.rst``: SIGNOFF PASS at both levels; top spare reach and
+       mutant figure listed

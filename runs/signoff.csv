@@ -11,11 +11,11 @@ crs_slice,exceptions,7
 crs_slice,hold_slack_ns,0.065344
 crs_slice,max_delays_ns,8.511
 crs_slice,period_ns,8.511
-crs_slice,power_mw,12.1088
-crs_slice,setup_slack_ns,0.355977
-crs_slice,synth_cells,30768
+crs_slice,power_mw,12.1091
+crs_slice,setup_slack_ns,0.355484
+crs_slice,synth_cells,30802
 crs_slice,timed_endpoints,38629
-crs_slice,wire_length_um,1.98096e+06
+crs_slice,wire_length_um,1.98284e+06
 crs_top,bench_cycles,17063
 crs_top,bench_epoch_latency_cycles,9
 crs_top,bench_samples_per_cycle,128
@@ -28,8 +28,8 @@ crs_top,exceptions,34
 crs_top,hold_slack_ns,0.064062
 crs_top,max_delays_ns,68.511
 crs_top,period_ns,8.511
-crs_top,power_mw,69.278
+crs_top,power_mw,69.2821
 crs_top,setup_slack_ns,0
-crs_top,synth_cells,6232
+crs_top,synth_cells,6250
 crs_top,timed_endpoints,26764
-crs_top,wire_length_um,2.30245e+06
+crs_top,wire_length_um,2.30821e+06
