@@ -44,7 +44,10 @@ What changed
   slice and 12 at the top, no tie input. No cell is added, removed, moved or
   resized, no antenna diode or filler changes, and the grid on TopMetal1 and
   TopMetal2 stays. The router mends the new wires' antennas alone (no
-  violation). The masks that change are Via1 to Metal5; Metal1 and every
+  violation). The change repairs nothing by the routing stages' nominal
+  extraction: its one timing mend was chosen from sign-off's timing of the
+  rebuilt top on sign-off's extraction of each corner, and each changed
+  level's whole run times the result on the same. The masks that change are Via1 to Metal5; Metal1 and every
   layer below it are unchanged at both levels (``make eco-masks``).
 * The top's change also mends the one endpoint that the slices' corrected
   models broke: slice 0's ``scan_en`` in shift at the slow corner, -0.043 ns
@@ -187,8 +190,9 @@ The criteria of release 1.2 hold, with the change's own beside them. Each
    * - DRC, LVS, antennas
      - clean, no waiver
      - clean; extra rules clean
-     - clean; the kit's extra rules and the stricter antenna deck clean on
-       the changed GDS (``runs/release.rst``)
+     - clean; the kit's extra rules clean on the changed slice's GDS, not
+       finished on the changed top's; the stricter antenna deck clean on
+       the changed top (``runs/release.rst``)
    * - Outline
      - unchanged
      - 7,866.72 x 1,045.14 um
@@ -216,8 +220,11 @@ Open items
   the sign-off command's fixed processor time (47 s) in every run: the
   release run, two bench runs, and a run at patience 12, which does not
   lengthen that limit. An equivalent mutant cannot be caught by a test.
-* ``signoff/pending`` holds these two rows under project keys; no sign-off
-  item is open.
+* The kit's extra DRC rules on the changed top's GDS: their runs had not
+  finished when this release was written up (``runs/release.rst``). The
+  whole runs' DRC, which leaves them out, is clean.
+* ``signoff/pending`` holds the first two rows under project keys; no
+  sign-off item is open.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
