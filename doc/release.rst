@@ -190,9 +190,8 @@ The criteria of release 1.2 hold, with the change's own beside them. Each
    * - DRC, LVS, antennas
      - clean, no waiver
      - clean; extra rules clean
-     - clean; the kit's extra rules clean on the changed slice's GDS, not
-       finished on the changed top's; the stricter antenna deck clean on
-       the changed top (``runs/release.rst``)
+     - clean; the kit's extra rules and the stricter antenna deck clean on
+       the changed GDS (``runs/release.rst``)
    * - Outline
      - unchanged
      - 7,866.72 x 1,045.14 um
@@ -220,11 +219,8 @@ Open items
   the sign-off command's fixed processor time (47 s) in every run: the
   release run, two bench runs, and a run at patience 12, which does not
   lengthen that limit. An equivalent mutant cannot be caught by a test.
-* The kit's extra DRC rules on the changed top's GDS: their runs had not
-  finished when this release was written up (``runs/release.rst``). The
-  whole runs' DRC, which leaves them out, is clean.
-* ``signoff/pending`` holds the first two rows under project keys; no
-  sign-off item is open.
+* ``signoff/pending`` holds these two rows under project keys; no sign-off
+  item is open.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
