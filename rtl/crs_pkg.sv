@@ -58,6 +58,7 @@ package crs_pkg;
   localparam int REG_BANK_LOADED = 4;
   localparam int REG_INVALID_COUNT = 5;
   localparam int REG_ID = 6;
+  localparam int REG_TOP_REVISION = 7;
 
   // slice registers
   localparam int REG_CHANNEL_ENABLE = 0;
@@ -66,5 +67,10 @@ package crs_pkg;
   localparam int REG_DROP_DISABLED = 3;
   localparam int REG_SLOT_BUSY = 4;
   localparam int REG_ACTIVE = 5;
+  localparam int REG_SLICE_REVISION = 6;
+
+  // mask revision
+  localparam logic [7:0] BASE_LAYER_RELEASE = 8'h12;
+  localparam logic [7:0] METAL_REVISION = 8'h01;
 
 endpackage

@@ -25,7 +25,7 @@ module crs_slice_ring
   input  logic [CHANNELS-1:0] pending
 );
 
-  localparam int REGISTER_COUNT = 6;
+  localparam int REGISTER_COUNT = 7;
   localparam int STATUS_BITS = 3 * 16 + 16 + 2 * CHANNELS;
   localparam int COUNT_BITS = $clog2(CHANNELS + 1);
 
@@ -176,6 +176,7 @@ module crs_slice_ring
         read_data[CHANNELS-1:0] = ring_active;
         read_data[16 +: CHANNELS] = ring_pending;
       end
+      4'(REG_SLICE_REVISION): read_data[15:0] = {BASE_LAYER_RELEASE, METAL_REVISION};
       default: read_data = 32'd0;
     endcase
   end

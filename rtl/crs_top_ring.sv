@@ -35,7 +35,7 @@ module crs_top_ring
   input  logic [15:0] invalid_count
 );
 
-  localparam int REGISTER_COUNT = 7;
+  localparam int REGISTER_COUNT = 8;
   localparam int FLAG_BITS = SLICES * BANKS + 1;
   localparam int STATUS_WIDTH = 9 + 9 + FLAG_BITS + 9 + SLICES * BANKS + 16;
   localparam logic [23:0] ID_TEXT = 24'h435253;
@@ -169,6 +169,7 @@ module crs_top_ring
       4'(REG_BANK_LOADED): read_data = 32'(status_loaded);
       4'(REG_INVALID_COUNT): read_data = 32'(status_invalid);
       4'(REG_ID): read_data = {ID_TEXT, 8'(CHANNELS)};
+      4'(REG_TOP_REVISION): read_data = {16'd0, BASE_LAYER_RELEASE, METAL_REVISION};
       default: read_data = 32'd0;
     endcase
   end

@@ -20,6 +20,11 @@ module crs_top_tb;
   localparam logic [16:0] FAULT_SET_A = 17'h1_9669;
   localparam logic [16:0] FAULT_SET_B = 17'h0_6996;
 
+  // REVISION at the top node and at every slice, from release 1.3 on
+  localparam int REVISION_TOP = 7;
+  localparam int REVISION_SLICE = 6;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1201;
+
   localparam int IDLE = 0;
   localparam int RUN = 1;
   localparam int EITHER = 2;
@@ -1185,6 +1190,30 @@ module crs_top_tb;
     if (worst_latency != FIRST_SAMPLE + 1) fail($sformatf("epoch latency %0d edges", worst_latency));
   endtask
 
+  // switch test_mode
+  // The switch waits for an edge of clk with ring_clk low, so that the ring's clock mux passes no extra edge.
+  task automatic set_test_mode(bit value);
+    @(negedge clk);
+    while (ring_clk) @(negedge clk);
+    test_mode = value;
+    $display("bench: test_mode %0b from edge %0d", value, edge_count);
+  endtask
+
+  // pulse the core reset between two edges in capture mode
+  // In test mode the reset bypasses its synchronizers, so a pulse shorter than a period reaches every register
+  // with no clock edge under it, and each register must clear on the level alone.
+  task automatic capture_reset_pulse();
+    set_test_mode(1'b1);
+    @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    $display("bench: core reset pulsed between edges %0d and %0d", edge_count, edge_count + 1);
+    cycles(8);
+    set_test_mode(1'b0);
+  endtask
+
   // core reset in mid-traffic, then a transfer at the first ready cycle
   task automatic test_reset_core();
     int reset_edge;
@@ -1242,6 +1271,15 @@ module crs_top_tb;
     strobe(20);
     cycles(BLOCK);
     drain(21);
+    check_all();
+
+    // clear running channels with a reset that no edge sees
+    push_workload_block(22);
+    wait_loads();
+    settle();
+    strobe(22);
+    cycles(40);
+    capture_reset_pulse();
     check_all();
   endtask
 
@@ -2010,13 +2048,23 @@ module crs_top_tb;
 
       // read every index of every node that holds no register
       for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
-        for (int register = (node == RING_NODE_TOP) ? REG_ID + 1 : REG_ACTIVE + 1; register < 16; register++) begin
+        for (int register = (node == RING_NODE_TOP) ? REVISION_TOP + 1 : REVISION_SLICE + 1; register < 16;
+             register++) begin
           ring_read(node, register, echo);
           if (echo != 32'hA5C3_0F69) fail($sformatf("read of no register %0d in node %0d returned %h", register, node,
                                                      echo));
         end
       end
       $display("bench: read every index without a register");
+    end
+
+    // read REVISION at every node, write it and read it again
+    for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
+      int register;
+      register = (node == RING_NODE_TOP) ? REVISION_TOP : REVISION_SLICE;
+      expect_register(node, register, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION");
+      ring_write(node, register, ~REVISION_VALUE);
+      expect_register(node, register, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after a write");
     end
     check_all();
 
