@@ -1,5 +1,13 @@
-# Release 1.3 metal-only change: start check, the change at each level, its sign-off runs
+# Metal-only change on a released part's base layers: start check, the change at each level, its sign-off runs
 
+# The base is a released part's build, as make release-1.2-base leaves it in its work tree, and the change's
+# function is the mainline's sources. Release 1.3 was made so, on release 1.2, with the revision register.
+ECO_BASE ?= build/releases/1.2/build
+ECO_BASE_SLICE := $(ECO_BASE)/flow_slice
+ECO_BASE_TOP := $(ECO_BASE)/flow_top
+ECO_BASE_LAYOUTS := $(ECO_BASE_SLICE)/final/crs_slice.def $(ECO_BASE_SLICE)/final/crs_slice.gds \
+	$(ECO_BASE_TOP)/final/crs_top.def $(ECO_BASE_TOP)/final/crs_top.gds
+ECO_BASE_DIGESTS ?= views/start_digests.txt
 ECO_BUILD ?= build/eco
 ECO_SIGNOFF ?= $(ECO_BUILD)/signoff
 ECO_SLICE_FINAL := $(ECO_BUILD)/flow_slice/final
@@ -14,22 +22,19 @@ ECO_STAGE_SCRIPTS := flow/eco/revision.tcl flow/eco/pick_spares.py
 ECO_TOP_DISTANCE_UM ?= 250
 ECO_SLICE_DISTANCE_UM ?= 250
 
-.PHONY: eco-start eco-slice eco-top eco-slice-signoff eco-top-signoff eco-top-before eco-top-before-selftest \
-	eco-slice-views eco-layout-digests
+.PHONY: eco-start eco-slice eco-top eco-slice-signoff eco-top-signoff eco-slice-views eco-layout-digests
 
-# Hold the rebuilt release 1.2 to the committed digests before any change
-# Release 1.2 is built first by its own targets (make slice-gds slice-views, then make top-gds), as the
-# release run's first stages do. The check names the layouts in its recipe and not as prerequisites, so
-# that the change's rules, which make may run side by side, never walk the release 1.2 flow's own rules.
+# Hold the rebuilt base to the released part's committed digests before any change
+# The check names the layouts in its recipe and not as prerequisites, so that no rule here builds a base.
 eco-start: $(ECO_BUILD)/start.passed
 
-$(ECO_BUILD)/start.passed: $(START_DIGESTS) scripts/layout_digest.py
+$(ECO_BUILD)/start.passed: $(ECO_BASE_DIGESTS) scripts/layout_digest.py
 	@mkdir -p $(@D)
 	@rm -f $@
-	@for layout in $(LAYOUT_FILES); do \
-	  test -f $$layout || { echo "eco.mk: $$layout is missing; build release 1.2 first"; exit 1; }; \
+	@for layout in $(ECO_BASE_LAYOUTS); do \
+	  test -f $$layout || { echo "eco.mk: $$layout is missing; build the base first (make release-1.2-base)"; exit 1; }; \
 	done
-	$(PYTHON) scripts/layout_digest.py $(LAYOUT_FILES) --check $(START_DIGESTS)
+	$(PYTHON) scripts/layout_digest.py $(ECO_BASE_LAYOUTS) --check $(ECO_BASE_DIGESTS)
 	@touch $@
 
 # Slice change on its final database
@@ -38,7 +43,7 @@ eco-slice: $(ECO_SLICE_FINAL)/crs_slice.gds
 $(ECO_SLICE_FINAL)/crs_slice.def: $(ECO_BUILD)/start.passed $(ECO_STAGE_SCRIPTS) flow/eco/slice_revision.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_slice ECO_OUT=$(@D) ECO_DB=$(SLICE_BUILD)/final/crs_slice.odb \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_slice ECO_OUT=$(@D) ECO_DB=$(ECO_BASE_SLICE)/final/crs_slice.odb \
 	  ECO_LEFS="$(SRAM_DIR)/lef/$(BANK_MACRO).lef" ECO_SPEC=flow/eco/slice_revision.tcl \
 	  ECO_MAX_DISTANCE=$(ECO_SLICE_DISTANCE_UM) $(ECO_LAYPNR) -log $(@D)/eco.log flow/eco/revision.tcl
 	@grep -q '^eco: crs_slice pass' $(@D)/eco.log || { echo "eco.mk: the slice's change did not finish"; rm -f $@; exit 1; }
@@ -51,41 +56,12 @@ $(ECO_SLICE_FINAL)/crs_slice.gds: $(ECO_SLICE_FINAL)/crs_slice.def flow/slice/gd
 	  --out $@,$(ECO_SLICE_FINAL)/gds.log)
 
 # Whole sign-off runs of the changed levels
-eco-slice-signoff: $(ECO_SLICE_FINAL)/crs_slice.gds eco-synth eco-source
+eco-slice-signoff: $(ECO_SLICE_FINAL)/crs_slice.gds slice-synth
 	$(SIGNOFF) run signoff/crs_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/crs_slice
 
-eco-top-signoff: $(ECO_TOP_FINAL)/crs_top.gds eco-synth eco-source
+eco-top-signoff: $(ECO_TOP_FINAL)/crs_top.gds top-synth
 	@test -f $(ECO_SLICE_VIEWS)/crs_slice_fast.lib || { echo "eco.mk: build the slice's views first (make handoff-slice-views)"; exit 1; }
 	$(SIGNOFF) run signoff/crs_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/crs_top
-
-# The rebuilt release 1.2 top timed in sign-off with the changed slice's models, and the shift by endpoint class
-# Both runs time the same rebuilt top layout: the reference with release 1.2's slice models, the other with the
-# models that the changed slice's sign-off extraction gives. The second is a measurement, so its slack may
-# fail; a run that does not finish still stops the rule.
-ECO_BEFORE := $(ECO_SIGNOFF)/crs_top.before
-ECO_REFERENCE := $(ECO_SIGNOFF)/crs_top.reference
-
-eco-top-before:
-	@test -f $(ECO_SLICE_VIEWS)/crs_slice_fast.lib || { echo "eco.mk: build the slice's views first (make eco-slice-views)"; exit 1; }
-	@status=0; \
-	$(SIGNOFF) run signoff/crs_top.toml --only timing -j 4 --out $(ECO_REFERENCE) > $(ECO_BUILD)/top_reference.log 2>&1 & \
-	reference=$$!; \
-	$(SIGNOFF) run signoff/crs_top_eco.toml --only timing -D layout=$(TOP_BUILD)/final -j 4 --out $(ECO_BEFORE) \
-	  > $(ECO_BUILD)/top_before.log 2>&1; \
-	grep -q '^SIGNOFF \(PARTIAL\|FAIL\)' $(ECO_BUILD)/top_before.log || status=1; \
-	wait $$reference || status=1; \
-	grep -h '^SIGNOFF\|^FAIL' $(ECO_BUILD)/top_reference.log $(ECO_BUILD)/top_before.log; \
-	[ $$status = 0 ] || { echo "eco-top-before: a timing run failed, see $(ECO_BUILD)/top_*.log"; exit 1; }
-	$(PYTHON) scripts/slack_shift.py $(ECO_REFERENCE)/timing $(ECO_BEFORE)/timing --bar 0.05 \
-	  --out $(ECO_BUILD)/top_before_shift.txt
-
-# A reference run with one endpoint class missing must fail
-eco-top-before-selftest:
-	@mkdir -p $(ECO_BUILD)/selftest/shift
-	@if $(PYTHON) scripts/slack_shift.py $(SIGNOFF_OUT)/crs_top/timing $(ECO_BUILD)/selftest/shift/none --bar 0.05 \
-	  --out $(ECO_BUILD)/selftest/shift/shift.txt > $(ECO_BUILD)/selftest/shift/shift.log 2>&1; then \
-	  echo "eco-top-before-selftest: FAIL, a missing run was compared"; exit 1; \
-	else grep -m1 'FAIL' $(ECO_BUILD)/selftest/shift/shift.log; echo "eco-top-before-selftest: pass, the missing run was refused"; fi
 
 # Top change on its final database, on the changed slice's abstract
 eco-top: $(ECO_TOP_FINAL)/crs_top.gds
@@ -94,7 +70,7 @@ $(ECO_TOP_FINAL)/crs_top.def: $(ECO_BUILD)/start.passed $(ECO_STAGE_SCRIPTS) flo
 	@test -f $(ECO_SLICE_VIEWS)/crs_slice.lef || { echo "eco.mk: build the slice's views first (make handoff-slice-views)"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_top ECO_OUT=$(@D) ECO_DB=$(TOP_BUILD)/final/crs_top.odb \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=crs_top ECO_OUT=$(@D) ECO_DB=$(ECO_BASE_TOP)/final/crs_top.odb \
 	  ECO_LEFS="$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ECO_SLICE_VIEWS)/crs_slice.lef" \
 	  ECO_SPEC=flow/eco/top_revision.tcl ECO_MAX_DISTANCE=$(ECO_TOP_DISTANCE_UM) \
 	  $(ECO_LAYPNR) -log $(@D)/eco.log flow/eco/revision.tcl
@@ -126,29 +102,43 @@ eco-layout-digests: $(ECO_LAYOUT_FILES) scripts/layout_digest.py
 	@mkdir -p $(ECO_RELEASE)
 	$(PYTHON) scripts/layout_digest.py $(ECO_LAYOUT_FILES) --write $(ECO_RELEASE)/layout_digests.txt
 
+# The change's layouts alone, held to a digest list when one is named
+# The changed slice's views for the top come from the changed slice's sign-off extraction.
+ECO_EXPECTED_DIGESTS ?=
+.PHONY: eco-layouts
+
+eco-layouts: eco-start
+	$(MAKE) --no-print-directory eco-slice
+	$(SIGNOFF) run signoff/crs_slice_eco.toml --only parasitics -j 4 --out $(ECO_SIGNOFF)/crs_slice \
+	  > $(ECO_BUILD)/slice_parasitics.log 2>&1 || { tail -5 $(ECO_BUILD)/slice_parasitics.log; exit 1; }
+	$(MAKE) --no-print-directory eco-slice-views
+	$(MAKE) --no-print-directory eco-top eco-layout-digests
+	$(if $(ECO_EXPECTED_DIGESTS),$(PYTHON) scripts/layout_digest.py $(ECO_LAYOUT_FILES) --check $(ECO_EXPECTED_DIGESTS))
+
 # The project's own checks on the changed layouts
-# They are the release 1.2 targets, pointed at the changed databases, the changed levels' sign-off runs and
+# They are the release targets, pointed at the changed databases, the changed levels' sign-off runs and
 # folders of their own under the change's build folder. The final DEF and GDS come from the change and not
 # from the flow's stages, so make is told not to remake them; what is made from the databases follows them.
-# The change rewires no scan pin, so the slice's chains and the floorplan stages are those of release 1.2.
+# The change rewires no scan pin, so the slice's chains and the floorplan stages are those of the base.
 ECO_CHECK_VARS := SLICE_BUILD=$(ECO_BUILD)/flow_slice TOP_BUILD=$(ECO_BUILD)/flow_top SIGNOFF_OUT=$(ECO_SIGNOFF) \
 	ANALYSIS=$(ECO_BUILD)/analysis SIMS_BUILD=$(ECO_BUILD)/sims RELEASE_BUILD=$(ECO_RELEASE) \
 	SPARES_USED_SLICE=$(ECO_SLICE_FINAL)/spares_used.txt SPARES_USED_TOP=$(ECO_TOP_FINAL)/spares_used.txt \
-	OUTLINE_SLICE_BUILD=$(SLICE_BUILD) SLICE_CHAINS=$(SLICE_CHAINS)
+	OUTLINE_SLICE_BUILD=$(ECO_BASE_SLICE) SLICE_CHAINS=$(ECO_BASE_TOP)/abstract/crs_slice_chains.rpt \
+	ECO_CHECKS_START_SLICE=$(ECO_BASE_SLICE) ECO_CHECKS_START_TOP=$(ECO_BASE_TOP)
 ECO_KEEP := $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_TOP_FINAL)/summary.rpt)
 eco_make = $(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_CHECK_VARS)
 
 .PHONY: eco-checks eco-late-checks eco-handoff
 
-# The spare report runs apart from the rest: where the change could not keep a reach, the report fails on it,
-# and the release summary judges each of its figures and lists that miss.
+# The spare report runs last: where the change could not keep a reach, it fails, and the miss must be listed
+# in signoff/pending (release 1.3's top is).
 ECO_RELEASE_CHECKS := scan-sim stagger-sim xprop-sim reset-level-sim bist-campaign bist-campaign-selftest workload-sim \
 	top-scan-enable hold-area outline-check spares-selftest spares-checks spares-checks-selftest
 
 eco-checks: $(ECO_LAYOUT_FILES)
 	$(eco_make) -j2 $(ECO_RELEASE_CHECKS) revision-sim revision-sim-selftest eco-masks eco-masks-selftest \
 	  spares-used-selftest
-	$(eco_make) spares || echo "eco-checks: make spares failed; the release summary judges each of its figures"
+	$(eco_make) spares || { echo "eco-checks: FAIL, make spares failed; a reach that the change could not keep is a listed miss"; exit 1; }
 
 eco-late-checks: $(ECO_LAYOUT_FILES)
 	@test -f $(ECO_SIGNOFF)/crs_top/report.json || { echo "eco.mk: run the changed top's sign-off first"; exit 1; }
@@ -157,14 +147,6 @@ eco-late-checks: $(ECO_LAYOUT_FILES)
 eco-handoff: $(ECO_LAYOUT_FILES)
 	@test -f $(ECO_SIGNOFF)/crs_top/report.json || { echo "eco.mk: run the changed top's sign-off first"; exit 1; }
 	$(MAKE) --no-print-directory handoff-top-views handoff-check handoff-check-selftest handoff
-
-# Release run of the change: rebuild release 1.2, check its digests, make the change, sign off both levels with
-# the release bars and run every own check
-ECO_RELEASE_JOBS ?= 8
-.PHONY: release-eco
-
-release-eco:
-	$(PYTHON) scripts/release_eco.py --make $(MAKE) --out $(ECO_RELEASE) --build $(ECO_BUILD) --jobs $(ECO_RELEASE_JOBS)
 
 # The kit's extra DRC rules on each changed GDS, each in a run of its own, and the stricter antenna deck on the
 # changed top
