@@ -46,7 +46,12 @@ foreach box $boxes {
 read_rtl {*}$options {*}$sources
 
 # Read the constraints in the flow mode
-read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
+# A derivative grade names its own constraints folder in SYNTH_SDC_DIR.
+set sdc_dir $root/constraints
+if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
+  set sdc_dir [file normalize $::env(SYNTH_SDC_DIR)]
+}
+read_sdc -read_dir /opt/signoff $sdc_dir/$top.sdc
 
 # Keep every instantiated clock gate, also those held open
 set gates [get_cells -quiet -hierarchical -filter {ref_name =~ sg13g2_*lgcp_1}]
