@@ -22,11 +22,12 @@ include tools/spares.mk
 include tools/views.mk
 include tools/handoff.mk
 include tools/release.mk
-include tools/eco_source.mk
 include tools/eco.mk
 include tools/eco_checks.mk
+include tools/grade130.mk
+-include tools/bench_release.mk
 
-.PHONY: release-1.2 spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
+.PHONY: spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \
 	views-commit
 
 # Run the checks that every change must pass
@@ -84,11 +85,22 @@ spare-maps: $(SLICE_BUILD)/final/crs_slice.def $(TOP_BUILD)/final/crs_top.def sc
 antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py
 	$(PYTHON) scripts/antenna_strict.py $< crs_top build/antenna_strict
 
-# Rebuild release 1.2 in an empty build folder, make release 1.3's metal-only change at both levels, and sign
-# the changed levels off with the release bars, with every own check; make release-1.2 signs off release 1.2 alone
-signoff: release-eco
+# Released parts, each rebuilt from its own release commit
+# The commit is checked out in a work tree under build/releases/ and its own release make runs there, into
+# the work tree's own build folder; the rebuilt layouts are then held to the release's committed digests.
+# This needs the repository's history. The sign-off command finds no lock beside a work tree and compares
+# none there; the lock was compared in each release run.
+.PHONY: release-1.2 release-1.3 release-1.2-base
 
-release-1.2: release
+release-1.2 release-1.3: release-%:
+	$(PYTHON) scripts/release_tree.py $*
+
+# Release 1.2's layouts and views alone, the base of the metal-only change stage
+release-1.2-base:
+	$(PYTHON) scripts/release_tree.py 1.2 --layouts-only
+
+# The part that is signed off today
+signoff: release-1.3
 
 own-checks: release-checks ir-drop top-arrivals top-arrivals-selftest flat-timing-signoff flat-timing-signoff-selftest
 

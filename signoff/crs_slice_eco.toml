@@ -1,21 +1,25 @@
 include = "signoff/crs_slice.limits.toml"
 name = "crs_slice"
-design = "build/eco/source/designs/crs_slice.json"
+design = "designs/crs_slice.json"
 patience = 2
 
+# The released build that the change starts from
+[vars]
+base = "build/releases/1.2/build"
+
 [files]
-synth = "build/eco/synth/slice/crs_slice.v"
+synth = "build/flow_slice/synth/crs_slice.v"
 def = "build/eco/flow_slice/final/crs_slice.def"
 gds = "build/eco/flow_slice/final/crs_slice.gds"
 
-# Metal-only change on the rebuilt release 1.2 layout
-# The start is the final DEF that make rebuilds to the digests in views/start_digests.txt. Base layers
-# hold every cell, fill included, where it stood, and the outline, pins and pin order are what the top's
-# floorplan reads. The layers named here keep their wires, vias and fill: TopVia1 and TopMetal1 carry the
+# Metal-only change on a released part's layout, release 1.2's for release 1.3
+# The start is the base's final DEF, which make release-1.2-base rebuilds in its work tree to the digests in
+# views/start_digests.txt. Base layers hold every cell, fill included, where it stood, and the outline,
+# pins and pin order are what the top's floorplan reads. The layers named here keep their wires, vias and fill: TopVia1 and TopMetal1 carry the
 # slice's power grid, and TopVia2 and TopMetal2 the top's grid above it. Metal1 to Metal5 and the vias
 # between them are left out, because the new wires run there.
 [frozen]
-start = "build/flow_slice/final/crs_slice.def"
+start = "$base/flow_slice/final/crs_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
@@ -46,12 +50,12 @@ sdc = ["constraints/crs_slice.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # The slice is tested where it stands, in the top's bench, whose queue holds this macro.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # Slice port budgets, derived in the constraints document: top registers up to 1.8 mm north, the
 # output alignment registers right below the south edge.

@@ -1,24 +1,26 @@
 # Changed top configuration shared by the whole run and the run with the kit's extra DRC rules
-design = "build/eco/source/design.json"
+design = "design.json"
 patience = 4
 
 # The layout is the changed one; a run on another layout takes -D layout=FOLDER.
 [vars]
 layout = "build/eco/flow_top/final"
+# The released build that the change starts from
+base = "build/releases/1.2/build"
 
 [files]
-synth = "build/eco/synth/top/crs_top.v"
+synth = "build/flow_top/synth/crs_top.v"
 def = "$layout/crs_top.def"
 gds = "build/eco/flow_top/final/crs_top.gds"
 
-# Metal-only change on the rebuilt release 1.2 layout
-# The start is the final DEF that make rebuilds to the digests in views/start_digests.txt. Base layers
-# hold every cell, fill included, where it stood, and the outline, pins and pin order are what the chip
-# reads. The layers named here keep their wires, vias and fill: TopVia1, TopMetal1, TopVia2 and TopMetal2
+# Metal-only change on a released part's layout, release 1.2's for release 1.3
+# The start is the base's final DEF, which make release-1.2-base rebuilds in its work tree to the digests in
+# views/start_digests.txt. Base layers hold every cell, fill included, where it stood, and the outline,
+# pins and pin order are what the chip reads. The layers named here keep their wires, vias and fill: TopVia1, TopMetal1, TopVia2 and TopMetal2
 # carry the power grid. Metal1 to Metal5 and the vias between them are left out, because the new wires
 # run there.
 [frozen]
-start = "build/flow_top/final/crs_top.def"
+start = "$base/flow_top/final/crs_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
@@ -49,11 +51,11 @@ sdc = ["constraints/crs_top.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["build/eco/source/tb/crs_tb_pkg.sv", "build/eco/source/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # The changed slice, by the views written from its changed layout on the sign-off extraction of each corner,
 # judged by the changed slice's own whole run
