@@ -15,7 +15,7 @@ grade130_make = SYNTH_SDC_DIR=$(GRADE130_SDC) $(MAKE) --no-print-directory SLICE
 	SIGNOFF_OUT=$(GRADE130_SIGNOFF)
 
 .PHONY: grade130 grade130-synth grade130-slice grade130-slice-endpoints grade130-slice-signoff grade130-top \
-	grade130-top-grt grade130-offsets grade130-report
+	grade130-top-grt grade130-offsets grade130-report grade130-base-paths
 
 grade130: grade130-slice grade130-slice-endpoints grade130-slice-signoff grade130-top grade130-offsets grade130-report
 
@@ -83,3 +83,15 @@ grade130-report: scripts/grade_trial.py
 	$(PYTHON) scripts/grade_trial.py --slice-flow $(GRADE130_SLICE)/endpoints --slice-signoff $(GRADE130_SIGNOFF)/crs_slice/timing \
 	  --top-flow $(GRADE130_TOP)/grt --offsets-flow $(GRADE130_OFFSETS)/grt --offsets-signoff $(GRADE130_BASE_TIMING) \
 	  --out $(GRADE130_REPORT)
+
+# Paths of the classes that lose most from global route to sign-off, on the released top
+GRADE130_BASE_SPEF ?= $(GRADE130_BASE)/eco/signoff/crs_top.reference/parasitics/slow_1p08V_125C.spef
+GRADE130_BASE_PATHS := u_slice3/disp_valid u_load_path.port_addr*3*/D u_epoch_pipe.input_tag*3*/D
+
+grade130-base-paths: flow/grade130/released_paths.tcl
+	@mkdir -p $(GRADE130_OFFSETS)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DB=$(GRADE130_BASE)/flow_top/final/crs_top.odb PATHS_SPEF=$(GRADE130_BASE_SPEF) \
+	  SLICE_LEF=$(GRADE130_BASE)/flow_slice/views/crs_slice.lef SLICE_LIB=$(GRADE130_BASE)/flow_slice/views/crs_slice_slow.lib \
+	  TOP_SDC=constraints/crs_top.sdc PATHS_TO="$(GRADE130_BASE_PATHS)" PATHS_OUT=$(GRADE130_OFFSETS)/released_paths.rpt \
+	  $(GRADE130_LAYPNR) -log $(GRADE130_OFFSETS)/released_paths.log flow/grade130/released_paths.tcl > /dev/null
+	@grep '^released paths: ' $(GRADE130_OFFSETS)/released_paths.log
