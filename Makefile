@@ -95,6 +95,20 @@ antenna-strict: $(TOP_BUILD)/final/crs_top.gds scripts/antenna_strict.py
 release-1.2 release-1.3: release-%:
 	$(PYTHON) scripts/release_tree.py $*
 
+# Judge three release runs without building: one that stands with its locks not compared, one with a missed
+# figure and one whose lock failed; the last two must fail
+RELEASE_TREE_CASES := tests/cases/release_tree
+.PHONY: release-tree-selftest
+
+release-tree-selftest: scripts/release_tree.py
+	$(PYTHON) scripts/release_tree.py 1.3 --judge-only --tree $(RELEASE_TREE_CASES)/stands
+	@for case in missed_row lock_failed; do \
+	  if $(PYTHON) scripts/release_tree.py 1.3 --judge-only --tree $(RELEASE_TREE_CASES)/$$case; then \
+	    echo "release-tree-selftest: FAIL, the $$case run stood"; exit 1; \
+	  fi; \
+	done
+	@echo "release-tree-selftest: pass, the missed figure and the failed lock were refused"
+
 # Release 1.2's layouts and views alone, the base of the metal-only change stage
 release-1.2-base:
 	$(PYTHON) scripts/release_tree.py 1.2 --layouts-only

@@ -38,6 +38,45 @@ def now():
 def git(*arguments, check=True):
     return subprocess.run(["git", *arguments], check=check, capture_output=True, text=True)
 
+# Judge a release run's whole sign-off runs and its summary
+def judge(tree, release, layouts_only):
+    failed = []
+    # Read both whole runs: each must pass with the release bars, its lock compared or not applicable
+    # A work tree has no lock beside it, so the sign-off command compares none there; the release run did.
+    lock_not_compared = set()
+    for level, path in ({} if layouts_only else release["reports"]).items():
+        path = os.path.join(tree, path)
+        if not os.path.isfile(path):
+            failed.append(f"{level}: {path} is missing")
+            continue
+        report = json.load(open(path))
+        lock = report.get("checks", {}).get("lock", {}).get("status")
+        print(f"release tree: {level} SIGNOFF {report.get('verdict')}, release bars {report.get('release')}, lock {lock}")
+        if report.get("verdict") != "PASS" or report.get("release") is not True:
+            failed.append(f"{level} is not SIGNOFF PASS with the release bars")
+        if lock == "n/a":
+            lock_not_compared.add(level)
+        elif lock != "pass":
+            failed.append(f"{level} lock {lock}")
+
+    # Read the release summary: a missed row stands only where it is the lock of a level that compared none
+    summary = os.path.join(tree, os.path.dirname(release["summary"]), "summary.json")
+    if not layouts_only and not os.path.isfile(summary):
+        failed.append(f"{summary} is missing")
+    elif not layouts_only:
+        record = json.load(open(summary))
+        failed += [f"stage {line}" for line in record.get("failures", [])]
+        failed += [f"missing {line}" for line in record.get("missing", [])]
+        for figure, value, bound, verdict, source in record.get("figures", []):
+            if verdict not in ("MISSED", "missing"):
+                continue
+            level = figure.split()[0]
+            if figure == f"{level} lock passed" and level in lock_not_compared:
+                print(f"release tree: summary row '{figure}' reads {value}, since {level} compared no lock")
+                continue
+            failed.append(f"summary row '{figure}' {verdict} ({value}, {bound})")
+    return failed
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -47,6 +86,8 @@ def main():
     parser.add_argument("--target", default="signoff", help="the release commit's own target")
     parser.add_argument("--layouts-only", action="store_true",
                         help="build the layouts and the slice's views alone, and hold them to the digests")
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the sign-off reports and summary already in --tree, and build nothing")
     args = parser.parse_args()
     # The top reads the slice's views only if they exist when its make starts, as in the release runs
     calls = [["slice-gds", "slice-views"], ["top-gds"]] if args.layouts_only else [[args.target]]
@@ -54,6 +95,17 @@ def main():
         sys.exit(f"release tree: FAIL, no release {args.release}; known: {', '.join(RELEASES)}")
     release = RELEASES[args.release]
     tree = os.path.abspath(args.tree or os.path.join("build", "releases", args.release))
+
+    if args.judge_only:
+        if not os.path.isdir(tree):
+            sys.exit(f"release tree: FAIL, {tree} is missing")
+        failed = judge(tree, release, False)
+        for reason in failed:
+            print(f"release tree: FAIL, {reason}")
+        if failed:
+            sys.exit(f"release tree: FAIL, the release run in {tree} does not stand")
+        print(f"release tree: pass, the release run in {tree} stands")
+        return
 
     # The work tree needs the release commit, so a shallow clone cannot rebuild it
     found = git("cat-file", "-e", release["commit"] + "^{commit}", check=False)
@@ -89,43 +141,7 @@ def main():
     failed = []
     if args.layouts_only and status:
         failed.append(f"the layouts were not built (exit {status})")
-
-    # Read both whole runs: each must pass with the release bars, its lock compared or not applicable
-    # A work tree has no lock beside it, so the sign-off command compares none there; the release run did.
-    lock_not_compared = set()
-    for level, path in ({} if args.layouts_only else release["reports"]).items():
-        path = os.path.join(tree, path)
-        if not os.path.isfile(path):
-            failed.append(f"{level}: {path} is missing")
-            continue
-        report = json.load(open(path))
-        lock = report.get("checks", {}).get("lock", {}).get("status")
-        print(f"release tree: {level} SIGNOFF {report.get('verdict')}, release bars {report.get('release')}, lock {lock}")
-        if report.get("verdict") != "PASS" or report.get("release") is not True:
-            failed.append(f"{level} is not SIGNOFF PASS with the release bars")
-        if lock == "n/a":
-            lock_not_compared.add(level)
-        elif lock != "pass":
-            failed.append(f"{level} lock {lock}")
-
-    # Read the release summary: a missed row stands only where it is the lock of a level that compared none
-    summary = os.path.join(tree, os.path.dirname(release["summary"]), "summary.json")
-    if args.layouts_only:
-        pass
-    elif not os.path.isfile(summary):
-        failed.append(f"{summary} is missing")
-    else:
-        record = json.load(open(summary))
-        failed += [f"stage {line}" for line in record.get("failures", [])]
-        failed += [f"missing {line}" for line in record.get("missing", [])]
-        for figure, value, bound, verdict, source in record.get("figures", []):
-            if verdict not in ("MISSED", "missing"):
-                continue
-            level = figure.split()[0]
-            if figure == f"{level} lock passed" and level in lock_not_compared:
-                print(f"release tree: summary row '{figure}' reads {value}, since {level} compared no lock")
-                continue
-            failed.append(f"summary row '{figure}' {verdict} ({value}, {bound})")
+    failed += judge(tree, release, args.layouts_only)
     for reason in failed:
         print(f"release tree: FAIL, {reason}")
     if failed:

@@ -1,0 +1,9 @@
+{
+ "verdict": "PASS",
+ "release": true,
+ "checks": {
+  "lock": {
+   "status": "n/a"
+  }
+ }
+}
