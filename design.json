@@ -61,6 +61,9 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "CRS_RELEASE": "\"1.3\""
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -61,6 +61,9 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "CRS_RELEASE": "\"1.3\""
+    },
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -70,6 +70,17 @@ asserted, so the channel's registers also see clock edges under reset. In shift
 and capture (``test_mode`` high) both resets bypass their synchronizers and
 act directly from the ports.
 
+An asserted core reset needs no clock edge. As soon as ``rst_n`` is low,
+``replica_valid`` and ``replica_data`` read 0 and ``load_ready`` is low, in
+functional mode as in test mode and with ``clk`` stopped, because the
+synchronizer stages, the slice reset pipelines and every flip-flop behind these
+ports clear asynchronously. The ring keeps its registers. In test mode the
+reset reaches every register within 20 ns. If you release it in test mode and
+return to functional mode before ``clk`` runs again, the synchronizer stages
+are still cleared, so the core stays in reset until the synchronizer releases
+it on ``clk``, as after any core reset. Change ``test_mode`` only while ``clk``
+is stopped low, and hold ``ring_clk`` low while ``test_mode`` is high.
+
 .. list-table::
    :header-rows: 1
 
@@ -405,7 +416,7 @@ Top registers (node 0):
      - ``REVISION``
      - read
      - 15:8 release of the base layers, 7:0 metal revision, 31:16 zero.
-       Reads 0x00001201 in release 1.3.
+       Reads 0x00001201 in release 1.3 and 0x00002000 in release 2.0.
 
 Slice registers (nodes 1 to 4):
 

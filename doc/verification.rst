@@ -2,10 +2,11 @@ Verification
 ============
 
 The top testbench (``tb/crs_top_tb.sv``) is written from the interface
-specification. It runs twelve times, once for each run below, in about 12 s
-together, and you pick a run with ``+test=NAME``. The sign-off command runs it
-on the RTL, on both netlists from three random starts and all ones, with
-coverage and mutants, at both levels.
+specification. It is built for one release, which the define ``CRS_RELEASE``
+in the bench entry of each design file names (``"1.3"``). It runs twelve
+times, once for each run below, in about 6 s together, and you pick a run with
+``+test=NAME``. The sign-off command runs it on the RTL, on both netlists from
+three random starts and all ones, with coverage and mutants, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,8 @@ coverage and mutants, at both levels.
        the starved cycles and the epoch latency as figures.
    * - ``reset_core``
      - A core reset in mid-traffic, then a transfer in the first cycle with
-       ``load_ready`` high.
+       ``load_ready`` high. Then a core reset in test mode with both clocks
+       stopped, and a block on the codes loaded before it.
    * - ``reset_ring``
      - A ring reset that cuts a frame in mid-traffic, then a frame in the
        first ring cycle after it.
@@ -41,8 +43,8 @@ coverage and mutants, at both levels.
      - BIST starts refused in mid-traffic and with one slice busy, then a run
        with the other eight macros faulty and loads held back.
    * - ``ring_load``
-     - Every register, ``CHANNEL_ENABLE``, the counters, back-pressure and a
-       full queue.
+     - Every register, ``REVISION`` against the release table,
+       ``CHANNEL_ENABLE``, the counters, back-pressure and a full queue.
    * - ``flush_commit``
      - A flush that reaches the channels one or two cycles before a commit,
        in the same cycle, or one or two cycles after it.
@@ -51,26 +53,36 @@ coverage and mutants, at both levels.
    :header-rows: 1
 
    * - Measure
-     - Top
-     - Slice
+     - Top, release 1.3
+     - Top, this run
+     - Slice, release 1.3
+     - Slice, this run
    * - Lines covered
      - 100%
      - 100%
+     - 100%
+     - 100%
    * - Branches covered
-     - 99.7%
-     - 99.5%
+     - 99.73%
+     - 99.73%
+     - 99.50%
+     - 99.50%
    * - Mutants caught, all modules
-     - 29 of 30 (97%)
-     - 26 of 30 (87%)
+     - 93.3%
+     - 93.3%, 28 of 30
+     - 90.0%
+     - 93.3%, 28 of 30
    * - Mutants caught, control logic
-     - 19 of 20 (95%)
-     - 18 of 20 (90%)
+     - 95%
+     - 95%, 19 of 20
+     - 90.0%
+     - 90.0%, 18 of 20
 
-The figures are from the whole sign-off runs of both levels on the final
-layouts (``signoff run signoff/crs_top.toml --record`` and the same for the
-slice), with all twelve runs of the bench; the top's whole run drew the same
-scores as ``make bench-top`` (96.7% and 95%). The one branch not reached is
-``rtl/crs_slice_ring.sv`` line 142.
+The figures are from ``signoff run signoff/crs_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same for the slice, run one
+after the other on the working tree on top of ``0321750``. The release 1.3
+figures are those of its record. The one branch not reached is
+``rtl/crs_slice_ring.sv`` line 142, at both levels.
 
 Flush against commit
 --------------------
@@ -105,39 +117,190 @@ The mutant with ``!flush`` stuck at 1 in the commit judgement of
 ``crs_channel.sv`` passes the other eleven runs, and ``flush_commit`` fails on
 it in both simulators. The top's mutant check now catches it.
 
+Release table
+-------------
+
+``REVISION`` depends on the release, so the testbench holds a table of
+releases, written from the rule in the interface specification (Register
+ring). Releases 1.0, 1.1 and 1.2 have no register, and 1.3 and 2.0
+have the values that the specification gives. The release that
+``CRS_RELEASE`` names selects a row. A release that the table does not hold,
+or no define at all, fails the run before it starts, with a ``BENCH FAIL``
+line that names it.
+
+Run ``ring_load`` reads ``REVISION`` at all five nodes (index 7 at the top, 6
+at the slices), writes its complement and reads it again. Every read must have
+bits 31:16 zero, bits 7:0 zero on a release that makes new base layers, and
+the table's value. A read that comes back with the frame's own data is
+reported as a missing register. On a release without the register, the loop
+that reads every index without a register starts at the ``REVISION`` index, so
+a register found there fails the run. To test another release, add its row to
+the table and name it in both design files.
+
+``make bench-release-selftest`` runs ``ring_load`` in the four-state simulator
+on the RTL, and on copies of it under ``build/bench/release`` with one
+deliberate bug each, made by the patches in ``tests/cases/revision``. The
+patches apply with ``--fuzz=0``, so an RTL change that moves their lines stops
+the self-test. A failing case passes only if its own report comes from every
+node named, and no other ``BENCH FAIL`` line appears besides the allowed ones
+and the run's summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - RTL
+     - Release
+     - Report that it must give
+   * - ``bench-release-pass``
+     - as merged
+     - 1.3
+     - ``BENCH PASS``
+   * - ``bench-release-wrong-value``
+     - metal revision 0x02 (``wrong_value.patch``)
+     - 1.3
+     - ``read 00001202`` against the table's value at every node, before
+       and after the write
+   * - ``bench-release-missing``
+     - no register (``missing_register.patch``)
+     - 1.3
+     - ``is missing`` at every node
+   * - ``bench-release-unknown``
+     - as merged
+     - 9.9
+     - ``release 9.9 is not in the REVISION table``, and nothing else
+   * - ``bench-release-high-bits``
+     - bit 16 set at the top (``high_bits.patch``)
+     - 1.3
+     - ``bits 31:16 are not zero`` at the top, with its value mismatch
+   * - ``bench-release-new-base``
+     - as merged
+     - 2.0
+     - ``bits 7:0 are not zero`` at every node, with the value mismatches
+   * - ``bench-release-before``
+     - as merged
+     - 1.2
+     - ``read of no register`` at index 7 of the top and 6 of every slice
+
+The self-test's lines from its run on the working tree:
+
+.. code-block:: text
+
+   BENCH PASS
+   bench-release-selftest: PASS, release 1.3 passed on the merged RTL
+   BENCH FAIL cycle 8182: REVISION after a write (node 0 register 7) read 00001202, expected 00001201 for release 1.3
+   BENCH FAIL run ring_load: 10 mismatches, 0 macro rule violations
+   bench-release-selftest: PASS, wrong_value failed with its own report alone
+   BENCH FAIL cycle 9028: REVISION after a write (node 4 register 6) is missing: the read returned its own data, and release 1.3 has the register
+   BENCH FAIL run ring_load: 10 mismatches, 0 macro rule violations
+   bench-release-selftest: PASS, missing_register failed with its own report alone
+   BENCH FAIL cycle 0: release 9.9 is not in the REVISION table
+   BENCH FAIL run ring_load: 1 mismatches, 0 macro rule violations
+   bench-release-selftest: PASS, unknown_release failed with its own report alone
+   BENCH FAIL cycle 8022: REVISION (node 0 register 7) read 00011201: bits 31:16 are not zero
+   bench-release-selftest: PASS, high_bits failed with its own report alone
+   BENCH FAIL cycle 8445: REVISION (node 2 register 6) read 00001201: bits 7:0 are not zero on release 2.0, which makes new base layers
+   bench-release-selftest: PASS, new_base failed with its own report alone
+   BENCH FAIL cycle 5748: read of no register 7 in node 0 returned 00001201
+   bench-release-selftest: PASS, before_revision failed with its own report alone
+
+Core reset in test mode
+-----------------------
+
+The interface specification lets a core reset act with no clock edge, and
+makes ``test_mode`` a static strap. Run ``reset_core`` therefore ends with a
+core reset in test mode that keeps to both. The testbench's clock generators
+can stop: a stopped clock finishes its high phase and stays low, and it starts
+again with a whole low phase, so no short pulse is made. With every channel
+running a hypothesis, the bench does the following:
+
+#. It stops ``clk`` and ``ring_clk`` low and raises ``test_mode`` 40 ns later.
+#. It asserts ``rst_n`` and, 20 ns later (the test-mode reset bound in the
+   constraints), checks before any clock edge that ``replica_valid`` and
+   ``replica_data`` read 0 and ``load_ready`` is low.
+#. It releases ``rst_n`` and, 20 ns later, gives one capture pulse of ``clk``
+   at the functional period, after which the same ports must still be idle.
+#. It lowers ``test_mode`` with the clocks stopped and starts them 40 ns
+   later.
+
+From the first edge the bench's per-edge check expects the replica port idle,
+and ``load_ready`` must stay low for 6 edges after the first edge that sees
+``rst_n`` high. A register check then reads ``CONTROL.run`` and
+``CHANNEL_ENABLE`` kept and the counters, ``LAST_TAG`` and ``BANK_LOADED``
+cleared, and a block of hypotheses on the codes loaded before the reset runs
+and drains. The run grew from 35,221 to 37,538 cycles, and it passes in both
+simulators. The sign-off command's gate-level runs were not repeated with it.
+
+The capture pulse is what shows a register that keeps its value through a
+reset that no edge sees. Slice mutant 29 takes the reset off ``sample_valid``
+in channel 0 of slice 0. In functional mode it cannot show, because the
+synchronizer and the slice's reset pipeline hold the reset for at least two
+edges with the channel's clock gate open. After the release in test mode the
+capture edge takes the stale valid into the output alignment register. With
+the reset taken off ``sample_valid`` in every channel of a copy of the RTL,
+the run fails there:
+
+.. code-block:: text
+
+   bench: capture pulse at core edge 33592
+   BENCH FAIL cycle 33592: after the capture pulse that follows the release: replica_valid fffff7ff, expected 0
+
+The check before the first edge was seen to fail on a copy of the RTL whose
+output alignment registers reset only on the clock (``always_ff @(posedge
+clk)``), in a run with the simulator's error limit raised. That copy fails
+earlier too, at the functional reset, where the bench reads the port at the
+first edge after the reset is asserted.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 33591: in test mode before any clock edge: replica_valid fffff7ff, expected 0
+   BENCH FAIL cycle 33591: in test mode before any clock edge: replica_data not 0
+
 Surviving mutants
 -----------------
 
-Each survivor below was applied by hand to a copy of the RTL and run against
-the testbench. None shows at the ports, for the reason given. The top's run
-named above left two of them, the queue SRAM's read enable and
-``crs_channel.sv`` line 306. The others come from the recorded whole runs,
-whose draws differed.
+The runs named above left mutants 17, 24 and 93 at the top, and 26, 31, 92
+and 104 at the slice. Mutant 22 of the slice (``crs_bank.sv`` 153) was proved
+equivalent in this run, and it survives when its proof is cut off (Slice mutant
+figure between runs). Mutant 29 of the slice (``crs_channel.sv`` 467,
+``sample_valid`` never reset) is caught by ``reset_core``. The survivors of
+the earlier draws were applied by hand to a copy of the RTL and run against
+the testbench. The reasons for 92 and 104 come from reading the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port-level test sees it
-   * - ``crs_channel.sv`` 244, prefetch generation compare stuck at 1
+   * - ``crs_channel.sv`` 244, prefetch generation compare stuck at 1 (slice
+       31)
      - A stale prefetch is granted no later than the cycle that frees the
        pending register and returns within four edges, while the next
        hypothesis needs six cycles to arrive (the slice's release register,
        the dispatcher's, the credit and three dispatch registers). The stale
        word always lands in an empty register.
-   * - ``crs_channel.sv`` 306, prefetch generation bit 0 stuck at 1
+   * - ``crs_channel.sv`` 306, prefetch generation bit 0 stuck at 1 (top 93)
      - The count then steps by two, but it holds one value from a
        hypothesis's arrival to its release, and a stale read in flight never
        sees that value again.
    * - ``crs_bank_arbiter.sv`` 50, a round-robin pointer bit stuck at 1
+       (slice 26)
      - It lowers one channel's priority in some cycles. With one refill in
        flight a channel and a word needed about every 16 cycles, any order
        that grants every cycle keeps the wait within seven grants, inside
        the window's margin. The specification fixes only the class order.
-   * - ``crs_bank.sv`` 153 and ``crs_channel.sv`` 467, a lost reset
-     - The first is read only with its reset valid flag. The second clears in
-       the four edges that the core reset takes to release.
-   * - Clock-gate test enable stuck at 1; queue SRAM read enable stuck at 1
+   * - ``crs_bank_arbiter.sv`` 81, ``!blocked`` stuck at 1 in the write grant
+       (slice 92)
+     - It would let a code write through while BIST holds bank 0, but
+       ``load_ready`` is low through the whole run and BIST starts only with
+       no write in flight.
+   * - ``crs_bank.sv`` 220, a BIST enable stuck at 1 (slice 104)
+     - It holds the enable high in the idle cycles of the March run, which
+       the macro ignores.
+   * - ``crs_bank.sv`` 153, a lost reset (slice 22)
+     - It is read only with its reset valid flag.
+   * - Clock-gate test enable stuck at 1 (top 17); queue SRAM read enable
+       stuck at 1 (top 24)
      - The first only stops clock gating (power). The second reads the queue
        SRAM in an idle cycle whose word nobody takes.
 

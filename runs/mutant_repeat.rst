@@ -250,3 +250,17 @@ Not checked
   and the top's coverage and mutant checks were not repeated with the patch.
 * No test was found for mutant 26, and the reasons above for mutants 26, 31,
   92 and 104 come from reading the RTL, not from a proof.
+
+After release 1.3
+-----------------
+
+The capture-mode pulse above changed ``test_mode`` with the clock running and
+pulsed the core reset between capture edges, outside the stated use. The
+bench of the merged sources replaces it with a core reset in test mode that
+keeps to the interface document and the constraints: the clocks are stopped
+before ``test_mode`` rises, the reset is asserted and released with the clock
+stopped, and one capture pulse follows the release by 20 ns
+(``doc/verification.rst``, "Core reset in test mode"). Mutant 29 is caught
+there, after the capture pulse. Without the pulse it survives, since in
+functional mode the synchronizer and the slice's reset pipeline hold the reset
+for at least two edges with the channel's clock gate open.

@@ -20,10 +20,24 @@ module crs_top_tb;
   localparam logic [16:0] FAULT_SET_A = 17'h1_9669;
   localparam logic [16:0] FAULT_SET_B = 17'h0_6996;
 
-  // REVISION at the top node and at every slice, from release 1.3 on
+  // REVISION index at the top node and at every slice
   localparam int REVISION_TOP = 7;
   localparam int REVISION_SLICE = 6;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1201;
+  localparam logic [31:0] READ_FILL = 32'hA5C3_0F69;
+
+  // REVISION of every release
+  // The base column names the release whose base layers a part carries. Releases before 1.3 have none, so their
+  // REVISION index holds no register. A release that is its own base made new base masks.
+  localparam int RELEASES = 5;
+  string release_names [RELEASES] = '{"1.0", "1.1", "1.2", "1.3", "2.0"};
+  string release_base [RELEASES] = '{"", "", "", "1.2", "2.0"};
+  logic [31:0] release_revision [RELEASES] = '{32'h0, 32'h0, 32'h0, 32'h0000_1201, 32'h0000_2000};
+
+  // test timing with the clocks stopped
+  // Each clock stays low for CLOCK_STOP_NS around a change of test_mode, and the test-mode reset is given the
+  // 20 ns that the constraints allow it to reach every register.
+  localparam real CLOCK_STOP_NS = 40.0;
+  localparam real TEST_RESET_NS = 20.0;
 
   localparam int IDLE = 0;
   localparam int RUN = 1;
@@ -35,7 +49,16 @@ module crs_top_tb;
   localparam int ACT_EITHER = 2;
 
   // run selection
+  // The release comes from the bench's define, so one build serves every run of a release.
   real period_ns = 8.511;
+`ifdef CRS_RELEASE
+  string release_name = `CRS_RELEASE;
+`else
+  string release_name = "";
+`endif
+  bit revision_present = 1'b0;
+  bit revision_new_base = 1'b0;
+  logic [31:0] revision_value = '0;
   string test_name = "workload";
   int seed = 1;
   int watchdog_cycles = 200000;
@@ -88,15 +111,40 @@ module crs_top_tb;
   );
 
   // clocks
+  // A stopped clock finishes its high phase and stays low. It starts again with a whole low phase, so a stop
+  // makes no short pulse.
+  bit core_clock_on = 1'b1;
+  bit ring_clock_on = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk) begin
+        clk = 1'b0;
+      end else if (core_clock_on) begin
+        clk = 1'b1;
+      end else begin
+        wait (core_clock_on);
+        #(period_ns / 2.0) clk = 1'b1;
+      end
+    end
   end
 
   // The ring clock starts off phase so that its edges drift across the core clock.
   initial begin
     #7.3;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      if (ring_clk) begin
+        ring_clk = 1'b0;
+      end else if (ring_clock_on) begin
+        ring_clk = 1'b1;
+      end else begin
+        wait (ring_clock_on);
+        #(RING_PERIOD / 2.0) ring_clk = 1'b1;
+      end
+    end
   end
 
   // bench state
@@ -628,8 +676,10 @@ module crs_top_tb;
   endfunction
 
   // core reset
+  // A reset asserted with the clock stopped is seen by no edge, so its release is counted from the next one.
   always @(negedge rst_n) begin
     core_reset_model();
+    core_reset_seen = 1'b0;
   end
 
   // per-edge checks and model
@@ -883,7 +933,7 @@ module crs_top_tb;
   endtask
 
   task automatic ring_read(int node, int register, output logic [31:0] data);
-    ring_transfer({1'b0, 3'(node), 4'(register)}, 32'hA5C3_0F69, 5, data);
+    ring_transfer({1'b0, 3'(node), 4'(register)}, READ_FILL, 5, data);
   endtask
 
   // write a register and wait until it has surely reached the core
@@ -1190,28 +1240,63 @@ module crs_top_tb;
     if (worst_latency != FIRST_SAMPLE + 1) fail($sformatf("epoch latency %0d edges", worst_latency));
   endtask
 
-  // switch test_mode
-  // The switch waits for an edge of clk with ring_clk low, so that the ring's clock mux passes no extra edge.
-  task automatic set_test_mode(bit value);
+  // stop both clocks low
+  task automatic stop_clocks();
     @(negedge clk);
-    while (ring_clk) @(negedge clk);
-    test_mode = value;
-    $display("bench: test_mode %0b from edge %0d", value, edge_count);
+    core_clock_on = 1'b0;
+    @(negedge ring_clk);
+    ring_clock_on = 1'b0;
+    #(CLOCK_STOP_NS);
+    $display("bench: clocks stopped after core edge %0d and ring edge %0d", edge_count, ring_edge);
   endtask
 
-  // pulse the core reset between two edges in capture mode
-  // In test mode the reset bypasses its synchronizers, so a pulse shorter than a period reaches every register
-  // with no clock edge under it, and each register must clear on the level alone.
-  task automatic capture_reset_pulse();
-    set_test_mode(1'b1);
+  // give one capture pulse of clk at the functional period
+  task automatic capture_pulse();
+    core_clock_on = 1'b1;
     @(posedge clk);
-    #(period_ns / 8.0);
+    core_clock_on = 1'b0;
+    @(negedge clk);
+    #(CLOCK_STOP_NS);
+    $display("bench: capture pulse at core edge %0d", edge_count);
+  endtask
+
+  // start both clocks again
+  task automatic start_clocks();
+    $display("bench: clocks start again after core edge %0d", edge_count);
+    ring_clock_on = 1'b1;
+    core_clock_on = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // check the ports that an asserted core reset clears
+  task automatic expect_reset_ports(string when);
+    if (replica_valid != '0) fail($sformatf("%s: replica_valid %h, expected 0", when, replica_valid));
+    if (replica_data != '0) fail($sformatf("%s: replica_data not 0", when));
+    if (load_ready) fail($sformatf("%s: load_ready high", when));
+    if (replica_valid == '0 && replica_data == '0 && !load_ready) begin
+      $display("bench: replica port and load_ready clear %s", when);
+    end
+  endtask
+
+  // assert and release the core reset in test mode with the clocks stopped
+  // test_mode is a static strap, so it changes only while both clocks are held low. One capture pulse after the
+  // release clocks the output registers from the cleared state, which shows a register that kept its value
+  // through a reset that no edge saw.
+  task automatic reset_in_test_mode();
+    stop_clocks();
+    test_mode = 1'b1;
+    #(CLOCK_STOP_NS);
     rst_n = 1'b0;
-    #(period_ns / 4.0);
+    #(TEST_RESET_NS);
+    expect_reset_ports("in test mode before any clock edge");
     rst_n = 1'b1;
-    $display("bench: core reset pulsed between edges %0d and %0d", edge_count, edge_count + 1);
-    cycles(8);
-    set_test_mode(1'b0);
+    #(TEST_RESET_NS);
+    capture_pulse();
+    expect_reset_ports("after the capture pulse that follows the release");
+    test_mode = 1'b0;
+    #(CLOCK_STOP_NS);
+    $display("bench: core reset held and released in test mode, back in functional mode");
+    start_clocks();
   endtask
 
   // core reset in mid-traffic, then a transfer at the first ready cycle
@@ -1273,13 +1358,20 @@ module crs_top_tb;
     drain(21);
     check_all();
 
-    // clear running channels with a reset that no edge sees
+    // clear running channels with the core reset in test mode, then run a block on the kept codes
     push_workload_block(22);
     wait_loads();
     settle();
     strobe(22);
     cycles(40);
-    capture_reset_pulse();
+    reset_in_test_mode();
+    check_all();
+    push_workload_block(23);
+    wait_loads();
+    settle();
+    strobe(23);
+    cycles(BLOCK);
+    drain(24);
     check_all();
   endtask
 
@@ -2016,6 +2108,34 @@ module crs_top_tb;
     check_all();
   endtask
 
+  // REVISION of a node
+  function automatic int revision_index(int node);
+    return (node == RING_NODE_TOP) ? REVISION_TOP : REVISION_SLICE;
+  endfunction
+
+  // read REVISION and hold it to the release's form and value
+  task automatic check_revision(int node, string when);
+    logic [31:0] value;
+    string place;
+    place = $sformatf("REVISION%s (node %0d register %0d)", when, node, revision_index(node));
+    ring_read(node, revision_index(node), value);
+    if (value == READ_FILL) begin
+      fail($sformatf("%s is missing: the read returned its own data, and release %s has the register", place,
+                     release_name));
+      return;
+    end
+    if (value[31:16] != '0) fail($sformatf("%s read %h: bits 31:16 are not zero", place, value));
+    if (revision_new_base && value[7:0] != '0) begin
+      fail($sformatf("%s read %h: bits 7:0 are not zero on release %s, which makes new base layers", place, value,
+                     release_name));
+    end
+    if (value != revision_value) begin
+      fail($sformatf("%s read %h, expected %h for release %s", place, value, revision_value, release_name));
+    end else begin
+      $display("bench: %s = %h", place, value);
+    end
+  endtask
+
   // every register, CHANNEL_ENABLE, counters, back-pressure and a full queue
   task automatic test_ring_load();
     logic [31:0] value;
@@ -2048,23 +2168,22 @@ module crs_top_tb;
 
       // read every index of every node that holds no register
       for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
-        for (int register = (node == RING_NODE_TOP) ? REVISION_TOP + 1 : REVISION_SLICE + 1; register < 16;
-             register++) begin
+        for (int register = revision_index(node) + int'(revision_present); register < 16; register++) begin
           ring_read(node, register, echo);
-          if (echo != 32'hA5C3_0F69) fail($sformatf("read of no register %0d in node %0d returned %h", register, node,
-                                                     echo));
+          if (echo != READ_FILL) fail($sformatf("read of no register %0d in node %0d returned %h", register, node,
+                                                echo));
         end
       end
       $display("bench: read every index without a register");
     end
 
     // read REVISION at every node, write it and read it again
-    for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
-      int register;
-      register = (node == RING_NODE_TOP) ? REVISION_TOP : REVISION_SLICE;
-      expect_register(node, register, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION");
-      ring_write(node, register, ~REVISION_VALUE);
-      expect_register(node, register, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after a write");
+    if (revision_present) begin
+      for (int node = RING_NODE_TOP; node <= SLICES; node++) begin
+        check_revision(node, "");
+        ring_write(node, revision_index(node), ~revision_value);
+        check_revision(node, " after a write");
+      end
     end
     check_all();
 
@@ -2335,6 +2454,7 @@ module crs_top_tb;
 
   initial begin
     bit known;
+    int release_row;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = seed * 1103515245 + 12345;
@@ -2346,7 +2466,24 @@ module crs_top_tb;
       fail($sformatf("unknown run %s", test_name));
       test_done = 1'b1;
     end
-    test_chosen = 1'b1;
+
+    // look up the release
+    release_row = -1;
+    foreach (release_names[i]) if (release_names[i] == release_name) release_row = i;
+    if (release_name == "") begin
+      fail("no release named: the bench needs the define CRS_RELEASE");
+      test_done = 1'b1;
+    end else if (release_row < 0) begin
+      fail($sformatf("release %s is not in the REVISION table", release_name));
+      test_done = 1'b1;
+    end else begin
+      revision_present = release_base[release_row] != "";
+      revision_new_base = release_base[release_row] == release_name;
+      revision_value = release_revision[release_row];
+      if (revision_present) $display("bench: release %s, REVISION %h", release_name, revision_value);
+      else $display("bench: release %s, no REVISION register", release_name);
+    end
+    if (!test_done) test_chosen = 1'b1;
     wait (test_done);
     cycles(4);
     $display("FIGURE cycles %0d", edge_count);
