@@ -338,6 +338,11 @@ def main():
         total, under = counts(corrected)
         stream.write(f"  {'top, flow, global route, corrected':<44} {total:9d} " + " ".join(f"{value:6d}" for value in under)
                      + "\n")
+        for unit, name in sorted({top_class(*row[:2], row[3]) for rows in corrected.values() for row in rows}):
+            rows = {mode: [row for row in corrected[mode] if top_class(*row[:2], row[3]) == (unit, name)] for mode in MODES}
+            total, under = counts(rows)
+            if under[0]:
+                stream.write(f"    {unit + ', ' + name:<42} {total:9d} " + " ".join(f"{value:6d}" for value in under) + "\n")
 
         slice_paths = []
         top_paths = []
