@@ -459,3 +459,117 @@ change kept every reach (197.0 um at the most), while the top's lengthened
 eleven gate types to 268.1 to 282.9 um, since no spare within 1 mm of the
 ring node could be taken without it; that miss is listed in
 ``signoff/pending``.
+
+Review after release 1.3
+------------------------
+
+The plan for the step after release 1.3, which moves the change into the
+sources and tries a faster grade on new base layers, was reviewed against
+the requirements, the plan and the project as landed after release 1.3. Each
+finding came with a failing case. The targets that W2 and W3 name
+(``make eco-bench-selftest``, ``make eco-top-before``) belong to commit
+``50c2caf``; with the change in the sources the mainline keeps neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Keeping release 1.2's sources in the mainline as a reverse patch or a
+       copy breaks at the next change: a faster grade's RTL stages would be
+       carried into "1.2", a package hunk would no longer apply at zero
+       fuzz, and any later change of a flow script, a constraint or the
+       synthesis script that the 1.2 build reads would stop the base from
+       rebuilding to ``views/start_digests.txt``, and release 1.3 with it.
+     - serious
+     - A released part is rebuilt from its own release commit, checked out
+       in a work tree under the build folder, as a release tag is used:
+       ``make release-1.3`` (commit ``50c2caf``) and ``make release-1.2``
+       (``1c85919``), each held to its committed digests. The metal-only
+       change stage starts from such a rebuilt base (``make
+       release-1.2-base``, ``ECO_BASE``). This needs the repository's
+       history. The lock is not compared in a work tree and was compared at
+       each release run.
+     - One ``make release-1.3`` from a clean clone of the step's final
+       commit (``runs/release.rst``), and ``make release-tree-selftest``.
+   * - X2
+     - Slice views are written only from the slice's final database; without
+       them the top reads the placement abstract, whose clocks are ideal, so
+       the slices' 2.6 ns inner latency would be missing from every boundary
+       path and from the top tree's balance. Run in the release's build
+       folder, the top would read the 8.511 ns views and overwrite the
+       databases that release 1.3's change starts from, and synthesis read
+       the level's one SDC at 8.511 ns.
+     - serious
+     - The trial has its own constraints with the period as a variable
+       (``constraints/grade130/``), its own synthesis entry and build
+       folders (``tools/grade130.mk``). The slice goes through routing and
+       its views at the trial period before the top is built on them.
+     - ``runs/grade_trial.rst``, which names the slice views that the top
+       read.
+   * - X3
+     - With 3% uncertainty and port budgets in ns, every slack of a layout
+       timed at another period moves by 0.97 times the period change, which
+       reads like a closure result at that frequency for a layout that was
+       sized and given its tree for 7.692 ns.
+     - serious
+     - No layout is timed at another period. The flow's figures stand beside
+       sign-off's timing of the routed slice, and the top's are corrected by
+       flow-to-sign-off offsets by endpoint class, recorded on the released
+       top.
+     - ``runs/grade_trial.rst``.
+   * - X4
+     - Release 1.3's core-reset test raised ``test_mode`` while the clock ran
+       and pulsed the core reset between capture edges, 5.3 ns before the
+       next edge. The interface document calls test mode static, the
+       constraints bound the test-mode reset at 20 ns and let it change only
+       while the clock is stopped. A zero-delay bench cannot show that such
+       a reset works, and stating it would promise behaviour that sign-off
+       never times.
+     - serious
+     - Run ``reset_core`` ends with a core reset in test mode within the
+       stated use: both clocks stop low before ``test_mode`` rises, the reset
+       is asserted and released with the clocks stopped, and one capture
+       pulse follows the release by 20 ns; ``test_mode`` falls with the
+       clocks stopped. The interface document states what an asserted core
+       reset does before any clock edge, as the design is built, and the
+       test checks the replica port and ``load_ready`` before the first
+       edge.
+     - The bench of the merged sources at both levels, and the mutant
+       record: slice mutant 29 is caught after the capture pulse
+       (``doc/verification.rst``, "Core reset in test mode";
+       ``runs/mutant_repeat.rst``).
+   * - X5
+     - Once ``tb/`` is locked and the bench's configuration is not, the
+       expected ``REVISION`` value would sit in an unlocked file. At the
+       next base layers the RTL might still return ``0x00001201``, or a
+       wrong ``0x00001401``, and the configuration could be set to match.
+     - serious
+     - The bench holds a table of each release's ``REVISION``: none for
+       releases 1.0 to 1.2, ``0x00001201`` for 1.3, ``0x00002000`` for 2.0.
+       The configuration names only the release (``CRS_RELEASE``), and a
+       release that the table does not hold, or none, fails at once. Every
+       read is also held to the value's form: bits 31:16 zero, and bits 7:0
+       zero on a release that makes new base layers.
+     - ``make bench-release-selftest``: release 1.3 passes on the merged
+       RTL; a wrong value, a build without the register, an unknown release,
+       a value with bits 31:16 set, release 2.0 on release 1.3's RTL and
+       release 1.2 on it each fail with their own report.
+
+The runs after release 1.3 covered each finding. X1: ``make release-1.3``
+from a clean clone of commit ``a8f08d4`` rebuilt release 1.3 from its commit
+in 26.8 minutes, both whole runs SIGNOFF PASS with the release bars and all
+four digests equal to the release run's; ``make release-tree-selftest``
+refused a missed figure and a failed lock. X2: the trial's top read the
+views of the trial's routed slice (``build/grade130/flow_slice/views``).
+X3: the trial timed its layouts at 7.692 ns only. X4: run ``reset_core``
+passes at both levels and catches slice mutant 29 after the capture pulse,
+and its check before the first edge failed on a copy of the RTL whose output
+registers reset only on the clock. X5: ``make bench-release-selftest`` passed
+release 1.3 on the merged RTL and failed each of its six bad cases with its
+own report, in CI at ``a8f08d4`` too.

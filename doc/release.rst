@@ -3,11 +3,72 @@ Releases
 
 Each release of Giske-CRS is the hard block ``crs_top`` with four placements
 of the hardened slice ``crs_slice``, built by one ``make signoff`` from a clean
-checkout of its commit into an empty build folder. To rebuild a release,
-check out its commit and run ``make signoff``; the driver stops at the first
-stage that fails and writes its summary to ``build/release/summary.txt``
-(``build/eco/release/summary.txt`` from release 1.3 on, whose ``make signoff``
+checkout of its commit into an empty build folder. The driver stops at the
+first stage that fails and writes its summary to ``build/release/summary.txt``
+(``build/eco/release/summary.txt`` in release 1.3, whose ``make signoff``
 rebuilds release 1.2 first and then makes the change).
+
+Rebuilding a release
+--------------------
+
+The sources in ``rtl/`` and ``tb/`` describe release 1.3's part: the
+``REVISION`` register, the bench's reads of it and the rest of release 1.3's
+bench change stand there, and ``eco/`` keeps no patch. A released part is
+rebuilt from its own release commit, as a release tag is used, and never from
+the mainline's sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Release
+     - Commit
+     - Judged by
+   * - ``make release-1.3`` (also ``make signoff``)
+     - 1.3
+     - ``50c2caf``
+     - both whole runs SIGNOFF PASS with the release bars, the summary, and
+       the changed levels' DEF and GDS against
+       ``views/release13/layout_digests.txt``
+   * - ``make release-1.2``
+     - 1.2
+     - ``1c85919``
+     - both whole runs, the summary, and the DEF and GDS against
+       ``views/start_digests.txt``
+   * - ``make release-1.2-base``
+     - 1.2, layouts and slice views only
+     - ``1c85919``
+     - the DEF and GDS against ``views/start_digests.txt``
+
+Each command checks the commit out in a work tree under ``build/releases/``,
+with an empty build folder of its own, and runs that commit's make there, so
+it needs the repository's history. In a work tree the sign-off command finds
+no lock and compares none; its lock line says so, and the summary's lock rows
+read 0 for that reason alone. The lock was compared in each release run.
+``scripts/release_tree.py`` judges the result, and ``make
+release-tree-selftest`` shows it refusing a missed figure and a failed lock.
+
+The metal-only change stage stays as the project's way of making such a
+change (``eco/README.rst``). It starts from a released base rebuilt this way
+and takes its function from the mainline's sources. On release 1.2's base
+(``make release-1.2-base``, 5.9 minutes, digests equal) it gave release 1.3's
+four digests (``make eco-layouts``, 2.5 minutes), in the clean clone of the
+reproduction below.
+
+One ``make release-1.3`` from a clean clone of commit ``a8f08d4``, the last
+change of the sources and make files after release 1.3, into an empty build
+folder ran on 2026-12-21 from 15:53 to 16:20 UTC (26.8
+minutes). All nine stages of commit ``50c2caf``'s release run passed, both
+whole runs end SIGNOFF PASS with the release bars (30 and 31 checks passed,
+the lock not applicable), and the changed levels' four DEF and GDS digests
+equal release 1.3's. Against the release run, the slice's mutant figure moved
+from 90.0% to 93.3%, because mutant 22's proof ended within its fixed
+processor time on the quieter machine; no other figure moved. The run is
+recorded in ``runs/release.rst``. ``make release-1.2`` was not run at that
+commit; ``make release-1.2-base`` was, in the same clone.
+
+The trial of a 130 MHz grade on release 1.3's outline and floorplan is
+recorded in ``runs/grade_trial.rst``.
 
 Release 1.3
 -----------
@@ -26,7 +87,8 @@ release run was made on 2026-12-21 from 10:36 to 11:14 UTC (37.3 minutes)
 and is recorded in ``runs/release.rst``; both whole sign-off runs end
 SIGNOFF PASS. One earlier attempt stopped at its sixth stage, before any
 check ran on the changed layouts (``runs/release.rst``, release 1.3).
-``make release-1.2`` still rebuilds and signs off release 1.2 on its own.
+At that commit ``make release-1.2`` rebuilds and signs off release 1.2 on its
+own.
 
 What changed
 ~~~~~~~~~~~~

@@ -80,7 +80,9 @@ three random starts and all ones, with coverage and mutants, at both levels.
 
 The figures are from ``signoff run signoff/crs_top.toml --only
 lock,design,bench,coverage,mutants -j 4`` and the same for the slice, run one
-after the other on the working tree on top of ``0321750``. The release 1.3
+after the other on the sources of commit ``e5c9658`` before it was made. CI
+at commit ``a8f08d4`` (the same RTL and testbench) read the top's figures
+again: 100% of lines, 99.73% of branches, 93.3% and 95% of mutants. The release 1.3
 figures are those of its record. The one branch not reached is
 ``rtl/crs_slice_ring.sv`` line 142, at both levels.
 
@@ -182,7 +184,8 @@ and the run's summary.
      - 1.2
      - ``read of no register`` at index 7 of the top and 6 of every slice
 
-The self-test's lines from its run on the working tree:
+The self-test's lines from its run on the sources of commit ``e5c9658``,
+which CI repeated at ``a8f08d4`` with the same verdicts:
 
 .. code-block:: text
 
@@ -229,7 +232,12 @@ and ``load_ready`` must stay low for 6 edges after the first edge that sees
 ``CHANNEL_ENABLE`` kept and the counters, ``LAST_TAG`` and ``BANK_LOADED``
 cleared, and a block of hypotheses on the codes loaded before the reset runs
 and drains. The run grew from 35,221 to 37,538 cycles, and it passes in both
-simulators. The sign-off command's gate-level runs were not repeated with it.
+simulators. The sign-off command's gate-level check ran the merged bench on
+release 1.3's changed netlists, as the change stage rebuilt them in the clean
+clone of commit ``a8f08d4`` (``signoff/crs_slice_eco.toml`` and
+``signoff/crs_top_eco.toml``, ``--only gatesim``): 24 of 24 items passed at
+each level, every run from three random starts and from all ones on the
+synthesized and the final netlist.
 
 The capture pulse is what shows a register that keeps its value through a
 reset that no edge sees. Slice mutant 29 takes the reset off ``sample_valid``

@@ -304,3 +304,30 @@ without fill.
      - unchanged (no cell added, removed or moved)
      - ``release.rst``: SIGNOFF PASS at both levels; top spare reach and
        mutant figure listed
+   * - release 1.2 base, ``make release-1.2-base`` (work tree of ``1c85919``)
+     - final layouts and slice views
+     - not timed
+     -
+     -
+     -
+     -
+     - unchanged
+     - ``release.rst``: DEF and GDS equal to ``views/start_digests.txt``
+   * - grade trial, slice at 7.692 ns (``make grade130``)
+     - sign-off, timing only, routed
+     - -0.181 (func, two ``scan_in`` paths); capture +0.342
+     - -0.358
+     - +0.066 (capture, fast)
+     - 0
+     - 0
+     - 549,925
+     - ``grade_trial.rst``
+   * - grade trial, top at 7.692 ns on the trial slice's views
+     - global route, flow
+     - +0.541; corrected by class offsets -0.773
+     - 0
+     - -0.710 (not yet repaired)
+     - none over free tracks
+     - not routed
+     - not counted
+     - ``grade_trial.rst``
