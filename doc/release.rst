@@ -64,8 +64,11 @@ the lock not applicable), and the changed levels' four DEF and GDS digests
 equal release 1.3's. Against the release run, the slice's mutant figure moved
 from 90.0% to 93.3%, because mutant 22's proof ended within its fixed
 processor time on the quieter machine; no other figure moved. The run is
-recorded in ``runs/release.rst``. ``make release-1.2`` was not run at that
-commit; ``make release-1.2-base`` was, in the same clone.
+recorded in ``runs/release.rst``. In the same clone, ``make release-1.2``
+then rebuilt release 1.2 from commit ``1c85919`` in 21.6 minutes: both whole
+runs SIGNOFF PASS with the release bars, its summary ``release: PASS``, the
+four digests equal to ``views/start_digests.txt``, and all 99 figures of its
+summary equal to those of its release run.
 
 The trial of a 130 MHz grade on release 1.3's outline and floorplan is
 recorded in ``runs/grade_trial.rst``.

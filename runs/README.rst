@@ -331,3 +331,25 @@ without fill.
      - not routed
      - not counted
      - ``grade_trial.rst``
+   * - release 1.3 rebuilt, ``make release-1.3`` from a clean clone of
+       ``a8f08d4`` (work tree of ``50c2caf``)
+     - sign-off, whole, with ``--release``
+     - +0.489 (top), +0.355 (slice)
+     - 0
+     - +0.064 (top), +0.065 (slice)
+     - none
+     - 0
+     - unchanged
+     - ``release.rst``: SIGNOFF PASS at both levels, release 1.3's four
+       digests
+   * - release 1.2 rebuilt, ``make release-1.2`` in the same clone (work
+       tree of ``1c85919``)
+     - sign-off, whole, with ``--release``
+     - +0.493 (top), +0.356 (slice)
+     - 0
+     - +0.064 (top), +0.065 (slice)
+     - cleared in detail
+     - 0
+     - 247,920 (top)
+     - ``release.rst``: SIGNOFF PASS at both levels, every figure and digest
+       of its release run
