@@ -14,12 +14,14 @@ ir_drop_pct = 0.96
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
-# Core clock, 117.5 MHz, in functional and capture modes: 3% setup uncertainty, 50 ps hold.
+# Core clock of release 2.0, the 130 MHz grade of the 117.5 MHz part, in functional and capture
+# modes: 3% setup uncertainty, 50 ps hold. Release 1.3 and earlier keep 8.511 ns and 0.255 ns in
+# their own release commits.
 [[timing.clock]]
 name = "clk"
 modes = ["func", "capture"]
-period_ns = 8.511
-uncertainty_ns = [0.05, 0.255]
+period_ns = 7.692
+uncertainty_ns = [0.05, 0.231]
 
 # Shift clock, 50 MHz.
 [[timing.clock]]
