@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.511,
-      "target_ns": 8.511
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "ring_clk",
@@ -62,7 +62,7 @@
     "inc": [],
     "data": [],
     "defines": {
-      "CRS_RELEASE": "\"1.3\""
+      "CRS_RELEASE": "\"2.0\""
     },
     "seconds": 40,
     "plusargs": [

@@ -70,7 +70,7 @@ package crs_pkg;
   localparam int REG_SLICE_REVISION = 6;
 
   // mask revision
-  localparam logic [7:0] BASE_LAYER_RELEASE = 8'h12;
-  localparam logic [7:0] METAL_REVISION = 8'h01;
+  localparam logic [7:0] BASE_LAYER_RELEASE = 8'h20;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
 
 endpackage
