@@ -15,12 +15,14 @@ if {$mode ni {func shift capture flow}} {
 }
 
 # Core clock
+# Core period of the 130 MHz grade, with the 3% setup uncertainty on it; shift stays at 20 ns.
+set core_period 7.692
 if {$mode eq "shift"} {
   create_clock -name clk -period 20.0 [get_ports clk]
   set_clock_uncertainty -setup 0.6 [get_clocks clk]
 } else {
-  create_clock -name clk -period 8.511 [get_ports clk]
-  set_clock_uncertainty -setup 0.255 [get_clocks clk]
+  create_clock -name clk -period $core_period [get_ports clk]
+  set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -129,9 +131,9 @@ if {$mode eq "shift"} {
 # Core and ring clock crossings
 if {$mode in {func flow}} {
   # Ring registers that the core reads pass a synchronizer: bound the skew between bits to one core period.
-  set_max_delay 8.511 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # Core registers that the ring reads are held stable by a handshake: the same bound.
-  set_max_delay 8.511 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
   # The clocks are asynchronous, so no hold relation exists between their edges.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   # Likewise from the core to the ring.

@@ -13,12 +13,14 @@ if {$mode ni {func shift capture}} {
 }
 
 # Core clock
+# Core period of the 130 MHz grade, with the 3% setup uncertainty on it; shift stays at 20 ns.
+set grade_period 7.692
 if {$mode eq "shift"} {
   set core_period 20.0
   set core_setup_uncertainty 0.6
 } else {
-  set core_period 8.511
-  set core_setup_uncertainty 0.255
+  set core_period $grade_period
+  set core_setup_uncertainty [expr {0.03 * $grade_period}]
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]

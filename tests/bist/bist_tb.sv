@@ -20,7 +20,7 @@ module bist_tb;
   import crs_pkg::*;
   import crs_tb_pkg::*;
 
-  localparam real CORE_PERIOD = 8.511;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
   localparam int RING_LANDING = 16;
   localparam int BIST_LIMIT = 40000;

@@ -38,7 +38,7 @@ module reset_level_tb;
 
   import crs_pkg::*;
 
-  localparam real CORE_PERIOD = 8.511;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
   localparam int RESET_CYCLES = 12;
   localparam int IDLE_CYCLES = 200;

@@ -6,7 +6,7 @@ module revision_tb;
 
   import crs_pkg::*;
 
-  localparam real CORE_PERIOD = 8.511;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
   localparam int NODES = SLICES + 1;
   localparam logic [31:0] REVISION = 32'h0000_1201;

@@ -9,7 +9,7 @@ module stagger_tb;
   localparam int GROUPS = 5;
   localparam int PHASES = 3;
   localparam real SHIFT_PERIOD = 20.0;
-  localparam real CAPTURE_PERIOD = 8.511;
+  localparam real CAPTURE_PERIOD = 7.692;
   localparam int SHIFT_PULSES = 6;
   localparam int CAPTURE_PULSES = 2;
   localparam int SHIFT_AGAIN_PULSES = 6;

@@ -32,7 +32,7 @@ module crs_channel_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 8.511;
+      period_ns = 7.692;
     end
     clk = 1'b0;
     forever begin

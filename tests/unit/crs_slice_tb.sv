@@ -10,7 +10,7 @@ module crs_slice_tb;
   localparam int LATENCY = 4;
   localparam int WATCHDOG_CYCLES = 200000;
 
-  real period_ns = 8.511;
+  real period_ns = 7.692;
   real ring_period_ns = 40.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;

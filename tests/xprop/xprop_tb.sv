@@ -6,7 +6,7 @@ module xprop_tb;
 
   import crs_pkg::*;
 
-  localparam real CORE_PERIOD = 8.511;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 400;
