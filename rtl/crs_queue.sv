@@ -40,6 +40,9 @@ module crs_queue
   logic [7:0] read_pointer;
   logic [8:0] stored;
   logic [8:0] level_q;
+  logic [8:0] level_up;
+  logic [8:0] level_down;
+  logic [8:0] level_next;
   logic read_go;
   logic write_go;
   logic [1:0] staged_count;
@@ -81,6 +84,20 @@ module crs_queue
   assign write_go = !bist_active && !clear && push_valid && !read_go && (level_q != 9'(DEPTH));
   assign push_ready = write_go;
 
+  // Step the level ahead of the pop
+  // The pop arrives late from the dispatcher's decode of the head entry, so it only selects between
+  // counts that are already formed.
+  assign level_up = level_q + 9'd1;
+  assign level_down = level_q - 9'd1;
+
+  always_comb begin
+    case ({write_go, pop})
+      2'b10: level_next = level_up;
+      2'b01: level_next = level_down;
+      default: level_next = level_q;
+    endcase
+  end
+
   // Move the pointers and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +118,7 @@ module crs_queue
         read_pointer <= read_pointer + 8'd1;
       end
       stored <= stored + 9'(write_go) - 9'(read_go);
-      level_q <= level_q + 9'(write_go) - 9'(pop);
+      level_q <= level_next;
     end
   end
 
