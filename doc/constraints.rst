@@ -1,3 +1,25 @@
+Constraints
+===========
+
+Core period
+-----------
+
+The core clock runs at 130 MHz in func and capture. Its period, 1 / 130 MHz =
+7.6923 ns, is taken as 7.692 ns, the figure of the specification's limits.
+The setup uncertainty is 3% of it, 0.231 ns, and the hold uncertainty is
+0.05 ns. Each level's SDC sets the period once (``core_period`` in
+``constraints/crs_slice.sdc``, ``grade_period`` in ``constraints/crs_top.sdc``)
+and derives the setup uncertainty and every one-period bound from it. Shift
+stays at 20 ns (0.6 ns uncertainty) and the ring clock at 40 ns (1.2 ns). Every
+port budget keeps its value in ns, since the chip around the block is timed to
+release 1.3's budgets.
+
+The period comes from the bank read, the slice's tightest core path. The
+bank's clock-to-output is 6.74 ns at the slow corner, and its data goes
+straight into ``dout_q`` beside the pins. At 7.692 ns the 130 MHz trial
+(``runs/grade_trial.rst``) kept +0.342 ns on that path at sign-off. At 135 MHz
+(7.407 ns, 0.222 ns uncertainty) the same path would keep about +0.06 ns.
+
 Slice constraints
 =================
 
@@ -19,9 +41,9 @@ Clocks and modes
      - ``test_mode``
      - ``scan_en``
    * - ``func``
-     - 8.511
+     - 7.692
      - 40.0
-     - 0.255 (``clk``), 1.2 (``ring_clk``)
+     - 0.231 (``clk``), 1.2 (``ring_clk``)
      - 0
      - 0
    * - ``shift``
@@ -31,15 +53,15 @@ Clocks and modes
      - 1
      - timed as data
    * - ``capture``
-     - 8.511
+     - 7.692
      - stopped
-     - 0.255
+     - 0.231
      - 1
      - 0
    * - flow (no mode)
-     - 8.511
+     - 7.692
      - 40.0
-     - 0.255 (``clk``), 1.2 (``ring_clk``)
+     - 0.231 (``clk``), 1.2 (``ring_clk``)
      - free
      - free
 
@@ -96,7 +118,7 @@ are for the slow corner with the 5% late derate.
    * - Item
      - Time (ns)
    * - Period less setup uncertainty
-     - 8.256
+     - 7.461
    * - Top register clock-to-output (``sg13g2_dfrbpq_1``, 50 fF)
      - 0.50
    * - 1.8 mm of Metal3/Metal4 with ``sg13g2_buf_4`` every 300 um
@@ -108,9 +130,11 @@ are for the slow corner with the 5% late derate.
 
 An input from the top's north strip therefore needs about 2.4 ns outside the
 slice (clock-to-output, wire and skew). Inside, the port buffer, up to 1 mm of
-wire to the input register and its setup need about 1.4 ns. Of the 8.256 ns, the
-rest (4.4 ns) is split about evenly, which gives an input delay of 4.5 ns and
-leaves the slice 3.76 ns. Outputs to the north strip are the mirror case: the top
+wire to the input register and its setup need about 1.4 ns. The 4.5 ns input
+delay was set at 117.5 MHz, where it split the 4.4 ns left of 8.256 ns about
+evenly. Release 2.0 keeps it, because the top's side of every port is as in
+release 1.3, so the slice's side takes the whole of the faster clock's cost and
+keeps 2.96 ns of the 7.461 ns. Outputs to the north strip are the mirror case: the top
 needs 2.2 ns for wire, setup and skew, the slice 1.6 ns for clock-to-output, wire
 and port buffer, and 4.5 ns splits the slack evenly again.
 

@@ -132,7 +132,7 @@ The chip's clock controller drives ``clk`` in all three modes and
    * - func
      - 0
      - 0
-     - 117.5 MHz (8.511 ns)
+     - 130 MHz (7.692 ns)
      - 25 MHz (40 ns), asynchronous to ``clk``
    * - shift
      - 1
@@ -142,7 +142,7 @@ The chip's clock controller drives ``clk`` in all three modes and
    * - capture
      - 1
      - 0
-     - broadside pulses 8.511 ns apart
+     - broadside pulses 7.692 ns apart
      - held low
 
 All port budgets except those of the scan ports count from the mean arrival
@@ -267,7 +267,7 @@ not change before it.
      - 8.0
      - ``clk`` at the block's pin
 
-The period of ``clk`` is 8.511 ns in func and capture and 20 ns in shift, and
+The period of ``clk`` is 7.692 ns in func and capture and 20 ns in shift, and
 that of ``ring_clk`` is 40 ns. The scan ports, ``scan_en`` among them, are
 timed from the edge of ``clk`` at the block's pin. Each ``scan_in`` is taken
 by a lockup flip-flop on the falling edge of the top group's clock, and each
@@ -356,7 +356,7 @@ is high. A pattern is applied as follows:
 #. Shift at 50 MHz. The longest chain has 269 flip-flops, the retiming
    flip-flop included, so a load takes 269 shift cycles.
 #. Stop ``clk`` low and set ``scan_en`` low.
-#. Give the launch and capture pulses 8.511 ns apart, with ``scan_en`` low.
+#. Give the launch and capture pulses 7.692 ns apart, with ``scan_en`` low.
 #. Stop ``clk`` low, set ``scan_en`` high and shift the response out while the
    next pattern shifts in.
 

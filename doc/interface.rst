@@ -20,7 +20,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 117.5 MHz (8.511 ns) in functional mode. Every port except
+     - Core clock, 130 MHz (7.692 ns) in functional mode. Every port except
        the ring is timed on it.
    * - ``rst_n``
      - in

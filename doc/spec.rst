@@ -2,7 +2,7 @@ Giske-CRS specification
 =======================
 
 Giske-CRS is the code replica server of a GNSS acquisition chip in IHP SG13G2.
-It runs at 117.5 MHz (8.511 ns) and feeds the chip's correlator array with 128
+It runs at 130 MHz (7.692 ns) and feeds the chip's correlator array with 128
 replica samples per cycle. Each sample is a 4-bit interpolation between the two
 code chips that straddle its code phase. The spreading codes are held in
 sixteen 512x32 code banks, and the hypotheses waiting to be tested are held in
@@ -202,7 +202,7 @@ code wrap needs no padding. A queue entry takes two load writes, and the high
 half pushes it.
 
 According to the SRAM's timing model, clock to DOUT is 6.45 ns at the slow
-corner. This leaves about 1.8 ns of the 8.511 ns period after the 0.255 ns
+corner. This leaves about 1.0 ns of the 7.692 ns period after the 0.231 ns
 setup uncertainty, so DOUT goes straight into a register placed beside the
 pins, with no logic in between. BIST compares that register. The figure rests
 on the kit's SRAM model and is an estimate until the extracted runs exist.
@@ -287,16 +287,16 @@ Clocks, resets and modes
      - capture
    * - ``clk``
      - Port, from the chip's clock controller
-     - 8.511 ns
+     - 7.692 ns
      - 20 ns, staggered
-     - 8.511 ns, broadside pulses
+     - 7.692 ns, broadside pulses
    * - ``ring_clk``
      - Port, asynchronous to ``clk``
      - 40 ns
      - not used
      - not used
 
-Setup uncertainty is 3% of each period (0.255, 0.6 and 1.2 ns), hold
+Setup uncertainty is 3% of each period (0.231, 0.6 and 1.2 ns), hold
 uncertainty is 50 ps, and timing uses 5% OCV.
 
 .. list-table::
@@ -309,7 +309,7 @@ uncertainty is 50 ps, and timing uses 5% OCV.
    * - func
      - 0
      - 0
-     - ``clk`` at 117.5 MHz, ``ring_clk`` at 25 MHz
+     - ``clk`` at 130 MHz, ``ring_clk`` at 25 MHz
    * - shift
      - 1
      - 1
@@ -322,7 +322,7 @@ uncertainty is 50 ps, and timing uses 5% OCV.
 ``test_mode`` is static. With ``test_mode`` high, the ring flip-flops take the
 core clock of their group through a clock mux, the resets come straight from
 the reset ports, and ``scan_en`` opens all clock gates. The ring logic and its
-crossings must therefore also meet 8.511 ns in capture mode.
+crossings must therefore also meet 7.692 ns in capture mode.
 
 Each clock domain has its own reset (``rst_n`` and ``ring_rst_n``). A reset is
 asserted asynchronously and released through a two-stage synchronizer at the
@@ -625,7 +625,7 @@ checked at the fast corner.
      - Value
      - Checked by
    * - Core clock
-     - 117.5 MHz (8.511 ns)
+     - 130 MHz (7.692 ns)
      - Sign-off, func and capture
    * - Shift clock
      - 50 MHz (20 ns)
