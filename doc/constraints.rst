@@ -21,7 +21,7 @@ straight into ``dout_q`` beside the pins. At 7.692 ns the 130 MHz trial
 (7.407 ns, 0.222 ns uncertainty) the same path would keep about +0.06 ns.
 
 Slice constraints
-=================
+-----------------
 
 The slice (``crs_slice``) is constrained by one file, ``constraints/crs_slice.sdc``,
 which reads the mode from ``SIGNOFF_MODE`` and branches on it. The sign-off
@@ -29,7 +29,7 @@ command reads it once for each of ``func``, ``shift`` and ``capture``. Synthesis
 and layout read it without a mode and get the flow mode, described below.
 
 Clocks and modes
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ never read these lines. Apart from them, the bounds above and the case
 analysis, the file has no exceptions.
 
 Views for the top
------------------
+~~~~~~~~~~~~~~~~~
 
 The slice's Liberty views are written from the flow mode, with ``test_mode``
 free, so that the ring ports have arcs on both clocks. The file is copied
@@ -104,7 +104,7 @@ driver into every arc and the top gives the real drivers. Each corner's view
 is written in a session with that corner alone.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
 The slice's ports are registered on both sides, so each port path joins a
 register in the top and a register in the slice within one period. Port delays
