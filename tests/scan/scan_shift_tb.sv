@@ -23,6 +23,9 @@ module scan_shift_tb;
   int unknowns [CHAINS];
   int checked [CHAINS];
   int failures = 0;
+  bit port_failed = 1'b0;
+  bit shifting = 1'b0;
+  int shift_edges = 0;
 
 `ifdef SCAN_TOP
   crs_top dut (
@@ -91,6 +94,54 @@ module scan_shift_tb;
   );
 `endif
 
+`ifdef SCAN_TOP
+  // Watch the code-load and epoch port registers
+  // Shift must never sample their D pins, which its constraints leave untimed, so each edge that reaches
+  // one of them while shifting must find its scan enable high.
+  int port_edges [];
+  int port_faults = 0;
+
+  task automatic port_edge(int index, logic enable);
+    if (!shifting) return;
+    port_edges[index]++;
+    if (enable !== 1'b1) begin
+      port_faults++;
+      if (port_faults <= 10)
+        $display("scan: FAIL port register %s took a shift edge at %.3f ns with SCE %b", port_register_name(index),
+                 $realtime, enable);
+    end
+  endtask
+
+  `include "port_registers.svh"
+
+  // Judge every port register's edges
+  task automatic report_port_registers();
+    longint checked_edges = 0;
+    int short_registers = 0;
+    if (PORT_REGISTERS == 0 || PORT_REGISTERS < PORT_INPUTS) begin
+      $display("scan: FAIL %0d port registers for %0d code-load and epoch input bits", PORT_REGISTERS, PORT_INPUTS);
+      port_failed = 1'b1;
+    end
+    for (int index = 0; index < PORT_REGISTERS; index++) begin
+      checked_edges += port_edges[index];
+      if (port_edges[index] != shift_edges) begin
+        short_registers++;
+        if (short_registers <= 10)
+          $display("scan: FAIL port register %s took %0d edges of %0d", port_register_name(index), port_edges[index],
+                   shift_edges);
+      end
+    end
+    if (port_faults || short_registers) begin
+      $display("scan: FAIL port registers, %0d edges with SCE not high, %0d registers with a wrong edge count",
+               port_faults, short_registers);
+      port_failed = 1'b1;
+    end else begin
+      $display("scan: port registers: %0d registers of %0d input bits, %0d edges each, %0d edges checked with SCE high",
+               PORT_REGISTERS, PORT_INPUTS, shift_edges, checked_edges);
+    end
+  endtask
+`endif
+
   // Build each chain's sequence
   // Segments: 0s, 1s, 0s (both directions of data), a walking 1, a walking 0, and a
   // sequence seeded by the chain's number, so that data from a wrong chain shows.
@@ -148,14 +199,25 @@ module scan_shift_tb;
     // Each bit is driven 2 ns after the clock's edge at the pin, inside the 8 ns that the scan ports
     // allow, and taken at the next edge. Outputs are compared 1 ns before the next edge, after the
     // latest stagger group's edge.
+    // Hold scan_en high for a shift period before the first edge, as a tester does that sets it after the
+    // edge before. In the slow run scan_en reaches the late scan-enable latch through 21 delay cells
+    // (12.6 ns), after that latch closed at the first edge, so the top's scan enable was unknown there.
+    #(PERIOD);
+`ifdef SCAN_TOP
+    port_edges = new[PORT_REGISTERS];
+`endif
+    shifting = 1'b1;
+
     // Give one edge ahead of the first shift, so that the first bit is driven after an edge too
     #(PERIOD / 4) clk = 1'b1;
+    shift_edges++;
     #(INPUT_DELAY);
     for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][0];
     #(PERIOD / 2 - INPUT_DELAY) clk = 1'b0;
     #(PERIOD / 2);
     for (int shift = 0; shift < SHIFTS; shift++) begin
       clk = 1'b1;
+      shift_edges++;
       #(INPUT_DELAY);
       if (shift + 1 < SHIFTS) begin
         for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = sent[chain][shift + 1];
@@ -166,6 +228,8 @@ module scan_shift_tb;
       #(1.0);
       if (shift % SEGMENT == SEGMENT - 1) $display("scan: segment %0d of %0d shifted", shift / SEGMENT + 1, SEGMENTS);
     end
+
+    shifting = 1'b0;
 
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -179,8 +243,11 @@ module scan_shift_tb;
                  checked[chain]);
       end
     end
-    if (failures) begin
-      $display("scan: FAIL, %0d chains", failures);
+`ifdef SCAN_TOP
+    report_port_registers();
+`endif
+    if (failures || port_failed) begin
+      $display("scan: FAIL, %0d chains%s", failures, port_failed ? " and the port registers" : "");
       $fatal(1, "scan shift failed");
     end
     $display("scan: PASS, %0d chains", CHAINS);
