@@ -39,7 +39,7 @@ expect_failure = bash -c '{ $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
 	if ! grep -Eq "$(3)" $(2); then echo "selftest: FAIL, the check stopped without its failure report"; exit 1; fi; \
 	echo "selftest: PASS, the check failed as it must"'
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-selftest stagger-sim stagger-sim-selftest \
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-selftest scan-sim-port-selftest stagger-sim stagger-sim-selftest \
 	xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-selftest bist-sim bist-sim-selftest sims-clean \
 	bist-campaign bist-campaign-rtl bist-campaign-selftest \
 	reset-level-sim reset-level-sim-rtl reset-level-sim-netlist reset-level-sim-selftest
@@ -66,24 +66,30 @@ $(TOP_SIM_NETLIST): $(TOP_SIM_DB) tools/sims/write_netlist.tcl
 
 # Trace the chains, then shift through them
 # The shift runs even when tracing fails, so that both reports are seen. Spares that a metal-only change used
-# are logic, by each level's list.
+# are logic, by each level's list. At the top the shift also watches the registers that the code-load and
+# epoch inputs reach, whose D pins the shift constraints leave untimed.
 scan_run = SPARES_USED=$(if $(filter crs_top,$(3)),$(SPARES_USED_TOP),$(SPARES_USED_SLICE)) \
 	$(SIMS_PYTHON) tests/scan/trace_chains.py $(2) --top $(3) \
 	$(if $(and $(filter crs_top,$(3)),$(SPARES_USED_SLICE)),--used crs_slice=$(SPARES_USED_SLICE)) --out $(1)/chains.svh; traced=$$?; \
+	$(if $(filter crs_top,$(3)),$(SIMS_PYTHON) tests/scan/port_registers.py $(2) --top $(3) --out $(1)/port_registers.svh \
+	--report $(1)/port_registers.txt || traced=1;) \
 	$(simulate) $(if $(filter crs_top,$(3)),+define+SCAN_TOP) +incdir+$(1) $(4) $(SRAM_MODELS) $(2) \
 	tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb; shifted=$$?; \
 	echo "scan: trace exit $$traced, shift exit $$shifted"; [ $$traced -eq 0 ] && [ $$shifted -eq 0 ]
 
 $(SIMS_BUILD)/slice/scan.passed: $(SLICE_SIM_NETLIST) tests/scan/trace_chains.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(@D)
 	@rm -f $@
 	$(call sims_logged,$(call scan_run,$(@D),$<,crs_slice),$(@D)/scan.log)
 	@touch $@
 
 # Shift the top once with the kit's delay cells, which have no delay there, and once with
 # the slow corner's delay in every cell, so that each crossing's lockup latch sees the stagger.
-TOP_SCAN_INPUTS := $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) tests/scan/trace_chains.py tests/scan/scan_shift_tb.sv
+TOP_SCAN_INPUTS := $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) tests/scan/trace_chains.py tests/scan/port_registers.py \
+	tests/scan/scan_shift_tb.sv
 
 $(SIMS_BUILD)/top/scan.passed: $(TOP_SCAN_INPUTS)
+	@mkdir -p $(@D)
 	@rm -f $@
 	$(call sims_logged,$(call scan_run,$(@D),$(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST),crs_top),$(@D)/scan.log)
 	@touch $@
@@ -95,10 +101,22 @@ $(SIMS_BUILD)/top_slow/scan.passed: $(TOP_SCAN_INPUTS) tests/scan/delay_cell.sv
 	@touch $@
 
 # Expect a slice netlist with two chain wires swapped to fail
-scan-sim-selftest: $(SLICE_SIM_NETLIST) tests/scan/swap_chain_wires.py
+scan-sim-selftest: $(SLICE_SIM_NETLIST) tests/scan/swap_chain_wires.py scan-sim-port-selftest
 	@mkdir -p $(SIMS_BUILD)/scan_selftest
 	$(SIMS_PYTHON) tests/scan/swap_chain_wires.py $< $(SIMS_BUILD)/scan_selftest/crs_slice.v --top crs_slice
 	@$(call expect_failure,$(call scan_run,$(SIMS_BUILD)/scan_selftest,$(SIMS_BUILD)/scan_selftest/crs_slice.v,crs_slice),$(SIMS_BUILD)/scan_selftest/scan.log,scan: FAIL)
+
+# Expect a top netlist with one port register's scan enable tied low, by each case, to fail on that register
+SCAN_PORT_CASES := $(sort $(wildcard tests/cases/scan_port/*.case))
+SCAN_PORT_SELFTEST := $(SIMS_BUILD)/scan_port_selftest
+
+scan-sim-port-selftest: $(TOP_SCAN_INPUTS) tests/scan/tie_scan_enable.py $(SCAN_PORT_CASES)
+	@[ -n "$(SCAN_PORT_CASES)" ] || { echo "selftest: FAIL, no tests/cases/scan_port/*.case"; exit 1; }
+	@$(foreach case,$(SCAN_PORT_CASES),mkdir -p $(SCAN_PORT_SELFTEST)/$(notdir $(basename $(case))); \
+	  echo "selftest: $(case)"; \
+	  $(SIMS_PYTHON) tests/scan/tie_scan_enable.py $(TOP_SIM_NETLIST) $(SCAN_PORT_SELFTEST)/$(notdir $(basename $(case)))/crs_top.v \
+	    --case $(case) --top crs_top || exit 1; \
+	  $(call expect_failure,$(call scan_run,$(SCAN_PORT_SELFTEST)/$(notdir $(basename $(case))),$(SCAN_PORT_SELFTEST)/$(notdir $(basename $(case)))/crs_top.v $(SLICE_SIM_NETLIST),crs_top),$(SCAN_PORT_SELFTEST)/$(notdir $(basename $(case)))/scan.log,scan: FAIL port register .* took a shift edge at .* with SCE 0) || exit 1;)
 
 # Run the stagger through shift, capture and shift again at each corner's delay
 # One delay step is six cells: 3.6 ns at the slow corner and 1.52 ns at the fast corner.
