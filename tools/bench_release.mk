@@ -2,7 +2,7 @@
 
 BENCH_RELEASE_BUILD ?= build/bench/release
 BENCH_RELEASE_CASES := tests/cases/revision
-BENCH_RELEASE_PERIOD ?= 8.511
+BENCH_RELEASE_PERIOD ?= 7.692
 
 # Run the register test of one release on a list of RTL files
 # The release is a string define, so its quotes are escaped for the shell that runs the command.
@@ -37,10 +37,10 @@ $(BENCH_RELEASE_BUILD)/%/patched.stamp: $(BENCH_RELEASE_CASES)/%.patch $(RTL_SOU
 	@touch $@
 
 .PHONY: bench-release-selftest bench-release-pass bench-release-wrong-value bench-release-missing \
-	bench-release-unknown bench-release-high-bits bench-release-new-base bench-release-before
+	bench-release-unknown bench-release-high-bits bench-release-previous bench-release-metal bench-release-before
 
 bench-release-selftest: bench-release-pass bench-release-wrong-value bench-release-missing bench-release-unknown \
-	bench-release-high-bits bench-release-new-base bench-release-before
+	bench-release-high-bits bench-release-previous bench-release-metal bench-release-before
 
 # Reports that each case must give
 # The values that the testbench expects stay in its table, so the reports match them as any eight digits.
@@ -48,35 +48,36 @@ RING_NODES := 0 1 2 3 4
 REVISION_WORD := [0-9a-f]{8}
 REVISION_PLACE := REVISION( after a write)? \(node [0-4] register [67]\)
 TOP_REVISION_PLACE := REVISION( after a write)? \(node 0 register 7\)
-WRONG_VALUE_REPORT := $(REVISION_PLACE) read 00001202, expected $(REVISION_WORD) for release 1\.3
-MISSING_REPORT := $(REVISION_PLACE) is missing: the read returned its own data, and release 1\.3 has the register
+WRONG_VALUE_REPORT := $(REVISION_PLACE) read 00002100, expected $(REVISION_WORD) for release 2\.0
+MISSING_REPORT := $(REVISION_PLACE) is missing: the read returned its own data, and release 2\.0 has the register
 UNKNOWN_REPORT := BENCH FAIL cycle 0: release 9\.9 is not in the REVISION table
 HIGH_BITS_REPORT := $(TOP_REVISION_PLACE) read 0001[0-9a-f]{4}: bits 31:16 are not zero
-HIGH_BITS_ALSO := $(TOP_REVISION_PLACE) read 0001[0-9a-f]{4}, expected $(REVISION_WORD) for release 1\.3
-NEW_BASE_REPORT := $(REVISION_PLACE) read $(REVISION_WORD): bits 7:0 are not zero on release 2\.0, which makes new base layers
-NEW_BASE_ALSO := $(REVISION_PLACE) read $(REVISION_WORD), expected $(REVISION_WORD) for release 2\.0
+HIGH_BITS_ALSO := $(TOP_REVISION_PLACE) read 0001[0-9a-f]{4}, expected $(REVISION_WORD) for release 2\.0
+PREVIOUS_REPORT := $(REVISION_PLACE) read 00002000, expected $(REVISION_WORD) for release 1\.3
+METAL_REPORT := $(REVISION_PLACE) read 00002001: bits 7:0 are not zero on release 2\.0, which makes new base layers
+METAL_ALSO := $(REVISION_PLACE) read 00002001, expected $(REVISION_WORD) for release 2\.0
 BEFORE_REPORT := read of no register (7 in node 0|6 in node [1-4]) returned $(REVISION_WORD)
 
-# Pass release 1.3 on the merged RTL
+# Pass release 2.0 on the merged RTL
 bench-release-pass: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
 	@mkdir -p $(BENCH_RELEASE_BUILD)
-	@echo "bench-release-selftest: release 1.3 on the merged RTL"
-	@$(call bench_release_run,$(RTL_SOURCES),1.3) > $(BENCH_RELEASE_BUILD)/pass.log 2>&1; status=$$?; \
-	  grep -E "REVISION|BENCH" $(BENCH_RELEASE_BUILD)/pass.log; \
+	@echo "bench-release-selftest: release 2.0 on the merged RTL at $(BENCH_RELEASE_PERIOD) ns"
+	@$(call bench_release_run,$(RTL_SOURCES),2.0) > $(BENCH_RELEASE_BUILD)/pass.log 2>&1; status=$$?; \
+	  grep -E "REVISION|BENCH|clock period" $(BENCH_RELEASE_BUILD)/pass.log; \
 	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(BENCH_RELEASE_BUILD)/pass.log \
 	    || ! grep -qx "BENCH PASS" $(BENCH_RELEASE_BUILD)/pass.log; then \
-	    echo "bench-release-selftest: FAIL, release 1.3 did not pass on the merged RTL (exit $$status)"; exit 1; fi
-	@echo "bench-release-selftest: PASS, release 1.3 passed on the merged RTL"
+	    echo "bench-release-selftest: FAIL, release 2.0 did not pass on the merged RTL (exit $$status)"; exit 1; fi
+	@echo "bench-release-selftest: PASS, release 2.0 passed on the merged RTL"
 
 # Expect a wrong value to fail at every node, before and after the write
 bench-release-wrong-value: $(BENCH_RELEASE_BUILD)/wrong_value/patched.stamp $(SRAM_MODELS) tb/crs_top_tb.sv
-	@echo "bench-release-selftest: release 1.3 on RTL whose REVISION reads 00001202"
-	$(call bench_release_failure,$(call bench_release_rtl,wrong_value),1.3,$(BENCH_RELEASE_BUILD)/wrong_value.log,$(WRONG_VALUE_REPORT),$(RING_NODES))
+	@echo "bench-release-selftest: release 2.0 on RTL whose REVISION reads 00002100"
+	$(call bench_release_failure,$(call bench_release_rtl,wrong_value),2.0,$(BENCH_RELEASE_BUILD)/wrong_value.log,$(WRONG_VALUE_REPORT),$(RING_NODES))
 
 # Expect a build without the register to fail at every node
 bench-release-missing: $(BENCH_RELEASE_BUILD)/missing_register/patched.stamp $(SRAM_MODELS) tb/crs_top_tb.sv
-	@echo "bench-release-selftest: release 1.3 on RTL without REVISION"
-	$(call bench_release_failure,$(call bench_release_rtl,missing_register),1.3,$(BENCH_RELEASE_BUILD)/missing_register.log,$(MISSING_REPORT),$(RING_NODES))
+	@echo "bench-release-selftest: release 2.0 on RTL without REVISION"
+	$(call bench_release_failure,$(call bench_release_rtl,missing_register),2.0,$(BENCH_RELEASE_BUILD)/missing_register.log,$(MISSING_REPORT),$(RING_NODES))
 
 # Expect a release that the table does not hold to stop the run at once
 bench-release-unknown: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
@@ -86,14 +87,19 @@ bench-release-unknown: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
 
 # Expect bits 31:16 set at the top node to fail the form check there
 bench-release-high-bits: $(BENCH_RELEASE_BUILD)/high_bits/patched.stamp $(SRAM_MODELS) tb/crs_top_tb.sv
-	@echo "bench-release-selftest: release 1.3 on RTL whose top REVISION sets bit 16"
-	$(call bench_release_failure,$(call bench_release_rtl,high_bits),1.3,$(BENCH_RELEASE_BUILD)/high_bits.log,$(HIGH_BITS_REPORT),0,$(HIGH_BITS_ALSO))
+	@echo "bench-release-selftest: release 2.0 on RTL whose top REVISION sets bit 16"
+	$(call bench_release_failure,$(call bench_release_rtl,high_bits),2.0,$(BENCH_RELEASE_BUILD)/high_bits.log,$(HIGH_BITS_REPORT),0,$(HIGH_BITS_ALSO))
+
+# Expect release 1.3 named on release 2.0's RTL to fail on the value at every node
+bench-release-previous: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
+	@mkdir -p $(BENCH_RELEASE_BUILD)
+	@echo "bench-release-selftest: release 1.3 on the merged RTL"
+	$(call bench_release_failure,$(RTL_SOURCES),1.3,$(BENCH_RELEASE_BUILD)/previous_release.log,$(PREVIOUS_REPORT),$(RING_NODES))
 
 # Expect a metal revision on a release with new base layers to fail the form check at every node
-bench-release-new-base: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
-	@mkdir -p $(BENCH_RELEASE_BUILD)
-	@echo "bench-release-selftest: release 2.0 on the merged RTL"
-	$(call bench_release_failure,$(RTL_SOURCES),2.0,$(BENCH_RELEASE_BUILD)/new_base.log,$(NEW_BASE_REPORT),$(RING_NODES),$(NEW_BASE_ALSO))
+bench-release-metal: $(BENCH_RELEASE_BUILD)/metal_revision/patched.stamp $(SRAM_MODELS) tb/crs_top_tb.sv
+	@echo "bench-release-selftest: release 2.0 on RTL whose REVISION reads 00002001"
+	$(call bench_release_failure,$(call bench_release_rtl,metal_revision),2.0,$(BENCH_RELEASE_BUILD)/metal_revision.log,$(METAL_REPORT),$(RING_NODES),$(METAL_ALSO))
 
 # Expect a release without the register to find one at the REVISION index of every node
 bench-release-before: $(RTL_SOURCES) $(SRAM_MODELS) tb/crs_top_tb.sv
