@@ -9,7 +9,6 @@ module revision_tb;
   localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
   localparam int NODES = SLICES + 1;
-  localparam logic [31:0] REVISION = 32'h0000_1201;
   localparam logic [31:0] READ_FILL = 32'hA5C3_5A3C;
   localparam int TOP_REVISION = 7;
   localparam int SLICE_REVISION = 6;
@@ -38,6 +37,7 @@ module revision_tb;
   logic [7:0] received [$];
   int failures = 0;
   string rows [$];
+  logic [31:0] revision_value;
 
   always #(CORE_PERIOD / 2) clk = !clk;
   always #(RING_PERIOD / 2) ring_clk = !ring_clk;
@@ -125,12 +125,12 @@ module revision_tb;
 
   // Name what a REVISION read gave
   function automatic string judge_read(int node, int register, logic [31:0] value, string when);
-    if (value === REVISION) return "pass";
+    if (value === revision_value) return "pass";
     if (value === READ_FILL) begin
       fail($sformatf("node %0d register %0d %s read %h, the frame passed unchanged", node, register, when, value));
       return "unchanged";
     end
-    fail($sformatf("node %0d register %0d %s read %h, expected %h", node, register, when, value, REVISION));
+    fail($sformatf("node %0d register %0d %s read %h, expected %h", node, register, when, value, revision_value));
     return "wrong";
   endfunction
 
@@ -159,12 +159,12 @@ module revision_tb;
 
     read_register(node, register, first, complete);
     verdict_first = complete ? judge_read(node, register, first, "before the write") : "lost";
-    write_register(node, register, ~REVISION);
+    write_register(node, register, ~revision_value);
     read_register(node, register, second, complete);
     verdict_second = complete ? judge_read(node, register, second, "after the write") : "lost";
-    if (second === ~REVISION) fail($sformatf("node %0d register %0d took the write", node, register));
+    if (second === ~revision_value) fail($sformatf("node %0d register %0d took the write", node, register));
     $display("revision: node %0d register %0d reads %h, after writing %h reads %h", node, register, first,
-             ~REVISION, second);
+             ~revision_value, second);
     rows.push_back($sformatf("revision: %s %s %h %h %s %s", pad($sformatf("%0d", node), 4),
                              pad($sformatf("%0d", register), 8), first, second, pad(verdict_first, 11), verdict_second));
   endtask
@@ -175,9 +175,34 @@ module revision_tb;
     $fatal(1, "REVISION check timed out");
   end
 
+  // Take the expected value from the build's make rule
+  // A run without one has nothing to hold the part to, so it stops here.
+  function automatic bit expected_revision(output logic [31:0] value);
+    string text;
+    value = 'x;
+    if (!$value$plusargs("revision=%s", text)) begin
+      fail("no expected REVISION: give the build's value as +revision=HHHHHHHH");
+      return 1'b0;
+    end
+    if (text.len() != 8) begin
+      fail($sformatf("+revision=%s is not eight hex digits", text));
+      return 1'b0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]})) begin
+        fail($sformatf("+revision=%s is not eight hex digits", text));
+        return 1'b0;
+      end
+    end
+    value = text.atohex();
+    return 1'b1;
+  endfunction
+
   initial begin
+    if (!expected_revision(revision_value)) $fatal(1, "REVISION check has no expected value");
+
     // Reset both domains, then let the synchronizers release
-    $display("revision: reading REVISION (%h) at %0d nodes", REVISION, NODES);
+    $display("revision: reading REVISION (%h) at %0d nodes", revision_value, NODES);
     repeat (8) @(negedge ring_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -191,7 +216,7 @@ module revision_tb;
       $display("revision: FAIL, %0d faults", failures);
       $fatal(1, "REVISION check failed");
     end
-    $display("revision: PASS, every node reads %h and keeps it across a write", REVISION);
+    $display("revision: PASS, every node reads %h and keeps it across a write", revision_value);
     $finish;
   end
 
