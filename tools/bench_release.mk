@@ -2,7 +2,7 @@
 
 BENCH_RELEASE_BUILD ?= build/bench/release
 BENCH_RELEASE_CASES := tests/cases/revision
-BENCH_RELEASE_PERIOD ?= 7.692
+BENCH_RELEASE_PERIOD ?= $(CORE_PERIOD_NS)
 
 # Run the register test of one release on a list of RTL files
 # The release is a string define, so its quotes are escaped for the shell that runs the command.

@@ -48,15 +48,17 @@ eco-masks-selftest: scripts/mask_compare.py tests/masks/move_shape.py
 	@echo "eco-masks-selftest: pass, the moved Activ shape failed and the moved Metal2 shape was listed"
 
 # REVISION read through the ring of the netlists
+# The change's make gives the value that its part must read as REVISION_EXPECTED. There is no default, so a
+# change that names none fails.
 REVISION_DIR ?= $(ECO_BUILD)/sims/revision
 REVISION_TOP_NETLIST ?= $(ECO_CHECKS_TOP)/crs_top.v
 REVISION_SLICE_NETLIST ?= $(ECO_CHECKS_SLICE)/crs_slice.v
 REVISION_BENCH := $(SRAM_MODELS) tests/revision/revision_tb.sv
-revision_run = $(simulate) rtl/crs_pkg.sv $(1) $(2) $(REVISION_BENCH) $(KIT_MODELS) --top revision_tb
+revision_run = $(simulate) rtl/crs_pkg.sv $(1) $(2) $(REVISION_BENCH) $(KIT_MODELS) --top revision_tb $(if $(3),+revision=$(3))
 
 revision-sim: $(REVISION_TOP_NETLIST) $(REVISION_SLICE_NETLIST) $(REVISION_BENCH)
 	@mkdir -p $(REVISION_DIR)
-	$(call sims_logged,$(call revision_run,$(REVISION_TOP_NETLIST),$(REVISION_SLICE_NETLIST)),$(REVISION_DIR)/revision.log)
+	$(call sims_logged,$(call revision_run,$(REVISION_TOP_NETLIST),$(REVISION_SLICE_NETLIST),$(REVISION_EXPECTED)),$(REVISION_DIR)/revision.log)
 
 # Expect the released netlists, which have no REVISION, to pass its frames unchanged
 REVISION_START_TOP := $(ECO_CHECKS_START_TOP)/final/crs_top.v
@@ -64,7 +66,7 @@ REVISION_START_SLICE := $(ECO_CHECKS_START_SLICE)/final/crs_slice.v
 
 revision-sim-selftest: $(REVISION_START_TOP) $(REVISION_START_SLICE) $(REVISION_BENCH)
 	@mkdir -p $(REVISION_DIR)/selftest
-	@$(call expect_failure,$(call revision_run,$(REVISION_START_TOP),$(REVISION_START_SLICE)),$(REVISION_DIR)/selftest/revision.log,^revision: FAIL node 0 register 7 before the write read .* the frame passed unchanged)
+	@$(call expect_failure,$(call revision_run,$(REVISION_START_TOP),$(REVISION_START_SLICE),$(REVISION_EXPECTED)),$(REVISION_DIR)/selftest/revision.log,^revision: FAIL node 0 register 7 before the write read .* the frame passed unchanged)
 
 # Spare maps of the changed layouts, with the used spares ringed, for the floorplan document
 SPARE_MAPS_DIR ?= doc

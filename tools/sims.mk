@@ -10,6 +10,10 @@ POPPY ?= poppy
 SIMS_LAYPNR ?= laypnr -threads 3 -no_splash -exit
 SIM_SEED ?= 1
 
+# Core period of the grade for the testbench, whose own default is release 1.3's 8.511 ns
+# The project's benches hold 7.692 ns as their own constant.
+CORE_PERIOD_NS := 7.692
+
 # Kit cell models, read as libraries so that a test's own model of a cell wins
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_MODELS = -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
