@@ -170,3 +170,33 @@ registers on its side of the wire.
 the ring's budget in every mode, which costs nothing and needs no exception.
 Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every
 output loads 20 fF, one repeater and a short wire.
+
+Top constraints
+===============
+
+Shift mode
+----------
+
+In shift mode the code-load inputs (``load_valid``, ``load_addr``,
+``load_data``) and the epoch inputs (``epoch_strobe``, ``epoch_tag``) are not
+timed into the functional D pins of the registers that they reach. Those D
+pins are never sampled in shift. Every register that the inputs reach is a
+scan flip-flop (``sg13g2_sdfrbpq``), which takes ``SCD`` while ``SCE`` is high,
+and the tester holds ``scan_en`` high at every shift edge. The D pins are
+sampled only at the broadside capture pulses, which run with ``scan_en`` held
+low, and capture mode times these paths at 7.692 ns with the same port
+budgets. Without the exclusion, shift would size the inputs' hold padding
+against the top group's shift latency (about 11 ns at the slow corner, two
+stagger steps), and functional mode would then pay that padding in setup.
+
+The top's shift simulation checks this on the final netlists (Verification,
+Scan shift and the port registers). It finds the registers by the inputs'
+fan-in and asserts that each of them finds ``SCE`` high at every rising edge
+while shifting. On release 1.3's netlists the 56 input bits reach 57
+registers, the 56 port registers ``u_load_path.port_*`` and
+``u_epoch_pipe.input_*`` and also ``u_load_path.ready_q``, which
+``load_valid`` reaches through ``take``. The exclusion must therefore cover
+every register that these inputs reach, ``ready_q`` included. It is the shift
+mode's ``set_false_path`` from ``$load_inputs`` and ``$epoch_inputs`` to those
+D pins, in the code-load and epoch interface groups of
+``constraints/crs_top.sdc``.

@@ -3,10 +3,11 @@ Verification
 
 The top testbench (``tb/crs_top_tb.sv``) is written from the interface
 specification. It is built for one release, which the define ``CRS_RELEASE``
-in the bench entry of each design file names (``"1.3"``). It runs twelve
+in the bench entry of each design file names (``"2.0"``). It runs twelve
 times, once for each run below, in about 6 s together, and you pick a run with
 ``+test=NAME``. The sign-off command runs it on the RTL, on both netlists from
-three random starts and all ones, with coverage and mutants, at both levels.
+three random starts and all ones, with coverage and mutants, at both levels,
+with the core clock at the design files' 7.692 ns.
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +75,23 @@ three random starts and all ones, with coverage and mutants, at both levels.
      - 93.3%, 28 of 30
    * - Mutants caught, control logic
      - 95%
-     - 95%, 19 of 20
+     - 90.0%, 18 of 20
      - 90.0%
      - 90.0%, 18 of 20
 
-The figures are from ``signoff run signoff/crs_top.toml --only
-lock,design,bench,coverage,mutants -j 4`` and the same for the slice, run one
-after the other on the sources of commit ``e5c9658`` before it was made. CI
-at commit ``a8f08d4`` (the same RTL and testbench) read the top's figures
-again: 100% of lines, 99.73% of branches, 93.3% and 95% of mutants. The release 1.3
-figures are those of its record. The one branch not reached is
-``rtl/crs_slice_ring.sv`` line 142, at both levels.
+The top's figures are from ``make test SIGNOFF_JOBS=4`` (the reference model,
+then ``--only lock,design,bench,coverage,mutants`` at the top and ``--only
+lock,design,bench`` at the slice), and the slice's from ``signoff run
+signoff/crs_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/slice_bench``, both on the sources of commit ``0ba3cb8``, whose
+queue forms its level one cycle ahead. The lock is not compared in a work
+tree. The release 1.3 figures are those of its record. The one branch not
+reached is ``rtl/crs_slice_ring.sv`` line 142, at both levels.
+
+The top's control figure is below release 1.3's. Its two new survivors (8 and
+112) come from the grade and not from the queue. Each is caught by the locked
+testbench at 8.511 ns or with release 1.3's ``REVISION``, and missed at 7.692 ns
+with release 2.0's (Surviving mutants).
 
 Flush against commit
 --------------------
@@ -140,8 +147,8 @@ a register found there fails the run. To test another release, add its row to
 the table and name it in both design files.
 
 ``make bench-release-selftest`` runs ``ring_load`` in the four-state simulator
-on the RTL, and on copies of it under ``build/bench/release`` with one
-deliberate bug each, made by the patches in ``tests/cases/revision``. The
+at 7.692 ns on the RTL, and on copies of it under ``build/bench/release`` with
+one deliberate bug each, made by the patches in ``tests/cases/revision``. The
 patches apply with ``--fuzz=0``, so an RTL change that moves their lines stops
 the self-test. A failing case passes only if its own report comes from every
 node named, and no other ``BENCH FAIL`` line appears besides the allowed ones
@@ -156,16 +163,16 @@ and the run's summary.
      - Report that it must give
    * - ``bench-release-pass``
      - as merged
-     - 1.3
+     - 2.0
      - ``BENCH PASS``
    * - ``bench-release-wrong-value``
-     - metal revision 0x02 (``wrong_value.patch``)
-     - 1.3
-     - ``read 00001202`` against the table's value at every node, before
+     - base layers 0x21 (``wrong_value.patch``)
+     - 2.0
+     - ``read 00002100`` against the table's value at every node, before
        and after the write
    * - ``bench-release-missing``
      - no register (``missing_register.patch``)
-     - 1.3
+     - 2.0
      - ``is missing`` at every node
    * - ``bench-release-unknown``
      - as merged
@@ -173,10 +180,14 @@ and the run's summary.
      - ``release 9.9 is not in the REVISION table``, and nothing else
    * - ``bench-release-high-bits``
      - bit 16 set at the top (``high_bits.patch``)
-     - 1.3
+     - 2.0
      - ``bits 31:16 are not zero`` at the top, with its value mismatch
-   * - ``bench-release-new-base``
+   * - ``bench-release-previous``
      - as merged
+     - 1.3
+     - ``read 00002000`` against the table's value at every node
+   * - ``bench-release-metal``
+     - metal revision 0x01 (``metal_revision.patch``)
      - 2.0
      - ``bits 7:0 are not zero`` at every node, with the value mismatches
    * - ``bench-release-before``
@@ -184,27 +195,26 @@ and the run's summary.
      - 1.2
      - ``read of no register`` at index 7 of the top and 6 of every slice
 
-The self-test's lines from its run on the sources of commit ``e5c9658``,
-which CI repeated at ``a8f08d4`` with the same verdicts:
+The self-test's lines from its run on the sources of commit ``0ba3cb8``
+(``build/bench/release/*.log``):
 
 .. code-block:: text
 
-   BENCH PASS
-   bench-release-selftest: PASS, release 1.3 passed on the merged RTL
-   BENCH FAIL cycle 8182: REVISION after a write (node 0 register 7) read 00001202, expected 00001201 for release 1.3
-   BENCH FAIL run ring_load: 10 mismatches, 0 macro rule violations
+   bench: run ring_load, clock period 7.692 ns, 32 channels
+   bench-release-selftest: PASS, release 2.0 passed on the merged RTL
+   BENCH FAIL cycle 9055: REVISION after a write (node 0 register 7) read 00002100, expected 00002000 for release 2.0
    bench-release-selftest: PASS, wrong_value failed with its own report alone
-   BENCH FAIL cycle 9028: REVISION after a write (node 4 register 6) is missing: the read returned its own data, and release 1.3 has the register
-   BENCH FAIL run ring_load: 10 mismatches, 0 macro rule violations
+   BENCH FAIL cycle 9055: REVISION after a write (node 0 register 7) is missing: the read returned its own data, and release 2.0 has the register
    bench-release-selftest: PASS, missing_register failed with its own report alone
    BENCH FAIL cycle 0: release 9.9 is not in the REVISION table
-   BENCH FAIL run ring_load: 1 mismatches, 0 macro rule violations
    bench-release-selftest: PASS, unknown_release failed with its own report alone
-   BENCH FAIL cycle 8022: REVISION (node 0 register 7) read 00011201: bits 31:16 are not zero
+   BENCH FAIL cycle 8878: REVISION (node 0 register 7) read 00012000: bits 31:16 are not zero
    bench-release-selftest: PASS, high_bits failed with its own report alone
-   BENCH FAIL cycle 8445: REVISION (node 2 register 6) read 00001201: bits 7:0 are not zero on release 2.0, which makes new base layers
-   bench-release-selftest: PASS, new_base failed with its own report alone
-   BENCH FAIL cycle 5748: read of no register 7 in node 0 returned 00001201
+   BENCH FAIL cycle 9112: REVISION (node 1 register 6) read 00002000, expected 00001201 for release 1.3
+   bench-release-selftest: PASS, previous_release failed with its own report alone
+   BENCH FAIL cycle 9112: REVISION (node 1 register 6) read 00002001: bits 7:0 are not zero on release 2.0, which makes new base layers
+   bench-release-selftest: PASS, metal_revision failed with its own report alone
+   BENCH FAIL cycle 6361: read of no register 7 in node 0 returned 00002000
    bench-release-selftest: PASS, before_revision failed with its own report alone
 
 Core reset in test mode
@@ -267,13 +277,22 @@ first edge after the reset is asserted.
 Surviving mutants
 -----------------
 
-The runs named above left mutants 17, 24 and 93 at the top, and 26, 31, 92
-and 104 at the slice. Mutant 22 of the slice (``crs_bank.sv`` 153) was proved
-equivalent in this run, and it survives when its proof is cut off (Slice mutant
+The runs named above left mutants 8, 24, 93 and 112 at the top, and 26, 31, 92
+and 104 at the slice. Mutant 17 of the top, a survivor of release 1.3, was
+proved equivalent in this run. Mutant 22 of the slice (``crs_bank.sv`` 153) was
+proved equivalent too, and it survives when its proof is cut off (Slice mutant
 figure between runs). Mutant 29 of the slice (``crs_channel.sv`` 467,
 ``sample_valid`` never reset) is caught by ``reset_core``. The survivors of
 the earlier draws were applied by hand to a copy of the RTL and run against
 the testbench. The reasons for 92 and 104 come from reading the RTL.
+
+Top mutants 8 and 112 were caught in release 1.3's run and are new survivors.
+Mutant 8 was run in the sign-off's compiled testbench with ``+signoff_mutant=8``.
+``reset_core`` fails on it at 8.511 ns (``DROP_LATE (node 4 register 2) read
+00000000, expected 00000008``) and passes at 7.692 ns. Mutant 112 was applied
+by hand to slice 2's node (node 3) in a copy of the RTL. ``ring_load`` passes
+on it at 7.692 ns, and fails on the same copy with release 1.3's ``REVISION``
+(``CHANNEL_ENABLE (node 3 register 0) read 000000fe, expected 000000ff``).
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +330,20 @@ the testbench. The reasons for 92 and 104 come from reading the RTL.
        stuck at 1 (top 24)
      - The first only stops clock gating (power). The second reads the queue
        SRAM in an idle cycle whose word nobody takes.
+   * - ``crs_sync.sv`` 16, the second stage of slice 3's status request
+       synchronizer inverted (top 8)
+     - Slice 3's status reaches the ring later than it should. At 7.692 ns the
+       counted drops come earlier against the 40 ns ring, and every read in
+       ``reset_core`` already finds the new snapshot. A read of a counter in
+       the first ring cycle that the specification allows after its event
+       would catch it at either period.
+   * - ``crs_ring_node.sv`` 83, the header enable of ``frame_index`` stuck at 0
+       in slice 2's node (top 112)
+     - Every write to that node lands on ``CHANNEL_ENABLE``. The writes of 0 to
+       the indices without a register clear it, and the ``REVISION`` write of
+       ``~0x00002000`` sets its eight bits again before the next check. A
+       read of ``CHANNEL_ENABLE`` right after those writes, or a ``REVISION``
+       write whose low byte is not all ones, would catch it.
 
 BIST campaign
 -------------
@@ -365,5 +398,100 @@ Workload on the final netlists
 ``make workload-sim`` runs the testbench's ``workload`` run on the final
 netlists of both levels in the four-state simulator and holds its figures to
 the specification: at least 128 samples per cycle, no starved cycle and an
-epoch latency of at most 15 cycles. A recorded run with starved cycles must
-fail it (``make workload-sim-selftest``).
+epoch latency of at most 15 cycles. The run names release 2.0 and gives the
+testbench ``+period_ns=7.692``, since its own default is release 1.3's
+8.511 ns. A recorded run with starved cycles must fail it (``make
+workload-sim-selftest``).
+
+REVISION on the final netlists
+------------------------------
+
+``make release-revision-sim`` reads ``REVISION`` through the ring at all five
+nodes of the final netlists (``tests/revision/revision_tb.sv``), writes its
+complement and reads it again. The bench holds no value of its own. The make
+rule of the build being checked gives it as ``+revision=HHHHHHHH``: release
+2.0's rule gives ``00002000``, and a metal-only change on the same base layers
+passes its own value as ``REVISION_EXPECTED`` (``00002001`` for the first). A
+run without a value, or with one that is not eight hex digits, fails before
+the reset. ``make release-revision-sim-selftest`` expects the same netlists to
+fail against the value with its lowest bit flipped, and with no value.
+
+On release 1.3's final netlists, ``00001201`` passed at every node, and
+``00001200``, ``00002000``, ``0x2000`` and no value each failed.
+
+Scan shift and the port registers
+---------------------------------
+
+At the top, ``make scan-sim`` also watches the registers that the code-load and
+epoch inputs reach, whose D pins the shift constraints leave untimed (Top
+constraints, shift mode). ``tests/scan/port_registers.py`` follows every bit
+of ``load_valid``, ``load_addr``, ``load_data``, ``epoch_strobe`` and
+``epoch_tag`` through logic to the D pins that it reaches, and writes one edge
+check for each register it finds. It fails if a bit reaches no register, if
+there are fewer registers than bits, or if a bit reaches any pin other than a
+scan flip-flop's D pin. While the bench shifts, every rising edge at such a
+register's ``CLK`` pin must find its ``SCE`` pin at 1, and every register must
+take each of the bench's shift edges.
+
+This shows, for the shift sequence, that no shift edge samples those D pins.
+It says nothing of capture, which runs with ``scan_en`` low and is timed as
+such. On release 1.3's final netlists the 56 input bits reach 57 registers:
+the 56 port registers and ``ready_q`` of the load path, which ``load_valid``
+reaches through ``take``. Each took all 1669 edges with ``SCE`` high, 95,133
+edges in the zero-delay run and again in the slow-corner run
+(``build/sims_rel13/top/scan.log``, ``build/sims_rel13/top_slow/scan.log``).
+
+The bench holds ``scan_en`` high for one shift period before the first edge,
+as a tester does that sets it after the edge before. In the slow-corner run
+``scan_en`` reaches the late scan-enable latch through 21 delay cells, 12.6 ns
+after time 0, and with the first edge at 5 ns the latch had closed on an
+unknown value. The chain comparison cannot see this, since it discards the
+data of that edge.
+
+``make scan-sim-port-selftest`` (part of ``make scan-sim-selftest``) ties the
+scan enable of the register that each case in ``tests/cases/scan_port`` names
+to 0 in a copy of the top's netlist, and expects the port register failure:
+
+.. code-block:: text
+
+   scan: FAIL port register u_load_path.port_addr[8]$_DFFE_PN0P_ took a shift edge at 5.000 ns with SCE 0
+   scan: FAIL port registers, 1669 edges with SCE not high, 0 registers with a wrong edge count
+
+Netlist simulations and the core period
+---------------------------------------
+
+The project's own simulations run the core clock at 7.692 ns. The kit's cell
+models run without their specify blocks, so only the runs with the delay
+cell model have delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Delays
+     - Clocks (ns)
+   * - ``scan-sim``, slice and top
+     - final netlists
+     - none
+     - shift 20
+   * - ``scan-sim``, top at the slow corner
+     - final netlists
+     - 0.6 ns in every ``sg13g2_dlygate4sd3_1``
+     - shift 20
+   * - ``stagger-sim``
+     - stagger RTL with delay cells
+     - 0.6 ns (slow), 0.253 ns (fast) a delay cell
+     - shift 20, capture pulses 7.692
+   * - ``xprop-sim``, ``reset-level-sim``, ``bist-campaign``
+     - RTL and netlists
+     - none
+     - core 7.692, ring 40
+   * - ``workload-sim``, ``release-revision-sim``, ``revision-sim``
+     - final netlists
+     - none
+     - core 7.692, ring 40
+   * - ``bench-release-selftest``
+     - RTL
+     - none
+     - core 7.692, ring 40
