@@ -1,10 +1,10 @@
 # Hand-off views on sign-off's extraction, and their check
 
 # Inputs: each level's final database and the sign-off out folder that holds its extraction
-HANDOFF_SLICE_DB ?= build/eco/flow_slice/final/crs_slice.odb
-HANDOFF_SLICE_SIGNOFF ?= build/eco/signoff/crs_slice
-HANDOFF_TOP_DB ?= build/eco/flow_top/final/crs_top.odb
-HANDOFF_TOP_SIGNOFF ?= build/eco/signoff/crs_top
+HANDOFF_SLICE_DB ?= build/flow_slice/final/crs_slice.odb
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/crs_slice
+HANDOFF_TOP_DB ?= build/flow_top/final/crs_top.odb
+HANDOFF_TOP_SIGNOFF ?= build/signoff/crs_top
 HANDOFF_SLICE_NETLIST ?= $(dir $(HANDOFF_SLICE_DB))crs_slice.v
 HANDOFF_SLICE_GDS ?= $(dir $(HANDOFF_SLICE_DB))crs_slice.gds
 HANDOFF_TOP_NETLIST ?= $(dir $(HANDOFF_TOP_DB))crs_top.v
@@ -14,7 +14,7 @@ HANDOFF_TOP_SDC ?= constraints/crs_top.sdc
 HANDOFF_TOP_SDC_FILES ?= $(HANDOFF_TOP_SDC) constraints/crs_top_stagger.sdc
 
 # Outputs
-HANDOFF_OUT ?= build/eco
+HANDOFF_OUT ?= build/release20
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_OUT)/views/crs_slice
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_OUT)/views/crs_top
 HANDOFF_CHECKS ?= $(HANDOFF_OUT)/views/checks
@@ -204,9 +204,9 @@ handoff: handoff-check
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_files)) > SHA256SUMS
 	@echo "handoff: $(words $(handoff_files)) files in $(HANDOFF_DIR)"
 
-# Copy the small views of the changed levels into views/release13/, for chip integration
+# Copy the small views of both levels into views/release20/, for chip integration
 # The SPEF, the GDS and the netlists stay in the build's hand-off folder.
-HANDOFF_COMMITTED := views/release13
+HANDOFF_COMMITTED := views/release20
 HANDOFF_COMMIT_FILES := crs_slice.lef crs_slice_slow.lib crs_slice_typ.lib crs_slice_fast.lib crs_slice_func.sdc \
 	crs_slice_shift.sdc crs_slice_capture.sdc crs_top.lef $(foreach mode,func shift,$(foreach corner,slow typ fast,crs_top_$(mode)_$(corner).lib)) \
 	crs_top_func.sdc crs_top_shift.sdc crs_top_capture.sdc
