@@ -22,7 +22,8 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 0.6 [get_clocks clk]
 } else {
   create_clock -name clk -period $core_period [get_ports clk]
-  set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+  # Round the 3% up to the whole picosecond (0.231 ns), since 0.23076 ns falls under the stated uncertainty.
+  set_clock_uncertainty -setup [expr {ceil(0.03 * $core_period * 1000.0) / 1000.0}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
