@@ -151,4 +151,8 @@ if {$mode eq "flow"} {
   set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
   set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+  # scan_en changes only in shift, where ring_clk is stopped and the ring registers take clk, and func holds it
+  # low. Cut its pairing with ring_clk, which no mode has; at 7.692 ns the 4.5 ns budget misses the one-period
+  # bound into the ring registers' enable pins by 0.47 ns, and the repairs spent area on it.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 }
