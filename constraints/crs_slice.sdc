@@ -22,7 +22,8 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 0.6 [get_clocks clk]
 } else {
   create_clock -name clk -period $core_period [get_ports clk]
-  set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+  # Round the 3% up to the whole picosecond (0.231 ns), since 0.23076 ns falls under the stated uncertainty.
+  set_clock_uncertainty -setup [expr {ceil(0.03 * $core_period * 1000.0) / 1000.0}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -150,4 +151,8 @@ if {$mode eq "flow"} {
   set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
   set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+  # scan_en changes only in shift, where ring_clk is stopped and the ring registers take clk, and func holds it
+  # low. Cut its pairing with ring_clk, which no mode has; at 7.692 ns the 4.5 ns budget misses the one-period
+  # bound into the ring registers' enable pins by 0.47 ns, and the repairs spent area on it.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 }
