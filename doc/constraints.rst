@@ -6,10 +6,11 @@ Core period
 
 The core clock runs at 130 MHz in func and capture. Its period, 1 / 130 MHz =
 7.6923 ns, is taken as 7.692 ns, the figure of the specification's limits.
-The setup uncertainty is 3% of it, 0.231 ns, and the hold uncertainty is
-0.05 ns. Each level's SDC sets the period once (``core_period`` in
-``constraints/crs_slice.sdc``, ``grade_period`` in ``constraints/crs_top.sdc``)
-and derives the setup uncertainty and every one-period bound from it. Shift
+The setup uncertainty is 3% of it, 0.23076 ns, which the constraints round up
+to the limits' 0.231 ns, and the hold uncertainty is 0.05 ns. Each level's SDC
+sets the period once (``core_period`` in ``constraints/crs_slice.sdc``,
+``grade_period`` in ``constraints/crs_top.sdc``) and derives every one-period
+bound from it. Shift
 stays at 20 ns (0.6 ns uncertainty) and the ring clock at 40 ns (1.2 ns). Every
 port budget keeps its value in ns, since the chip around the block is timed to
 release 1.3's budgets.

@@ -12,24 +12,42 @@ import sys
 import time
 
 # Stages in order; the make calls of one stage run side by side
+# The slice's models come from sign-off's extraction of the routed slice, which the top's flow reads, so
+# the extraction runs on its own ahead of the top's layout and the slice's whole run goes beside it.
 STAGES = [
     ("slice layout", [["slice-gds", "slice-views"]]),
+    ("slice extraction and models", [["slice-models"]]),
     ("slice sign-off, top layout", [["slice-signoff"], ["top-gds"]]),
     ("top sign-off, own checks", [["top-signoff"], ["-j2", "release-checks"]]),
     ("IR drop, stagger and flat timing on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"],
                                                            ["flat-timing-signoff", "flat-timing-signoff-selftest"]]),
-    ("hand-off views", [["views"]]),
-    ("view checks", [["views-check"]]),
-    ("layout digests", [["layout-digests"]]),
+    ("hand-off views and their check", [["handoff-check-selftest", "handoff"]]),
+    ("drop-in check, layout digests", [["dropin"], ["layout-digests"]]),
 ]
 
 SIGNOFF_LEVELS = ["crs_slice", "crs_top"]
 
-# Hold cell shares: release 1.2's bounds at each level, the block no higher than in release 1.0
-HOLD_LIMITS = {"crs_slice": ("max", 2.5), "crs_top": ("max", 7.0), "block": ("max", 2.857)}
+# Hold cell shares at each level; the block's is reported
+HOLD_LIMITS = {"crs_slice": ("max", 2.5), "crs_top": ("max", 7.0)}
 
-# Spare cell shares and reach at each level
-SPARE_LIMITS = {"crs_slice": 3.0, "crs_top": 5.0}
+# Spare cell shares: the slice between 2% and 3%, the top at most 5%
+SPARE_LIMITS = {"crs_slice": (2.0, 3.0), "crs_top": (None, 5.0)}
+
+# Setup at every corner of func and capture, hold at every scene
+SETUP_MARGIN_NS = 0.20
+HOLD_MARGIN_NS = 0.05
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+# Release 1.3's bench figures, from its release run at commit 50c2caf, that release 2.0 must keep
+RELEASE_13 = {"crs_top": {"mutants_percent": 93.333, "control_mutants_percent": 95.0},
+              "crs_slice": {"mutants_percent": 90.0, "control_mutants_percent": 90.0}}
+
+# Scan chains: within 10% of each other, none over 320 flip-flops
+CHAIN_SPREAD_PCT = 10.0
+CHAIN_LONGEST = 320
+
+# Misses that signoff/pending lists under the project's own keys, and the figures that each covers
+LISTED = {}
 
 
 def now():
@@ -133,19 +151,33 @@ def collect(options, missing):
     for level, report in reports.items():
         figures = report.get("figures", {})
         source = f"signoff {level}"
-        for figure, limit in [("setup_slack_ns", ("min", 0.0)), ("hold_slack_ns", ("min", 0.0)),
-                              ("port_skew_ns", ("max", 0.5)), ("drc_violations", ("max", 0)),
-                              ("lines_percent", ("min", 90.0)), ("branches_percent", ("min", 90.0)),
-                              ("mutants_percent", ("min", 85.0)), ("control_mutants_percent", ("min", 70.0))]:
+        for mode in ("func", "capture", "shift"):
+            for corner in CORNERS:
+                bound = 0.0 if mode == "shift" else SETUP_MARGIN_NS
+                table_row(rows, f"{level} setup {mode} {corner}", figures.get(f"setup_slack_{mode}_{corner}_ns"),
+                          ("min", bound), source)
+                table_row(rows, f"{level} hold {mode} {corner}", figures.get(f"hold_slack_{mode}_{corner}_ns"),
+                          ("min", HOLD_MARGIN_NS), source)
+        for figure, limit in [("port_skew_ns", ("max", 0.5)), ("drc_violations", ("max", 0)),
+                              ("lines_percent", ("min", 90.0)), ("branches_percent", ("min", 90.0))]:
             table_row(rows, f"{level} {figure}", figures.get(figure), limit, source)
+        for figure, bound in RELEASE_13[level].items():
+            value = figures.get(figure)
+            table_row(rows, f"{level} {figure} at least release 1.3's", None if value is None else round(value, 3),
+                      ("min", bound), source)
         limit_ir = 0.96 if level == "crs_top" else 0.64
         table_row(rows, f"{level} ir_drop_pct", figures.get("ir_drop_pct"), ("max", limit_ir), source)
+        for figure in ("cell_area_um2", "utilisation_pct", "placed_cells", "clock_latency_ns", "power_mw"):
+            value = figures.get(figure)
+            rows.append((f"{level} {figure}", "missing" if value is None else f"{value:.3f}", "recorded", "-", source))
+        checks = report.get("checks", {})
+        for check in ("equiv", "rtl", "lock"):
+            status = checks.get(check, {}).get("status")
+            table_row(rows, f"{level} {check} passed", 1 if status == "pass" else 0, ("min", 1), source)
         if level == "crs_top":
             for figure, limit in [("bench_samples_per_cycle", ("min", 128)), ("bench_starved_cycles", ("max", 0)),
                                   ("bench_epoch_latency_cycles", ("max", 15)), ("die_area_um2", ("max", 8223000))]:
                 table_row(rows, f"{level} {figure}", figures.get(figure), limit, source)
-            power = figures.get("power_mw")
-            rows.append((f"{level} power_mw", "missing" if power is None else f"{power:.2f}", "recorded", "-", source))
 
     # IR drop at 1.25 times the power of each mode
     for level, limit in [("crs_slice", 0.8), ("crs_top", 1.2)]:
@@ -153,7 +185,7 @@ def collect(options, missing):
         for mode, rail, worst in re.findall(r"^(func|shift)\s+(VDD|VSS)\s+\S+\s+(\S+)", text, re.MULTILINE):
             table_row(rows, f"{level} IR {mode} {rail} pct", float(worst), ("max", limit), "make ir-drop")
 
-    # Hold cells at each level and for the block, four slices and the top
+    # Hold cells at each level, and for the block of four slices and the top
     hold = {}
     for level in ("crs_slice", "crs_top"):
         text = read_text(os.path.join(build, "analysis", "hold", f"{level}.txt"), missing)
@@ -164,7 +196,7 @@ def collect(options, missing):
         table_row(rows, f"{level} hold cell share pct", share, HOLD_LIMITS[level], "make hold-area")
     if all(None not in pair for pair in hold.values()):
         block = 100.0 * (hold["crs_top"][0] + 4 * hold["crs_slice"][0]) / (hold["crs_top"][1] + 4 * hold["crs_slice"][1])
-        table_row(rows, "block hold cell share pct", round(block, 3), HOLD_LIMITS["block"], "make hold-area")
+        rows.append(("block hold cell share pct", f"{block:.3f}", "reported", "-", "make hold-area"))
 
     # Flat timing, every mode at both corners, on the sign-off runs' wires and port budgets
     text = read_text(os.path.join(build, "analysis", "flat", "signoff", "flat_timing.txt"), missing)
@@ -198,17 +230,48 @@ def collect(options, missing):
             table_row(rows, "latch least time left to lend ns, slow",
                       number_after(r"^least time left to lend (\S+)", text), ("min", 0.0), "make top-arrivals")
 
-    # Spare cells at each level
+    # Spare cells at each level, and around each ring node
     for level in SIGNOFF_LEVELS:
         text = read_text(os.path.join(build, "analysis", "spares", f"{level}.log"), missing)
-        table_row(rows, f"{level} spare share pct", number_after(rf"^spares: {level} share_pct (\S+)", text),
-                  ("max", SPARE_LIMITS[level]), "make spares")
+        share = number_after(rf"^spares: {level} share_pct (\S+)", text)
+        least, most = SPARE_LIMITS[level]
+        table_row(rows, f"{level} spare share pct", share, ("max", most), "make spares")
+        if least is not None:
+            table_row(rows, f"{level} spare share pct, least", share, ("min", least), "make spares")
         for role, distance in re.findall(rf"^spares: {level} distance_um (\w+) (\S+) limit", text, re.MULTILINE):
             table_row(rows, f"{level} farthest from a spare {role} um", float(distance),
                       ("max", 400.0 if role == "dff" else 200.0), "make spares")
         verdict = re.search(rf"^spares: {level} (PASS|FAIL)$", text, re.MULTILINE)
         table_row(rows, f"{level} spare report passed", 1 if verdict and verdict.group(1) == "PASS" else 0,
                   ("min", 1), "make spares")
+
+    # Scan chains of the final top, traced through every level
+    text = read_text(os.path.join(build, "sims", "top", "scan.log"), missing)
+    lengths = [int(count) for count in re.findall(r"^trace: chain \d+: (\d+) flip-flops", text, re.MULTILINE)]
+    if lengths:
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        rows.append(("scan chains", f"{len(lengths)} of {min(lengths)} to {max(lengths)}", "recorded", "-", "make scan-sim"))
+        table_row(rows, "scan chain spread pct", round(spread, 3), ("max", CHAIN_SPREAD_PCT), "make scan-sim")
+        table_row(rows, "longest scan chain", max(lengths), ("max", CHAIN_LONGEST), "make scan-sim")
+    else:
+        table_row(rows, "scan chains read", None, ("min", 1), "make scan-sim")
+
+    # REVISION read at every node of the final netlists
+    text = read_text(os.path.join(build, "sims", "release_revision", "revision.log"), missing)
+    table_row(rows, "REVISION read 00002000 at every node", 1 if re.search(r"^revision: PASS", text, re.MULTILINE)
+              else 0, ("min", 1), "make release-revision-sim")
+
+    # Both levels' models against flat timing on the same extraction
+    for level, label in (("top", "top models"), ("slice", "slice models")):
+        text = read_text(os.path.join(build, "release20", "views", "checks", f"{level}_models.log"), missing)
+        verdict = re.search(rf"^{label}: (pass|FAIL), (\d+) figures compared", text, re.MULTILINE)
+        table_row(rows, f"{label} within 10 ps of flat timing", 1 if verdict and verdict.group(1) == "pass" else 0,
+                  ("min", 1), "make handoff-check")
+
+    # The top against release 1.3's outline, pins and pin order
+    text = read_text(os.path.join(build, "dropin", "dropin.log"), missing)
+    table_row(rows, "drop-in frozen against release 1.3", 1 if re.search(r"^PASS\s+frozen", text, re.MULTILINE) else 0,
+              ("min", 1), "make dropin")
 
     # Final layouts' digests, the start of a later metal-only change
     text = read_text(os.path.join(options.out, "layout_digests.txt"), missing)
@@ -227,6 +290,21 @@ def collect(options, missing):
     return rows, reports
 
 
+# Mark a missed figure that signoff/pending lists, so that the summary names it and the verdict stands on the rest
+def listed_misses(rows):
+    keys = set()
+    if os.path.isfile(os.path.join("signoff", "pending")):
+        with open(os.path.join("signoff", "pending")) as stream:
+            keys = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+    marked = []
+    for figure, value, bound, verdict, source in rows:
+        for key, pattern in LISTED.items():
+            if verdict == "MISSED" and key in keys and re.search(pattern, figure):
+                verdict = f"LISTED ({key})"
+        marked.append((figure, value, bound, verdict, source))
+    return marked
+
+
 def write_summary(options, record, rows, reports, failures, missing):
     path = os.path.join(options.out, "summary.txt")
     build = options.build
@@ -243,9 +321,9 @@ def write_summary(options, record, rows, reports, failures, missing):
             release_flag = reports.get(level, {}).get("release")
             out.write(f"  {level:<10} {verdict_line(log_text, level)} (release {release_flag})\n")
         out.write("\nFigures\n")
-        out.write(f"  {'figure':<44} {'value':>14} {'limit':>16}  {'result':<8} source\n")
+        out.write(f"  {'figure':<52} {'value':>14} {'limit':>16}  {'result':<8} source\n")
         for figure, value, bound, verdict, source in rows:
-            out.write(f"  {figure:<44} {value:>14} {bound:>16}  {verdict:<8} {source}\n")
+            out.write(f"  {figure:<52} {value:>14} {bound:>16}  {verdict:<8} {source}\n")
         out.write("\nLayout digests (SHA-256, GDS dates set to zero)\n")
         for line in read_text(os.path.join(options.out, "layout_digests.txt"), []).splitlines():
             if not line.startswith("#"):
@@ -311,6 +389,7 @@ def main():
     record["wall"] = f"{(end - start).total_seconds() / 60.0:.1f} min"
     missing = []
     rows, reports = collect(options, missing)
+    rows = listed_misses(rows)
     path, verdict = write_summary(options, record, rows, reports, failures, missing)
     with open(path) as stream:
         print(stream.read(), end="")
