@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--register-radius", type=float, required=True)
     parser.add_argument("--bin", type=float, default=2.0)
     parser.add_argument("--row-reach", type=float, required=True, help="row points this near a cell are targets")
+    parser.add_argument("--node", type=float, nargs=2, metavar=("X", "Y"),
+                        help="ring node centre (um); sites within the gate radius of it are marked 'node'")
     args = parser.parse_args()
 
     points = read_points(args.cells, 3)
@@ -131,6 +133,8 @@ def main():
     for cell in bins(cells[:, :2], 20.0):
         near |= reach(rows, cell) <= args.row_reach + 20.0
     targets = np.unique(np.vstack([targets, rows[near]]), axis=0)
+    if args.node:
+        targets = np.unique(np.vstack([targets, np.array([args.node])]), axis=0)
     register_targets = bins(registers, args.bin)
     gate_radius = args.gate_radius - args.bin
     register_radius = args.register_radius - args.bin
@@ -156,10 +160,17 @@ def main():
             sys.exit(f"spare sites: no site within {register_radius} um of the register at {missed[0]:.1f} {missed[1]:.1f}")
         full += [chosen[index] for index in picked if chosen[index] not in full]
     full = prune(register_targets, candidates, register_radius, full)
-    for index in sorted(full, key=lambda index: tuple(candidates[index])):
-        print(f"full {candidates[index, 0]:.2f} {candidates[index, 1]:.2f}")
-    for index in sorted(set(chosen) - set(full), key=lambda index: tuple(candidates[index])):
-        print(f"gate {candidates[index, 0]:.2f} {candidates[index, 1]:.2f}")
+
+    # Mark the sites around the ring node
+    near_node = set()
+    if args.node:
+        near_node = {index for index in chosen if reach(np.array([args.node]), candidates[index])[0] <= gate_radius}
+        print(f"spare sites: {len(near_node)} sites within {gate_radius} um of the ring node at "
+              f"{args.node[0]:.1f} {args.node[1]:.1f}", file=sys.stderr)
+    for kind, group in (("full", full), ("gate", set(chosen) - set(full))):
+        for index in sorted(group, key=lambda index: tuple(candidates[index])):
+            mark = " node" if index in near_node else ""
+            print(f"{kind} {candidates[index, 0]:.2f} {candidates[index, 1]:.2f}{mark}")
     print(f"spare sites: {len(full)} full and {len(set(chosen) - set(full))} gate clusters for {len(cells)} cells "
           f"and {len(registers)} registers", file=sys.stderr)
 

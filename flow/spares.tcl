@@ -8,6 +8,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
+# Name the ring node and how many of each gate the clusters around it hold
+# A change at the node takes the nearest spares, so every cluster within the gate radius of the node holds
+# this many of each gate, and the reach of each type is kept once one is used.
+if {![info exists spare_ring_node]} {
+  set spare_ring_node [dict get {crs_slice u_ring.u_node crs_top u_top_ring.u_node} [$block getName]]
+}
+if {![info exists spare_ring_count]} {
+  set spare_ring_count 2
+}
+
 # List the cells and registers
 set cells_file $spare_out/spare_cells.txt
 set handle [open $cells_file w]
@@ -21,6 +31,22 @@ foreach inst [$block getInsts] {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] $register]
 }
 close $handle
+
+# Find the ring node's centre, the mean place of its registers
+set node_xs {}
+set node_ys {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_ring_node.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  set box [$inst getBBox]
+  lappend node_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  lappend node_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+if {![llength $node_xs]} {
+  error "spares: the ring node $spare_ring_node has no registers"
+}
+set node_x [expr {[tcl::mathop::+ {*}$node_xs] / [llength $node_xs]}]
+set node_y [expr {[tcl::mathop::+ {*}$node_ys] / [llength $node_ys]}]
+puts [format "spares: ring node %s at %.1f %.1f" $spare_ring_node $node_x $node_y]
 
 # Sample the rows
 # Clock and hold buffers come later, so the row points near cells are targets as well as the cells. Sites
@@ -47,7 +73,8 @@ close $candidates
 
 # Plan the clusters
 set plan [exec python3 [file join [file dirname [info script]] spare_sites.py] $cells_file $candidates_file \
-  --gate-radius $spare_gate_radius --register-radius $spare_register_radius --row-reach $spare_row_reach 2>@ stdout]
+  --gate-radius $spare_gate_radius --register-radius $spare_register_radius --row-reach $spare_row_reach \
+  --node $node_x $node_y 2>@ stdout]
 set sites [lmap line [split $plan \n] { if {[lindex $line 0] ni {full gate}} continue; set line }]
 
 # Name the gates of a cluster
@@ -78,15 +105,16 @@ set site_width 480
 set counts [dict create full 0 gate 0]
 set spare_area 0.0
 foreach site $sites {
-  lassign $site kind x y
+  lassign $site kind x y near
   set prefix spare_[string index $kind 0][dict get $counts $kind]
   dict incr counts $kind
+  set copies [expr {$near eq "node" ? max($spare_copies, $spare_ring_count) : $spare_copies}]
 
   # Create the cells
   set insts {}
   set loads {}
   foreach {role master} $gate_kinds {
-    for {set index 0} {$index < $spare_copies} {incr index} {
+    for {set index 0} {$index < $copies} {incr index} {
       set gate [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$role$index]
       lappend insts $gate
       foreach iterm [$gate getITerms] {

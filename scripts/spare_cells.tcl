@@ -7,6 +7,8 @@ set share_limit $::env(SPARE_SHARE_LIMIT_PCT)
 set share_aim [expr {[info exists ::env(SPARE_SHARE_AIM_PCT)] ? $::env(SPARE_SHARE_AIM_PCT) : ""}]
 set gate_limit $::env(SPARE_GATE_LIMIT_UM)
 set flop_limit $::env(SPARE_FLOP_LIMIT_UM)
+set ring_node [expr {[info exists ::env(SPARE_RING_NODE)] ? $::env(SPARE_RING_NODE) : ""}]
+set ring_count [expr {[info exists ::env(SPARE_RING_COUNT)] ? $::env(SPARE_RING_COUNT) : ""}]
 set failures 0
 set lines {}
 
@@ -69,8 +71,45 @@ if {[$block getName] ne $level} {
 }
 
 source [file join [file dirname [info script]] spare_rules.tcl]
-if {[info exists ::env(SPARE_BREAK)] && $::env(SPARE_BREAK) ne ""} {
-  spare_break $block $::env(SPARE_BREAK)
+
+# Find the ring node's centre, the mean place of its registers
+if {$ring_node eq "" || ![string is integer -strict $ring_count]} {
+  figure "ring node or its spare count not given (SPARE_RING_NODE, SPARE_RING_COUNT)" FAIL
+  finish
+}
+set node_xs {}
+set node_ys {}
+foreach inst [$block getInsts] {
+  if {![string match $ring_node.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set box [$inst getBBox]
+  lappend node_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  lappend node_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+if {![llength $node_xs]} {
+  figure "ring node $ring_node has no registers" FAIL
+  finish
+}
+set node_x [expr {[tcl::mathop::+ {*}$node_xs] / [llength $node_xs]}]
+set node_y [expr {[tcl::mathop::+ {*}$node_ys] / [llength $node_ys]}]
+
+# Break a layout for the self-tests
+# SPARE_BREAK=ring moves every spare NAND near the ring node to the die's corner.
+set spare_break_mode [expr {[info exists ::env(SPARE_BREAK)] ? $::env(SPARE_BREAK) : ""}]
+if {$spare_break_mode eq "ring"} {
+  set corner [$block getDieArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [spare_role $inst] ne "nand"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    if {abs($x - $node_x) + abs($y - $node_y) > 2 * $gate_limit} continue
+    $inst setLocation [$corner xMin] [$corner yMin]
+    incr moved
+  }
+  puts "spares: self-test, $moved spare NAND gates near $ring_node moved to the die's corner"
+} elseif {$spare_break_mode ne ""} {
+  spare_break $block $spare_break_mode
 }
 
 # Sort every instance
@@ -271,6 +310,44 @@ if {![llength $registers]} {
 } else {
   lassign [farthest $registers $places] distance name
   figure [format "distance_um dff %.1f limit %s at %s" $distance $flop_limit [string map {\\ {}} $name]] [judge {$distance <= $flop_limit}]
+}
+
+# Judge the spares left around the ring node
+# A change at the node takes the spares nearest to it, so each gate type needs more than one there to keep
+# the reach of the cells around the node afterwards.
+foreach role $spare_gate_roles {
+  set near 0
+  foreach {x y} [spare_places $spares $role] {
+    if {abs($x - $node_x) + abs($y - $node_y) <= $gate_limit} {
+      incr near
+    }
+  }
+  figure [format "ring_node %s %s %d within %s um of %.1f %.1f, at least %d" $ring_node $role $near $gate_limit \
+    $node_x $node_y $ring_count] [judge {$near >= $ring_count}]
+}
+
+# Take the spare of each gate type nearest to the ring node, as a change there would, and judge the reach of
+# the rest, with the taken spare counted as a cell
+foreach role $spare_gate_roles {
+  set places [spare_places $spares $role]
+  if {[llength $places] < 4} {
+    figure "ring_reach_um $role fewer than two spares" FAIL
+    continue
+  }
+  set nearest -1
+  set nearest_distance Inf
+  for {set index 0} {$index < [llength $places]} {incr index 2} {
+    set distance [expr {abs([lindex $places $index] - $node_x) + abs([lindex $places $index+1] - $node_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set taken [list taken [lindex $places $nearest] [lindex $places $nearest+1]]
+  set rest [lreplace $places $nearest $nearest+1]
+  lassign [farthest [concat $cells [list $taken]] $rest] distance name
+  figure [format "ring_reach_um %s %.1f limit %s at %s, nearest spare taken" $role $distance $gate_limit \
+    [string map {\\ {}} $name]] [judge {$distance <= $gate_limit}]
 }
 
 # Check that every spare is fully tied off
