@@ -10,6 +10,11 @@ SPARES_SLICE_LIMIT_PCT ?= 3
 SPARES_SLICE_AIM_PCT ?= 2
 SPARES_TOP_LIMIT_PCT ?= 5
 
+# Ring nodes, each of which needs this many spares of every gate type within the gate limit
+SPARES_SLICE_RING_NODE ?= u_ring.u_node
+SPARES_TOP_RING_NODE ?= u_top_ring.u_node
+SPARES_RING_COUNT ?= 2
+
 # Spares that a metal-only change took into the logic, one list a level; a layout
 # made before the change has none
 SPARES_USED_SLICE ?=
@@ -25,10 +30,12 @@ SPARES_EXPECTED ?= 1
 
 # Report
 spares_env = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LIB=$(SPARES_LIB) SPARE_GATE_LIMIT_UM=$(SPARES_GATE_LIMIT_UM) \
-	SPARE_FLOP_LIMIT_UM=$(SPARES_FLOP_LIMIT_UM)
+	SPARE_FLOP_LIMIT_UM=$(SPARES_FLOP_LIMIT_UM) SPARE_RING_COUNT=$(SPARES_RING_COUNT)
 spares_slice = $(spares_env) SPARE_LEVEL=crs_slice SPARE_DB=$(SPARES_SLICE_ODB) SPARE_LEFS="$(ANALYSIS_BANK_LEF)" \
+	SPARE_RING_NODE=$(SPARES_SLICE_RING_NODE) \
 	SPARE_SHARE_LIMIT_PCT=$(SPARES_SLICE_LIMIT_PCT) SPARE_SHARE_AIM_PCT=$(SPARES_SLICE_AIM_PCT) SPARES_USED=$(SPARES_USED_SLICE)
 spares_top = $(spares_env) SPARE_LEVEL=crs_top SPARE_DB=$(SPARES_TOP_ODB) SPARE_LEFS="$(ANALYSIS_QUEUE_LEF) $(ANALYSIS_SLICE_LEF)" \
+	SPARE_RING_NODE=$(SPARES_TOP_RING_NODE) \
 	SPARE_SHARE_LIMIT_PCT=$(SPARES_TOP_LIMIT_PCT) SPARES_USED=$(SPARES_USED_TOP)
 spares_run = rm -f $(2).log; $(1) SPARE_REPORT=$(2).txt $(LAYPNR) -log $(2).log scripts/spare_cells.tcl > /dev/null
 
@@ -51,13 +58,15 @@ spares_expect_failure = { $(1); } > $(2).out 2>&1; status=$$?; \
 	echo "$(4): self-test pass, $(5)"
 SPARES_SELFTEST := $(SPARES_DIR)/selftest
 
-# A lowered bound, a spare flip-flop half tied, one left on the root net and a
-# missing database must each fail the report
+# A lowered bound, a spare flip-flop half tied, one left on the root net, the
+# NAND gates moved away from the ring node and a missing database must each fail
+# the report
 spares-selftest:
 	@mkdir -p $(SPARES_SELFTEST)
 	@$(call spares_expect_failure,$(call spares_run,$(spares_slice) SPARE_GATE_LIMIT_UM=1,$(SPARES_SELFTEST)/bound),$(SPARES_SELFTEST)/bound,^spares: crs_slice distance_um .* FAIL$$,spares,a bound of 1 um was refused)
 	@$(call spares_expect_failure,$(call spares_run,$(spares_slice) SPARE_BREAK=open,$(SPARES_SELFTEST)/open),$(SPARES_SELFTEST)/open,^spares: crs_slice fault spare_.* SCE is open FAIL$$,spares,the open scan enable was caught)
 	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARE_BREAK=root,$(SPARES_SELFTEST)/root),$(SPARES_SELFTEST)/root,^spares: crs_top clock spare_.* on the root net .* FAIL$$,spares,the flip-flop on the root net was caught)
+	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARE_BREAK=ring,$(SPARES_SELFTEST)/ring),$(SPARES_SELFTEST)/ring,^spares: crs_top ring_node u_top_ring.u_node nand 0 within .* FAIL$$,spares,the ring node without NAND gates was caught)
 	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARE_DB=$(SPARES_SELFTEST)/none.odb,$(SPARES_SELFTEST)/none),$(SPARES_SELFTEST)/none,^spares: crs_top input .*none.odb missing FAIL$$,spares,the missing database was refused)
 
 # Spare class of the other checks
@@ -109,3 +118,17 @@ spares-checks-selftest: $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST) tests/scan/untie
 	@export SPARE_MINIMUM=$(SPARES_EXPECTED) SPARE_BREAK=open; $(call spares_expect_failure,$(call spares_hold_area,crs_slice,$(SPARES_SELFTEST)/hold_area),$(SPARES_SELFTEST)/hold_area,^hold_area: crs_slice: spare FAIL. spare_.* SCE is open,hold area,the open scan enable was caught)
 	@SPARE_MINIMUM=$(SPARES_EXPECTED) $(call spares_hold_area,crs_top,$(SPARES_SELFTEST)/hold_count)
 	@export SPARE_MINIMUM=$(SPARES_EXPECTED) SPARE_BREAK=open; $(call spares_expect_failure,$(call spares_hold_cells,$(SPARES_SELFTEST)/hold_count.txt,$(SPARES_SELFTEST)/hold_cells),$(SPARES_SELFTEST)/hold_cells,^hold_cells: spare FAIL. spare_.* SCE is open,hold cells,the open scan enable was caught)
+
+# Release 1.2's top, whose clusters each hold one gate of a type, must fail the
+# reach around the ring node once its nearest spares are taken, as release 1.3's
+# change found. make release-1.3 rebuilds it in its work tree.
+SPARES_RING_CASE ?= build/releases/1.3/build
+SPARES_RING_SELFTEST := $(SPARES_SELFTEST)/ring_case
+.PHONY: spares-ring-selftest
+
+spares-ring-selftest:
+	@mkdir -p $(SPARES_SELFTEST)
+	@test -f $(SPARES_RING_CASE)/flow_top/final/crs_top.odb || \
+	  { echo "spares: self-test FAIL, $(SPARES_RING_CASE)/flow_top/final/crs_top.odb is missing (make release-1.3)"; exit 1; }
+	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARE_DB=$(SPARES_RING_CASE)/flow_top/final/crs_top.odb \
+	  SPARE_LEFS="$(ANALYSIS_QUEUE_LEF) $(SPARES_RING_CASE)/flow_slice/views/crs_slice.lef",$(SPARES_RING_SELFTEST)),$(SPARES_RING_SELFTEST),^spares: crs_top ring_reach_um [a-z]+ [0-9.]+ limit .* FAIL$$,spares,release 1.2's top lost the reach around its ring node)
