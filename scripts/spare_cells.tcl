@@ -328,10 +328,13 @@ foreach role $spare_gate_roles {
 
 # Take the spare of each gate type nearest to the ring node, as a change there would, and judge the reach of
 # the rest, with the taken spare counted as a cell
+# On a layout that a change has made, the figure tells what a further change would leave, which the rules do
+# not bound, so it is printed as a note.
+set forecast [expr {$spare_used_file ne ""}]
 foreach role $spare_gate_roles {
   set places [spare_places $spares $role]
   if {[llength $places] < 4} {
-    figure "ring_reach_um $role fewer than two spares" FAIL
+    figure "ring_reach_um $role fewer than two spares" [expr {$forecast ? "" : "FAIL"}]
     continue
   }
   set nearest -1
@@ -346,6 +349,11 @@ foreach role $spare_gate_roles {
   set taken [list taken [lindex $places $nearest] [lindex $places $nearest+1]]
   set rest [lreplace $places $nearest $nearest+1]
   lassign [farthest [concat $cells [list $taken]] $rest] distance name
+  if {$forecast} {
+    figure [format "note ring_reach_um %s %.1f at %s, were a further change to take the nearest spare" $role \
+      $distance [string map {\\ {}} $name]]
+    continue
+  }
   figure [format "ring_reach_um %s %.1f limit %s at %s, nearest spare taken" $role $distance $gate_limit \
     [string map {\\ {}} $name]] [judge {$distance <= $gate_limit}]
 }

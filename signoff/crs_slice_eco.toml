@@ -1,25 +1,27 @@
 include = "signoff/crs_slice.limits.toml"
 name = "crs_slice"
-design = "designs/crs_slice.json"
+design = "$source/designs/crs_slice.json"
 patience = 2
 
-# The released build that the change starts from
+# The base is release 2.0's routed slice, the change's sources a patched copy of rtl/
 [vars]
-base = "build/releases/1.2/build"
+base = "build/flow_slice"
+layout = "build/eco/flow_slice/final"
+source = "build/eco/source"
 
 [files]
-synth = "build/flow_slice/synth/crs_slice.v"
-def = "build/eco/flow_slice/final/crs_slice.def"
-gds = "build/eco/flow_slice/final/crs_slice.gds"
+synth = "build/eco/synth/slice/crs_slice.v"
+def = "$layout/crs_slice.def"
+gds = "$layout/crs_slice.gds"
 
-# Metal-only change on a released part's layout, release 1.2's for release 1.3
-# The start is the base's final DEF, which make release-1.2-base rebuilds in its work tree to the digests in
-# views/start_digests.txt. Base layers hold every cell, fill included, where it stood, and the outline,
-# pins and pin order are what the top's floorplan reads. The layers named here keep their wires, vias and fill: TopVia1 and TopMetal1 carry the
-# slice's power grid, and TopVia2 and TopMetal2 the top's grid above it. Metal1 to Metal5 and the vias
-# between them are left out, because the new wires run there.
+# Metal-only change on release 2.0's slice
+# The start is the base's final DEF, which the change's start check holds to views/release20/layout_digests.txt.
+# Base layers hold every cell, fill included, where it stood, and the outline, pins and pin order are what the
+# top's floorplan reads. The layers named here keep their wires, vias and fill: TopVia1 and TopMetal1 carry the
+# slice's power grid, and TopVia2 and TopMetal2 the top's grid above it. Metal1 to Metal5 and the vias between
+# them are left out, because the new wires run there.
 [frozen]
-start = "$base/flow_slice/final/crs_slice.def"
+start = "$base/final/crs_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 

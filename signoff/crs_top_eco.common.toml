@@ -1,26 +1,28 @@
 # Changed top configuration shared by the whole run and the run with the kit's extra DRC rules
-design = "design.json"
+design = "$source/design.json"
 patience = 4
 
-# The layout is the changed one; a run on another layout takes -D layout=FOLDER.
+# The base is release 2.0's routed top, the change's sources a patched copy of rtl/
 [vars]
+base = "build/flow_top"
 layout = "build/eco/flow_top/final"
-# The released build that the change starts from
-base = "build/releases/1.2/build"
+source = "build/eco/source"
+slice_views = "build/eco/views/crs_slice"
+slice_gds = "build/eco/flow_slice/final/crs_slice.gds"
+slice_report = "build/eco/signoff/crs_slice/report.json"
 
 [files]
-synth = "build/flow_top/synth/crs_top.v"
+synth = "build/eco/synth/top/crs_top.v"
 def = "$layout/crs_top.def"
-gds = "build/eco/flow_top/final/crs_top.gds"
+gds = "$layout/crs_top.gds"
 
-# Metal-only change on a released part's layout, release 1.2's for release 1.3
-# The start is the base's final DEF, which make release-1.2-base rebuilds in its work tree to the digests in
-# views/start_digests.txt. Base layers hold every cell, fill included, where it stood, and the outline,
-# pins and pin order are what the chip reads. The layers named here keep their wires, vias and fill: TopVia1, TopMetal1, TopVia2 and TopMetal2
-# carry the power grid. Metal1 to Metal5 and the vias between them are left out, because the new wires
-# run there.
+# Metal-only change on release 2.0's top
+# The start is the base's final DEF, which the change's start check holds to views/release20/layout_digests.txt.
+# Base layers hold every cell, fill included, where it stood, and the outline, pins and pin order are what the
+# chip reads. The layers named here keep their wires, vias and fill: TopVia1, TopMetal1, TopVia2 and TopMetal2
+# carry the power grid. Metal1 to Metal5 and the vias between them are left out, because the new wires run there.
 [frozen]
-start = "$base/flow_top/final/crs_top.def"
+start = "$base/final/crs_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
@@ -61,10 +63,10 @@ model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 # judged by the changed slice's own whole run
 [[macro]]
 name = "crs_slice"
-report = "build/eco/signoff/crs_slice/report.json"
-lef = "build/eco/views/crs_slice/crs_slice.lef"
-gds = "build/eco/flow_slice/final/crs_slice.gds"
-lib = { slow = "build/eco/views/crs_slice/crs_slice_slow.lib", typical = "build/eco/views/crs_slice/crs_slice_typ.lib", fast = "build/eco/views/crs_slice/crs_slice_fast.lib" }
+report = "$slice_report"
+lef = "$slice_views/crs_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/crs_slice_slow.lib", typical = "$slice_views/crs_slice_typ.lib", fast = "$slice_views/crs_slice_fast.lib" }
 
 # Clocks, resets and the ports that the specification gives no budget in a mode take the
 # chip's standard driver and load.

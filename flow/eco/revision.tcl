@@ -1,6 +1,7 @@
 # Metal-only change on a routed level
 
 set platform $::env(PLATFORM_DIR)
+set eco_dir [file dirname [info script]]
 set level $::env(ECO_LEVEL)
 set out $::env(ECO_OUT)
 file mkdir $out
@@ -49,7 +50,48 @@ proc port_buffer_net {port} {
   exit 1
 }
 
+# Find the one register whose name starts with a prefix, brackets unescaped
+proc node_register {prefix} {
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} continue
+    $inst getName
+  }]
+  if {[llength $found] != 1} {
+    eco_fail "[llength $found] registers are named $prefix*"
+  }
+  return [lindex $found 0]
+}
+
+# Find the net that is high for a frame's header byte at a ring node, by its function
+# Synthesis names and duplicates the strobe as it likes, so the net is found in the register's input cone as
+# the one that equals the node's valid input, alignment and position zero; equivalence then proves the change.
+# Where only its inverse is found, a spare inverter makes it.
+proc eco_header {node register} {
+  global eco_sources eco_gates out platform eco_dir
+  write_verilog $out/base.v
+  set leaves [list valid=ring_in_valid aligned=$node.aligned idle=$node.idle_before]
+  foreach bit {0 1 2} {
+    lappend leaves p$bit=$node.position\[$bit\]
+  }
+  if {[catch {exec python3 $eco_dir/find_net.py $out/base.v \
+      $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib --start [string map {\\ {}} $register]/D \
+      {*}[concat {*}[lmap leaf $leaves { list --leaf $leaf }]] \
+      --function "valid and (aligned or idle) and not (p0 or p1 or p2)" 2>@ stdout} text]} {
+    puts $text
+    eco_fail "no header strobe found at $node"
+  }
+  lassign [lindex [split [string trim $text] \n] end] net polarity
+  puts [lindex [split [string trim $text] \n] 0]
+  if {$polarity eq "true"} {
+    dict set eco_sources header [find_net $net]
+  } else {
+    dict set eco_sources header_n [find_net $net]
+    lappend eco_gates header inv {A header_n}
+  }
+}
+
 # Read the change: sources, gates, rewired registers and where they lie
+set eco_gates {}
 source $::env(ECO_SPEC)
 
 # Note each cell's place and master, which the change must keep
@@ -62,8 +104,21 @@ foreach inst [$block getInsts] {
 set roles {inv sg13g2_inv_1 buf sg13g2_buf_1 dly sg13g2_dlygate4sd1_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
   and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1 xnor sg13g2_xnor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
   mux sg13g2_mux2_1 dff sg13g2_sdfrbpq_1}
+# A spare that an earlier change took has an input off its cluster's ties, and counts as a cell
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^spare_[fg][0-9]+_(hi|lo)[0-9]+$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set cells_file [open $out/cells.txt w]
 set spares_file [open $out/spares.txt w]
+set taken_before 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
@@ -71,11 +126,14 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
   set name [$inst getName]
-  if {[regexp {^spare_[fg][0-9]+_([a-z]+)[0-9]+$} $name -> role]} {
+  if {[regexp {^spare_[fg][0-9]+_([a-z]+)[0-9]+$} $name -> role] && [spare_free $inst]} {
     if {[dict exists $roles $role]} {
       puts $spares_file [format "%s %s %.3f %.3f" $name $role $x $y]
     }
     continue
+  }
+  if {[string match spare_* $name] && ![regexp {_tie(hi|lo)[0-9]+$} $name]} {
+    incr taken_before
   }
   if {![string match CORE* [$master getType]]} continue
   set register [expr {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
@@ -83,6 +141,7 @@ foreach inst [$block getInsts] {
 }
 close $cells_file
 close $spares_file
+puts "eco: $level has $taken_before spares that an earlier change took, counted as cells"
 
 # Place each gate where its registers lie
 set needs_file [open $out/needs.txt w]
@@ -104,7 +163,7 @@ foreach {gate role pins} $eco_gates {
 close $needs_file
 
 # Choose the spares
-if {[catch {exec python3 [file dirname [info script]]/pick_spares.py $out/cells.txt $out/spares.txt $out/needs.txt \
+if {[catch {exec python3 $eco_dir/pick_spares.py $out/cells.txt $out/spares.txt $out/needs.txt \
   --out $out/choice.txt 2>@ stdout} text]} {
   puts $text
   eco_fail "no spares for the change"
@@ -144,12 +203,13 @@ foreach {gate role pins} $eco_gates {
     lappend touched [$net getName]
     $iterm disconnect
   }
-  set net [odb::dbNet_create $block eco_$gate]
+  if {[$block findNet ${eco_name}_$gate] ne "NULL"} { eco_fail "net ${eco_name}_$gate is already in the database" }
+  set net [odb::dbNet_create $block ${eco_name}_$gate]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   dict set eco_sources $gate $net
-  lappend touched eco_$gate
+  lappend touched ${eco_name}_$gate
 }
 
 # Wire the gates' inputs, ties from the spare's own cluster
@@ -180,7 +240,7 @@ foreach {flop pin gate} $eco_rewire {
   lappend touched [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [dict get $eco_sources $gate]
-  puts "eco: $flop/$pin <- eco_$gate"
+  puts "eco: $flop/$pin <- ${eco_name}_$gate"
 }
 
 # List the spares used, which become logic
