@@ -5,9 +5,9 @@ ECO_CHECKS_SLICE := $(ECO_BUILD)/flow_slice/final
 ECO_CHECKS_TOP := $(ECO_BUILD)/flow_top/final
 
 # The base's final files, named apart from SLICE_BUILD and TOP_BUILD because the
-# checks of the change point those at the changed levels
-ECO_CHECKS_START_SLICE ?= build/releases/1.2/build/flow_slice
-ECO_CHECKS_START_TOP ?= build/releases/1.2/build/flow_top
+# checks of the change point those at the changed levels; the base is release 2.0's build
+ECO_CHECKS_START_SLICE ?= build/flow_slice
+ECO_CHECKS_START_TOP ?= build/flow_top
 
 .PHONY: eco-masks eco-masks-selftest revision-sim revision-sim-selftest eco-spare-maps spares-used-selftest
 
