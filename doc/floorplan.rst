@@ -440,7 +440,9 @@ builder stops on a dont_touch sink.
 
 The smallest drive strengths are used, because a fix mostly drives one or two
 nearby loads and the top's budget is tight. The slice has room for two of
-each gate in every cluster. A tie cell drives at most eight pins, the fanout
+each gate in every cluster. At the top, every cluster whose site lies within
+the gate radius of the ring node ``u_top_ring.u_node`` holds two of each gate
+as well (the slice's clusters around ``u_ring.u_node`` already do). A tie cell drives at most eight pins, the fanout
 limit of the cells' Liberty that sign-off's electrical check holds, so a
 cluster has one tie-high cell (the flip-flops' ``RESET_B`` and some gate
 inputs) and as many tie-low cells as its other inputs need. The flip-flops'
@@ -464,6 +466,47 @@ for legalization against the 200 um and 400 um rules. The full clusters are the
 fewest of those sites that reach every register. The gates of a cluster are
 packed around its site, with the flip-flops and ties in the rows above and
 below.
+
+The ring node's centre, the mean place of its registers, is a target of the
+sweep too, so at least one site lies within the gate radius of it, and the
+plan marks every such site. A change at the ring node, such as release 1.3's
+``REVISION`` register, takes the spares nearest to the node. With one gate of
+a type in a cluster, taking it leaves the cells that only that cluster
+reached beyond 200 um. Two of each gate in the marked clusters keep the reach
+once one of them is used. On release 1.3's scanned top the plan marks two
+clusters, and the spares take 12,238 um2 against release 1.2's 11,944 um2.
+On release 1.2's final standard-cell area (247,920 um2) that is 4.94% of the
+5% cap. ``make spares-replan`` plans the spares again on a copy of a
+placement with the current scripts; these figures are from its run on
+release 1.3's scanned top and the 130 MHz trial's slice placement
+(``build/dev/analysis/spares/replan``).
+
+``make spares`` judges the spares around each ring node by two rules beside
+the 1.2 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+   * - ``ring_node``
+     - At least two spares of each gate type within 200 um of the node's
+       centre.
+   * - ``ring_reach_um``
+     - With the spare of each gate type nearest to the node taken, and
+       counted as a cell, every cell within 200 um of a spare of that type.
+
+On a layout that a change has made, ``ring_reach_um`` tells what a further
+change would leave and is printed as a note. The report's self-test moves
+every spare NAND near the top's ring node to the die's corner and must fail
+on ``ring_node``. ``make spares-ring-selftest`` runs the report on release
+1.2's top, as ``make release-1.3`` rebuilds it, and must fail on
+``ring_reach_um``: its two clusters by the node hold one gate of a type each,
+so the count rule passes with exactly two, and the reach with the nearest
+taken reads 274.8 to 283.9 um. That is the miss that release 1.3's change
+listed (``signoff/pending``). The same top re-placed by ``make
+spares-replan`` reads 186.7 to 195.0 um, and the trial's slice 188.0 to
+197.6 um.
 
 .. list-table:: Spares of release 1.2 (``make spares`` in the release run)
    :header-rows: 1

@@ -1,16 +1,18 @@
 Metal-only changes
 ==================
 
-A metal-only change keeps a released part's base layers and changes its
-metal and via masks alone. The sources in ``rtl/`` and ``tb/`` always
-describe the part that the change makes, so the change's function is the
-mainline's RTL. Its layout starts from the released part's final databases,
-which are rebuilt from that release's own commit.
+A metal-only change keeps a released part's base layers and changes its metal
+and via masks alone. It rewires spare cells and tie connections only: no cell
+is added, removed, moved or resized, no antenna diode or filler changes, and
+the power grid on TopMetal1 and TopMetal2 stays. The stage below makes such a
+change on release 2.0's own routed databases, the slice first and then the
+top on the slice's abstract.
 
-Release 1.3 was made this way on release 1.2's base layers. It added the
-read-only ``REVISION`` register to every ring node, and its change now stands
-in ``rtl/`` and ``tb/``. Release 1.3 itself is rebuilt from its release commit
-by ``make release-1.3`` (see the README), not by the stage below.
+The change's function is a patch in ``eco/`` that make applies to a copy of
+``rtl/`` in ``build/eco/source/``. The mainline's ``rtl/`` stays release
+2.0's, and ``tb/`` stays the locked bench, which the copy's design files read
+where it stands. The copy is synthesised by the mainline's synthesis script,
+and that netlist is what ``equiv`` compares with the changed layouts.
 
 The stage
 ---------
@@ -20,30 +22,118 @@ The stage
 
    * - Target
      - Result
-   * - ``release-1.2-base``
-     - Release 1.2's commit in a work tree under ``build/releases/1.2``, with
-       both levels' layouts and the slice's views built there and held to
-       ``views/start_digests.txt``. This is ``ECO_BASE``.
    * - ``eco-start``
-     - The base's four final DEF and GDS checked against their digests
-       before any change.
+     - The base's final DEF and GDS of both levels held to
+       ``views/release20/layout_digests.txt``, which release 2.0's run writes.
+       A missing list or a different digest stops the stage
+       (``eco-start-selftest``).
+   * - ``eco-source``, ``eco-synth``
+     - The patched copy of ``rtl/``, its design files and its netlists in
+       ``build/eco/synth/``.
    * - ``eco-slice``, ``eco-top``
-     - The change on each level's final database
-       (``flow/eco/revision.tcl`` with the level's change list,
-       ``flow/eco/slice_revision.tcl`` and ``flow/eco/top_revision.tcl``),
-       into ``build/eco/flow_slice/final`` and ``build/eco/flow_top/final``.
-       Spare cells are picked by ``flow/eco/pick_spares.py``.
+     - The change on each level's final database (``flow/eco/revision.tcl``
+       with the level's change list), into ``build/eco/flow_slice/final`` and
+       ``build/eco/flow_top/final``, with ``summary.rpt`` and
+       ``spares_used.txt`` beside each layout.
    * - ``eco-slice-signoff``, ``eco-top-signoff``
      - Whole sign-off runs of the changed levels
-       (``signoff/crs_slice_eco.toml``, ``signoff/crs_top_eco.toml``), whose
-       ``frozen`` check compares each changed layout with the base's.
+       (``signoff/crs_slice_eco.toml``, ``signoff/crs_top_eco.toml``).
    * - ``eco-checks``, ``eco-late-checks``, ``eco-handoff``
      - The project's own checks and the hand-off views on the changed
        layouts, the mask list (``eco-masks``) and the ``REVISION`` read on
        the changed netlists (``revision-sim``).
    * - ``eco-layout-digests``
      - Digests of the changed layouts.
+   * - ``rehearsal``
+     - The rehearsal below, with its summary.
 
-A later change replaces the two change lists with its own, names its base
-release in ``ECO_BASE`` and the configurations' ``base`` variable, and gives
-the base's digest list in ``ECO_BASE_DIGESTS``.
+The base is named by ``ECO_BASE`` (default ``build``), or by
+``ECO_BASE_SLICE`` and ``ECO_BASE_TOP`` where the two levels stand in
+different folders. ``ECO_BASE_DIGESTS`` names the digest list. Each change
+configuration names the level (``crs_slice``, ``crs_top``), so it includes
+the same locked limits, and freezes the base layers, pins, pin order and
+outline against the base's final DEF. Its ``layers`` keep TopVia1 to
+TopMetal2, which carry the power grids, and leave Metal1 to Metal5 and their
+vias to the new wires. The configurations take the base, the layout and the
+copy of the sources as variables (``-D base=``, ``-D layout=``,
+``-D source=``), which the make rules set.
+
+Writing a change
+----------------
+
+A change consists of a patch on ``rtl/`` (``ECO_PATCHES``) and one change
+list a level (``ECO_SLICE_SPEC``, ``ECO_TOP_SPEC``). A change list names the
+sources it reads (``eco_sources``), the gates it needs, each with its spare
+type and its inputs (``eco_gates``), the register pins it rewires
+(``eco_rewire``) and the registers each gate serves (``eco_places``). Name a
+register by ``node_register`` and a port's buffered net by
+``port_buffer_net``. Synthesis renames and duplicates internal nets, so
+``eco_header`` finds a ring node's header strobe by its function in the
+read word's input cone (``flow/eco/find_net.py``). ``equiv`` then proves the
+result.
+
+``flow/eco/pick_spares.py`` takes for each gate the nearest spare of its type
+whose use keeps that type's reach among the spares left, within
+``ECO_SLICE_DISTANCE_UM`` or ``ECO_TOP_DISTANCE_UM`` (250 um) of the
+registers it serves. Where none keeps the reach, it takes the one that
+lengthens it least and prints the miss, which ``make spares`` then fails on.
+A spare that an earlier change took has an input off its cluster's ties and
+counts as a cell.
+
+The rehearsal
+-------------
+
+The rehearsal runs the stage on a release 2.0 build with a real change:
+metal revision 1 on base layers 2.0, so that ``REVISION`` reads
+``0x00002001`` at every node (``eco/rehearsal_rtl.patch``,
+``flow/eco/slice_revision.tcl``, ``flow/eco/top_revision.tcl``). At each
+level five spare gates OR the node's index decode and header strobe into
+``read_word[0]``; the read word's bit 0 was zero for that index, so an XOR
+serves as the OR. The rehearsal is not a release.
+
+.. code-block:: sh
+
+   make rehearsal ECO_BASE_SLICE=FOLDER ECO_BASE_TOP=FOLDER ECO_BASE_DIGESTS=LIST
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Judged by
+   * - ``start``
+     - The digest list, and the start check's self-test.
+   * - ``layouts``
+     - The patched copy and its netlists, then both changes.
+   * - ``frozen_equiv``
+     - ``frozen`` and ``equiv`` of both changed levels
+       (``build/eco/signoff/crs_*.rehearsal``), and no cell added, removed or
+       moved.
+   * - ``bench``
+     - The locked bench on the changed RTL, with the 11 runs of the design
+       file other than ``ring_load`` (``build/eco/signoff/crs_top.bench``).
+   * - ``ring_load``
+     - ``ring_load`` on the changed RTL must fail on the ``REVISION`` reads
+       alone, at all five nodes, before and after a write.
+   * - ``revision``
+     - The gate-level ``REVISION`` read on the changed netlists, with
+       ``0x00002001`` expected at every node.
+   * - ``spares``
+     - ``make spares`` on the changed layouts, with the used spares counted
+       as cells (the 1.2 rules and the ring-node rules), and its self-tests.
+
+The locked bench's ``REVISION`` table holds no release 2.0 metal revision 1,
+so the bench cannot pass ``ring_load`` on the changed RTL. It judges every
+other run, and ``ring_load`` is held to fail with exactly two reports at each
+of the five nodes, before and after a write: bits 7:0 not zero on release
+2.0, and ``00002001`` read where its table gives ``00002000``. The expected
+value of the gate-level read is the rehearsal rule's own
+(``REHEARSAL_REVISION``), set in a copy of ``tests/revision/revision_tb.sv``.
+The summary is written to ``build/eco/rehearsal/summary.txt``.
+
+Release 1.3
+-----------
+
+Release 1.3 was made on release 1.2's base layers by commit ``50c2caf``,
+which holds its change lists, configurations and make rules. It is rebuilt
+from that commit by ``make release-1.3`` (see the README), not by this
+stage.

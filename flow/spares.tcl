@@ -74,8 +74,15 @@ close $candidates
 # Plan the clusters
 set plan [exec python3 [file join [file dirname [info script]] spare_sites.py] $cells_file $candidates_file \
   --gate-radius $spare_gate_radius --register-radius $spare_register_radius --row-reach $spare_row_reach \
-  --node $node_x $node_y 2>@ stdout]
-set sites [lmap line [split $plan \n] { if {[lindex $line 0] ni {full gate}} continue; set line }]
+  --node $node_x $node_y 2>@1]
+set sites {}
+foreach line [split $plan \n] {
+  if {[lindex $line 0] in {full gate}} {
+    lappend sites $line
+  } else {
+    puts $line
+  }
+}
 
 # Name the gates of a cluster
 set gate_kinds {

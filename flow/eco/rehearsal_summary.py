@@ -80,14 +80,35 @@ if reads:
 for line in lines_of(os.path.join(options.rehearsal, "revision", "revision.log"), r"^revision: (PASS|FAIL)"):
     note(f"gate level: {line}")
 
-# Spare report of the changed layouts
+# What failed in frozen and equiv
+for line in lines_of(os.path.join(options.rehearsal, "frozen_equiv.log"), r"^\s+(fail|error) "):
+    note(f"sign-off: {line.strip()[:400]}")
+
+# Spare report of the changed layouts, its worst figures and every failure
 for level in ("crs_slice", "crs_top"):
     report = os.path.join(os.path.dirname(options.signoff), "analysis", "spares", f"{level}.txt")
-    found = lines_of(report, r"(share_pct|distance_um|ring_node|ring_reach_um|used total| FAIL$|PASS$)")
-    if not found:
+    if not os.path.isfile(report):
         note(f"spares: {level} has no report ({report})")
-    for line in found:
+        continue
+    text = open(report).read()
+    worst = {}
+    for kind, role, value in re.findall(r"^spares: \S+ (distance_um|note ring_reach_um) (\w+) ([0-9.]+)", text, re.M):
+        kind = "flop reach" if role == "dff" else ("reach after a further change" if kind.startswith("note") else "gate reach")
+        if kind not in worst or float(value) > worst[kind][0]:
+            worst[kind] = (float(value), role)
+    fewest = min(((int(count), role) for role, count in
+                  re.findall(r"^spares: \S+ ring_node \S+ (\w+) (\d+) within", text, re.M)), default=None)
+    share = re.search(r"share_pct ([0-9.]+)", text)
+    verdict = re.search(r"^spares: \S+ (PASS|FAIL)$", text, re.M)
+    parts = [f"share {share.group(1)}%" if share else "share missing"]
+    parts += [f"{kind} {value:.1f} um ({role})" for kind, (value, role) in worst.items()]
+    if fewest:
+        parts.append(f"fewest spares of a type near the ring node {fewest[0]} ({fewest[1]})")
+    note(f"spares: {level} {verdict.group(1) if verdict else 'no verdict'}, " + ", ".join(parts))
+    for line in [line for line in text.splitlines() if line.endswith(" FAIL") and not line.endswith(f"{level} FAIL")][:24]:
         note(line)
+for line in lines_of(os.path.join(options.rehearsal, "spares.log"), r"self-test (pass|FAIL)"):
+    note(line.strip())
 
 verdict = "FAIL" if failed else "PASS"
 note(f"rehearsal: {verdict}" + (f", failed: {'; '.join(failed)}" if failed else ""))
