@@ -132,3 +132,22 @@ spares-ring-selftest:
 	  { echo "spares: self-test FAIL, $(SPARES_RING_CASE)/flow_top/final/crs_top.odb is missing (make release-1.3)"; exit 1; }
 	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARE_DB=$(SPARES_RING_CASE)/flow_top/final/crs_top.odb \
 	  SPARE_LEFS="$(ANALYSIS_QUEUE_LEF) $(SPARES_RING_CASE)/flow_slice/views/crs_slice.lef",$(SPARES_RING_SELFTEST)),$(SPARES_RING_SELFTEST),^spares: crs_top ring_reach_um [a-z]+ [0-9.]+ limit .* FAIL$$,spares,release 1.2's top lost the reach around its ring node)
+
+# Plan the spares again on a copy of a placement that holds spares, with the current scripts and the
+# level's settings, for a layout made before a change of the plan (SPARES_REPLAN_SLICE_DB,
+# SPARES_REPLAN_TOP_DB). The top reads the slice's abstract named by SPARES_REPLAN_SLICE_LEF.
+SPARES_REPLAN := $(SPARES_DIR)/replan
+SPARES_REPLAN_SLICE_DB ?= $(SLICE_BUILD)/place/crs_slice.odb
+SPARES_REPLAN_TOP_DB ?= $(TOP_BUILD)/scan/crs_top.odb
+SPARES_REPLAN_SLICE_LEF ?= $(ANALYSIS_SLICE_LEF)
+SPARES_REPLAN_SLICE_LIB ?= $(ANALYSIS_SLICE_LIB)
+.PHONY: spares-replan
+
+spares-replan: scripts/spare_replan.tcl flow/spares.tcl flow/spare_sites.py
+	@mkdir -p $(SPARES_REPLAN)
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LEVEL=crs_slice SPARE_DB=$(SPARES_REPLAN_SLICE_DB) SPARE_OUT=$(SPARES_REPLAN)/crs_slice \
+	  $(LAYPNR) -log $(SPARES_REPLAN)/crs_slice.log scripts/spare_replan.tcl > /dev/null
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_LEVEL=crs_top SPARE_DB=$(SPARES_REPLAN_TOP_DB) SPARE_OUT=$(SPARES_REPLAN)/crs_top \
+	  SLICE_LEF=$(SPARES_REPLAN_SLICE_LEF) SLICE_LIB=$(SPARES_REPLAN_SLICE_LIB) \
+	  $(LAYPNR) -log $(SPARES_REPLAN)/crs_top.log scripts/spare_replan.tcl > /dev/null
+	@grep -h '^spares: ' $(SPARES_REPLAN)/crs_slice.log $(SPARES_REPLAN)/crs_top.log
