@@ -564,9 +564,9 @@ outline:
    start = "build/flow_top/final/crs_top.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
 
-Release 1.3 uses the spares for the ``REVISION`` register
-(``flow/eco/revision.tcl`` with ``flow/eco/slice_revision.tcl`` and
-``flow/eco/top_revision.tcl``). For each gate of the change,
+Release 1.3 used the spares for the ``REVISION`` register, with the change
+lists of its commit ``50c2caf``; the change stage (``eco/README.rst``) now
+holds release 2.0's rehearsal in their place. For each gate of a change,
 ``flow/eco/pick_spares.py`` takes the nearest spare of its type whose use
 keeps that type's reach among the spares left, the used spares counted as
 cells to reach. Where no spare within the distance that the gate's timing
