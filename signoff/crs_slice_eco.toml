@@ -8,9 +8,10 @@ patience = 2
 base = "build/flow_slice"
 layout = "build/eco/flow_slice/final"
 source = "build/eco/source"
+synth = "build/eco/synth"
 
 [files]
-synth = "build/eco/synth/slice/crs_slice.v"
+synth = "$synth/slice/crs_slice.v"
 def = "$layout/crs_slice.def"
 gds = "$layout/crs_slice.gds"
 

@@ -7,12 +7,13 @@ patience = 4
 base = "build/flow_top"
 layout = "build/eco/flow_top/final"
 source = "build/eco/source"
+synth = "build/eco/synth"
 slice_views = "build/eco/views/crs_slice"
 slice_gds = "build/eco/flow_slice/final/crs_slice.gds"
 slice_report = "build/eco/signoff/crs_slice/report.json"
 
 [files]
-synth = "build/eco/synth/top/crs_top.v"
+synth = "$synth/top/crs_top.v"
 def = "$layout/crs_top.def"
 gds = "$layout/crs_top.gds"
 
