@@ -194,9 +194,12 @@ $(ECO_TOP_FINAL)/crs_top.gds: $(ECO_TOP_FINAL)/crs_top.def $(ECO_SLICE_FINAL)/cr
 	@mv $@.new $@
 
 # Sign-off variables of the change: its base, its layouts and the changed slice's views
-ECO_SLICE_SIGNOFF_VARS = -D base=$(ECO_BASE_SLICE) -D layout=$(ECO_SLICE_FINAL) -D source=$(ECO_SOURCE)
+ECO_SIGNOFF_SLICE_VIEWS ?= $(ECO_BUILD)/views/crs_slice
+ECO_SLICE_SIGNOFF_VARS = -D base=$(ECO_BASE_SLICE) -D layout=$(ECO_SLICE_FINAL) -D source=$(ECO_SOURCE) \
+	-D synth=$(ECO_SYNTH)
 ECO_TOP_SIGNOFF_VARS = -D base=$(ECO_BASE_TOP) -D layout=$(ECO_TOP_FINAL) -D source=$(ECO_SOURCE) \
-	-D slice_gds=$(ECO_SLICE_FINAL)/crs_slice.gds
+	-D synth=$(ECO_SYNTH) -D slice_gds=$(ECO_SLICE_FINAL)/crs_slice.gds -D slice_views=$(ECO_SIGNOFF_SLICE_VIEWS) \
+	-D slice_report=$(ECO_SIGNOFF)/crs_slice/report.json
 
 # Whole sign-off runs of the changed levels
 eco-slice-signoff: $(ECO_SLICE_FINAL)/crs_slice.gds eco-synth eco-source
@@ -283,7 +286,8 @@ REHEARSAL_REVISION := 00002001
 REHEARSAL_BENCH_REVISION := 00002000
 REHEARSAL_LEFT_OUT := +test=ring_load
 REHEARSAL_VARS = ECO_BENCH_LEFT_OUT=$(REHEARSAL_LEFT_OUT) ECO_BASE=$(ECO_BASE) ECO_BASE_SLICE=$(ECO_BASE_SLICE) \
-	ECO_BASE_TOP=$(ECO_BASE_TOP) ECO_BASE_DIGESTS=$(ECO_BASE_DIGESTS) ECO_SLICE_LEF=$(ECO_SLICE_LEF)
+	ECO_BASE_TOP=$(ECO_BASE_TOP) ECO_BASE_DIGESTS=$(ECO_BASE_DIGESTS) ECO_SLICE_LEF=$(ECO_SLICE_LEF) \
+	ECO_BUILD=$(ECO_BUILD) ECO_SIGNOFF_SLICE_VIEWS=$(ECO_BASE_SLICE)/views
 rehearsal_make = $(MAKE) --no-print-directory $(REHEARSAL_VARS)
 REHEARSAL_SIGNOFF_JOBS ?= 4
 .PHONY: rehearsal rehearsal-layouts rehearsal-frozen-equiv rehearsal-bench rehearsal-ring-load rehearsal-revision \
@@ -331,7 +335,7 @@ rehearsal-frozen-equiv:
 	$(SIGNOFF) run signoff/crs_slice_eco.toml --only frozen,equiv -v $(ECO_SLICE_SIGNOFF_VARS) \
 	  -j $(REHEARSAL_SIGNOFF_JOBS) --out $(ECO_SIGNOFF)/crs_slice.rehearsal || status=1; \
 	$(SIGNOFF) run signoff/crs_top_eco.toml --only frozen,equiv -v $(ECO_TOP_SIGNOFF_VARS) \
-	  -D slice_views=$(ECO_BASE_SLICE)/views -j $(REHEARSAL_SIGNOFF_JOBS) --out $(ECO_SIGNOFF)/crs_top.rehearsal || status=1; \
+	  -j $(REHEARSAL_SIGNOFF_JOBS) --out $(ECO_SIGNOFF)/crs_top.rehearsal || status=1; \
 	exit $$status
 
 # The locked bench on the changed RTL, without ring_load
