@@ -26,8 +26,8 @@ EQUIV_LIBERTY = $(realpath $(EQUIV_CELLS)) $(realpath $(EQUIV_BANKS))
 SLICE_SCAN_PORTS := scan_out
 
 # Self-test mutation: one cell of another function, pins kept, in the dispatch decode
-SELFTEST_FROM ?= sg13g2_or2_1
-SELFTEST_TO ?= sg13g2_and2_1
+SELFTEST_FROM ?= sg13g2_or2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_nand2_1
+SELFTEST_TO ?= sg13g2_and2_1,sg13g2_nand2_1,sg13g2_or2_1,sg13g2_nor2_1
 SELFTEST_NET ?= disp_channel_q
 
 equiv_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
