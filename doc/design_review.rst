@@ -573,3 +573,78 @@ and its check before the first edge failed on a copy of the RTL whose output
 registers reset only on the clock. X5: ``make bench-release-selftest`` passed
 release 1.3 on the merged RTL and failed each of its six bad cases with its
 own report, in CI at ``a8f08d4`` too.
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0, a 130 MHz grade on new base layers and a drop-in
+part for release 1.3, was reviewed against the requirements, the plan, the
+130 MHz trial's record and the specification's limits at the new period.
+Each finding came with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The limits time the code-load inputs (0 to 4.6 ns) and the epoch
+       inputs (0 to 3.8 ns) in shift too, from the top's mean clock arrival.
+       In shift the top's registers sit two stagger steps late (release 1.3
+       at the slow corner: ``input_strobe`` clocked at 11.41 ns against a
+       mean of 10.99 ns), and hold counts from the reference's early
+       arrival to the register's late one with 5% derate each way and no
+       reconvergence credit, which asks for about 1.3 ns of delay at the
+       slow corner. The same padding then costs func its setup: release
+       1.3's ``load_addr[8]`` to ``port_addr[8]``, +0.49 ns at 8.511 ns,
+       would read about -0.30 ns at 7.692 ns.
+     - serious
+     - In shift the port registers' D pins are never sampled: scan enable
+       is high at every shift edge, and capture times the D pins. Shift's
+       constraints move the hold check of those D pins one shift edge back,
+       with that proof written above the exception, and the top's scan
+       shift simulation asserts on the final netlist that every register
+       that these inputs reach takes every shift edge with its scan enable
+       high. The padding is then sized on func and capture hold at every
+       corner, and the port registers stand at their pins.
+     - The top's sign-off timing at 7.692 ns in func, shift and capture,
+       with the inputs' hold padding by mode and corner
+       (``runs/top/``), and ``make scan-sim-top`` with
+       ``make scan-sim-port-selftest``.
+   * - Y2
+     - The trial clocks ``dout_q`` 0.29 ns before the bank. Clocking it
+       0.29 ns later would help the bank read, which keeps +0.342 ns, and
+       take the bank words into the channels from +0.444 to +0.154 ns,
+       under the +0.20 ns that the plan asks.
+     - moderate
+     - Any skew for the read comes from clocking the bank earlier, since its
+       input pins keep +4.83 ns. The slice's release 2.0 layout needed no
+       skew at all: the read keeps +0.29 ns as the tree leaves it.
+     - The slice's sign-off timing by class at 7.692 ns
+       (``runs/slice/signoff_3.rst``).
+   * - Y3
+     - In the trial's corrected figures the load path's registers read
+       +0.178 ns and the queue +0.076 ns. The plan gave the queue a
+       look-ahead of its level update and the load path nothing, so the
+       load path had no way to the +0.20 ns margin.
+     - moderate
+     - The load path's far registers are placed at their slices, as the far
+       dispatch registers are, and the queue's level is stepped ahead of the
+       pop in the same cycle. The figures of both are reported side by side.
+     - The top's sign-off timing by class (``runs/top/``).
+   * - Y4
+     - A metal-only stage that is shown only with no change in the sources
+       leaves both digests unchanged whatever it does, so the spare reach,
+       ``frozen`` and ``equiv`` on release 2.0's databases go untried.
+       Release 1.3 already listed a top spare reach of 282.9 um.
+     - moderate
+     - The stage is rehearsed on release 2.0's databases with a real change
+       (``REVISION`` ``0x00002001`` at every node), judged by ``frozen``,
+       ``equiv``, the bench on the changed RTL and the spare report. The
+       spares are placed anew with two of each gate type within 200 um of
+       each ring node. The rehearsal is not a release.
+     - ``make rehearsal`` (``eco/README.rst``, ``runs/release.rst``).
