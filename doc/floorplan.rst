@@ -243,6 +243,15 @@ other chains stay in the north strip. Every chain keeps at least one north
 flip-flop in its tail, because the latch out of a slice opens half a period
 late and must not drive ``scan_out`` itself.
 
+Inside the slice, each of the 16 segments starts at a flip-flop that only
+``clk`` reaches. Where the placement order puts a ring register first, the
+segment's first core flip-flop moves to its head, and the segment keeps its
+length. A segment that started at a ring register put the slice's
+``scan_in`` budget, counted from the core clock in func, against the
+one-period bound between ``clk`` and ``ring_clk`` (the 130 MHz trial missed
+by 0.18 ns there, ``runs/slice/scan_heads.rst``). The buffers on the slice's
+16 ``scan_in`` and 16 ``scan_out`` ports are kept through every repair.
+
 .. list-table::
    :header-rows: 1
 

@@ -22,8 +22,11 @@ STAGES = [
     ("IR drop, stagger and flat timing on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"],
                                                            ["flat-timing-signoff", "flat-timing-signoff-selftest"]]),
     ("hand-off views and their check", [["handoff-check-selftest", "handoff"]]),
-    ("drop-in check, layout digests", [["dropin"], ["layout-digests"]]),
+    ("drop-in check, layout digests", [["dropin", "dropin-selftest"], ["layout-digests"]]),
 ]
+
+# Release 1.3 is rebuilt from its own commit beside the stages; the drop-in check starts from its final DEF
+BACKGROUND = {"drop-in check, layout digests": [["release-1.3"]]}
 
 SIGNOFF_LEVELS = ["crs_slice", "crs_top"]
 
@@ -62,8 +65,8 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-# Run one stage, its make calls side by side, each into a log of its own
-def run_stage(index, name, calls, options):
+# Start make calls side by side, each into a log of its own
+def start_calls(index, name, calls, options):
     processes = []
     for number, targets in enumerate(calls):
         log_path = os.path.join(options.out, "logs", f"{index}_{number}_{targets[-1]}.log")
@@ -74,8 +77,11 @@ def run_stage(index, name, calls, options):
         log = open(log_path, "w")
         processes.append((targets, log_path, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
                                                                    env=environment, start_new_session=True)))
+    return processes
 
-    # Wait for every call, and stop the others once one fails
+
+# Wait for every call, and stop the others once one fails
+def wait_calls(processes):
     failed = []
     running = list(processes)
     while running:
@@ -93,6 +99,21 @@ def run_stage(index, name, calls, options):
                     print(f"release: stopping make {' '.join(other[0])}", flush=True)
                     os.killpg(other[3].pid, signal.SIGTERM)
     return failed
+
+
+# Run one stage, its make calls side by side
+def run_stage(index, name, calls, options):
+    return wait_calls(start_calls(index, name, calls, options))
+
+
+# Stop calls that still run after a failure
+def stop_calls(processes):
+    for targets, log_path, log, process in processes:
+        if process.poll() is None:
+            print(f"release: stopping make {' '.join(targets)}", flush=True)
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
+        log.close()
 
 
 # Read a file that a stage must have written
@@ -268,8 +289,13 @@ def collect(options, missing):
         table_row(rows, f"{label} within 10 ps of flat timing", 1 if verdict and verdict.group(1) == "pass" else 0,
                   ("min", 1), "make handoff-check")
 
+    # Release 1.3 rebuilt from its own commit beside the stages, held to its four digests
+    text = read_text(os.path.join(options.out, "logs", "0_0_release-1.3.log"), missing)
+    rebuilt = re.search(r"^layout digest: pass, 4 layouts against views/release13/layout_digests.txt", text, re.MULTILINE)
+    table_row(rows, "release 1.3 rebuilt to its four digests", 1 if rebuilt else 0, ("min", 1), "make release-1.3")
+
     # The top against release 1.3's outline, pins and pin order
-    text = read_text(os.path.join(build, "dropin", "dropin.log"), missing)
+    text = read_text(os.path.join(build, "signoff", "crs_top.dropin.log"), missing)
     table_row(rows, "drop-in frozen against release 1.3", 1 if re.search(r"^PASS\s+frozen", text, re.MULTILINE) else 0,
               ("min", 1), "make dropin")
 
@@ -366,11 +392,15 @@ def main():
               "start": stamp(start), "stages": [], "signoff_logs": {}}
     print(f"release: commit {record['commit']}, start {record['start']}", flush=True)
 
-    # Run the stages and stop at the first that fails
+    # Start the calls that run beside the stages, then run the stages and stop at the first that fails
+    background = {stage: start_calls(0, f"beside the stages, for {stage}", calls, options)
+                  for stage, calls in BACKGROUND.items()}
     failures = []
     for index, (name, calls) in enumerate(STAGES, start=1):
         began = time.monotonic()
-        failed = run_stage(index, name, calls, options)
+        failed = wait_calls(background.pop(name)) if name in background else []
+        if not failed:
+            failed = run_stage(index, name, calls, options)
         seconds = time.monotonic() - began
         for number, targets in enumerate(calls):
             for level, target in (("crs_slice", "slice-signoff"), ("crs_top", "top-signoff")):
@@ -384,6 +414,8 @@ def main():
             break
 
     # Write the summary, also after a failure
+    for processes in background.values():
+        stop_calls(processes)
     end = now()
     record["end"] = stamp(end)
     record["wall"] = f"{(end - start).total_seconds() / 60.0:.1f} min"
