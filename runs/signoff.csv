@@ -1,21 +1,21 @@
 name,figure,value
-crs_slice,bench_cycles,17063
+crs_slice,bench_cycles,17254
 crs_slice,bench_epoch_latency_cycles,9
 crs_slice,bench_samples_per_cycle,128
 crs_slice,bench_starved_cycles,0
-crs_slice,cell_area_um2,539465
+crs_slice,cell_area_um2,544097
 crs_slice,core_area_um2,1.51722e+06
 crs_slice,die_area_um2,1.55708e+06
-crs_slice,excepted_endpoints,256
+crs_slice,excepted_endpoints,284
 crs_slice,exceptions,7
-crs_slice,hold_slack_ns,0.065344
-crs_slice,max_delays_ns,8.511
-crs_slice,period_ns,8.511
-crs_slice,power_mw,12.1091
-crs_slice,setup_slack_ns,0.355484
-crs_slice,synth_cells,30802
+crs_slice,hold_slack_ns,0.085261
+crs_slice,max_delays_ns,7.692
+crs_slice,period_ns,7.692
+crs_slice,power_mw,14.2511
+crs_slice,setup_slack_ns,0.270568
+crs_slice,synth_cells,30530
 crs_slice,timed_endpoints,38629
-crs_slice,wire_length_um,1.98284e+06
+crs_slice,wire_length_um,2.02093e+06
 crs_top,bench_cycles,17063
 crs_top,bench_epoch_latency_cycles,9
 crs_top,bench_samples_per_cycle,128
