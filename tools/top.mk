@@ -15,11 +15,16 @@ LAYPNR ?= laypnr -threads 4 -no_splash -exit
 OPENROAD ?= openroad -threads 4 -no_splash -exit
 PYTHON ?= python3
 
-# The slice's own views once written, else an abstract of its placement
-# The abstract has a view for each corner, as the views do.
-ifneq ($(wildcard $(SLICE_BUILD)/views/crs_slice.lef),)
-SLICE_LEF ?= $(SLICE_BUILD)/views/crs_slice.lef
-SLICE_LIB ?= $(SLICE_BUILD)/views/crs_slice_slow.lib
+# The slice's timing models, characterised on sign-off's extraction of the routed slice at each corner
+# They are handoff-slice-views of the slice's final database and of the sign-off run that holds its
+# parasitics, and signoff/crs_top.common.toml's crs_slice macro reads the same folder, so the top's flow
+# and its sign-off time the slice alike. Before the slice is routed the top takes an abstract of its placement.
+SLICE_MODEL_DB ?= $(SLICE_BUILD)/final/crs_slice.odb
+SLICE_MODEL_SIGNOFF ?= $(SLICE_SIGNOFF)
+SLICE_MODELS ?= $(SLICE_BUILD)/models
+ifneq ($(wildcard $(SLICE_MODEL_DB))$(filter command line,$(origin SLICE_LEF)),)
+SLICE_LEF ?= $(SLICE_MODELS)/crs_slice.lef
+SLICE_LIB ?= $(SLICE_MODELS)/crs_slice_slow.lib
 else
 SLICE_LEF ?= $(TOP_BUILD)/abstract/crs_slice.lef
 SLICE_LIB ?= $(TOP_BUILD)/abstract/crs_slice_slow.lib
@@ -27,8 +32,11 @@ SLICE_ABSTRACT := $(TOP_BUILD)/abstract/crs_slice.lef
 endif
 SLICE_GDS ?= $(SLICE_BUILD)/final/crs_slice.gds
 
+# Sign-off reads the slice from the same folders as the flow
+top_signoff_vars = -D slice_models=$(SLICE_MODELS) -D slice_gds=$(SLICE_GDS)
+
 # The slice's chain segments, from its routed database once written
-SLICE_CHAIN_DB ?= $(firstword $(wildcard $(SLICE_BUILD)/final/crs_slice.odb) $(SLICE_DB))
+SLICE_CHAIN_DB ?= $(firstword $(wildcard $(SLICE_MODEL_DB)) $(SLICE_DB))
 SLICE_CHAINS ?= $(TOP_BUILD)/abstract/crs_slice_chains.rpt
 
 # The top's stages follow the slice's views through a checksum, so that the
@@ -40,7 +48,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) TOP_SDC=$(TOP_SD
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CHAINS=$(SLICE_CHAINS)
 top_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
-.PHONY: top-eco top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
+.PHONY: top-slice-models top-eco top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
 	top-scan top-cts top-route top-final top-gds top-signoff top-arrivals top-arrivals-selftest top-picture \
 	top-scan-enable top-timing-final top-recover
 
@@ -72,10 +80,18 @@ $(TOP_BUILD)/abstract/crs_slice.lef $(TOP_BUILD)/abstract/crs_slice_slow.lib &: 
 	done
 
 # Checksum of the slice's views and database, rewritten only when they change
-$(SLICE_SUM): FORCE $(SLICE_ABSTRACT)
+$(SLICE_SUM): FORCE $(or $(SLICE_ABSTRACT),$(SLICE_VIEWS))
 	@mkdir -p $(@D)
 	@md5sum $(SLICE_VIEWS) $(SLICE_CHAIN_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Slice models from the routed slice and its sign-off extraction, through the hand-off rules
+slice_model_files := $(SLICE_MODELS)/crs_slice.lef $(foreach corner,slow typ fast,$(SLICE_MODELS)/crs_slice_$(corner).lib)
+slice_model_spefs := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_MODEL_SIGNOFF)/parasitics/$(corner).spef)
+top-slice-models: $(slice_model_files)
+$(slice_model_files) &: $(SLICE_MODEL_DB) $(slice_model_spefs) $(SLICE_SDC) flow/handoff/slice_views.tcl
+	$(MAKE) --no-print-directory handoff-slice-views HANDOFF_SLICE_DB=$(SLICE_MODEL_DB) \
+		HANDOFF_SLICE_SIGNOFF=$(SLICE_MODEL_SIGNOFF) HANDOFF_SLICE_VIEWS=$(SLICE_MODELS)
 
 # Slice chain segments, which the top's chains take one each
 $(SLICE_CHAINS): $(SLICE_SUM) flow/top/slice_chains.tcl
@@ -132,7 +148,7 @@ recover_tables = $(foreach mode,func shift capture,$(foreach corner,slow typ fas
 define recover_round
 $(2)/signoff/parasitics/fast_1p32V_m40C.spef: $(1)/crs_top.def
 	@mkdir -p $(2)
-	$$(SIGNOFF) run signoff/crs_top.toml --only parasitics -D layout=$(1) -j 4 --out $(2)/signoff \
+	$$(SIGNOFF) run signoff/crs_top.toml --only parasitics -D layout=$(1) $$(top_signoff_vars) -j 4 --out $(2)/signoff \
 		> $(2)/parasitics.log 2>&1 || { tail -5 $(2)/parasitics.log; exit 1; }
 	@test -f $$(call recover_spef,$(2),slow) -a -f $$(call recover_spef,$(2),typ) -a -f $$@
 
@@ -174,8 +190,9 @@ ARRIVAL_DIR := $(TOP_BUILD)/arrivals
 ARRIVAL_TOP_SPEFS ?= $(SIGNOFF_OUT)/crs_top/parasitics
 ARRIVAL_SLICE_SPEFS ?= $(SIGNOFF_OUT)/crs_slice/parasitics
 arrival_spef = $(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C).spef
+SLICE_VIEW_SDCS ?= $(SLICE_BUILD)/views
 slice_latency_view = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SLICE_BUILD) VIEW_CORNER=$(1) \
-	SLICE_DB=$(SLICE_BUILD)/final/crs_slice.odb VIEW_SDC=$(SLICE_BUILD)/views/crs_slice_views_$(1).sdc \
+	SLICE_DB=$(SLICE_MODEL_DB) VIEW_SDC=$(SLICE_VIEW_SDCS)/crs_slice_views_$(1).sdc \
 	VIEW_SPEF=$(ARRIVAL_SLICE_SPEFS)/$(call arrival_spef,$(1)) VIEW_OUT=$(ARRIVAL_DIR)/crs_slice_$(1).lib \
 	$(LAYPNR) -log $(ARRIVAL_DIR)/slice_latency_$(1).log flow/top/slice_latency_view.tcl > /dev/null
 top_arrivals = $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb ARRIVAL_CORNER=$(1) \
@@ -233,7 +250,7 @@ $(TOP_BUILD)/final/crs_top.png: $(TOP_BUILD)/final/crs_top.def flow/top/image.tc
 # Sign-off of the routed top, whole; it waits for the slice's whole run
 top-signoff: $(TOP_BUILD)/final/crs_top.gds
 	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
-	$(SIGNOFF) run signoff/crs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/crs_top
+	$(SIGNOFF) run signoff/crs_top.toml $(top_signoff_vars) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/crs_top
 
 $(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def flow/top/timing.tcl
 	$(top_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(TOP_BUILD)/place/timing_$*.log flow/top/timing.tcl
