@@ -5,6 +5,10 @@ patience = 4
 # The layout is the final one; the hold recovery extracts the ECO's layout with -D layout=FOLDER.
 [vars]
 layout = "build/flow_top/final"
+# The slice's models are characterised on sign-off's extraction of the routed slice at each corner, in
+# the folder that the top's flow reads them from (SLICE_MODELS in the top's make rules).
+slice_models = "build/flow_slice/models"
+slice_gds = "build/flow_slice/final/crs_slice.gds"
 
 [files]
 synth = "build/flow_top/synth/crs_top.v"
@@ -33,9 +37,9 @@ model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "crs_slice"
-lef = "build/flow_slice/views/crs_slice.lef"
-gds = "build/flow_slice/final/crs_slice.gds"
-lib = { slow = "build/flow_slice/views/crs_slice_slow.lib", typical = "build/flow_slice/views/crs_slice_typ.lib", fast = "build/flow_slice/views/crs_slice_fast.lib" }
+lef = "$slice_models/crs_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_models/crs_slice_slow.lib", typical = "$slice_models/crs_slice_typ.lib", fast = "$slice_models/crs_slice_fast.lib" }
 
 # Clocks, resets and the ports that the specification gives no budget in a mode take the
 # chip's standard driver and load.
