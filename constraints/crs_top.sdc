@@ -14,13 +14,15 @@ if {$mode ni {func shift capture}} {
 
 # Core clock
 # Core period of the 130 MHz grade, with the 3% setup uncertainty on it; shift stays at 20 ns.
+# The uncertainty is written as 0.231 ns, since 3% of the period is 0.23076 ns and the limit asks for
+# at least 0.231 ns.
 set grade_period 7.692
 if {$mode eq "shift"} {
   set core_period 20.0
   set core_setup_uncertainty 0.6
 } else {
   set core_period $grade_period
-  set core_setup_uncertainty [expr {0.03 * $grade_period}]
+  set core_setup_uncertainty 0.231
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
@@ -108,6 +110,16 @@ set_output_delay {*}$core_arrival -min 0.0 $load_outputs
 # Replica interface
 set_output_delay {*}$core_arrival -max 3.4 $replica_outputs
 set_output_delay {*}$core_arrival -min 0.0 $replica_outputs
+
+# Code-load and epoch port registers in shift
+# Scan enable is high at every shift edge, so these registers take SCD there and their functional D pins
+# are never sampled; the capture pulses sample them, and capture times them. Their hold check in shift is
+# moved one shift edge back, so the padding on the inputs is sized on func and capture, and the port keeps a
+# hold check. The gate-level scan simulation must assert scan enable high at these registers at every shift edge.
+if {$mode eq "shift"} {
+  set port_register_data [get_pins {u_load_path.port_*/D u_epoch_pipe.input_*/D}]
+  set_multicycle_path -hold 1 -from [concat $load_inputs $epoch_inputs] -to $port_register_data
+}
 
 # Ring interface
 if {$mode eq "func"} {
