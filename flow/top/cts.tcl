@@ -170,6 +170,52 @@ while {1} {
 }
 puts "cts: late scan-enable latch hung $hoisted tree cells higher, on [[$latch_pin getNet] getName]"
 
+# Build the top's reset as a tree of its own
+# Placement's repair strung the 2,300 loads of the reset pipeline's mux on a chain of buffers, 37 deep
+# on the worst recovery path. The chain is taken out, the tree builder balances a tree from the mux as it
+# does a clock's, and the tree is then kept as built, so that no later repair grows a chain on it.
+set reset_root [[[$block findInst u_top_reset_pipe.u_test_mux] findITerm X] getNet]
+set chain {}
+set nets [list $reset_root]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend chain [$inst getName]
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+}
+set reset_loads [llength [lmap iterm [$reset_root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+set_mode capture
+clock_tree_synthesis -clk_nets [$reset_root getName] -max_skew 0.1 -no_timing
+set_mode func
+set tree_cells 0
+set nets [list $reset_root]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set_dont_touch [get_nets [string map {\\ {}} [$net getName]]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+      incr tree_cells
+      lappend next [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    }
+  }
+  set nets $next
+}
+puts "cts: reset tree of $tree_cells cells to $reset_loads loads, in place of [llength $chain] chain buffers"
+
 # Time the ports against the trees
 estimate_parasitics -placement
 time_ports_against_trees
@@ -213,7 +259,7 @@ report_scenes cts
 # Repair slew, load and fanout behind the trees
 # The scenes of all modes are in view, so nets held still by case analysis
 # in one mode are repaired for the modes in which they switch.
-repair_design
+repair_design -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 
