@@ -112,12 +112,13 @@ set_output_delay {*}$core_arrival -max 3.4 $replica_outputs
 set_output_delay {*}$core_arrival -min 0.0 $replica_outputs
 
 # Code-load and epoch port registers in shift
-# Scan enable is high at every shift edge, so these registers take SCD there and their functional D pins
-# are never sampled; the capture pulses sample them, and capture times them. Their hold check in shift is
-# moved one shift edge back, so the padding on the inputs is sized on func and capture, and the port keeps a
-# hold check. The gate-level scan simulation must assert scan enable high at these registers at every shift edge.
+# Scan enable is high at every shift edge, so the port registers and the load handshake's ready register
+# take SCD there and their functional D pins are never sampled; the capture pulses sample them, and
+# capture times them. Their hold check in shift is moved one shift edge back, so the padding on the inputs
+# is sized on func and capture, and the ports keep a hold check. The gate-level scan simulation must
+# assert scan enable high at these registers at every shift edge.
 if {$mode eq "shift"} {
-  set port_register_data [get_pins {u_load_path.port_*/D u_epoch_pipe.input_*/D}]
+  set port_register_data [get_pins {u_load_path.port_*/D u_load_path.ready_q*/D u_epoch_pipe.input_*/D}]
   set_multicycle_path -hold 1 -from [concat $load_inputs $epoch_inputs] -to $port_register_data
 }
 
