@@ -108,9 +108,10 @@ $(TOP_BUILD)/floorplan/crs_top.def: $(TOP_BUILD)/synth/crs_top.v $(SLICE_SUM) $(
 	@mkdir -p $(@D)
 	$(top_env) TOP_NETLIST=$< $(LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl
 
-$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl
+$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl \
+  tools/hooks/top_optimization.tcl
 	@mkdir -p $(@D)
-	$(top_env) $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
+	$(top_env) OPTIMIZATION_HOOK=tools/hooks/top_optimization.tcl $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
 
 # Scan chains, stitched by place
 top-scan: $(TOP_BUILD)/scan/crs_top.def
