@@ -264,10 +264,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold, with every corner in every mode
-# Hold is repaired here without margin; the margin is kept for the repair on
-# extracted wires after routing. Left to the routed repair alone, hold took as
+# Setup keeps 0.3 ns in hand, about what sign-off's 12% more wire capacitance at the slow corner and the
+# hold recovery took from the worst paths of the first layouts. Hold is repaired here without margin;
+# the margin is kept for the repair on extracted wires after routing. Left to the routed repair alone, hold took as
 # many cells and cost the functional setup 0.7 ns.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,12 +7,7 @@ read_db $::env(RESULTS_DIR)/floorplan/crs_top.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# Set the optimizer's own settings, which the design keeps for every later stage
-if {[info exists ::env(OPTIMIZATION_HOOK)]} {
-  source $::env(OPTIMIZATION_HOOK)
-}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Keep the stagger delay lines and clock muxes as instantiated
 set block [ord::get_db_block]

@@ -127,7 +127,7 @@ report_scenes global_route
 # Repair setup on the global routes, then route again
 # Hold waits for the extracted wires, where fewer hold cells meet it than the
 # global routes ask for.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 detailed_placement
 global_route -congestion_report_file $::env(RESULTS_DIR)/route/congestion.rpt
 estimate_parasitics -global_routing

@@ -7,7 +7,7 @@ read_db $::env(RESULTS_DIR)/place/crs_top.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Stitch the chains by place
 set out $::env(RESULTS_DIR)/scan

@@ -128,7 +128,11 @@ proc time_ports_against_trees {} {
 
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Keep the smallest buffer out of every repair
+# Strung along the far registers' inputs and the scan enable, each sg13g2_buf_1 drove 60 to 130 fF at
+# 0.5 to 0.9 ns a stage, and sign-off, which reads the slow corner's wire capacitance 12% higher than
+# the flow's extraction, timed such paths up to 0.55 ns below the flow.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   estimate_parasitics -placement
