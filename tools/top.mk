@@ -50,7 +50,7 @@ top_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
 .PHONY: top-slice-models top-eco top-synth top-abstract top-floorplan top-place top-timing top-image top-check top-clean FORCE \
 	top-scan top-cts top-route top-final top-gds top-signoff top-arrivals top-arrivals-selftest top-picture \
-	top-scan-enable top-timing-final top-recover
+	top-scan-enable top-timing-final top-recover top-input-padding
 
 top-synth: $(TOP_BUILD)/synth/crs_top.v
 top-abstract: $(TOP_BUILD)/abstract/crs_slice.lef
@@ -108,10 +108,9 @@ $(TOP_BUILD)/floorplan/crs_top.def: $(TOP_BUILD)/synth/crs_top.v $(SLICE_SUM) $(
 	@mkdir -p $(@D)
 	$(top_env) TOP_NETLIST=$< $(LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl
 
-$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl \
-  tools/hooks/top_optimization.tcl
+$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl
 	@mkdir -p $(@D)
-	$(top_env) OPTIMIZATION_HOOK=tools/hooks/top_optimization.tcl $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
+	$(top_env) $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
 
 # Scan chains, stitched by place
 top-scan: $(TOP_BUILD)/scan/crs_top.def
@@ -168,6 +167,25 @@ endef
 top-recover: $(TOP_BUILD)/pad/crs_top.def
 $(eval $(call recover_round,$(TOP_BUILD)/eco,$(TOP_BUILD)/recover,remove))
 $(eval $(call recover_round,$(TOP_BUILD)/recover,$(TOP_BUILD)/pad,pad))
+
+# Hold slack and padding of the code-load and epoch inputs in each mode and corner, on a sign-off run's
+# extraction of the final layout
+PADDING_DIR ?= $(TOP_BUILD)/padding
+PADDING_SPEFS ?= $(SIGNOFF_OUT)/crs_top/parasitics
+top-input-padding: $(TOP_BUILD)/final/summary.rpt flow/top/hold_slack_table.tcl
+	@mkdir -p $(PADDING_DIR)
+	@for mode in func shift capture; do for corner in slow typ fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; typ) spef=typ_1p20V_25C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  $(top_env) STAGE_DB=$(TOP_BUILD)/final/crs_top.odb TABLE_MODE=$$mode TABLE_CORNER=$$corner \
+	    TABLE_SPEF=$(PADDING_SPEFS)/$$spef.spef TABLE_HOLD_FLOOR=0.05 \
+	    TABLE_OUT=$(PADDING_DIR)/cells_$${mode}_$$corner.txt TABLE_INPUTS=$(PADDING_DIR)/inputs_$${mode}_$$corner.txt \
+	    laypnr -threads 1 -no_splash -exit -log $(PADDING_DIR)/inputs_$${mode}_$$corner.log flow/top/hold_slack_table.tcl \
+	    > /dev/null || exit 1; \
+	  awk -v mode=$$mode -v corner=$$corner '{ n++; if (n == 1 || $$2 < worst) { worst = $$2; at = $$1 } \
+	    padding += $$3; if ($$3 > most) most = $$3 } \
+	    END { printf "input padding: %-7s %-4s worst hold %7.3f ns at %-14s padding mean %.3f ns, most %.3f ns, %d inputs\n", \
+	    mode, corner, worst, at, padding / n, most, n }' $(PADDING_DIR)/inputs_$${mode}_$$corner.txt; \
+	done; done
 
 # ECO on the routed layout: limits with sign-off's margin, the last hold misses, new routes
 top-eco: $(TOP_BUILD)/eco/crs_top.def
