@@ -167,3 +167,30 @@ foreach line [split $text \n] {
 }
 close $table
 puts "hold slack table: $count hold cells and $short endpoints under $floor ns written to $::env(TABLE_OUT)"
+
+# Write each code-load and epoch input's hold slack and the delay of the padding ahead of its register
+# Padding is every hold cell and delay cell on the input's shortest path, the port buffer among them once
+# repair has made it a delay cell.
+if {[info exists ::env(TABLE_INPUTS)]} {
+  set stream [open $::env(TABLE_INPUTS) w]
+  set inputs 0
+  foreach port [get_ports {load_valid load_addr[*] load_data[*] epoch_strobe epoch_tag[*]}] {
+    with_output_to_variable text [list report_checks -path_delay min -from $port -format full -digits 4]
+    if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+      error "hold slack table: no hold path from [get_full_name $port]"
+    }
+    set padding 0.0
+    set cells 0
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+ [\^v] (\S+)/X \((\S+)\)} $line -> delay name master]} continue
+      if {[string match hold* $name] || [string match sg13g2_dly* $master]} {
+        set padding [expr {$padding + $delay}]
+        incr cells
+      }
+    }
+    puts $stream [format "%s %.4f %.4f %d" [get_full_name $port] $slack $padding $cells]
+    incr inputs
+  }
+  close $stream
+  puts "hold slack table: $inputs inputs written to $::env(TABLE_INPUTS)"
+}
