@@ -114,11 +114,14 @@ while {[llength $nets]} {
 puts "cts: scan_in lockup flip-flops on their own inverted clock, $removed cells of the first group's tree removed"
 clock_tree_synthesis -clk_nets scan_in_clock -max_skew 0.1
 
-# Move each early slice's latches and retiming flip-flops behind a delay cell
+# Move slice 0's latches and retiming flip-flops behind a delay cell
 # They hang off the slice's own branch and took the edge about 0.3 ns before the slice's registers,
 # which narrowed the stagger to the group before and pulled the shift mode's mean arrival down. The
-# delay cell goes on every branch that leaves the path to the slice's pin.
-foreach slice {u_slice0 u_slice1} {
+# delay cell goes on every branch that leaves the path to the slice's pin. Slice 1's group takes none:
+# on the slice's models from sign-off's extraction its latches and retiming flip-flops took the edge
+# 0.07 to 0.24 ns after the slice's own registers at the fast corner even behind a buffer, and their
+# latest came 1.135 ns before the top's earliest register, where the stagger asks 1.2.
+foreach {slice delay_cell} {u_slice0 sg13g2_dlygate4sd1_1} {
   set pin_buffer [lindex [lmap inst [$block getInsts] {
     if {![string match ${slice}_clock_pin* [$inst getName]]} continue
     set inst
@@ -135,7 +138,7 @@ foreach slice {u_slice0 u_slice1} {
       string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"
     }]
     if {[llength $loads]} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] \
         -buffer_name ${slice}_latch_delay_$branches -net_name ${slice}_latch_delay_$branches
       incr branches
     }
@@ -145,7 +148,7 @@ foreach slice {u_slice0 u_slice1} {
     set net [[$driver findITerm A] getNet]
   }
   set_dont_touch [get_cells ${slice}_latch_delay_*]
-  puts "cts: $slice latches and retiming flip-flops behind $branches delay cells"
+  puts "cts: $slice latches and retiming flip-flops behind $branches cells $delay_cell"
 }
 
 # Hang the late scan-enable latch above its own tree cells

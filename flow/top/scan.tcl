@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(RESULTS_DIR)/place/crs_top.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 

@@ -43,6 +43,13 @@ proc read_mode_constraints {} {
     set ::SIGNOFF_MODE $mode
     read_sdc -mode $mode $::env(TOP_SDC)
 
+    # Keep every slew under 0.5 ns for the repairs
+    # Sign-off reads the slow corner's wire capacitance 12% above this flow's extraction, and paths on
+    # nets of about 300 fF with 1 ns slews, such as the BIST controller's broadcast, lost up to 0.55 ns
+    # to it. The limit lives in the flow alone; sign-off holds the libraries' own.
+    set_mode $mode
+    set_max_transition 0.5 [current_design]
+
     # Keep more hold margin at the late scan-enable latch
     # Sign-off read its data pin's hold 0.14 ns below the routing stages' timer on the layouts of
     # releases 1.0 and 1.1, and 0.29 ns below on the first layout with spare cells. The gap lies in the
@@ -127,6 +134,7 @@ proc time_ports_against_trees {} {
 }
 
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 set_routing_layers -signal Metal2-Metal5
 # Keep the smallest buffer out of every repair
 # Strung along the far registers' inputs and the scan enable, each sg13g2_buf_1 drove 60 to 130 fF at

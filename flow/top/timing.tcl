@@ -25,6 +25,7 @@ read_db $::env(RESULTS_DIR)/$stage/crs_top.odb
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 if {$stage eq "place"} {
   set_routing_layers -signal Metal2-Metal5
   estimate_parasitics -placement
