@@ -102,13 +102,14 @@ $(SLICE_CHAINS): $(SLICE_SUM) flow/top/slice_chains.tcl
 
 # Each stage reads the database of the one before and writes its own
 top_floorplan_scripts := $(addprefix flow/top/,setup.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
-top_stage_scripts := flow/top/scenes.tcl
+top_stage_scripts := flow/top/scenes.tcl flow/top/via_resistance.tcl
 
 $(TOP_BUILD)/floorplan/crs_top.def: $(TOP_BUILD)/synth/crs_top.v $(SLICE_SUM) $(TOP_SDC_FILES) $(top_floorplan_scripts)
 	@mkdir -p $(@D)
 	$(top_env) TOP_NETLIST=$< $(LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl
 
-$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl
+$(TOP_BUILD)/place/crs_top.def: $(TOP_BUILD)/floorplan/crs_top.def $(TOP_SDC_FILES) flow/top/setup.tcl flow/top/place.tcl \
+  flow/top/via_resistance.tcl
 	@mkdir -p $(@D)
 	$(top_env) $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl
 
