@@ -9,6 +9,7 @@ layout = "build/flow_top/final"
 # the folder that the top's flow reads them from (SLICE_MODELS in the top's make rules).
 slice_models = "build/flow_slice/models"
 slice_gds = "build/flow_slice/final/crs_slice.gds"
+slice_report = "build/signoff/crs_slice/report.json"
 
 [files]
 synth = "build/flow_top/synth/crs_top.v"
@@ -39,6 +40,7 @@ model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 name = "crs_slice"
 lef = "$slice_models/crs_slice.lef"
 gds = "$slice_gds"
+report = "$slice_report"
 lib = { slow = "$slice_models/crs_slice_slow.lib", typical = "$slice_models/crs_slice_typ.lib", fast = "$slice_models/crs_slice_fast.lib" }
 
 # Clocks, resets and the ports that the specification gives no budget in a mode take the
