@@ -33,7 +33,7 @@ endif
 SLICE_GDS ?= $(SLICE_BUILD)/final/crs_slice.gds
 
 # Sign-off reads the slice from the same folders as the flow
-top_signoff_vars = -D slice_models=$(SLICE_MODELS) -D slice_gds=$(SLICE_GDS)
+top_signoff_vars = -D slice_models=$(SLICE_MODELS) -D slice_gds=$(SLICE_GDS) -D slice_report=$(SIGNOFF_OUT)/crs_slice/report.json
 
 # The slice's chain segments, from its routed database once written
 SLICE_CHAIN_DB ?= $(firstword $(wildcard $(SLICE_MODEL_DB)) $(SLICE_DB))
