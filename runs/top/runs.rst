@@ -90,6 +90,77 @@ corner. Areas leave out fillers and the two macros.
      - 0
      - 244,088
      - 8,494 (10,424 with every delay cell)
+   * - G1, 7.692 ns, trial slice, slice models on sign-off's extraction
+     - sign-off (timing): fails sdc
+     - +0.085 (capture)
+     - 0
+     - +0.071
+     - 4,916
+     - 0
+     - 256,360
+     - 19,773 (7.71%)
+   * - G2, port and far registers fixed, reset tree, shift exception
+     - sign-off (timing): fails slack
+     - -0.002
+     - -0.002
+     - +0.061
+     - 4,085
+     - 0
+     - 249,937
+     - 12,385 (4.96%)
+   * - G3, ready register in the exception, long wires repeated
+     - sign-off (timing): fails slack
+     - -0.392
+     - -1.251
+     - +0.082
+     - 7,541
+     - 0
+     - 255,286
+     - 17,538 (6.87%)
+   * - G4, no sg13g2_buf_1, setup margins
+     - sign-off (timing); stagger 1.167 ns
+     - +0.399
+     - 0
+     - +0.072
+     - 5,783
+     - 0
+     - 257,536
+     - 16,059 (6.24%)
+   * - G5, slice 1's latches behind a buffer
+     - sign-off (timing); stagger 1.135 ns
+     - +0.008
+     - 0
+     - +0.072
+     - 5,643
+     - 0
+     - 259,501
+     - 16,533 (6.37%)
+   * - G7, slews under 0.5 ns
+     - sign-off (timing): fails slack
+     - -0.459
+     - -10.36
+     - +0.075
+     - 8,295
+     - 0
+     - 290,366
+     - 11,075 (3.81%)
+   * - G8, kept: kit's via resistance, slice of 525eae3
+     - sign-off (timing, all bars)
+     - +0.604
+     - 0
+     - +0.075
+     - 8,917
+     - 0
+     - 291,883
+     - 13,971 (4.79%)
+
+Rows G1 to G8 are runs 1 to 8 of the 130 MHz grade (7.692 ns), as their
+records name them. Setup is the worst of func and capture at the slow corner
+and hold the worst scene, both from the sign-off command's timing of each
+final layout, and the overflow is the first global route's. Run 6 was stopped
+at routing. G8 is the top kept for release 2.0, and ``crs_top.png`` shows it.
+The records are ``grade_inputs.rst``, ``grade_wires.rst``,
+``grade_signoff.rst`` and ``grade_signoff_whole.rst``.
 
 The zero setup WNS from run 3 on is that of the ``scan_in`` lockup latches,
 which borrow time while open. Run 1 used the slice's abstract, whose clock pin
