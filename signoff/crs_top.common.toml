@@ -115,6 +115,17 @@ to = ["u_ring_reset_sync.stage"]
 modes = ["func"]
 reason = "the ring reset is released through its own two-stage synchronizer on the ring clock"
 
+# Scan chain data outside shift.
+# It stands ahead of the ring's synchronisers, since a chain can end on a ring register, whose path to
+# its chain's retiming flip-flop is scan data and no crossing. No slice chain starts at a ring register
+# any more, so the slices' scan inputs take no crossing.
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_top_ring.*"]
+to = ["scan_lockup_*", "scan_retime_out_*"]
+modes = ["func", "capture"]
+reason = "scan_en is low outside shift, so the chains' lockup elements and their retiming flip-flops carry nothing that is captured or observed"
+
 # Ring commands and status handshakes between the ring and core clocks.
 [[crossing]]
 scheme = "synchroniser"
@@ -139,14 +150,6 @@ from = ["u_top_ring.u_node.data_q", "u_top_ring.u_node.valid_q", "u_ring_reset_s
 to = ["u_slice*.ring_in_data", "u_slice*.ring_in_valid", "u_slice*.ring_rst_n"]
 modes = ["func"]
 reason = "in functional mode the slices' ring registers run on ring_clk, as the top's ring node does; their views time these pins against clk too, for the test modes"
-
-# Scan chain data outside shift.
-[[crossing]]
-scheme = "static"
-from = ["scan_in", "scan_lockup_*", "u_top_ring.*"]
-to = ["scan_lockup_*", "scan_retime_out_*", "u_slice*.scan_in"]
-modes = ["func", "capture"]
-reason = "scan_en is low outside shift, so the chains' lockup elements, their retiming flip-flops and the slices' scan inputs carry nothing that is captured or observed"
 
 # Test modes, in which the resets bypass their synchronizers and the tester holds the ring inputs.
 [[crossing]]
