@@ -19,7 +19,10 @@ legalisation. The long wire then lies between the near and the far copy,
 where no logic is, and the hold cells of the slice pins stand beside the pins.
 Run 2 read at sign-off (slow corner, func): dispatch into the slices
 +3.89 ns, load path into the slices +3.82 ns. On run 8 hold at those pins is
-+0.075 to +0.084 ns at the fast corner, on short wires.
++0.075 to +0.084 ns at the fast corner. Of run 8's 1,097 hold cells, one on
+the dispatch and load paths sits on a net over 200 um (``far_flush[2]`` to
+slice 2's ``flush``, 210 um); the 96 others on such nets are on scan paths,
+the queue's SRAM inputs and the slices' outputs into the alignment registers.
 
 The wires that remained
 -----------------------
