@@ -114,11 +114,14 @@ while {[llength $nets]} {
 puts "cts: scan_in lockup flip-flops on their own inverted clock, $removed cells of the first group's tree removed"
 clock_tree_synthesis -clk_nets scan_in_clock -max_skew 0.1
 
-# Move each early slice's latches and retiming flip-flops behind a delay cell
+# Move slice 0's latches and retiming flip-flops behind a delay cell
 # They hang off the slice's own branch and took the edge about 0.3 ns before the slice's registers,
 # which narrowed the stagger to the group before and pulled the shift mode's mean arrival down. The
-# delay cell goes on every branch that leaves the path to the slice's pin.
-foreach slice {u_slice0 u_slice1} {
+# delay cell goes on every branch that leaves the path to the slice's pin. Slice 1's group takes none:
+# on the slice's models from sign-off's extraction its latches and retiming flip-flops took the edge
+# 0.07 to 0.24 ns after the slice's own registers at the fast corner even behind a buffer, and their
+# latest came 1.135 ns before the top's earliest register, where the stagger asks 1.2.
+foreach {slice delay_cell} {u_slice0 sg13g2_dlygate4sd1_1} {
   set pin_buffer [lindex [lmap inst [$block getInsts] {
     if {![string match ${slice}_clock_pin* [$inst getName]]} continue
     set inst
@@ -135,7 +138,7 @@ foreach slice {u_slice0 u_slice1} {
       string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"
     }]
     if {[llength $loads]} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] \
         -buffer_name ${slice}_latch_delay_$branches -net_name ${slice}_latch_delay_$branches
       incr branches
     }
@@ -145,7 +148,7 @@ foreach slice {u_slice0 u_slice1} {
     set net [[$driver findITerm A] getNet]
   }
   set_dont_touch [get_cells ${slice}_latch_delay_*]
-  puts "cts: $slice latches and retiming flip-flops behind $branches delay cells"
+  puts "cts: $slice latches and retiming flip-flops behind $branches cells $delay_cell"
 }
 
 # Hang the late scan-enable latch above its own tree cells
@@ -169,6 +172,52 @@ while {1} {
   incr hoisted
 }
 puts "cts: late scan-enable latch hung $hoisted tree cells higher, on [[$latch_pin getNet] getName]"
+
+# Build the top's reset as a tree of its own
+# Placement's repair strung the 2,300 loads of the reset pipeline's mux on a chain of buffers, 37 deep
+# on the worst recovery path. The chain is taken out, the tree builder balances a tree from the mux as it
+# does a clock's, and the tree is then kept as built, so that no later repair grows a chain on it.
+set reset_root [[[$block findInst u_top_reset_pipe.u_test_mux] findITerm X] getNet]
+set chain {}
+set nets [list $reset_root]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend chain [$inst getName]
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+}
+set reset_loads [llength [lmap iterm [$reset_root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+set_mode capture
+clock_tree_synthesis -clk_nets [$reset_root getName] -max_skew 0.1 -no_timing
+set_mode func
+set tree_cells 0
+set nets [list $reset_root]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set_dont_touch [get_nets [string map {\\ {}} [$net getName]]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+      incr tree_cells
+      lappend next [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    }
+  }
+  set nets $next
+}
+puts "cts: reset tree of $tree_cells cells to $reset_loads loads, in place of [llength $chain] chain buffers"
 
 # Time the ports against the trees
 estimate_parasitics -placement
@@ -213,15 +262,16 @@ report_scenes cts
 # Repair slew, load and fanout behind the trees
 # The scenes of all modes are in view, so nets held still by case analysis
 # in one mode are repaired for the modes in which they switch.
-repair_design
+repair_design -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold, with every corner in every mode
-# Hold is repaired here without margin; the margin is kept for the repair on
-# extracted wires after routing. Left to the routed repair alone, hold took as
+# Setup keeps 0.3 ns in hand, about what sign-off's 12% more wire capacitance at the slow corner and the
+# hold recovery took from the worst paths of the first layouts. Hold is repaired here without margin;
+# the margin is kept for the repair on extracted wires after routing. Left to the routed repair alone, hold took as
 # many cells and cost the functional setup 0.7 ns.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
 
