@@ -11,6 +11,10 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 12
 
+# Sign-off's extraction of the routed slice alone, which the slice's models for the top's flow read; it
+# runs ahead of the slice's whole run, whose extraction is the same
+SLICE_MODEL_SIGNOFF ?= $(SIGNOFF_OUT)/crs_slice.extraction
+
 include tools/flow.mk
 include tools/top.mk
 -include tools/equiv.mk
@@ -112,8 +116,21 @@ release-tree-selftest: scripts/release_tree.py
 release-1.2-base:
 	$(PYTHON) scripts/release_tree.py 1.2 --layouts-only
 
-# The part that is signed off today
-signoff: release-1.3
+# Release 2.0's release run: both levels from synthesis to GDS, sign-off, every own check, the hand-off views,
+# the drop-in check against release 1.3, which is rebuilt from its own commit beside it, and the digests
+signoff: release
+
+# Extract the routed slice for its models
+slice_extraction := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_MODEL_SIGNOFF)/parasitics/$(corner).spef)
+.PHONY: slice-models
+
+$(slice_extraction) &: $(SLICE_BUILD)/final/crs_slice.def $(SLICE_BUILD)/final/crs_slice.gds
+	@mkdir -p $(dir $(SLICE_MODEL_SIGNOFF))
+	$(SIGNOFF) run signoff/crs_slice.toml --only parasitics -j 4 --out $(SLICE_MODEL_SIGNOFF) > $(SLICE_MODEL_SIGNOFF).log 2>&1 \
+	  || { tail -5 $(SLICE_MODEL_SIGNOFF).log; exit 1; }
+	@for spef in $(slice_extraction); do test -f $$spef || { echo "slice-models: $$spef was not written"; exit 1; }; done
+
+slice-models: top-slice-models
 
 own-checks: release-checks ir-drop top-arrivals top-arrivals-selftest flat-timing-signoff flat-timing-signoff-selftest
 
