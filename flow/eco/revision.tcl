@@ -31,23 +31,40 @@ proc find_net {name} {
   return $net
 }
 
-# Find the net behind the input buffer of a port, its antenna diodes aside
-proc port_buffer_net {port} {
+# Take a port's signal from behind its input buffer, its antenna diodes aside, as the source NAME
+# The port net itself is never read, since a new load on its long wire would need an antenna diode. Where
+# the port feeds one inverter alone, a spare inverter behind it gives the signal back.
+proc port_source {name port} {
+  global eco_sources eco_gates
   set net [find_net $port]
   set loads [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     set iterm
   }]
   if {[llength $loads] != 1} {
-    puts "eco: FAIL, port $port does not feed one input buffer"
-    exit 1
+    eco_fail "port $port feeds [llength $loads] cells, not one buffer or inverter"
   }
-  set buffer [[lindex $loads 0] getInst]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  set cell [[lindex $loads 0] getInst]
+  set output NULL
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
   }
-  puts "eco: FAIL, the input buffer of $port drives nothing"
-  exit 1
+  if {$output eq "NULL"} {
+    eco_fail "the cell behind $port drives nothing"
+  }
+  switch -regexp -- [[$cell getMaster] getName] {
+    {^sg13g2_buf_[0-9]+$} {
+      dict set eco_sources $name $output
+    }
+    {^sg13g2_inv_[0-9]+$} {
+      dict set eco_sources ${name}_n $output
+      lappend eco_gates $name inv [list A ${name}_n]
+      puts "eco: port $port feeds an inverter, so a spare inverter gives $name back"
+    }
+    default {
+      eco_fail "port $port feeds [[$cell getMaster] getName], neither a buffer nor an inverter"
+    }
+  }
 }
 
 # Find the one register whose name starts with a prefix, brackets unescaped

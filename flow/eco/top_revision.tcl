@@ -6,7 +6,7 @@ set eco_name rev2001
 # Read the index bits of the frame behind their input buffers
 set eco_sources [dict create]
 foreach bit {0 1 2 3} {
-  dict set eco_sources in$bit [port_buffer_net ring_in_data\[$bit\]]
+  port_source in$bit ring_in_data\[$bit\]
 }
 
 # Find the header strobe that loads the read word
