@@ -130,6 +130,72 @@ value of the gate-level read is the rehearsal rule's own
 (``REHEARSAL_REVISION``), set in a copy of ``tests/revision/revision_tb.sv``.
 The summary is written to ``build/eco/rehearsal/summary.txt``.
 
+Rehearsal on release 2.0's layouts
+----------------------------------
+
+The rehearsal ran on the release 2.0 candidate layouts before the release
+run: the slice built by commit ``525eae3`` and the top of commit ``0223749``
+(its eighth layout run), with the top's GDS streamed by ``flow/top/gds.py``
+into the rehearsal's own base folder. Release 2.0's run had written no
+digest list yet, so the start check held the base to a list written at the
+start of the rehearsal (``make eco-base-digests``). The whole rehearsal took
+2.5 minutes (``build/eco/rehearsal/summary.txt``).
+
+Its first run found a fault in the stage that a change-free run cannot show.
+The top's ``ring_in_data[1]`` feeds an inverter and no buffer, and the stage
+took the net behind that cell as the bit itself, so the decode at node 0
+looked for the wrong index. The gate-level read returned ``0x00002000`` at
+node 0 and ``0x00002001`` at nodes 1 to 4, and ``equiv`` failed at the top.
+Reading the port net straight was refused by the stage's cell check, because
+the router then put an antenna diode on the port's long wire. A ring input
+behind an inverter is now given back by a spare inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slice
+     - Top
+   * - Spares used
+     - 6, no reach lost
+     - 6, six gate types beyond 200 um
+   * - ``frozen``
+     - pass, 8 of 8, 15 nets rerouted
+     - pass, 8 of 8, 15 nets rerouted
+   * - Cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - ``equiv`` against the patched RTL
+     - pass, 6 of 6
+     - pass, 6 of 6
+   * - Gate-level ``REVISION`` read
+     - ``0x00002001`` at nodes 1 to 4, kept across a write
+     - ``0x00002001`` at node 0, kept across a write
+   * - ``make spares``
+     - pass: share 2.39%, gate reach 197.0 um, flip-flop reach 379.4 um,
+       at least 7 of each gate type near ``u_ring.u_node``
+     - FAIL: gate reach up to 367.4 um (NAND), no NAND left within 200 um of
+       ``u_top_ring.u_node``; share 4.26%
+
+The locked bench passed its other 11 runs on the changed RTL (15 of 15
+items), and ``ring_load`` failed on the ``REVISION`` reads alone: 20 reports,
+two at each node before and after a write. The spare report's self-tests all
+failed as they must on the changed layouts.
+
+The top's spare miss comes from the base. Its spares were placed by the
+scripts before the ring-node rule, one gate of a type in each cluster, and
+the base itself already fails the 1.2 reach for seven gate types (202.0 to
+211.4 um, at the ring input's inverter ``_07178_`` by the north edge) and the
+reach with the nearest spare taken (273.4 to 293.3 um). Re-planned by
+``make spares-replan`` on that top's scanned placement, two clusters by the
+node hold two of each gate, the spares take 12,372 um2 (4.99% of the scanned
+top's 247,776 um2 of cells, against a final 291,883 um2), and the reach with
+the nearest spare taken is 187.6 to 195.3 um. The top must therefore be
+placed again from its scan stage with the current spare scripts before the
+release.
+
+Timing of the changed levels was not part of the rehearsal's judgement.
+
 Release 1.3
 -----------
 
