@@ -197,10 +197,10 @@ Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every
 output loads 20 fF, one repeater and a short wire.
 
 Top constraints
-===============
+---------------
 
 Shift mode
-----------
+~~~~~~~~~~
 
 In shift mode the code-load inputs (``load_valid``, ``load_addr``,
 ``load_data``) and the epoch inputs (``epoch_strobe``, ``epoch_tag``) are not
@@ -222,6 +222,11 @@ registers, the 56 port registers ``u_load_path.port_*`` and
 ``u_epoch_pipe.input_*`` and also ``u_load_path.ready_q``, which
 ``load_valid`` reaches through ``take``. The exclusion must therefore cover
 every register that these inputs reach, ``ready_q`` included. It is the shift
-mode's ``set_false_path`` from ``$load_inputs`` and ``$epoch_inputs`` to those
-D pins, in the code-load and epoch interface groups of
-``constraints/crs_top.sdc``.
+mode's ``set_multicycle_path -hold 1`` from ``$load_inputs`` and
+``$epoch_inputs`` to those D pins, in ``constraints/crs_top.sdc`` ("Code-load
+and epoch port registers in shift"). It moves their hold check one shift edge
+back rather than removing it: the ports keep a hold check in shift, set up
+from the previous shift edge, and the setup check stays at one shift period.
+The padding on the inputs is then sized by func and capture, at the core
+period. The exception's reason is the one above, and its assertion is the
+scan simulation's port register check.

@@ -50,7 +50,7 @@ CHAIN_SPREAD_PCT = 10.0
 CHAIN_LONGEST = 320
 
 # Misses that signoff/pending lists under the project's own keys, and the figures that each covers
-LISTED = {}
+LISTED = {"mutants-control-top": r"^crs_top control_mutants_percent at least"}
 
 
 def now():
