@@ -278,7 +278,7 @@ def collect(options, missing):
         table_row(rows, "scan chains read", None, ("min", 1), "make scan-sim")
 
     # REVISION read at every node of the final netlists
-    text = read_text(os.path.join(build, "sims", "release_revision", "revision.log"), missing)
+    text = read_text(os.path.join(build, "sims", "revision", "revision.log"), missing)
     table_row(rows, "REVISION read 00002000 at every node", 1 if re.search(r"^revision: PASS", text, re.MULTILINE)
               else 0, ("min", 1), "make release-revision-sim")
 
