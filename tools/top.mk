@@ -88,10 +88,13 @@ $(SLICE_SUM): FORCE $(or $(SLICE_ABSTRACT),$(SLICE_VIEWS))
 # Slice models from the routed slice and its sign-off extraction, through the hand-off rules
 slice_model_files := $(SLICE_MODELS)/crs_slice.lef $(foreach corner,slow typ fast,$(SLICE_MODELS)/crs_slice_$(corner).lib)
 slice_model_spefs := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_MODEL_SIGNOFF)/parasitics/$(corner).spef)
+# The hand-off rules write the same files in a make of their own, which must not read this rule again
+ifndef SLICE_MODELS_INNER
 top-slice-models: $(slice_model_files)
 $(slice_model_files) &: $(SLICE_MODEL_DB) $(slice_model_spefs) $(SLICE_SDC) flow/handoff/slice_views.tcl
-	$(MAKE) --no-print-directory handoff-slice-views HANDOFF_SLICE_DB=$(SLICE_MODEL_DB) \
+	$(MAKE) --no-print-directory handoff-slice-views SLICE_MODELS_INNER=1 HANDOFF_SLICE_DB=$(SLICE_MODEL_DB) \
 		HANDOFF_SLICE_SIGNOFF=$(SLICE_MODEL_SIGNOFF) HANDOFF_SLICE_VIEWS=$(SLICE_MODELS)
+endif
 
 # Slice chain segments, which the top's chains take one each
 $(SLICE_CHAINS): $(SLICE_SUM) flow/top/slice_chains.tcl
