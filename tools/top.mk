@@ -275,6 +275,14 @@ top-signoff: $(TOP_BUILD)/final/crs_top.gds
 	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
 	$(SIGNOFF) run signoff/crs_top.toml $(top_signoff_vars) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/crs_top
 
+# The kit's extra DRC rules on the top's final GDS, in a run of its own beside the others (about 105 minutes,
+# the maximum rule set on one core); the slices stand as black boxes, each checked with the extra rules in
+# its own whole run
+.PHONY: top-extra-drc
+top-extra-drc: $(TOP_BUILD)/final/crs_top.gds
+	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
+	$(SIGNOFF) run signoff/crs_top_extra.toml $(top_signoff_vars) --only drc -j 2 --out $(SIGNOFF_OUT)/crs_top_extra
+
 $(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def flow/top/timing.tcl
 	$(top_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(TOP_BUILD)/place/timing_$*.log flow/top/timing.tcl
 	@mv $(TOP_BUILD)/place/timing_$*_slow.rpt $@
