@@ -97,8 +97,11 @@ set spare_clock [[[[ord::get_db_block] findInst u_stagger.u_top_mux.u_mux] findI
 set spare_copies 1
 set spare_gate_radius 187
 set spare_register_radius 396
-# Repair adds buffers up to about 100 um from the cells that stand here, in rows that are empty now.
-set spare_row_reach 100
+# The tree, the long-wire repeaters and repair add cells after this plan, anywhere along a route, so every
+# row point of the strips is a target: a scan repeater (rebuffer11142 at 6,893.8 by 1,031.9 um) stood
+# 144 um from the nearest cell placed here, beyond a reach of 100 um, and read 201 to 211 um to seven gate
+# types in the final layout. Covering every row point costs one site more (65 against 64).
+set spare_row_reach 10000
 set spare_out $out
 source [file join [file dirname [info script]] .. spares.tcl]
 
