@@ -2,8 +2,9 @@
 
 # The caller sets spare_clock (the net that the spare flip-flops take before the tree is built),
 # spare_copies (how many of each gate a cluster holds), spare_out (a folder for the plan),
-# spare_gate_radius and spare_register_radius (the planning radii in um) and spare_row_reach (how far from a
-# cell an empty row point must still be covered).
+# spare_gate_radius and spare_register_radius (the planning radii in um), spare_row_reach (how far from a
+# cell an empty row point must still be covered) and, if it wants each row's east end covered too,
+# spare_row_ends.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -66,6 +67,11 @@ foreach row [$block getRows] {
     if {$x >= [$box xMin] + $step && $x <= [$box xMax] - $step} {
       puts $candidates [format "%.3f %.3f" [expr {double($x) / $micron}] $y]
     }
+  }
+  # With spare_row_ends set, the row's east end is a target too, which the steps fall short of by up to
+  # one step
+  if {[info exists spare_row_ends] && $spare_row_ends && ([$box xMax] - [$box xMin]) % $step} {
+    puts $targets [format "%.3f %.3f 2" [expr {double([$box xMax]) / $micron}] $y]
   }
 }
 close $targets

@@ -21,7 +21,7 @@ STAGES = [
     ("top sign-off, own checks", [["top-signoff"], ["-j2", "release-checks"]]),
     ("IR drop, stagger and flat timing on sign-off wires", [["ir-drop"], ["top-arrivals", "top-arrivals-selftest"],
                                                            ["flat-timing-signoff", "flat-timing-signoff-selftest"]]),
-    ("hand-off views and their check", [["handoff-check-selftest", "handoff"]]),
+    ("hand-off views and their check", [["handoff", "handoff-check-selftest"]]),
     ("drop-in check, layout digests", [["dropin", "dropin-selftest"], ["layout-digests"]]),
 ]
 

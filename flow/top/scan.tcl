@@ -95,13 +95,18 @@ detailed_placement
 # Add the spare clusters on the top group's clock, off the chains, once the cells are legal
 set spare_clock [[[[ord::get_db_block] findInst u_stagger.u_top_mux.u_mux] findITerm X] getNet]
 set spare_copies 1
-set spare_gate_radius 187
+# A cluster's gates stand up to 11.3 um from its site (release run d: the exclusive-OR of the cluster at
+# 7,841.1 by 1,022.5 um, packed at its west end), and a cell between two row points up to 5 um from the
+# nearer, so a planning radius of 182 um, less the 2 um bins, keeps every gate type within 196.3 um of
+# every row point and cell.
+set spare_gate_radius 182
 set spare_register_radius 396
 # The tree, the long-wire repeaters and repair add cells after this plan, anywhere along a route, so every
 # row point of the strips is a target: a scan repeater (rebuffer11142 at 6,893.8 by 1,031.9 um) stood
 # 144 um from the nearest cell placed here, beyond a reach of 100 um, and read 201 to 211 um to seven gate
 # types in the final layout. Covering every row point costs one site more (65 against 64).
 set spare_row_reach 10000
+set spare_row_ends 1
 set spare_out $out
 source [file join [file dirname [info script]] .. spares.tcl]
 
