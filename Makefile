@@ -153,10 +153,10 @@ views: slice-gds slice-views top-gds views-top views-sdc
 	@echo "views: hand-off in $(HANDOFF)"
 
 # Copy the small views into views/, where the sign-off holds them to the build
-# Netlists over 5 MiB stay in the build; the slice's is one of them.
+# No netlist is committed: both levels' final netlists stay in the build and the hand-off folder.
 VIEWS_COMMITTED := $(SLICE_BUILD)/views/crs_slice.lef $(SLICE_BUILD)/views/crs_slice_slow.lib \
 	$(SLICE_BUILD)/views/crs_slice_typ.lib $(SLICE_BUILD)/views/crs_slice_fast.lib $(view_slice_sdcs) \
-	$(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_sdcs) $(TOP_BUILD)/final/crs_top.v
+	$(VIEW_TOP)/crs_top.lef $(view_top_libs) $(view_top_sdcs)
 VIEWS_LARGEST := 5242880
 
 views-commit:

@@ -51,8 +51,12 @@ def write_wrapper(arguments):
 # Chip constraints
 
 # The models carry the block's derates in their checks but not in their delay arcs, so the derates stay.
+# A multicycle path to the block's own pins, as the top's shift mode sets on its code-load and epoch port
+# registers, is left out with the other commands inside the block: the models leave such exceptions out too,
+# which makes them tighter, never optimistic.
 KEPT = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis", "set_driving_cell",
-        "set_load", "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path", "set_timing_derate"}
+        "set_load", "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path", "set_timing_derate",
+        "set_multicycle_path"}
 INSIDE = {"set_disable_timing", "current_design"}
 REFERENCE = re.compile(r"\s-reference_pin \[get_pins \{[^}]*\}\]")
 INNER_OBJECT = re.compile(r"\[get_(pins|cells|nets)\b")

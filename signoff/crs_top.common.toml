@@ -193,7 +193,3 @@ built = "build/views/crs_top/crs_top_shift.sdc"
 [[rebuilt]]
 committed = "views/crs_top/crs_top_capture.sdc"
 built = "build/views/crs_top/crs_top_capture.sdc"
-
-[[rebuilt]]
-committed = "views/crs_top/crs_top.v"
-built = "build/flow_top/final/crs_top.v"

@@ -198,7 +198,7 @@ handoff_files = $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_NETLIST) $(HANDOFF_SLICE_VI
 	$(handoff_slice_spefs) $(handoff_slice_sdcs) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_VIEWS)/crs_top.lef \
 	$(handoff_top_libs) $(handoff_top_spefs) $(handoff_top_sdcs)
 
-handoff: handoff-check
+handoff: handoff-check $(handoff_slice_sdcs)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(handoff_files) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_files)) > SHA256SUMS
