@@ -278,10 +278,14 @@ top-signoff: $(TOP_BUILD)/final/crs_top.gds
 # The kit's extra DRC rules on the top's final GDS, in a run of its own beside the others (about 105 minutes,
 # the maximum rule set on one core); the slices stand as black boxes, each checked with the extra rules in
 # its own whole run
-.PHONY: top-extra-drc
+.PHONY: top-extra-drc slice-extra-drc
 top-extra-drc: $(TOP_BUILD)/final/crs_top.gds
 	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
 	$(SIGNOFF) run signoff/crs_top_extra.toml $(top_signoff_vars) --only drc -j 2 --out $(SIGNOFF_OUT)/crs_top_extra
+
+# The same rules on the slice's final GDS: a run without the release bars keeps them (about 50 minutes)
+slice-extra-drc: $(SLICE_BUILD)/final/crs_slice.gds
+	$(SIGNOFF) run signoff/crs_slice.toml --only drc -j 2 --out $(SIGNOFF_OUT)/crs_slice_extra
 
 $(TOP_BUILD)/place/timing_%.rpt: $(TOP_BUILD)/place/crs_top.def flow/top/timing.tcl
 	$(top_env) SIGNOFF_MODE=$* $(LAYPNR) -log $(TOP_BUILD)/place/timing_$*.log flow/top/timing.tcl
