@@ -16,20 +16,21 @@ crs_slice,setup_slack_ns,0.270568
 crs_slice,synth_cells,30530
 crs_slice,timed_endpoints,38629
 crs_slice,wire_length_um,2.02093e+06
-crs_top,bench_cycles,17063
+crs_top,bench_cycles,17254
 crs_top,bench_epoch_latency_cycles,9
 crs_top,bench_samples_per_cycle,128
 crs_top,bench_starved_cycles,0
-crs_top,cell_area_um2,267463
+crs_top,cell_area_um2,316983
 crs_top,core_area_um2,8.13976e+06
 crs_top,die_area_um2,8.22182e+06
-crs_top,excepted_endpoints,11702
-crs_top,exceptions,34
-crs_top,hold_slack_ns,0.064062
-crs_top,max_delays_ns,68.511
-crs_top,period_ns,8.511
-crs_top,power_mw,69.2821
+crs_top,excepted_endpoints,11747
+crs_top,exceptions,35
+crs_top,hold_slack_ns,0.060285
+crs_top,max_delays_ns,67.692
+crs_top,multicycles,1
+crs_top,period_ns,7.692
+crs_top,power_mw,79.782
 crs_top,setup_slack_ns,0
-crs_top,synth_cells,6250
-crs_top,timed_endpoints,26764
-crs_top,wire_length_um,2.30821e+06
+crs_top,synth_cells,6283
+crs_top,timed_endpoints,26766
+crs_top,wire_length_um,2.50313e+06
