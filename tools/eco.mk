@@ -353,15 +353,11 @@ rehearsal-ring-load: eco-source
 	$(call bench_release_failure,$(ECO_TOP_SOURCES),2.0,$(REHEARSAL)/ring_load_run.log,$(REHEARSAL_RING_REPORT),$(RING_NODES),$(REHEARSAL_RING_ALSO))
 
 # REVISION read through the ring of the changed netlists, against the rehearsal's value
-# The read's testbench is copied with its expected value replaced; a copy that changed nothing stops here.
+# The read's testbench takes the expected value from the run (+revision=), as the release checks give it theirs.
 rehearsal-revision: $(ECO_TOP_FINAL)/crs_top.v $(ECO_SLICE_FINAL)/crs_slice.v tests/revision/revision_tb.sv
 	@mkdir -p $(REHEARSAL)/revision
-	@sed -E "s/(localparam logic \[31:0\] REVISION = )32'h[0-9A-Fa-f_]+;/\132'h$(REHEARSAL_REVISION);/" \
-	  tests/revision/revision_tb.sv > $(REHEARSAL)/revision/revision_tb.sv
-	@grep -q "REVISION = 32'h$(REHEARSAL_REVISION);" $(REHEARSAL)/revision/revision_tb.sv \
-	  || { echo "rehearsal: FAIL, the read's testbench has no REVISION value to replace"; exit 1; }
 	$(call sims_logged,$(simulate) $(ECO_SOURCE)/rtl/crs_pkg.sv $(ECO_TOP_FINAL)/crs_top.v $(ECO_SLICE_FINAL)/crs_slice.v \
-	  $(SRAM_MODELS) $(REHEARSAL)/revision/revision_tb.sv $(KIT_MODELS) --top revision_tb,$(REHEARSAL)/revision/revision.log)
+	  $(SRAM_MODELS) tests/revision/revision_tb.sv $(KIT_MODELS) --top revision_tb +revision=$(REHEARSAL_REVISION),$(REHEARSAL)/revision/revision.log)
 
 # The spare report on the changed layouts, with the spares that the change used counted as cells, and its
 # self-tests on them

@@ -275,6 +275,20 @@ top-signoff: $(TOP_BUILD)/final/crs_top.gds
 	@test -f $(SIGNOFF_OUT)/crs_slice/report.json || { echo "top.mk: run the slice's sign-off first"; exit 1; }
 	$(SIGNOFF) run signoff/crs_top.toml $(top_signoff_vars) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/crs_top
 
+# Worst setup and hold of the top's endpoint classes (queue, load path, dispatcher, epoch, output, ring, BIST),
+# in func and capture at each corner, on the top's whole run's extraction (shift leaves the functional data
+# pins untimed); a report, not a check
+CLASS_DIR ?= $(TOP_BUILD)/classes
+.PHONY: top-class-slack
+top-class-slack: $(TOP_BUILD)/final/crs_top.odb flow/top/class_slack.tcl
+	@mkdir -p $(CLASS_DIR)
+	@for mode in func capture; do for corner in slow typ fast; do \
+	  $(top_env) SIGNOFF_MODE=$$mode CLASS_CORNER=$$corner CLASS_DB=$(TOP_BUILD)/final/crs_top.odb \
+	    CLASS_SPEFS=$(SIGNOFF_OUT)/crs_top/parasitics CLASS_OUT=$(CLASS_DIR)/$${mode}_$$corner.txt \
+	    $(LAYPNR) -log $(CLASS_DIR)/$${mode}_$$corner.log flow/top/class_slack.tcl > /dev/null || exit 1; \
+	  echo "top-class-slack: $$mode $$corner"; cat $(CLASS_DIR)/$${mode}_$$corner.txt; \
+	done; done
+
 # The kit's extra DRC rules on the top's final GDS, in a run of its own beside the others (about 105 minutes,
 # the maximum rule set on one core); the slices stand as black boxes, each checked with the extra rules in
 # its own whole run
