@@ -648,3 +648,25 @@ Each finding came with a failing case.
        spares are placed anew with two of each gate type within 200 um of
        each ring node. The rehearsal is not a release.
      - ``make rehearsal`` (``eco/README.rst``, ``runs/release.rst``).
+
+The release 2.0 run (``make signoff`` at commit ``8fcdab6``,
+``runs/release.rst``) covers Y1 to Y3, and the rehearsal Y4:
+
+* Y1: the top's whole run passes ``sdc``, ``constrained`` and ``exceptions``
+  with the shift mode's hold multicycle on the 57 port registers, and times
+  the code-load and epoch inputs in every mode; the top's setup at the slow
+  corner is +0.322 ns (its worst path is inside the load path, from
+  ``read_slot`` to ``near_addr``), its hold +0.060 ns at the fast corner.
+  The scan simulation of the final netlists checked the 57 registers of the
+  56 input bits at 95,133 shift edges, each with scan enable high. The
+  padding before and after the change, by mode and corner, is in
+  ``runs/top/grade_inputs.rst`` (mean at the slow corner 1.273 ns before,
+  0.623 ns after).
+* Y2: the slice's worst setup path at the slow corner is the bank read,
+  ``A_DOUT`` to ``dout_q``, at +0.292 ns, with no skew on ``dout_q``; the
+  slice's worst figure, +0.271 ns, is reset recovery.
+* Y3: the load path sets the top's worst setup, +0.322 ns, above the
+  +0.20 ns bar, with the far registers at their slices and the queue's
+  look-ahead in the RTL.
+* Y4: see ``eco/README.rst`` ("Rehearsal on release 2.0's layouts") for the
+  rehearsal on the release run's own databases.

@@ -260,7 +260,7 @@ by 0.18 ns there, ``runs/slice/scan_heads.rst``). The buffers on the slice's
    * - Chains
      - 64
    * - Flip-flops in a chain
-     - 267 to 268 (limit 320, within 10%)
+     - 267 to 269 (limit 320, within 10%; release 2.0)
    * - Slice segment
      - 231 or 232
    * - Lockup latches
@@ -465,13 +465,20 @@ clock behind its stagger mux. The tree builder then balances them with their
 group. Sites lie on rows only, and the floorplan cuts the rows back around
 every macro's halo and leaves none in the channels. Neither level has a
 placement blockage under its grid. The sites are planned by
-``flow/spare_sites.py`` from the placed cells and from the row points near
-them, where buffers of the clock tree and hold repair can land later (20 um
-from a cell at the slice, 100 um at the top). Each band of cells is swept
-from west to east, and every new site must reach the westmost cell not yet
-covered, within 185 um (slice 188 um) for the gates and 394 um (slice 390 um)
-for the flip-flops. That leaves 12 to 15 um for the spread of a cluster and
-for legalization against the 200 um and 400 um rules. The full clusters are the
+``flow/spare_sites.py`` from the placed cells and from row points, sampled
+every 10 um, where buffers of the clock tree, the long-wire repeaters and
+hold repair can land later: at the slice the row points within 20 um of a
+cell, at the top every row point of the strips and each row's east end.
+Each band of cells is swept from west to east, and every new site must reach
+the westmost cell not yet covered, within 180 um (slice 188 um) for the
+gates and 394 um (slice 390 um) for the flip-flops. A cluster's gates stand
+up to 11.3 um from its site and a cell up to 5 um from the nearest row
+point, which at the top leaves 3.7 um against the 200 um rule for
+legalization; on release 2.0's top the farthest cell is 190.6 um from a
+spare of its type. The top's earlier plan (a reach of 100 um from the placed
+cells and a radius of 185 um) missed by up to 11 um at repeaters that the
+tree stage put in rows that held no cell at the scan stage
+(``runs/release.rst``, release 2.0, "Earlier attempts"). The full clusters are the
 fewest of those sites that reach every register. The gates of a cluster are
 packed around its site, with the flip-flops and ties in the rows above and
 below.

@@ -11,11 +11,10 @@ rebuilds release 1.2 first and then makes the change).
 Rebuilding a release
 --------------------
 
-The sources in ``rtl/`` and ``tb/`` describe release 1.3's part: the
-``REVISION`` register, the bench's reads of it and the rest of release 1.3's
-bench change stand there, and ``eco/`` keeps no patch. A released part is
-rebuilt from its own release commit, as a release tag is used, and never from
-the mainline's sources.
+The sources in ``rtl/`` and ``tb/`` describe release 2.0's part, and ``make
+signoff`` builds and signs it off from them. An earlier release is rebuilt
+from its own release commit, as a release tag is used, and never from the
+mainline's sources.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +23,13 @@ the mainline's sources.
      - Release
      - Commit
      - Judged by
-   * - ``make release-1.3`` (also ``make signoff``)
+   * - ``make signoff``
+     - 2.0
+     - this tree (release run at ``8fcdab6``)
+     - both whole runs SIGNOFF PASS with the release bars, and the summary
+       (``build/release/summary.txt``); its digests are in
+       ``views/release20/layout_digests.txt``
+   * - ``make release-1.3``
      - 1.3
      - ``50c2caf``
      - both whole runs SIGNOFF PASS with the release bars, the summary, and
@@ -40,38 +45,287 @@ the mainline's sources.
      - ``1c85919``
      - the DEF and GDS against ``views/start_digests.txt``
 
-Each command checks the commit out in a work tree under ``build/releases/``,
-with an empty build folder of its own, and runs that commit's make there, so
-it needs the repository's history. In a work tree the sign-off command finds
-no lock and compares none; its lock line says so, and the summary's lock rows
-read 0 for that reason alone. The lock was compared in each release run.
-``scripts/release_tree.py`` judges the result, and ``make
-release-tree-selftest`` shows it refusing a missed figure and a failed lock.
+Each of the last three checks the commit out in a work tree under
+``build/releases/``, with an empty build folder of its own, and runs that
+commit's make there, so it needs the repository's history. In a work tree the
+sign-off command finds no lock and compares none; its lock line says so, and
+the summary's lock rows read 0 for that reason alone. The lock was compared
+in each release run. ``scripts/release_tree.py`` judges the result, and
+``make release-tree-selftest`` shows it refusing a missed figure and a failed
+lock. Release 2.0's ``make signoff`` runs ``make release-1.3`` beside its own
+stages, and its drop-in check starts from the rebuilt release 1.3's final
+DEF.
 
-The metal-only change stage stays as the project's way of making such a
-change (``eco/README.rst``). It starts from a released base rebuilt this way
-and takes its function from the mainline's sources. On release 1.2's base
-(``make release-1.2-base``, 5.9 minutes, digests equal) it gave release 1.3's
-four digests (``make eco-layouts``, 2.5 minutes), in the clean clone of the
-reproduction below.
+The metal-only change stage stays as the project's way of making a change
+after tape-out (``eco/README.rst``). It now starts from release 2.0's routed
+databases, held to ``views/release20/layout_digests.txt``, and was rehearsed
+there with a real change on the release run's own databases, which passed
+every step (``eco/README.rst``, "Rehearsal on release 2.0's layouts").
 
-One ``make release-1.3`` from a clean clone of commit ``a8f08d4``, the last
-change of the sources and make files after release 1.3, into an empty build
-folder ran on 2026-12-21 from 15:53 to 16:20 UTC (26.8
-minutes). All nine stages of commit ``50c2caf``'s release run passed, both
-whole runs end SIGNOFF PASS with the release bars (30 and 31 checks passed,
-the lock not applicable), and the changed levels' four DEF and GDS digests
-equal release 1.3's. Against the release run, the slice's mutant figure moved
-from 90.0% to 93.3%, because mutant 22's proof ended within its fixed
-processor time on the quieter machine; no other figure moved. The run is
-recorded in ``runs/release.rst``. In the same clone, ``make release-1.2``
-then rebuilt release 1.2 from commit ``1c85919`` in 21.6 minutes: both whole
-runs SIGNOFF PASS with the release bars, its summary ``release: PASS``, the
-four digests equal to ``views/start_digests.txt``, and all 99 figures of its
-summary equal to those of its release run.
+Release 1.3 was reproduced before release 2.0 began: one ``make
+release-1.3`` from a clean clone of commit ``a8f08d4`` into an empty build
+folder ran on 2026-12-21 from 15:53 to 16:20 UTC (26.8 minutes), all nine
+stages of commit ``50c2caf``'s release run passed, both whole runs end
+SIGNOFF PASS with the release bars, and the four digests equal release
+1.3's; ``make release-1.2`` in the same clone rebuilt release 1.2 in 21.6
+minutes with every figure and digest of its release run
+(``runs/release.rst``). Release 2.0's own release run rebuilt release 1.3
+again beside its stages, to the same four digests.
 
-The trial of a 130 MHz grade on release 1.3's outline and floorplan is
+The trial of the 130 MHz grade on release 1.3's outline and floorplan is
 recorded in ``runs/grade_trial.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 130 MHz grade of the part: the core clock at 7.692 ns in
+func and capture, against release 1.3's 8.511 ns, built anew from synthesis
+at both levels on new base layers. It is a drop-in part for release 1.3: the
+top's outline, pins and pin order are release 1.3's, and every port behaves
+cycle for cycle as in release 1.3. Only ``REVISION`` reads differently,
+``0x00002000`` at every node. Shift (20 ns), the ring (40 ns), every port
+budget, the IR shares, the cells, the layers and the bench goals are
+unchanged. The period is derived once, in :doc:`constraints` ("Core
+period").
+
+The release run is one ``make signoff`` from a clean clone of commit
+``8fcdab6`` into an empty build folder, made on 2026-12-21 from 21:29:55 to
+21:59:00 UTC (29.1 minutes), with release 1.3 rebuilt from its commit beside
+the stages. All seven stages passed, both whole runs end SIGNOFF PASS with
+the release bars (31 and 32 checks passed, the lock among them), and the
+summary ends ``release: PASS`` with one figure listed in ``signoff/pending``
+(the top's control mutant figure against release 1.3's). The record is in
+``runs/release.rst``. Later commits change documents, records and the
+committed hand-off views only; none is an input of a layout stage.
+
+What changed
+~~~~~~~~~~~~
+
+* Constraints: each level's SDC sets the core period once (7.692 ns) and
+  derives the setup uncertainty from it, rounded up to the limit's
+  0.231 ns. No second set of 117.5 MHz files stays in the mainline.
+* RTL: the ``REVISION`` constants (``0x20``, ``0x00``), and the hypothesis
+  queue's level update as a look-ahead within the same cycle
+  (``rtl/crs_queue.sv``), from the trial's corrected figure of +0.076 ns on
+  the queue (design review, Y3). No port cycle changes.
+* The slice: no scan chain starts at a ring register, every scan port keeps
+  its buffer, and the flow's functional mode cuts ``scan_en`` from
+  ``ring_clk`` (``runs/slice/scan_heads.rst``,
+  ``runs/slice/flow_scan_enable.rst``). The bank read keeps its margin as the
+  tree leaves it, with no skew on ``dout_q`` (Y2).
+* The top is timed in its flow and sign-off on the slice's models from the
+  sign-off command's extraction of the routed slice (``make slice-models``).
+  In shift, the hold check of the code-load and epoch inputs into their port
+  registers moves one shift edge back (Y1, :doc:`constraints`, "Top
+  constraints"); the port registers stand under their pins, the far dispatch
+  and load registers over their slices, the reset has a planned buffer tree,
+  long wires are repeated before hold repair, the repairs use no
+  ``sg13g2_buf_1`` and keep every slew under 0.5 ns, and the cut layers get
+  the kit's via resistance in the flow's extraction (``runs/top/runs.rst``,
+  rows G1 to G10).
+* The top's pins are placed on release 1.3's shapes (``flow/top/pins.tcl``
+  reads release 1.3's LEF), and ``make dropin`` holds the final DEF to
+  release 1.3's rebuilt DEF.
+* Spares are placed anew by the 1.2 rules and the ring-node rule: at least
+  two of each gate type within 200 um of each ring node. At the top every
+  row point of the strips is a planning target, at a radius of 182 um with
+  the rows' east ends (:doc:`floorplan`, "Spare cells"); the two release
+  runs before the last missed the top's reach by 11 and 2 um at repeaters
+  that the later stages put where no cell stood at the scan stage.
+* The hand-off views are written in ``views/release20/`` by the release run's
+  hand-off rules on the sign-off command's extraction of each corner.
+* No netlist is committed in ``views/``; the top's ``rebuilt`` check holds
+  its seven other views.
+
+Comparison with release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are from its release run at ``50c2caf`` and from the
+rebuild of that commit beside release 2.0's release run, whose digests equal
+the release's (power, cells, utilisation and insertion delay from its whole
+runs' reports). Release 2.0's are from its release run at ``8fcdab6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Core period, func and capture
+     - 8.511 ns (117.5 MHz)
+     - 7.692 ns (130 MHz)
+   * - Epoch latency, strobe to first sample of the new hypothesis
+     - 9 cycles, 76.6 ns
+     - 9 cycles, 69.2 ns
+   * - ``load_ready`` after the core reset's release, at the earliest
+     - 6 cycles, 51.1 ns
+     - 6 cycles, 46.2 ns
+   * - Replica samples, throughput
+     - 128 a cycle, 15.0 G samples/s
+     - 128 a cycle, 16.6 G samples/s
+   * - Ring frame through the five nodes; write and read bound
+     - 5 and 12 ``ring_clk`` cycles (200 and 480 ns)
+     - unchanged
+   * - Scan shift and BIST protocols
+     - 20 ns shift clock, staggered groups
+     - unchanged
+   * - Power, func (whole block, sign-off)
+     - 69.28 mW (slice 12.11 mW)
+     - 79.78 mW (slice 14.25 mW)
+   * - Power, shift (``make ir-drop``)
+     - 117.65 mW (slice 26.26 mW)
+     - 119.64 mW (slice 26.49 mW)
+   * - Static IR drop at 1.25 times each mode's power, worst rail
+     - slice 0.132% (func), top 0.742% (shift, VSS)
+     - slice 0.182% (func), top 0.748% (shift, VSS)
+   * - Static IR drop, sign-off (functional power)
+     - slice 0.036%, top 0.308%
+     - slice 0.046%, top 0.360%
+   * - Placed cells
+     - slice 36,559, top 14,723
+     - slice 36,612, top 18,845
+   * - Cell area
+     - slice 539,465 um2, top 267,463 um2
+     - slice 544,097 um2, top 316,983 um2
+   * - Utilisation
+     - slice 56.6%, top 80.9%
+     - slice 56.9%, top 81.6%
+   * - Hold cells
+     - slice 1.91%, top 6.90%, block 2.43%
+     - slice 1.82%, top 5.08%, block 2.22%
+   * - Spares, share
+     - slice 2.23%, top 4.76% (after the change)
+     - slice 2.40%, top 4.46%
+   * - Spares, farthest cell to a gate type and register to a flip-flop
+     - slice 197.0 and 370.2 um; top 268.1 to 282.9 um (listed) and
+       371.8 um
+     - slice 197.0 and 379.4 um; top 190.6 and 386.1 um
+   * - Clock insertion delay, sign-off mean arrival
+     - slice 2.749 ns, top 10.990 ns
+     - slice 2.493 ns, top 10.430 ns
+   * - Stagger, register to register, fast, minimum RC
+     - 1.337, 1.237, 1.283, 1.370 ns
+     - 1.233, 1.272, 1.554, 1.494 ns
+   * - Shift port skew
+     - 0.424 ns
+     - 0.409 ns
+
+The top's insertion delay is the sign-off command's mean arrival of ``clk``
+at the top's registers in shift, where the top's group sits behind two
+stagger steps; the functional port registers' mean is 3.756 ns at the slow
+corner. The throughput row is the bench's 128 samples a cycle at each
+period.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - Release 2.0
+   * - Whole sign-off, both levels, release bars
+     - SIGNOFF PASS
+     - slice PASS (31 passed), top PASS (32 passed)
+   * - Lock (limits and testbench), ``equiv``, ``rtl``
+     - pass at both levels
+     - pass
+   * - Setup, func and capture, every corner
+     - at least +0.20 ns
+     - slice +0.271 ns (slow, reset recovery; the bank read +0.292 ns),
+       top +0.322 ns (slow; typical +1.570, fast +2.021)
+   * - Setup, shift
+     - at least 0
+     - top 0.000 ns (the lockup latches borrow; 8.305 ns left to lend),
+       slice +4.615 ns
+   * - Hold, every mode and corner, both levels
+     - at least +0.05 ns
+     - slice +0.085 ns, top +0.060 ns (fast, the queue's SRAM data input)
+   * - Flat timing on the sign-off runs' wires, every mode, slow and fast
+     - non-negative
+     - func setup +0.289 ns, shift 0.000 ns (latches), hold +0.060 ns
+   * - Stagger, register to register, fast, minimum RC
+     - at least 1.2 ns for every pair
+     - 1.233, 1.272, 1.554, 1.494 ns
+   * - ``scan_in`` lockup event to every group, fast
+     - at least 1.2 ns
+     - 5.859 ns at the least
+   * - Lockup-latch windows, slow, derated
+     - at least 1 ns inside the half period
+     - 1.958 and 1.480 ns inside
+   * - Shift port skew
+     - at most 0.5 ns
+     - 0.409 ns
+   * - Top hold cells
+     - at most 7%
+     - 5.08%
+   * - Slice hold cells
+     - at most 2.5%
+     - 1.82%
+   * - IR at 1.25 times each mode's power
+     - 0.8% slice, 1.2% top
+     - slice 0.182%, top 0.748%
+   * - Scan chains
+     - within 10%, none over 320
+     - 64 of 267 to 269 (0.74%), every chain shifts at gate level
+   * - Spares
+     - 1.2 rules; slice 2 to 3%, top at most 5%; two of each gate type
+       within 200 um of each ring node
+     - met at both levels (figures above); at least 7 of each gate type
+       within 200 um of the slice's node and 4 of the top's
+   * - Bench, coverage, mutants
+     - at least release 1.3's (top 93.3% and 95%, slice 90% and 90%)
+     - top 100% lines, 99.73% branches, 93.3% and 90.0% (control listed);
+       slice 100%, 99.50%, 93.3% and 90.0%
+   * - BIST campaign, workload and ``REVISION`` on the final netlists
+     - every case passes; 128, 0 and at most 15 cycles; ``0x00002000``
+     - 8 of 8; 128, 0, 9; 5 of 5 nodes
+   * - Drop-in
+     - ports, pins, pin order and outline of release 1.3's rebuilt DEF
+     - ``frozen`` passes 4 of 4; the self-test refuses a moved pin
+   * - Hand-off models against flat timing
+     - at most 10 ps optimistic
+     - pass at both levels (``make handoff-check``)
+   * - Digests, reproduced by a second build
+     - equal
+     - equal (``runs/release.rst``)
+   * - The kit's extra DRC rules on both GDS; the stricter antenna deck on
+       the top
+     - clean
+     - slice: 862 rules, no marker; antenna: 31 rules, no marker; top: see
+       ``runs/release.rst``, release 2.0
+   * - Release 1.3 still builds
+     - its four digests
+     - equal, in the same clone
+
+Open items
+~~~~~~~~~~
+
+* The top's control mutant figure is 90.0% against release 1.3's 95.0%
+  (``signoff/pending``, ``mutants-control-top``; the sign-off limit of 70%
+  is met). Mutant 8 is caught by the locked testbench's ``reset_core`` only
+  at 8.511 ns, and mutant 112 only while ``REVISION`` reads release 1.3's
+  value (:doc:`verification`, "Surviving mutants"). The testbench is locked,
+  so no test can be added to it. The top's mutant figure, 93.3%, equals
+  release 1.3's.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The top's hold at the fast corner, +0.060 ns on the queue SRAM's data
+  input, is 10 ps above the bar.
+* The slice's setup at the slow corner, +0.271 ns, is reset recovery into a
+  channel's counter; the bank read keeps +0.292 ns.
+* The tightest stagger pair is slice 0 to slice 1, 0.033 ns above 1.2 ns.
+* The spare plan covers the cells and row points of the scan stage, and the
+  cells that later stages add only through the row points; the farthest
+  cell is 190.6 um from a spare of its type (a multiplexer), 9.4 um inside
+  the rule. After the rehearsal's change, a second change that took the
+  spare nearest the top's ring node would leave that type's reach at up to
+  274.1 um (``eco/README.rst``).
+* The release run and the development build matched each other's digests
+  at the pinned thread counts; other thread counts were not tried.
 
 Release 1.3
 -----------

@@ -127,11 +127,57 @@ other run, and ``ring_load`` is held to fail with exactly two reports at each
 of the five nodes, before and after a write: bits 7:0 not zero on release
 2.0, and ``00002001`` read where its table gives ``00002000``. The expected
 value of the gate-level read is the rehearsal rule's own
-(``REHEARSAL_REVISION``), set in a copy of ``tests/revision/revision_tb.sv``.
+(``REHEARSAL_REVISION``), which the read takes as ``+revision=``, as the
+release checks give it theirs.
 The summary is written to ``build/eco/rehearsal/summary.txt``.
 
 Rehearsal on release 2.0's layouts
 ----------------------------------
+
+On the release run's own layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rehearsal ECO_BASE_DIGESTS=build/release/layout_digests.txt`` ran in
+the clone of release 2.0's release run (commit ``8fcdab6``, the tools rule of
+the read as in commit ``98dd39b``), after that run, on its final databases,
+from 22:03:40 to 22:05:53 UTC on 2026-12-21 (2.2 minutes). Every step
+passed (``build/eco/rehearsal/summary.txt``):
+
+.. code-block:: text
+
+   rehearsal: start pass
+   rehearsal: layouts pass
+   rehearsal: frozen_equiv pass
+   rehearsal: bench pass
+   rehearsal: ring_load pass
+   rehearsal: revision pass
+   rehearsal: spares pass
+   change: crs_slice pick_spares: 6 spares chosen, 0 break the reach of their role
+   change: crs_top pick_spares: 5 spares chosen, 0 break the reach of their role
+   sign-off: crs_slice.rehearsal cells_added=0 cells_removed=0 cells_moved=0 nets_rerouted=15
+   sign-off: crs_top.rehearsal cells_added=0 cells_removed=0 cells_moved=0 nets_rerouted=15
+   bench: ring_load on the changed RTL reported 20 REVISION reads at nodes 0 1 2 3 4
+   gate level: revision: PASS, every node reads 00002001 and keeps it across a write
+   spares: crs_slice PASS, share 2.39%, gate reach 197.0 um (or), flop reach 379.4 um (dff), reach after a further change 197.0 um (or), fewest spares of a type near the ring node 7 (and)
+   spares: crs_top PASS, share 4.45%, gate reach 190.6 um (mux), flop reach 386.1 um (dff), reach after a further change 274.1 um (or), fewest spares of a type near the ring node 2 (nand)
+   rehearsal: PASS
+
+``frozen`` and ``equiv`` passed at both levels against the patched RTL, with
+no cell added, removed or moved. The locked bench passed its 11 other runs
+on the changed RTL, and ``ring_load`` failed on the ``REVISION`` reads
+alone, two at each node. ``make spares`` passes the 1.2 rules and the
+ring-node rule at both levels after the change. At the top, a second change
+that took the spare of a type nearest the ring node would leave the reach of
+that type at up to 274.1 um (OR): the top's clusters hold one spare of each
+type, two in the two clusters by the node.
+
+The first attempt, a minute earlier, stopped at the gate-level read: its
+rule still wrote the expected value into a copy of the read's testbench,
+which now takes it as ``+revision=``. Commit ``98dd39b`` mends the rule; the
+steps before it had passed with the same figures.
+
+On the candidate layouts
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rehearsal ran on the release 2.0 candidate layouts before the release
 run: the slice built by commit ``525eae3`` and the top of commit ``0223749``

@@ -353,3 +353,41 @@ without fill.
      - 247,920 (top)
      - ``release.rst``: SIGNOFF PASS at both levels, every figure and digest
        of its release run
+   * - slice at 7.692 ns, chains from core-clock registers, scan port
+       buffers kept (commit ``525eae3``)
+     - sign-off, whole, with ``--record``
+     - +0.271
+     - 0
+     - +0.085
+     - none
+     - 0
+     - 544,097
+     - ``slice/signoff_3.rst``
+   * - top G8 at 7.692 ns on the slice of ``525eae3``
+     - sign-off (timing)
+     - +0.604
+     - 0
+     - +0.075
+     - 8,917
+     - 0
+     - 291,883
+     - ``top/runs.rst``, ``top/grade_signoff.rst``
+   * - release 2.0 runs c and d, ``make signoff`` from clean clones
+       (``28f4f50``, ``af2c5e2``)
+     - stage 4: the top's spare reach (211.0 and 202.0 um)
+     - +0.580 (c)
+     - 0
+     - +0.071 (c)
+     -
+     - 0
+     - 293,105 (c)
+     - ``release.rst``, release 2.0, "Earlier attempts"
+   * - release 2.0, ``make signoff`` from a clean clone of ``8fcdab6``
+     - sign-off, whole, with ``--release``, both levels
+     - +0.322 (top), +0.271 (slice)
+     - 0
+     - +0.060 (top), +0.085 (slice)
+     - 12,773 (top, first pass)
+     - 0
+     - 296,455 (top, without spares)
+     - ``release.rst``: SIGNOFF PASS at both levels, ``release: PASS``

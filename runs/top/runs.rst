@@ -144,7 +144,7 @@ corner. Areas leave out fillers and the two macros.
      - 0
      - 290,366
      - 11,075 (3.81%)
-   * - G8, kept: kit's via resistance, slice of 525eae3
+   * - G8, kit's via resistance, slice of 525eae3
      - sign-off (timing, all bars)
      - +0.604
      - 0
@@ -153,12 +153,38 @@ corner. Areas leave out fillers and the two macros.
      - 0
      - 291,883
      - 13,971 (4.79%)
+   * - G9, release run c: G8's flow from RTL on the release slice, spares
+       by the ring-node rule
+     - sign-off (timing, whole run); spare reach missed (211.0 um)
+     - +0.580
+     - 0
+     - +0.071
+     - not read
+     - 0
+     - 293,105
+     - 11,532 (3.93%)
+   * - G10, kept, release 2.0: every row point a spare target, planning
+       radius 182 um with the rows' east ends
+     - release run e, whole sign-off with the release bars
+     - +0.322
+     - 0
+     - +0.060
+     - 12,773 (first pass)
+     - 0
+     - 296,455
+     - 15,049 (5.08%)
 
 Rows G1 to G8 are runs 1 to 8 of the 130 MHz grade (7.692 ns), as their
 records name them. Setup is the worst of func and capture at the slow corner
 and hold the worst scene, both from the sign-off command's timing of each
 final layout, and the overflow is the first global route's. Run 6 was stopped
-at routing. G8 is the top kept for release 2.0, and ``crs_top.png`` shows it.
+at routing. G9 and G10 are the tops of release runs c and e
+(``runs/release.rst``, release 2.0): G9 took G8's flow from RTL with the
+spares of the ring-node rule and missed the spare reach by 11 um at a scan
+repeater in a strip row that held no cell at the scan stage; G10 plans the
+spares over every row point at 182 um and is the release 2.0 top, which
+``crs_top.png`` shows. Their hold cells are counted by ``make hold-area``
+(spares left out).
 The records are ``grade_inputs.rst``, ``grade_wires.rst``,
 ``grade_signoff.rst`` and ``grade_signoff_whole.rst``.
 
