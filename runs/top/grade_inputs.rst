@@ -118,3 +118,27 @@ the slow corner, from sign-off's timing of each run:
 Sign-off's own hold at the inputs on run 8 is +0.094 ns (``load_data[21]``,
 func, fast); the tables read 17 ps less, since they take the later of two
 registers that tie for the reference.
+
+Release 2.0's top
+-----------------
+
+``make top-input-padding`` on release 2.0's top, in the release run's build
+(commit ``8fcdab6``) after the run, on the top's whole run's extraction:
+
+.. code-block:: text
+
+   input padding: func    slow worst hold   0.275 ns at load_data[5]   padding mean 0.577 ns, most 0.693 ns, 56 inputs
+   input padding: func    typ  worst hold   0.141 ns at load_data[5]   padding mean 0.363 ns, most 0.432 ns, 56 inputs
+   input padding: func    fast worst hold   0.091 ns at load_data[5]   padding mean 0.248 ns, most 0.291 ns, 56 inputs
+   input padding: shift   slow worst hold  19.405 ns at load_data[5]   padding mean 0.577 ns, most 0.693 ns, 56 inputs
+   input padding: shift   fast worst hold  19.720 ns at load_data[5]   padding mean 0.248 ns, most 0.291 ns, 56 inputs
+   input padding: capture slow worst hold   0.275 ns at load_data[5]   padding mean 0.577 ns, most 0.693 ns, 56 inputs
+   input padding: capture fast worst hold   0.091 ns at load_data[5]   padding mean 0.248 ns, most 0.291 ns, 56 inputs
+
+Against run 1 the mean padding at the slow corner fell from 1.273 ns to
+0.577 ns and the most from 1.633 ns to 0.693 ns; func and capture set it,
+and shift keeps its hold check one shift edge back. ``make top-class-slack``
+on the same top reads the epoch inputs at +1.414 ns of setup at the slow
+corner in func (``epoch_strobe`` to ``u_epoch_pipe.input_tag[0]``), and the
+load path's worst, +0.323 ns, lies inside it (``read_slot`` to
+``near_addr``), not at its inputs.
