@@ -293,8 +293,8 @@ Exit criteria
    * - The kit's extra DRC rules on both GDS; the stricter antenna deck on
        the top
      - clean
-     - slice: 862 rules, no marker; antenna: 31 rules, no marker; top: see
-       ``runs/release.rst``, release 2.0
+     - slice and top: 862 rules each, no marker; antenna: 31 rules, no
+       marker (``runs/release.rst``, release 2.0)
    * - Release 1.3 still builds
      - its four digests
      - equal, in the same clone
