@@ -95,8 +95,10 @@ the stages. All seven stages passed, both whole runs end SIGNOFF PASS with
 the release bars (31 and 32 checks passed, the lock among them), and the
 summary ends ``release: PASS`` with one figure listed in ``signoff/pending``
 (the top's control mutant figure against release 1.3's). The record is in
-``runs/release.rst``. Later commits change documents, records and the
-committed hand-off views only; none is an input of a layout stage.
+``runs/release.rst``. A second ``make signoff`` from a clean clone of commit
+``b4d22c5``, the last change of any make file or script, passed the same way
+(29.2 minutes) with every figure of its summary and all four digests equal
+to the release run's; later commits change records only.
 
 What changed
 ~~~~~~~~~~~~
