@@ -1,0 +1,28 @@
+# Reset domain cases of the top on the RTL, one simulator run a case
+# Every case runs even when another fails. A case passes only on a zero exit with its PASS line, and
+# only then leaves its marker.
+
+RESET_DOMAIN_BENCH := $(SRAM_MODELS) tests/resets/reset_domains_tb.sv
+RESET_DOMAIN_CASES := core_reset_command core_reset_read ring_reset_read core_reset_macro_pins
+RESET_DOMAIN_BUILD := $(SIMS_BUILD)/resets
+RESET_DOMAIN_MARKERS := $(foreach case,$(RESET_DOMAIN_CASES),$(RESET_DOMAIN_BUILD)/$(case).passed)
+reset_domain_run = $(simulate) $(RTL_SOURCES) $(RESET_DOMAIN_BENCH) $(KIT_MODELS) --top reset_domains_tb +case=$(1)
+
+.PHONY: reset-domain-sim
+
+reset-domain-sim:
+	@$(MAKE) --no-print-directory -k $(RESET_DOMAIN_MARKERS); \
+	failed=; for case in $(RESET_DOMAIN_CASES); do \
+	  [ -f $(RESET_DOMAIN_BUILD)/$$case.passed ] || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-domain-sim: FAIL,$$failed; logs in $(RESET_DOMAIN_BUILD)"; exit 1; fi; \
+	echo "reset-domain-sim: PASS, $(words $(RESET_DOMAIN_CASES)) cases"
+
+$(RESET_DOMAIN_BUILD)/%.passed: $(RTL_SOURCES) $(RESET_DOMAIN_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(call sims_logged,$(call reset_domain_run,$*),$(@D)/$*.log); status=$$?; \
+	echo "reset-domain-sim: $* simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(@D)/$*.log"; \
+	[ $$status -eq 0 ] && grep -qx 'resets: PASS $*' $(@D)/$*.log || { echo "reset-domain-sim: $* did not pass"; exit 1; }
+	@touch $@
