@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/top.mk
 -include tools/equiv.mk
 include tools/sims.mk
+include tools/resets.mk
 include tools/analysis.mk
 include tools/margins.mk
 include tools/correlation.mk
@@ -34,7 +35,7 @@ include tools/eco_checks.mk
 	views-commit
 
 # Run the checks that every change must pass
-test: model-test bench-top bench-slice
+test: model-test bench-top bench-slice reset-domain-sim
 
 model-test:
 	$(PYTHON) tests/model/test_model.py

@@ -27,6 +27,7 @@
     "rtl/crs_clock_stagger.sv",
     "rtl/crs_lockup_latch.sv",
     "rtl/crs_reset_sync.sv",
+    "rtl/crs_edge_reset.sv",
     "rtl/crs_top.sv"
   ],
   "inc": [],

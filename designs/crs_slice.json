@@ -14,6 +14,7 @@
     "rtl/crs_crossbar.sv",
     "rtl/crs_channel.sv",
     "rtl/crs_slice_ring.sv",
+    "rtl/crs_edge_reset.sv",
     "rtl/crs_slice.sv"
   ],
   "inc": [],
@@ -55,6 +56,7 @@
       "rtl/crs_clock_stagger.sv",
       "rtl/crs_lockup_latch.sv",
       "rtl/crs_reset_sync.sv",
+      "rtl/crs_edge_reset.sv",
       "rtl/crs_top.sv",
       "tb/crs_tb_pkg.sv",
       "tb/crs_top_tb.sv"

@@ -49,6 +49,9 @@ clears the status counters, the BIST state and ``BANK_LOADED``, and holds
 registers (``CONTROL.run``, ``CHANNEL_ENABLE``), and the core takes their values
 again after the release. A ring frame that reaches a core register during the
 core reset is lost: a write has no effect and a read returns the reset value.
+A ``CONTROL`` command (``flush``, ``bist_start``, ``clear``) is also dropped
+while the ring side still sees the core in reset, which lasts up to 3
+``ring_clk`` cycles after the release.
 
 A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) returns the ring
 registers to their reset values, so ``CONTROL.run`` falls and the dispatcher
@@ -103,6 +106,17 @@ is stopped low, and hold ``ring_clk`` low while ``test_mode`` is high.
    * - Crossing synchronizers and toggles
      - Cleared where they are clocked by ``clk``
      - Cleared where they are clocked by ``ring_clk``
+   * - Status snapshot crossings (one at each node)
+     - No clear. The core side stops answering and the ring side reads 0
+       from a synchronized copy of the reset, on clock edges
+     - Not cleared: the crossing runs through a ring reset, so the first
+       frame after the release reads the current status
+   * - Registers that drive a code bank macro's pins (enables, address,
+       write data and the BIST port)
+     - Cleared on a ``clk`` edge two cycles after the slice's reset falls,
+       through two plain stages (straight from the port in test mode), so no
+       pin moves between ``A_CLK`` edges
+     - Kept
    * - Reset synchronizer and slice reset pipeline stages
      - Cleared asynchronously, released one stage a cycle
      - Ring synchronizer only

@@ -457,6 +457,58 @@ to 0 in a copy of the top's netlist, and expects the port register failure:
    scan: FAIL port register u_load_path.port_addr[8]$_DFFE_PN0P_ took a shift edge at 5.000 ns with SCE 0
    scan: FAIL port registers, 1669 edges with SCE not high, 0 registers with a wrong edge count
 
+Reset domain cases
+------------------
+
+``tests/resets/reset_domains_tb.sv`` holds four directed cases of the core and
+ring resets at the top's ports, written from the interface specification.
+``make reset-domain-sim`` runs each of them on the RTL in a simulator run of
+its own, with ``clk`` at 7.692 ns and ``ring_clk`` at 40 ns started 3.101 ns
+in, so that no ring edge meets a core edge. The logs and the markers of the
+passed cases are in ``build/sims/resets/``. You can run one case with
+``+case=NAME``, and each ends with one line, ``resets: PASS NAME`` or
+``resets: FAIL NAME: reason``. A case that stops early, runs into its watchdog
+or ends without its PASS line fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``core_reset_command``
+     - A ``CONTROL`` write of flush, of ``bist_start`` and of clear that
+       reaches the core during a core reset has no effect after the release.
+       ``STATUS`` shows the five entries pushed after the release and no BIST
+       state, ``load_ready`` stays high, ``BANK_LOADED`` holds the one code
+       write, the banks keep their words, and ``INVALID_COUNT`` keeps every
+       entry for a missing channel counted after the release.
+   * - ``core_reset_read``
+     - With every channel running and every pending register full, reads of
+       ``STATUS`` and ``ACTIVE`` whose headers reach their node more than 12
+       ring cycles after the ``rst_n`` fall return 0, and earlier ones return
+       the old value or 0. It takes 48 resets at changing phases.
+   * - ``ring_reset_read``
+     - A frame in the first ring cycle after the ring reset's release returns
+       the core's state, which changed early in the reset (two pushes and an
+       epoch strobe): ``STATUS`` level 7, ``LAST_TAG``, and ``ACTIVE`` and
+       ``SLOT_BUSY`` of every slice at 0. It takes 12 ring resets of 22 to 42
+       cycles.
+   * - ``core_reset_macro_pins``
+     - A checker bound into every code bank macro model fails each change of
+       the functional and BIST inputs outside the time step of an ``A_CLK``
+       rise. ``rst_n`` falls off the clock edge while channels run, during a
+       code load and with ``clk`` stopped. The banks keep every word that no
+       accepted code write changed, and with ``clk`` stopped the replica
+       outputs and ``load_ready`` are 0 at once.
+
+The clear command of ``core_reset_command`` is written with ``run`` set
+(``0x80 0x09 0x00 0x00 0x00``) and ``run`` is set before the reset, so that the
+entries for a missing channel are popped and counted from the first cycles
+after the release. The frame leaves ``run`` as it was, so the case does not
+depend on whether a ring register written during a core reset keeps the write.
+A read's header counts as at its node from the edge on which the node before
+it drives it, which is the earliest of the possible readings.
+
 Netlist simulations and the core period
 ---------------------------------------
 
@@ -485,6 +537,10 @@ cell model have delays.
      - shift 20, capture pulses 7.692
    * - ``xprop-sim``, ``reset-level-sim``, ``bist-campaign``
      - RTL and netlists
+     - none
+     - core 7.692, ring 40
+   * - ``reset-domain-sim``
+     - RTL
      - none
      - core 7.692, ring 40
    * - ``workload-sim``, ``release-revision-sim``, ``revision-sim``

@@ -7,6 +7,7 @@ module crs_bank
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
 
   input  logic write_in,
@@ -110,9 +111,15 @@ module crs_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_address <= 9'd0;
-      buffer_data <= 32'd0;
     end else if (write_in) begin
       buffer_address <= write_in_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      buffer_data <= 32'd0;
+    end else if (write_in) begin
       buffer_data <= write_in_data;
     end
   end
@@ -121,8 +128,11 @@ module crs_bank
   assign write_address = buffer_address;
 
   // Register the access beside the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Every register that drives a macro pin is cleared by the reset that is
+  // asserted on a clock edge, so a core reset never moves a pin inside the
+  // macro's setup and hold window and the banks keep their contents.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
@@ -133,14 +143,20 @@ module crs_bank
     end
   end
 
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      address_q <= 9'd0;
+    end else if (access_valid) begin
+      address_q <= access_address;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_q <= 9'd0;
       tag_channel <= '0;
       tag_slot <= 1'b0;
       tag_generation <= 3'd0;
     end else if (access_valid) begin
-      address_q <= access_address;
       tag_channel <= access_channel;
       tag_slot <= access_slot;
       tag_generation <= access_generation;
@@ -197,8 +213,8 @@ module crs_bank
   assign read_word = dout_q;
 
   // Delay the BIST enable to the pin
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       bist_early <= 1'b0;
       bist_mode <= 1'b0;
       bist_late <= 1'b0;
@@ -226,11 +242,6 @@ module crs_bank
       early_data <= 1'b0;
       early_compare <= 1'b0;
       early_expect <= 1'b0;
-      pin_men <= 1'b0;
-      pin_wen <= 1'b0;
-      pin_ren <= 1'b0;
-      pin_address <= 9'd0;
-      pin_data <= 1'b0;
       pin_compare <= 1'b0;
       pin_expect <= 1'b0;
     end else begin
@@ -241,13 +252,24 @@ module crs_bank
       early_data <= bist_data;
       early_compare <= bist_compare;
       early_expect <= bist_expect;
+      pin_compare <= early_compare;
+      pin_expect <= early_expect;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      pin_men <= 1'b0;
+      pin_wen <= 1'b0;
+      pin_ren <= 1'b0;
+      pin_address <= 9'd0;
+      pin_data <= 1'b0;
+    end else begin
       pin_men <= early_men;
       pin_wen <= early_wen;
       pin_ren <= early_ren;
       pin_address <= early_address;
       pin_data <= early_data;
-      pin_compare <= early_compare;
-      pin_expect <= early_expect;
     end
   end
 

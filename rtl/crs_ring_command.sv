@@ -16,19 +16,31 @@ module crs_ring_command (
   logic request_seen;
   logic acknowledge;
   logic pulse_q;
+  logic dest_released;
+
+  // See the destination's reset on the source side
+  crs_sync u_release_sync (
+    .clk(source_clk),
+    .rst_n(source_rst_n),
+    .d(dest_rst_n),
+    .q(dest_released)
+  );
 
   // Raise the request once the last handshake has closed
   // The request returns to zero after each command, so a reset of either side
   // alone can never look like a new command. Commands that come while a
-  // handshake is open wait, and several of them leave as one pulse.
-  assign launch = (waiting || pulse_in) && !request && !acknowledge_seen;
+  // handshake is open wait, and several of them leave as one pulse. Commands
+  // that come, or still wait, while the destination is in reset are dropped,
+  // because its acknowledge reads high in reset and would hold them until the
+  // release.
+  assign launch = (waiting || pulse_in) && !request && !acknowledge_seen && dest_released;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       request <= 1'b0;
       waiting <= 1'b0;
     end else begin
-      waiting <= (waiting || pulse_in) && !launch;
+      waiting <= (waiting || pulse_in) && !launch && dest_released;
       if (launch) begin
         request <= 1'b1;
       end else if (acknowledge_seen) begin
@@ -46,7 +58,7 @@ module crs_ring_command (
 
   // Start from a high request after reset
   // A request that is already high when the destination leaves reset is
-  // taken as old, so a command sent during that reset is lost.
+  // taken as old, so a command launched just before that reset is lost.
   crs_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b1)

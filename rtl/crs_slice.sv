@@ -72,6 +72,7 @@ module crs_slice
   logic bist_compare_q;
   logic bist_expect_q;
   logic bist_clear_q;
+  logic pin_rst_n;
 
   logic last_tag_valid;
   logic [7:0] last_tag;
@@ -293,6 +294,14 @@ module crs_slice
     end
   end
 
+  // Clear the macro pin registers on a clock edge
+  crs_edge_reset u_pin_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .edge_rst_n(pin_rst_n)
+  );
+
   // Build the banks and their arbiters
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_write_in[b] = wr_valid_q && (wr_bank_q == 2'(b));
@@ -326,6 +335,7 @@ module crs_slice
     ) u_bank (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .scan_en(scan_en),
       .write_in(bank_write_in[b]),
       .write_in_address(wr_addr_q),

@@ -152,7 +152,6 @@ module crs_slice_ring
     .core_rst_n(rst_n),
     .status_in(status_core),
     .ring_clk(ring_clock),
-    .ring_rst_n(ring_rst_n),
     .status_out(status_ring)
   );
 

@@ -146,7 +146,6 @@ module crs_top_ring
     .core_rst_n(core_rst_n),
     .status_in(core_status),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
     .status_out(ring_status)
   );
 
