@@ -107,8 +107,11 @@ is stopped low, and hold ``ring_clk`` low while ``test_mode`` is high.
      - Cleared where they are clocked by ``clk``
      - Cleared where they are clocked by ``ring_clk``
    * - Status snapshot crossings (one at each node)
-     - No clear. The core side stops answering and the ring side reads 0
-       from a synchronized copy of the reset, on clock edges
+     - No clear. The core side stops answering and replaces a snapshot that
+       it has taken but not answered with 0, and the ring side reads 0 from
+       a synchronized copy of the reset, on clock edges. A reset of any
+       length, one that no ``ring_clk`` edge sees included, leaves the ring
+       the old status or 0, never a mix
      - Not cleared: the crossing runs through a ring reset, so the first
        frame after the release reads the current status
    * - Registers that drive a code bank macro's pins (enables, address,

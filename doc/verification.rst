@@ -461,14 +461,16 @@ Reset domain cases
 ------------------
 
 ``tests/resets/reset_domains_tb.sv`` holds four directed cases of the core and
-ring resets at the top's ports, written from the interface specification.
-``make reset-domain-sim`` runs each of them on the RTL in a simulator run of
-its own, with ``clk`` at 7.692 ns and ``ring_clk`` at 40 ns started 3.101 ns
-in, so that no ring edge meets a core edge. The logs and the markers of the
-passed cases are in ``build/sims/resets/``. You can run one case with
-``+case=NAME``, and each ends with one line, ``resets: PASS NAME`` or
-``resets: FAIL NAME: reason``. A case that stops early, runs into its watchdog
-or ends without its PASS line fails.
+ring resets at the top's ports, written from the interface specification, and
+``tests/resets/status_crossing_tb.sv`` holds a fifth, on the status snapshot
+crossing alone (``crs_ring_status``, the module of the crossing at the top node
+and at every slice). ``make reset-domain-sim`` runs each case on the RTL in a
+simulator run of its own. The top's cases run ``clk`` at 7.692 ns and
+``ring_clk`` at 40 ns started 3.101 ns in, so that no ring edge meets a core
+edge. The logs and the markers of the passed cases are in
+``build/sims/resets/``. You can run one of the top's cases with ``+case=NAME``,
+and each case ends with one line, ``resets: PASS NAME`` or a failure. A case
+that stops early, runs into its watchdog or ends without its PASS line fails.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +502,17 @@ or ends without its PASS line fails.
        code load and with ``clk`` stopped. The banks keep every word that no
        accepted code write changed, and with ``clk`` stopped the replica
        outputs and ``load_ready`` are 0 at once.
+   * - ``core_reset_status_snapshot``
+     - The core's status registers clear 0 to 310 ps after the reset falls,
+       10 ps a bit. In each of 2,000 trials the released core reset falls
+       155 ps before a core edge at which the core side takes a snapshot for
+       an open request (the answer high in half of them), and rises on the
+       fourth or fifth core edge after, 23.3 or 31.0 ns later. Each trial
+       shifts the ring clock's phase by up to one core period. At every ring
+       edge the status that the ring side holds must be the status value
+       (all ones) or 0, and it must be the status value again within 12 ring
+       cycles of each release. The case needs at least 20 resets that no ring
+       edge saw, and 20 of them with the answer high.
 
 The clear command of ``core_reset_command`` is written with ``run`` set
 (``0x80 0x09 0x00 0x00 0x00``) and ``run`` is set before the reset, so that the

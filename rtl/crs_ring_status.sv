@@ -42,11 +42,15 @@ module crs_ring_status #(
   // Take the snapshot, then answer two cycles later
   // A core reset that falls while the status registers are being sampled
   // shows in core_live by the answer cycle, so a snapshot that mixes old bits
-  // and zeros is never answered.
+  // and zeros is never answered. A snapshot taken and not yet answered when
+  // core_live falls is replaced by the reset value, and the answer is forced
+  // low only from the next cycle on, once the snapshot holds that value.
   always_ff @(posedge core_clk) begin
     if (!core_live) begin
       confirm <= 2'd0;
-      answer <= 1'b0;
+      if (confirm == 2'd0) begin
+        answer <= 1'b0;
+      end
     end else if (confirm == 2'd0) begin
       if (request_seen != answer) begin
         confirm <= 2'd1;
@@ -60,7 +64,11 @@ module crs_ring_status #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_live && (confirm == 2'd0) && (request_seen != answer)) begin
+    if (!core_live) begin
+      if (confirm != 2'd0) begin
+        snapshot <= '0;
+      end
+    end else if ((confirm == 2'd0) && (request_seen != answer)) begin
       snapshot <= status_in;
     end
   end
