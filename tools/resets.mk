@@ -2,11 +2,16 @@
 # Every case runs even when another fails. A case passes only on a zero exit with its PASS line, and
 # only then leaves its marker.
 
+# core_reset_status_snapshot runs the status crossing alone, with its own bench.
+
 RESET_DOMAIN_BENCH := $(SRAM_MODELS) tests/resets/reset_domains_tb.sv
-RESET_DOMAIN_CASES := core_reset_command core_reset_read ring_reset_read core_reset_macro_pins
+STATUS_CROSSING_BENCH := $(filter %/crs_ring_status.sv,$(RTL_SOURCES)) tests/resets/status_crossing_tb.sv
+RESET_DOMAIN_CASES := core_reset_command core_reset_read ring_reset_read core_reset_macro_pins core_reset_status_snapshot
 RESET_DOMAIN_BUILD := $(SIMS_BUILD)/resets
 RESET_DOMAIN_MARKERS := $(foreach case,$(RESET_DOMAIN_CASES),$(RESET_DOMAIN_BUILD)/$(case).passed)
-reset_domain_run = $(simulate) $(RTL_SOURCES) $(RESET_DOMAIN_BENCH) $(KIT_MODELS) --top reset_domains_tb +case=$(1)
+reset_domain_run = $(if $(filter core_reset_status_snapshot,$(1)), \
+	$(simulate) $(STATUS_CROSSING_BENCH) --top status_crossing_tb, \
+	$(simulate) $(RTL_SOURCES) $(RESET_DOMAIN_BENCH) $(KIT_MODELS) --top reset_domains_tb +case=$(1))
 
 .PHONY: reset-domain-sim
 
@@ -18,7 +23,7 @@ reset-domain-sim:
 	if [ -n "$$failed" ]; then echo "reset-domain-sim: FAIL,$$failed; logs in $(RESET_DOMAIN_BUILD)"; exit 1; fi; \
 	echo "reset-domain-sim: PASS, $(words $(RESET_DOMAIN_CASES)) cases"
 
-$(RESET_DOMAIN_BUILD)/%.passed: $(RTL_SOURCES) $(RESET_DOMAIN_BENCH)
+$(RESET_DOMAIN_BUILD)/%.passed: $(RTL_SOURCES) $(RESET_DOMAIN_BENCH) $(STATUS_CROSSING_BENCH)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@start=$$(date +%s); \
