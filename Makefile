@@ -27,8 +27,7 @@ include tools/spares.mk
 include tools/views.mk
 include tools/handoff.mk
 include tools/release.mk
-include tools/eco.mk
-include tools/eco_checks.mk
+include tools/dropin.mk
 -include tools/bench_release.mk
 
 .PHONY: spare-maps antenna-strict test model model-test bench-top bench-slice early-top early-slice floorplan-check ci-flow signoff own-checks views \

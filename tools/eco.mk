@@ -1,5 +1,7 @@
 # Metal-only change on release 2.0's base layers: patched sources, start check, the change at each level,
 # its sign-off runs and the rehearsal
+# Outside the build and CI since the layout of the reset-mended RTL, which is built from the RTL; these rules
+# run at commit 29dd4c8, where the Makefile includes them.
 
 # The base is release 2.0's own routed databases, held to the digests that release 2.0's run writes
 ECO_BASE ?= build

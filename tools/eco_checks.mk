@@ -1,4 +1,6 @@
 # Checks of the metal-only change: masks, the REVISION read on the netlists, the used spares
+# Outside the build and CI since the layout of the reset-mended RTL; these rules run at commit 29dd4c8, where
+# the Makefile includes them. The drop-in check and the REVISION read's run stand in tools/dropin.mk.
 
 ECO_BUILD ?= build/eco
 ECO_CHECKS_SLICE := $(ECO_BUILD)/flow_slice/final
@@ -53,8 +55,6 @@ eco-masks-selftest: scripts/mask_compare.py tests/masks/move_shape.py
 REVISION_DIR ?= $(ECO_BUILD)/sims/revision
 REVISION_TOP_NETLIST ?= $(ECO_CHECKS_TOP)/crs_top.v
 REVISION_SLICE_NETLIST ?= $(ECO_CHECKS_SLICE)/crs_slice.v
-REVISION_BENCH := $(SRAM_MODELS) tests/revision/revision_tb.sv
-revision_run = $(simulate) rtl/crs_pkg.sv $(1) $(2) $(REVISION_BENCH) $(KIT_MODELS) --top revision_tb $(if $(3),+revision=$(3))
 
 revision-sim: $(REVISION_TOP_NETLIST) $(REVISION_SLICE_NETLIST) $(REVISION_BENCH)
 	@mkdir -p $(REVISION_DIR)
@@ -106,43 +106,3 @@ spares-used-selftest: $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(SPARES_UNKNOWN) 
 	@$(call spares_expect_failure,$(call spares_run,$(spares_top) SPARES_USED=$(SPARES_TIED),$(SPARES_USED_SELFTEST)/report_tied),$(SPARES_USED_SELFTEST)/report_tied,^spares: crs_top used $(spares_tied_pattern) FAIL$$,spares,the spare still tied off was caught)
 	@$(call spares_expect_failure,$(call spares_chains,$(SLICE_SIM_NETLIST) --top crs_slice,$(SPARES_USED_SELFTEST)/chains_tied,crs_slice,$(SPARES_TIED)),$(SPARES_USED_SELFTEST)/chains_tied,^trace: FAIL $(spares_tied_pattern),chain trace,the spare still tied off was caught)
 	@$(call spares_expect_failure,$(call spares_scan_enable,$(SPARES_USED_SELFTEST)/scan_enable_tied,$(SPARES_TIED)),$(SPARES_USED_SELFTEST)/scan_enable_tied,^scan enable: spare FAIL. $(spares_tied_pattern),scan enable,the spare still tied off was caught)
-
-# Drop-in check against release 1.3
-# The top's final DEF must keep release 1.3's ports, pin shapes, pin order and outline. make release-1.3
-# leaves release 1.3's final DEF in its work tree.
-DROPIN_LAYOUT ?= $(TOP_BUILD)/final
-DROPIN_START ?= build/releases/1.3/build/eco/flow_top/final/crs_top.def
-DROPIN_SLICE_LEF ?= $(SLICE_BUILD)/views/crs_slice.lef
-DROPIN_OUT ?= $(SIGNOFF_OUT)/crs_top.dropin
-DROPIN_SELFTEST := build/dropin/selftest
-DROPIN_PIN ?= epoch_strobe
-.PHONY: dropin dropin-selftest
-
-dropin_run = $(SIGNOFF) run signoff/crs_top_dropin.toml --only frozen -v -j 4 -D layout=$(1) -D release13=$(DROPIN_START) \
-	-D slice_lef=$(DROPIN_SLICE_LEF) --out $(2) > $(2).log 2>&1; \
-	grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(pass|fail|error) |^SIGNOFF' $(2).log; \
-	$(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["frozen"]["status"] != "pass")' \
-	  $(2)/report.json 2>/dev/null
-
-dropin:
-	@test -f $(DROPIN_START) || { echo "dropin: FAIL, $(DROPIN_START) is missing (make release-1.3)"; exit 1; }
-	@test -f $(DROPIN_LAYOUT)/crs_top.def || { echo "dropin: FAIL, $(DROPIN_LAYOUT)/crs_top.def is missing"; exit 1; }
-	@mkdir -p $(dir $(DROPIN_OUT))
-	@$(call dropin_run,$(DROPIN_LAYOUT),$(DROPIN_OUT)) && echo "dropin: pass, $(DROPIN_LAYOUT)/crs_top.def keeps release 1.3's ports, pins, pin order and outline" \
-	  || { echo "dropin: FAIL, see $(DROPIN_OUT).log"; exit 1; }
-
-# Release 1.3's DEF must pass against itself, and a copy with one pin moved must fail
-# The sign-off command refuses a start that equals the layout byte for byte, so the first copy carries one
-# comment line more than its start.
-dropin-selftest: tests/dropin/edit_def.py
-	@test -f $(DROPIN_START) || { echo "dropin-selftest: FAIL, $(DROPIN_START) is missing (make release-1.3)"; exit 1; }
-	@mkdir -p $(DROPIN_SELFTEST)/same $(DROPIN_SELFTEST)/moved
-	@$(PYTHON) tests/dropin/edit_def.py $(DROPIN_START) $(DROPIN_SELFTEST)/same/crs_top.def --note "copy of release 1.3's final DEF"
-	@$(call dropin_run,$(DROPIN_SELFTEST)/same,$(DROPIN_SELFTEST)/same_run) \
-	  || { echo "dropin-selftest: FAIL, release 1.3's own DEF did not pass"; exit 1; }
-	@$(PYTHON) tests/dropin/edit_def.py $(DROPIN_START) $(DROPIN_SELFTEST)/moved/crs_top.def --move-pin $(DROPIN_PIN)
-	@if $(call dropin_run,$(DROPIN_SELFTEST)/moved,$(DROPIN_SELFTEST)/moved_run); then \
-	  echo "dropin-selftest: FAIL, a moved pin passed"; exit 1; fi
-	@grep -q 'fail pins: 1 changes: $(DROPIN_PIN) ' $(DROPIN_SELFTEST)/moved_run.log \
-	  || { echo "dropin-selftest: FAIL, the moved pin was not the one reported"; exit 1; }
-	@echo "dropin-selftest: pass, release 1.3's DEF passed and the copy with $(DROPIN_PIN) moved failed on it alone"
