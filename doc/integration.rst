@@ -319,10 +319,10 @@ take effect. Either reset can be used alone, with the effects below
 
 While the core is in reset, ``epoch_strobe`` is ignored and a ring frame that
 reaches a core register is lost (a write has no effect, a read returns the
-reset value). While the ring is in reset, ring bytes are ignored, and
-``ring_out_valid`` stays low for the rest of any frame that the reset cut.
-Keep ``ring_in_valid`` low while ``ring_rst_n`` is low and for the two
-``ring_clk`` edges after it rises.
+reset value). Bytes sent while ``ring_rst_n`` is low are ignored, and
+``ring_out_valid`` stays low for the rest of any frame that the reset cut. Keep
+``ring_in_valid`` low for the two ``ring_clk`` edges after ``ring_rst_n``
+rises.
 
 A start after power-up is as follows:
 
@@ -506,6 +506,6 @@ most 0.14% from its pins.
 Open items
 ----------
 
-``signoff/pending`` is empty. The README's Status and Known weaknesses sections
-list what was left out of the runs, such as the kit's extra DRC rules in the
-top's whole run.
+The README's Status and Known weaknesses sections list what is open: the rows
+of ``signoff/pending`` and what was left out of the runs, such as the kit's
+extra DRC rules in the top's whole run.

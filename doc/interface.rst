@@ -48,7 +48,8 @@ clears the status counters, the BIST state and ``BANK_LOADED``, and holds
 ``replica_valid`` low. The code banks keep their contents. The ring keeps its
 registers (``CONTROL.run``, ``CHANNEL_ENABLE``), and the core takes their values
 again after the release. A ring frame that reaches a core register during the
-core reset is lost: a write has no effect and a read returns the reset value.
+core reset is lost: a write has no effect and a read returns the reset value,
+which is 0 for every core register, ``STATUS`` included.
 A ``CONTROL`` command (``flush``, ``bist_start``, ``clear``) is also dropped
 while the ring side still sees the core in reset, which lasts up to 3
 ``ring_clk`` cycles after the release.
@@ -61,7 +62,9 @@ during the ring reset and for the rest of any frame cut by it.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``load_ready`` is low while the core is in reset, ``epoch_strobe`` is ignored,
-and ring bytes are ignored while the ring is in reset.
+and ring bytes are ignored while the ring is in reset. After a core reset,
+``epoch_strobe`` is taken from the first cycle in which ``load_ready`` is high;
+an earlier strobe may be ignored.
 
 Each reset acts on the registers of its own domain as the table below gives.
 The released core reset is the top's ``rst_n`` after its synchronizer, and each
@@ -178,11 +181,13 @@ The slices also keep the tag of the last strobe. A hypothesis that reaches a
 pending register after the first strobe since reset, and whose tag equals or
 lies behind the last strobe's tag (``d = 0`` or ``d >= 128`` against it), is
 dropped at once and counted in ``DROP_LATE``. A hypothesis that reaches the
-pending register in the commit cycle of a strobe is judged against that strobe.
+pending register in the commit cycle of a strobe is judged against that
+strobe, so with ``d = 0`` it is counted in ``DROP_LATE``.
 So one late hypothesis costs only its own block.
 
 Events that reach a channel in the same cycle are ordered as follows. A disable
-wins over a flush, and the pending hypothesis is counted in ``DROP_DISABLED``. A
+wins over a flush and over a commit, and the pending hypothesis is counted in
+``DROP_DISABLED``. A
 flush wins over a commit: the pending hypothesis is dropped without a count, and
 the current one still ends at the strobe. A hypothesis that arrives together
 with a flush is dropped without a count. Because a ring write reaches the core
@@ -237,7 +242,8 @@ Code-load port
      - Description
    * - ``load_valid``
      - in
-     - A transfer is offered.
+     - A transfer is offered. Until it is taken, an offer may change or be
+       withdrawn.
    * - ``load_ready``
      - out
      - The server takes the transfer. A transfer happens at a rising edge of
@@ -259,13 +265,15 @@ Code-load port
      - Code write: bits 12:11 the slice, 10:9 the bank, 8:0 the word. Bit
        ``k`` of the data is chip ``32 * w + k`` of the code that the word
        holds.
-   * - ``13 = 1, 0 = 0``
-     - Low half of a hypothesis (entry bits 31:0), held in the load path.
-   * - ``13 = 1, 0 = 1``
+   * - ``13 = 1, 0 = 0`` (bits 12:1 ignored)
+     - Low half of a hypothesis (entry bits 31:0), held in the load path until
+       the next high half; a flush or a BIST run leaves it.
+   * - ``13 = 1, 0 = 1`` (bits 12:1 ignored)
      - High half (entry bits 63:32). The entry is pushed into the queue.
 
 A bank holds one 10,230-chip code in words 0 to 319 (slot 0), or up to four
-4,092-chip codes, slot ``s`` in words ``128 s`` to ``128 s + 127``. The last
+4,092-chip codes, slot ``s`` in words ``128 s`` to ``128 s + 127``. Slot 3 can
+hold a 4,092-chip code beside a 10,230-chip code in slot 0. The last
 word of a code holds 22 (10,230) or 28 (4,092) chips in its low bits; the rest
 of that word is not read.
 
@@ -332,7 +340,12 @@ Dispatch. While ``CONTROL.run`` is set, the dispatcher pops the queue head and
 sends it to its channel's pending register once that register is free. The
 queue is strictly in order: a head whose channel's pending register is taken
 waits, and so do the entries behind it. A hypothesis sent to a disabled channel
-is dropped at arrival and counted in ``DROP_DISABLED``.
+is dropped at arrival and counted in ``DROP_DISABLED``. With the queue empty, no
+code write in flight and its pending register free, a pushed hypothesis is
+pending within 11 cycles of the edge that takes its high half, and its window
+is full at most 110 cycles later, with every channel of its slice reading the
+same bank and no strobe in between (:doc:`spec`, Read path and refill
+bound).
 
 Register ring
 -------------
@@ -359,7 +372,8 @@ Register ring
 A frame is five bytes in consecutive ``ring_clk`` cycles with
 ``ring_in_valid`` high: a header and four data bytes, least significant first.
 Frames may follow each other with no gap. A frame cut short (valid falling
-before its fifth byte) is discarded by every node. Header bits:
+before its fifth byte) has no effect at any node, and its bytes pass on. Header
+bits:
 
 .. list-table::
    :header-rows: 1
@@ -397,15 +411,17 @@ Top registers (node 0):
      - ``CONTROL``
      - read/write
      - 0 ``run`` (reset 0). 1 ``flush`` (write 1: empties the queue and every
-       pending register; reads 0). 2 ``bist_start`` (write 1: starts BIST;
+       pending register, and drops the hypotheses on their way between them;
+       entries still held in the load path are pushed after it; reads 0). 2 ``bist_start`` (write 1: starts BIST;
        reads 0). 3 ``clear`` (write 1: clears every status counter; reads 0).
    * - 1
      - ``STATUS``
      - read
-     - 0 dispatcher running, 1 queue empty, 2 queue full, 3 code write in
+     - 0 dispatcher running (``CONTROL.run`` as the core sees it), 1 queue
+       empty, 2 queue full, 3 code write in
        flight, 4 BIST busy, 5 BIST done (since the last start), 6 BIST refused
        (the last start), 7 BIST passed (done with no fail flag), 8 server
-       idle, 24:16 queue level.
+       idle (the condition for a BIST start holds), 24:16 queue level.
    * - 2
      - ``BIST_RESULT``
      - read
@@ -424,7 +440,7 @@ Top registers (node 0):
    * - 5
      - ``INVALID_COUNT``
      - read
-     - 15:0 entries discarded for a channel of ``N`` or more.
+     - 15:0 entries discarded for a channel of ``N`` or more, saturating.
    * - 6
      - ``ID``
      - read
@@ -503,7 +519,7 @@ stays low until the whole run has ended. Each macro has a sticky fail flag,
 set on any read that differs from the expected word. At the end the 17 flags
 are shifted into ``BIST_RESULT``, ``STATUS`` bits 5 and 7 are set, the queue is
 empty and ``BANK_LOADED`` is cleared: every code must be loaded again. A run
-takes about 24,000 cycles.
+takes about 24,000 cycles. A ``bist_start`` during a run is ignored.
 
 Strobes that come during BIST find no pending hypothesis.
 

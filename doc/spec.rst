@@ -274,6 +274,90 @@ The bank has enough bandwidth for this case. Nine channels at 2 chips per cycle
 use 18 chips per cycle, which is 0.56 of a 32-chip word per cycle, so at least
 44% of the grants remain for prefetches and code writes.
 
+Lead time from a push to a full pending window. Edges are counted from the
+edge that takes the hypothesis's high half at the load port, with the queue
+empty, no code write in flight, ``CONTROL.run`` set and the channel's pending
+register free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - Load port register
+   * - 2
+     - Skid buffer
+   * - 3
+     - Entry held for the queue (every code write has landed)
+   * - 4
+     - Queue SRAM pins (write; no pop waits, so the push is granted)
+   * - 5
+     - SRAM write, and the read of the same entry to the pins
+   * - 6 and 7
+     - SRAM read, DOUT register
+   * - 8
+     - Queue head register
+   * - 9
+     - Pop and dispatch register beside the queue (the channel's credit is
+       back, since a freed pending register returns it within 3 edges)
+   * - 10
+     - Dispatch register above the slice
+   * - 11
+     - Slice dispatch register
+   * - 12
+     - Channel pending register, and its first prefetch request
+
+So ``A = 11``: the hypothesis is pending 11 cycles after the edge that takes
+its high half. A simulation of the RTL with one push (slice 0, channel 0)
+gave 11, and its window was full 8 cycles later, with no other read.
+
+The window needs ``k`` prefetch reads: two, or three near the end of a code,
+as above. The prefetch slot has one read at a time. Its request is raised at
+the edge that loads the pending register, each word is appended 4 edges after
+its grant, and the next request is raised at the edge that appends the word.
+So ``B = 4k + W``, where ``W`` is the number of cycles in which a prefetch
+request of the channel waits ungranted. The bound is worked with every channel
+of the slice reading the same bank, as the refill bound is, and with no strobe
+in between, so that no window is swapped and no word is discarded.
+
+* In a cycle in which the request waits, the bank grants a refill or another
+  channel's prefetch. Code writes rank below prefetches.
+* Prefetches are granted round-robin, so each other channel's prefetch is
+  granted at most once while one request waits: at most ``k (C - 1)`` grants,
+  for ``C`` channels.
+* A channel raises a refill request only with no refill word in flight and at
+  most 32 chips held, counting a word that arrives in the same cycle. Take its
+  ``n`` refill grants within the ``B`` cycles. The first request was raised at
+  most ``C - 1`` cycles before the interval (the refill wait), and the last
+  within it. Between the first request and the last, the ``n - 1`` words before
+  the last have all arrived, each with 32 chips except at most one short last
+  word (22 chips), while at most 2 chips a cycle were used. The window holds at
+  least 0 chips at the first request and at most 32 at the last, so
+  ``32 (n - 1) - 10 <= 32 + 2 (B + C - 1)``, and ``n <= 1 + (2B + 2C + 40) / 32``.
+* Summed over the ``C`` channels, the channel's own current window included,
+  the refills granted in the interval number at most ``C + C (2B + 2C + 40) / 32``.
+
+Hence ``B <= C + C (2B + 2C + 40) / 32 + k (C - 1) + 4k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C``
+     - ``k = 2``
+     - ``k = 3``
+   * - 9 (the bound's worst case)
+     - ``0.4375 B <= 49.3``, so ``B <= 112``
+     - ``0.4375 B <= 61.3``, so ``B <= 140``
+   * - 8 (``CHANNELS``)
+     - ``0.5 B <= 44``, so ``B <= 88``
+     - ``0.5 B <= 55``, so ``B <= 110``
+
+So ``B = 110`` for the server as built (``CHANNELS = 8``): its window is full
+at most 110 cycles after the hypothesis is pending, and 121 cycles after the
+edge that takes its high half. A strobe in between can swap windows and
+discard refill words in flight, which this bound does not cover.
+
 Clocks, resets and modes
 ------------------------
 
