@@ -147,6 +147,21 @@ from = ["u_ring.u_status.snapshot"]
 to = ["u_ring.u_status.status_q"]
 reason = "the status snapshot is held from the answer until the next request has crossed; the ring loads status_q only when the synchronized answer equals its request"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring.u_status.release_stage"]
+modes = ["func"]
+reason = "the status crossing samples the slice's core reset on ring_clk through its two-stage release synchronizer, which keeps the ring side reading 0 with its request open while the core is in reset"
+
+# Naming rst_n above makes it an asynchronous input in every mode; in the test modes the slice's reset
+# bypasses its pipeline.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset reaches every register straight from the pin, and the tester changes it only while clk is stopped"
+
 # Hand-off views kept in views/, as make views-commit copies them from the build
 [[rebuilt]]
 committed = "views/crs_slice/crs_slice.lef"

@@ -143,6 +143,20 @@ to = ["u_top_ring.u_status.status_q"]
 modes = ["func"]
 reason = "the status snapshot is held still and read on the ring clock only after its answer toggle has passed the answer synchronizer"
 
+# The released core reset, sampled on the ring clock at the top node and at each slice's reset pin.
+[[crossing]]
+scheme = "reset"
+from = ["u_top_reset_pipe.stage[1]"]
+modes = ["func"]
+reason = "the released core reset reaches the ring clock only through two-stage synchronizers: the status crossing's release_stage and each ring command's u_release_sync, which drop commands while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["g_slice_reset[*].u_reset_pipe.stage"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "inside each slice the reset pin reaches ring_clk only at the status crossing's two-stage release synchronizer (u_ring.u_status.release_stage), which the slice's own run lists as a reset crossing"
+
 # The slices' ring pins, which their views time against both clocks.
 [[crossing]]
 scheme = "static"
