@@ -504,15 +504,17 @@ that stops early, runs into its watchdog or ends without its PASS line fails.
        outputs and ``load_ready`` are 0 at once.
    * - ``core_reset_status_snapshot``
      - The core's status registers clear 0 to 310 ps after the reset falls,
-       10 ps a bit. In each of 2,000 trials the released core reset falls
+       10 ps a bit. In each of 4,000 trials the released core reset falls
        155 ps before a core edge at which the core side takes a snapshot for
-       an open request (the answer high in half of them), and rises on the
-       fourth or fifth core edge after, 23.3 or 31.0 ns later. Each trial
-       shifts the ring clock's phase by up to one core period. At every ring
-       edge the status that the ring side holds must be the status value
-       (all ones) or 0, and it must be the status value again within 12 ring
-       cycles of each release. The case needs at least 20 resets that no ring
-       edge saw, and 20 of them with the answer high.
+       an open request, or, in half of the trials, at which the answer equals
+       the request and the snapshot must stay still; the answer is high in
+       half of each. The reset rises on the fourth or fifth core edge after,
+       23.3 or 31.0 ns later. Each trial shifts the ring clock's phase by up
+       to one core period. At every ring edge the status that the ring side
+       holds must be the status value (all ones) or 0, and it must be the
+       status value again within 12 ring cycles of each release. The case
+       needs at least 20 resets that no ring edge saw, and 20 with the answer
+       high in each of the two kinds.
 
 The clear command of ``core_reset_command`` is written with ``run`` set
 (``0x80 0x09 0x00 0x00 0x00``) and ``run`` is set before the reset, so that the

@@ -6,8 +6,9 @@
 // status registers clear asynchronously, each bit when the reset net reaches
 // it, 0 to 310 ps after rst_n falls. Each trial drops the released core reset
 // 155 ps before a core edge at which the core side takes a snapshot for an
-// open request, and raises it on the fourth or fifth core edge after, so it is
-// low for 23.3 or 31.0 ns and a 40 ns ring clock often has no edge inside it.
+// open request, or at which an answered snapshot waits for the ring side,
+// and raises it on the fourth or fifth core edge after, so it is low for 23.3
+// or 31.0 ns and a 40 ns ring clock often has no edge inside it.
 // Interface, "Register ring": a read returns the old or the new value, never
 // a mix of bits, so every ring edge must show the status value or the reset
 // value 0.
@@ -20,7 +21,7 @@ module status_crossing_tb;
   localparam realtime FALL_LEAD = 0.155;
   localparam realtime RELEASE_DELAY = 0.100;
   localparam logic [WIDTH-1:0] STATUS_VALUE = '1;
-  localparam int TRIALS = 2000;
+  localparam int TRIALS = 4000;
   localparam int RECOVERY_RING_CYCLES = 12;
   localparam int MIN_UNSEEN = 20;
   localparam int MIN_UNSEEN_ANSWER_HIGH = 20;
@@ -34,7 +35,7 @@ module status_crossing_tb;
 
   int mixed_reads = 0;
   int trials_unseen = 0;
-  int trials_unseen_answer_high = 0;
+  int unseen_by_kind [4] = '{0, 0, 0, 0};
   int trials_seen = 0;
   int recovery_failures = 0;
   bit reset_seen_by_ring = 1'b0;
@@ -111,6 +112,7 @@ module status_crossing_tb;
   initial begin
     bit recovered;
     bit answer_high;
+    bit answered;
     int edges;
 
     // Power-up: the core reset spans ring edges
@@ -130,19 +132,22 @@ module status_crossing_tb;
       ring_stretch = $urandom_range(0, 7692) * 0.001;
       repeat (2) @(posedge ring_clk);
 
-      // Find a core edge at which the core side takes a snapshot, with the
-      // answer high in every other trial
-      answer_high = trial[1];
+      // Find a core edge at which the core side takes a snapshot for an open
+      // request, or, in every other pair of trials, one at which the answer
+      // equals the request and the snapshot must stay still; the answer is
+      // high in every other trial
+      answer_high = trial[0];
+      answered = trial[1];
       do begin
         @(negedge core_clk);
-      end while (!(dut.core_live && dut.confirm == 2'd0 && dut.request_seen != dut.answer
+      end while (!(dut.core_live && dut.confirm == 2'd0 && ((dut.request_seen == dut.answer) == answered)
                    && dut.answer == answer_high));
 
       // Drop the reset just before that edge, and release it on a core edge
       #(CORE_PERIOD / 2.0 - FALL_LEAD);
       reset_seen_by_ring = 1'b0;
       core_rst_n = 1'b0;
-      edges = 4 + (trial % 2);
+      edges = 4 + trial[2];
       repeat (edges) @(posedge core_clk);
       #RELEASE_DELAY core_rst_n = 1'b1;
 
@@ -150,7 +155,7 @@ module status_crossing_tb;
         trials_seen++;
       end else begin
         trials_unseen++;
-        if (answer_high) trials_unseen_answer_high++;
+        unseen_by_kind[{answered, answer_high}]++;
       end
 
       wait_for_status(recovered);
@@ -161,8 +166,10 @@ module status_crossing_tb;
       end
     end
 
-    $display("resets: %0d trials, %0d resets unseen by the ring clock (%0d with the answer high), %0d seen",
-             TRIALS, trials_unseen, trials_unseen_answer_high, trials_seen);
+    $display("resets: %0d trials, %0d resets unseen by the ring clock, %0d seen", TRIALS, trials_unseen,
+             trials_seen);
+    $display("resets: unseen with the request open, answer low %0d, high %0d; answered, low %0d, high %0d",
+             unseen_by_kind[0], unseen_by_kind[1], unseen_by_kind[2], unseen_by_kind[3]);
     $display("resets: %0d mixed values at status_out, %0d trials without recovery", mixed_reads,
              recovery_failures);
 
@@ -170,7 +177,8 @@ module status_crossing_tb;
       $error("resets: a status snapshot that met the reset reached the ring side");
     end else if (recovery_failures != 0) begin
       $error("resets: the crossing did not return to the status after a reset");
-    end else if (trials_unseen < MIN_UNSEEN || trials_unseen_answer_high < MIN_UNSEEN_ANSWER_HIGH) begin
+    end else if (trials_unseen < MIN_UNSEEN || unseen_by_kind[1] < MIN_UNSEEN_ANSWER_HIGH
+                 || unseen_by_kind[3] < MIN_UNSEEN_ANSWER_HIGH) begin
       $error("resets: too few resets unseen by the ring clock to judge the case");
     end else begin
       $display("resets: PASS core_reset_status_snapshot");
