@@ -11,118 +11,118 @@ create_clock -name clk -period 20.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 0.6000 clk
 set_clock_uncertainty -hold 0.0500 clk
 set_propagated_clock [get_clocks {clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_strobe}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_strobe}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[0]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[1]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[2]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[3]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[4]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[5]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[6]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[7]}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {epoch_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[0]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[10]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[11]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[12]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[13]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[1]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[2]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[3]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[4]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[5]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[6]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[7]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[8]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[9]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[0]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[10]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[11]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[12]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[13]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[14]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[15]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[16]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[17]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[18]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[19]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[1]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[20]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[21]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[22]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[23]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[24]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[25]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[26]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[27]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[28]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[29]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[2]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[30]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[31]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[3]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[4]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[5]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[6]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[7]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[8]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[9]}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_valid}]
-set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_strobe}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_strobe}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[0]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[1]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[2]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[3]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[4]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[5]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[6]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[7]}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {epoch_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[0]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[10]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[11]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[12]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[13]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[1]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[2]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[3]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[4]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[5]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[6]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[7]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[8]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[9]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[0]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[10]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[11]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[12]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[13]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[14]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[15]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[16]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[17]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[18]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[19]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[1]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[20]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[21]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[22]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[23]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[24]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[25]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[26]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[27]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[28]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[29]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[2]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[30]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[31]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[3]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[4]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[5]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[6]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[7]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[8]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[9]}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_valid}]
+set_input_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_valid}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {scan_en}]
 set_input_delay 8.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {scan_in[0]}]
@@ -253,1096 +253,1096 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {sca
 set_input_delay 8.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_in[8]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {scan_in[9]}]
 set_input_delay 8.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_ready}]
-set_output_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {load_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[0]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[100]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[101]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[102]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[103]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[104]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[105]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[106]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[107]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[108]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[109]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[10]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[110]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[111]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[112]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[113]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[114]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[115]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[116]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[117]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[118]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[119]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[11]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[120]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[121]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[122]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[123]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[124]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[125]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[126]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[127]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[128]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[129]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[12]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[130]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[131]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[132]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[133]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[134]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[135]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[136]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[137]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[138]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[139]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[13]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[140]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[141]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[142]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[143]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[144]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[145]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[146]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[147]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[148]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[149]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[14]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[150]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[151]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[152]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[153]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[154]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[155]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[156]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[157]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[158]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[159]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[15]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[160]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[161]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[162]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[163]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[164]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[165]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[166]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[167]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[168]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[169]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[16]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[170]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[171]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[172]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[173]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[174]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[175]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[176]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[177]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[178]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[179]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[17]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[180]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[181]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[182]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[183]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[184]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[185]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[186]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[187]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[188]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[189]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[18]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[190]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[191]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[192]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[193]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[194]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[195]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[196]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[197]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[198]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[199]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[19]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[1]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[200]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[201]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[202]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[203]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[204]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[205]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[206]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[207]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[208]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[209]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[20]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[210]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[211]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[212]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[213]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[214]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[215]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[216]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[217]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[218]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[219]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[21]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[220]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[221]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[222]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[223]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[224]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[225]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[226]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[227]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[228]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[229]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[22]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[230]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[231]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[232]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[233]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[234]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[235]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[236]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[237]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[238]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[239]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[23]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[240]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[241]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[242]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[243]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[244]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[245]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[246]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[247]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[248]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[249]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[24]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[250]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[251]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[252]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[253]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[254]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[255]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[256]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[256]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[257]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[257]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[258]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[258]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[259]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[259]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[25]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[260]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[260]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[261]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[261]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[262]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[262]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[263]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[263]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[264]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[264]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[265]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[265]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[266]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[266]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[267]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[267]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[268]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[268]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[269]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[269]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[26]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[270]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[270]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[271]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[271]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[272]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[272]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[273]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[273]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[274]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[274]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[275]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[275]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[276]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[276]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[277]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[277]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[278]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[278]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[279]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[279]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[27]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[280]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[280]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[281]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[281]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[282]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[282]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[283]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[283]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[284]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[284]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[285]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[285]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[286]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[286]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[287]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[287]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[288]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[288]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[289]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[289]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[28]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[290]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[290]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[291]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[291]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[292]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[292]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[293]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[293]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[294]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[294]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[295]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[295]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[296]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[296]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[297]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[297]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[298]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[298]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[299]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[299]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[29]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[2]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[300]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[300]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[301]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[301]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[302]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[302]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[303]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[303]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[304]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[304]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[305]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[305]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[306]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[306]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[307]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[307]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[308]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[308]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[309]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[309]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[30]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[310]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[310]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[311]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[311]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[312]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[312]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[313]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[313]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[314]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[314]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[315]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[315]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[316]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[316]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[317]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[317]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[318]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[318]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[319]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[319]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[31]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[320]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[320]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[321]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[321]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[322]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[322]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[323]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[323]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[324]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[324]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[325]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[325]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[326]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[326]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[327]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[327]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[328]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[328]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[329]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[329]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[32]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[330]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[330]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[331]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[331]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[332]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[332]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[333]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[333]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[334]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[334]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[335]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[335]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[336]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[336]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[337]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[337]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[338]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[338]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[339]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[339]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[33]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[340]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[340]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[341]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[341]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[342]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[342]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[343]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[343]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[344]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[344]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[345]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[345]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[346]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[346]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[347]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[347]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[348]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[348]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[349]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[349]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[34]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[350]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[350]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[351]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[351]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[352]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[352]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[353]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[353]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[354]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[354]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[355]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[355]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[356]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[356]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[357]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[357]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[358]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[358]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[359]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[359]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[35]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[360]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[360]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[361]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[361]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[362]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[362]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[363]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[363]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[364]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[364]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[365]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[365]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[366]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[366]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[367]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[367]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[368]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[368]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[369]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[369]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[36]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[370]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[370]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[371]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[371]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[372]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[372]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[373]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[373]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[374]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[374]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[375]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[375]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[376]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[376]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[377]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[377]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[378]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[378]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[379]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[379]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[37]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[380]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[380]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[381]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[381]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[382]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[382]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[383]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[383]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[384]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[384]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[385]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[385]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[386]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[386]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[387]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[387]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[388]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[388]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[389]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[389]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[38]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[390]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[390]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[391]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[391]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[392]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[392]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[393]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[393]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[394]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[394]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[395]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[395]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[396]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[396]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[397]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[397]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[398]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[398]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[399]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[399]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[39]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[3]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[400]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[400]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[401]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[401]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[402]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[402]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[403]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[403]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[404]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[404]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[405]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[405]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[406]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[406]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[407]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[407]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[408]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[408]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[409]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[409]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[40]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[410]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[410]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[411]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[411]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[412]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[412]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[413]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[413]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[414]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[414]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[415]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[415]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[416]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[416]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[417]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[417]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[418]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[418]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[419]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[419]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[41]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[420]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[420]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[421]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[421]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[422]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[422]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[423]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[423]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[424]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[424]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[425]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[425]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[426]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[426]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[427]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[427]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[428]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[428]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[429]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[429]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[42]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[430]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[430]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[431]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[431]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[432]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[432]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[433]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[433]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[434]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[434]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[435]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[435]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[436]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[436]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[437]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[437]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[438]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[438]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[439]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[439]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[43]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[440]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[440]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[441]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[441]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[442]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[442]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[443]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[443]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[444]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[444]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[445]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[445]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[446]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[446]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[447]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[447]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[448]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[448]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[449]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[449]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[44]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[450]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[450]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[451]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[451]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[452]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[452]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[453]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[453]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[454]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[454]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[455]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[455]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[456]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[456]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[457]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[457]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[458]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[458]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[459]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[459]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[45]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[460]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[460]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[461]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[461]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[462]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[462]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[463]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[463]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[464]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[464]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[465]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[465]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[466]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[466]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[467]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[467]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[468]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[468]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[469]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[469]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[46]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[470]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[470]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[471]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[471]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[472]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[472]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[473]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[473]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[474]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[474]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[475]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[475]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[476]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[476]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[477]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[477]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[478]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[478]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[479]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[479]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[47]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[480]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[480]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[481]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[481]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[482]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[482]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[483]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[483]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[484]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[484]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[485]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[485]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[486]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[486]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[487]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[487]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[488]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[488]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[489]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[489]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[48]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[490]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[490]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[491]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[491]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[492]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[492]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[493]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[493]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[494]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[494]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[495]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[495]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[496]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[496]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[497]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[497]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[498]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[498]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[499]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[499]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[49]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[4]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[500]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[500]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[501]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[501]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[502]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[502]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[503]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[503]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[504]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[504]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[505]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[505]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[506]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[506]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[507]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[507]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[508]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[508]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[509]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[509]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[50]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[510]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[510]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[511]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[511]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[51]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[52]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[53]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[54]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[55]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[56]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[57]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[58]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[59]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[5]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[60]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[61]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[62]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[63]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[64]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[65]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[66]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[67]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[68]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[69]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[6]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[70]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[71]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[72]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[73]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[74]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[75]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[76]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[77]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[78]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[79]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[7]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[80]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[81]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[82]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[83]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[84]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[85]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[86]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[87]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[88]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[89]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[8]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[90]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[91]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[92]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[93]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[94]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[95]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[96]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[97]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[98]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[99]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[9]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[0]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[10]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[11]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[12]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[13]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[14]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[15]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[16]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[17]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[18]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[19]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[1]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[20]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[21]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[22]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[23]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[24]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[25]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[26]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[27]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[28]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[29]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[2]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[30]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[31]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[3]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[4]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[5]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[6]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[7]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[8]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[9]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_align.data_q[405]$_DFF_PN0_/CLK}] [get_ports {replica_valid[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_ready}]
+set_output_delay 4.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {load_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[0]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[100]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[101]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[102]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[103]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[104]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[105]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[106]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[107]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[108]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[109]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[10]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[110]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[111]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[112]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[113]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[114]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[115]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[116]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[117]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[118]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[119]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[11]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[120]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[121]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[122]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[123]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[124]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[125]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[126]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[127]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[128]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[129]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[12]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[130]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[131]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[132]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[133]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[134]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[135]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[136]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[137]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[138]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[139]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[13]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[140]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[141]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[142]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[143]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[144]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[145]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[146]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[147]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[148]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[149]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[14]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[150]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[151]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[152]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[153]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[154]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[155]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[156]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[157]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[158]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[159]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[15]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[160]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[161]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[162]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[163]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[164]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[165]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[166]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[167]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[168]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[169]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[16]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[170]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[171]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[172]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[173]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[174]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[175]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[176]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[177]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[178]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[179]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[17]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[180]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[181]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[182]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[183]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[184]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[185]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[186]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[187]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[188]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[189]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[18]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[190]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[191]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[192]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[193]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[194]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[195]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[196]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[197]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[198]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[199]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[19]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[1]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[200]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[201]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[202]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[203]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[204]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[205]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[206]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[207]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[208]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[209]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[20]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[210]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[211]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[212]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[213]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[214]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[215]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[216]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[217]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[218]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[219]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[21]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[220]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[221]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[222]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[223]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[224]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[225]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[226]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[227]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[228]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[229]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[22]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[230]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[231]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[232]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[233]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[234]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[235]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[236]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[237]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[238]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[239]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[23]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[240]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[241]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[242]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[243]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[244]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[245]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[246]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[247]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[248]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[249]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[24]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[250]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[251]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[252]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[253]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[254]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[255]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[256]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[256]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[257]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[257]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[258]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[258]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[259]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[259]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[25]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[260]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[260]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[261]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[261]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[262]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[262]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[263]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[263]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[264]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[264]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[265]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[265]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[266]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[266]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[267]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[267]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[268]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[268]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[269]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[269]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[26]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[270]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[270]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[271]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[271]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[272]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[272]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[273]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[273]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[274]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[274]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[275]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[275]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[276]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[276]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[277]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[277]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[278]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[278]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[279]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[279]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[27]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[280]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[280]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[281]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[281]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[282]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[282]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[283]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[283]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[284]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[284]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[285]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[285]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[286]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[286]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[287]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[287]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[288]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[288]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[289]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[289]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[28]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[290]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[290]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[291]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[291]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[292]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[292]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[293]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[293]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[294]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[294]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[295]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[295]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[296]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[296]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[297]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[297]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[298]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[298]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[299]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[299]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[29]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[2]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[300]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[300]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[301]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[301]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[302]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[302]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[303]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[303]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[304]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[304]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[305]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[305]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[306]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[306]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[307]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[307]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[308]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[308]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[309]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[309]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[30]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[310]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[310]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[311]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[311]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[312]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[312]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[313]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[313]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[314]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[314]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[315]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[315]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[316]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[316]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[317]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[317]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[318]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[318]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[319]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[319]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[31]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[320]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[320]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[321]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[321]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[322]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[322]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[323]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[323]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[324]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[324]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[325]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[325]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[326]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[326]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[327]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[327]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[328]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[328]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[329]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[329]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[32]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[330]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[330]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[331]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[331]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[332]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[332]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[333]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[333]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[334]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[334]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[335]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[335]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[336]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[336]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[337]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[337]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[338]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[338]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[339]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[339]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[33]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[340]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[340]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[341]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[341]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[342]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[342]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[343]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[343]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[344]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[344]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[345]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[345]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[346]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[346]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[347]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[347]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[348]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[348]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[349]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[349]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[34]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[350]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[350]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[351]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[351]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[352]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[352]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[353]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[353]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[354]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[354]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[355]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[355]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[356]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[356]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[357]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[357]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[358]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[358]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[359]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[359]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[35]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[360]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[360]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[361]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[361]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[362]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[362]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[363]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[363]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[364]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[364]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[365]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[365]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[366]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[366]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[367]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[367]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[368]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[368]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[369]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[369]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[36]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[370]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[370]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[371]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[371]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[372]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[372]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[373]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[373]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[374]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[374]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[375]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[375]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[376]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[376]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[377]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[377]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[378]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[378]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[379]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[379]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[37]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[380]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[380]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[381]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[381]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[382]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[382]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[383]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[383]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[384]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[384]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[385]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[385]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[386]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[386]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[387]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[387]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[388]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[388]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[389]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[389]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[38]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[390]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[390]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[391]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[391]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[392]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[392]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[393]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[393]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[394]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[394]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[395]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[395]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[396]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[396]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[397]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[397]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[398]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[398]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[399]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[399]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[39]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[3]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[400]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[400]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[401]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[401]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[402]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[402]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[403]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[403]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[404]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[404]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[405]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[405]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[406]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[406]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[407]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[407]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[408]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[408]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[409]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[409]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[40]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[410]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[410]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[411]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[411]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[412]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[412]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[413]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[413]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[414]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[414]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[415]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[415]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[416]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[416]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[417]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[417]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[418]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[418]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[419]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[419]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[41]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[420]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[420]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[421]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[421]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[422]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[422]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[423]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[423]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[424]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[424]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[425]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[425]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[426]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[426]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[427]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[427]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[428]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[428]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[429]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[429]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[42]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[430]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[430]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[431]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[431]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[432]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[432]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[433]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[433]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[434]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[434]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[435]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[435]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[436]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[436]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[437]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[437]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[438]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[438]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[439]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[439]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[43]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[440]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[440]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[441]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[441]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[442]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[442]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[443]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[443]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[444]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[444]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[445]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[445]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[446]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[446]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[447]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[447]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[448]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[448]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[449]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[449]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[44]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[450]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[450]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[451]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[451]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[452]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[452]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[453]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[453]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[454]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[454]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[455]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[455]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[456]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[456]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[457]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[457]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[458]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[458]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[459]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[459]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[45]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[460]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[460]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[461]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[461]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[462]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[462]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[463]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[463]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[464]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[464]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[465]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[465]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[466]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[466]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[467]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[467]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[468]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[468]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[469]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[469]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[46]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[470]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[470]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[471]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[471]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[472]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[472]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[473]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[473]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[474]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[474]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[475]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[475]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[476]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[476]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[477]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[477]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[478]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[478]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[479]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[479]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[47]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[480]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[480]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[481]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[481]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[482]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[482]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[483]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[483]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[484]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[484]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[485]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[485]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[486]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[486]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[487]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[487]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[488]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[488]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[489]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[489]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[48]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[490]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[490]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[491]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[491]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[492]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[492]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[493]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[493]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[494]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[494]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[495]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[495]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[496]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[496]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[497]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[497]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[498]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[498]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[499]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[499]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[49]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[4]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[500]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[500]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[501]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[501]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[502]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[502]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[503]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[503]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[504]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[504]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[505]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[505]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[506]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[506]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[507]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[507]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[508]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[508]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[509]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[509]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[50]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[510]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[510]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[511]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[511]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[51]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[52]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[53]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[54]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[55]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[56]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[57]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[58]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[59]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[5]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[60]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[61]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[62]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[63]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[64]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[65]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[66]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[67]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[68]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[69]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[6]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[70]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[71]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[72]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[73]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[74]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[75]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[76]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[77]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[78]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[79]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[7]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[80]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[81]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[82]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[83]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[84]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[85]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[86]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[87]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[88]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[89]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[8]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[90]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[91]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[92]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[93]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[94]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[95]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[96]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[97]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[98]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[99]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[9]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[0]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[10]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[11]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[12]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[13]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[14]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[15]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[16]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[17]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[18]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[19]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[1]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[20]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[21]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[22]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[23]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[24]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[25]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[26]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[27]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[28]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[29]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[2]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[30]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[31]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[3]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[4]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[5]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[6]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[7]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[8]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[9]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dispatcher.credit[14]$_DFF_PN1_/CLK}] [get_ports {replica_valid[9]}]
 set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {scan_out[0]}]
 set_output_delay 8.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_out[0]}]
 set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {scan_out[10]}]
@@ -1800,6 +1800,8 @@ set_false_path\
            [get_cells {spare_f21_dff1}]\
            [get_cells {spare_f22_dff0}]\
            [get_cells {spare_f22_dff1}]\
+           [get_cells {spare_f23_dff0}]\
+           [get_cells {spare_f23_dff1}]\
            [get_cells {spare_f2_dff0}]\
            [get_cells {spare_f2_dff1}]\
            [get_cells {spare_f3_dff0}]\
@@ -3849,6 +3851,8 @@ set_false_path\
            [get_cells {u_top_ring.u_bist_command.request$_DFFE_PN0P_}]\
            [get_cells {u_top_ring.u_bist_command.u_acknowledge_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_bist_command.u_acknowledge_sync.second_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_bist_command.u_release_sync.first_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_bist_command.u_release_sync.second_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_bist_command.u_request_sync.first_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_bist_command.u_request_sync.second_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_bist_command.waiting$_DFF_PN0_}]\
@@ -3857,6 +3861,8 @@ set_false_path\
            [get_cells {u_top_ring.u_clear_command.request$_DFFE_PN0P_}]\
            [get_cells {u_top_ring.u_clear_command.u_acknowledge_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_clear_command.u_acknowledge_sync.second_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_clear_command.u_release_sync.first_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_clear_command.u_release_sync.second_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_clear_command.u_request_sync.first_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_clear_command.u_request_sync.second_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_clear_command.waiting$_DFF_PN0_}]\
@@ -3865,6 +3871,8 @@ set_false_path\
            [get_cells {u_top_ring.u_flush_command.request$_DFFE_PN0P_}]\
            [get_cells {u_top_ring.u_flush_command.u_acknowledge_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_flush_command.u_acknowledge_sync.second_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_flush_command.u_release_sync.first_stage$_DFF_PN0_}]\
+           [get_cells {u_top_ring.u_flush_command.u_release_sync.second_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_flush_command.u_request_sync.first_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_flush_command.u_request_sync.second_stage$_DFF_PN1_}]\
            [get_cells {u_top_ring.u_flush_command.waiting$_DFF_PN0_}]\
@@ -3940,164 +3948,169 @@ set_false_path\
            [get_cells {u_top_ring.u_node.write_word[9]$_DFFE_PN0P_}]\
            [get_cells {u_top_ring.u_run_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_top_ring.u_run_sync.second_stage$_DFF_PN0_}]\
-           [get_cells {u_top_ring.u_status.answer$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.request$_DFF_PN0_}]\
-           [get_cells {u_top_ring.u_status.snapshot[0]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[10]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[11]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[12]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[13]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[14]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[15]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[16]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[17]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[18]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[19]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[1]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[20]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[21]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[22]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[23]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[24]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[25]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[26]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[27]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[28]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[29]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[2]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[30]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[31]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[32]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[33]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[34]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[35]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[36]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[37]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[38]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[39]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[3]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[40]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[41]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[42]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[43]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[44]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[45]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[46]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[47]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[48]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[49]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[4]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[50]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[51]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[52]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[53]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[54]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[55]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[56]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[57]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[58]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[59]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[5]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[60]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[61]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[62]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[63]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[64]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[65]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[66]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[67]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[68]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[69]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[6]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[70]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[71]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[72]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[73]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[74]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[75]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[7]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[8]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.snapshot[9]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[0]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[10]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[11]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[12]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[13]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[14]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[15]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[16]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[17]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[18]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[19]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[1]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[20]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[21]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[22]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[23]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[24]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[25]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[26]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[27]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[28]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[29]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[2]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[30]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[31]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[32]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[33]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[34]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[35]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[36]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[37]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[38]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[39]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[3]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[40]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[41]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[42]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[43]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[44]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[45]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[46]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[47]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[48]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[49]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[4]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[50]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[51]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[52]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[53]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[54]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[55]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[56]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[57]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[58]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[59]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[5]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[60]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[61]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[62]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[63]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[64]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[65]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[66]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[67]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[68]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[69]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[6]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[70]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[71]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[72]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[73]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[74]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[75]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[7]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[8]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.status_q[9]$_DFFE_PN0P_}]\
-           [get_cells {u_top_ring.u_status.u_answer_sync.first_stage$_DFF_PN0_}]\
-           [get_cells {u_top_ring.u_status.u_answer_sync.second_stage$_DFF_PN0_}]\
-           [get_cells {u_top_ring.u_status.u_request_sync.first_stage$_DFF_PN0_}]\
-           [get_cells {u_top_ring.u_status.u_request_sync.second_stage$_DFF_PN0_}]]\
+           [get_cells {u_top_ring.u_status.answer$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.answer_stage[0]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.answer_stage[1]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.confirm[0]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.confirm[1]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.core_live$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.release_stage[0]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.release_stage[1]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.request$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.request_stage[0]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.request_stage[1]$_DFF_P_}]\
+           [get_cells {u_top_ring.u_status.snapshot[0]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[10]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[11]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[12]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[13]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[14]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[15]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[16]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[17]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[18]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[19]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[1]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[20]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[21]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[22]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[23]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[24]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[25]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[26]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[27]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[28]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[29]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[2]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[30]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[31]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[32]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[33]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[34]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[35]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[36]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[37]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[38]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[39]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[3]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[40]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[41]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[42]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[43]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[44]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[45]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[46]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[47]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[48]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[49]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[4]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[50]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[51]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[52]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[53]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[54]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[55]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[56]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[57]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[58]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[59]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[5]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[60]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[61]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[62]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[63]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[64]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[65]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[66]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[67]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[68]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[69]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[6]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[70]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[71]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[72]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[73]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[74]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[75]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[7]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[8]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.snapshot[9]$_DFFE_PP_}]\
+           [get_cells {u_top_ring.u_status.status_q[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[11]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[12]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[13]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[14]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[16]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[17]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[18]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[19]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[20]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[21]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[22]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[23]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[24]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[25]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[26]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[27]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[28]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[29]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[30]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[31]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[32]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[33]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[34]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[35]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[36]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[37]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[38]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[39]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[40]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[41]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[42]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[43]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[44]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[45]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[46]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[47]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[48]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[49]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[50]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[51]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[52]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[53]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[54]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[55]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[56]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[57]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[58]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[59]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[60]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[61]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[62]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[63]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[64]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[65]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[66]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[67]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[68]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[69]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[70]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[71]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[72]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[73]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[74]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[75]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_top_ring.u_status.status_q[9]$_SDFFE_PP0P_}]]\
     -to [list [get_pins {u_slice0/bist_addr[0]}]\
            [get_pins {u_slice0/bist_addr[1]}]\
            [get_pins {u_slice0/bist_addr[2]}]\
@@ -4868,6 +4881,8 @@ set_false_path\
            [get_pins {spare_f21_dff1/D}]\
            [get_pins {spare_f22_dff0/D}]\
            [get_pins {spare_f22_dff1/D}]\
+           [get_pins {spare_f23_dff0/D}]\
+           [get_pins {spare_f23_dff1/D}]\
            [get_pins {spare_f2_dff0/D}]\
            [get_pins {spare_f2_dff1/D}]\
            [get_pins {spare_f3_dff0/D}]\
@@ -6916,6 +6931,8 @@ set_false_path\
            [get_pins {u_top_ring.u_bist_command.request$_DFFE_PN0P_/D}]\
            [get_pins {u_top_ring.u_bist_command.u_acknowledge_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_bist_command.u_acknowledge_sync.second_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_bist_command.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_bist_command.u_release_sync.second_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_bist_command.u_request_sync.first_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_bist_command.u_request_sync.second_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_bist_command.waiting$_DFF_PN0_/D}]\
@@ -6924,6 +6941,8 @@ set_false_path\
            [get_pins {u_top_ring.u_clear_command.request$_DFFE_PN0P_/D}]\
            [get_pins {u_top_ring.u_clear_command.u_acknowledge_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_clear_command.u_acknowledge_sync.second_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_clear_command.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_clear_command.u_release_sync.second_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_clear_command.u_request_sync.first_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_clear_command.u_request_sync.second_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_clear_command.waiting$_DFF_PN0_/D}]\
@@ -6932,6 +6951,8 @@ set_false_path\
            [get_pins {u_top_ring.u_flush_command.request$_DFFE_PN0P_/D}]\
            [get_pins {u_top_ring.u_flush_command.u_acknowledge_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_flush_command.u_acknowledge_sync.second_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_flush_command.u_release_sync.first_stage$_DFF_PN0_/D}]\
+           [get_pins {u_top_ring.u_flush_command.u_release_sync.second_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_flush_command.u_request_sync.first_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_flush_command.u_request_sync.second_stage$_DFF_PN1_/D}]\
            [get_pins {u_top_ring.u_flush_command.waiting$_DFF_PN0_/D}]\
@@ -7007,164 +7028,169 @@ set_false_path\
            [get_pins {u_top_ring.u_node.write_word[9]$_DFFE_PN0P_/D}]\
            [get_pins {u_top_ring.u_run_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_top_ring.u_run_sync.second_stage$_DFF_PN0_/D}]\
-           [get_pins {u_top_ring.u_status.answer$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.request$_DFF_PN0_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[10]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[11]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[12]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[13]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[14]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[15]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[16]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[17]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[18]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[19]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[20]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[21]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[22]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[23]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[24]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[25]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[26]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[27]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[28]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[29]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[30]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[31]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[32]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[33]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[34]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[35]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[36]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[37]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[38]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[39]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[40]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[41]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[42]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[43]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[44]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[45]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[46]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[47]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[48]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[49]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[50]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[51]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[52]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[53]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[54]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[55]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[56]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[57]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[58]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[59]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[60]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[61]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[62]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[63]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[64]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[65]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[66]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[67]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[68]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[69]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[70]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[71]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[72]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[73]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[74]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[75]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[7]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[8]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.snapshot[9]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[10]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[11]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[12]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[13]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[14]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[15]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[16]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[17]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[18]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[19]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[20]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[21]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[22]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[23]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[24]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[25]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[26]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[27]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[28]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[29]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[30]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[31]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[32]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[33]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[34]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[35]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[36]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[37]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[38]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[39]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[40]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[41]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[42]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[43]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[44]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[45]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[46]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[47]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[48]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[49]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[50]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[51]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[52]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[53]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[54]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[55]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[56]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[57]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[58]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[59]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[60]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[61]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[62]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[63]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[64]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[65]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[66]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[67]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[68]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[69]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[70]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[71]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[72]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[73]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[74]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[75]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[7]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[8]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.status_q[9]$_DFFE_PN0P_/D}]\
-           [get_pins {u_top_ring.u_status.u_answer_sync.first_stage$_DFF_PN0_/D}]\
-           [get_pins {u_top_ring.u_status.u_answer_sync.second_stage$_DFF_PN0_/D}]\
-           [get_pins {u_top_ring.u_status.u_request_sync.first_stage$_DFF_PN0_/D}]\
-           [get_pins {u_top_ring.u_status.u_request_sync.second_stage$_DFF_PN0_/D}]]
+           [get_pins {u_top_ring.u_status.answer$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.answer_stage[0]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.answer_stage[1]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.confirm[0]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.confirm[1]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.core_live$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.release_stage[0]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.release_stage[1]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.request$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.request_stage[0]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.request_stage[1]$_DFF_P_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[0]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[10]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[11]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[12]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[13]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[14]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[15]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[16]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[17]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[18]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[19]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[1]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[20]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[21]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[22]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[23]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[24]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[25]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[26]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[27]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[28]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[29]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[2]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[30]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[31]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[32]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[33]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[34]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[35]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[36]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[37]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[38]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[39]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[3]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[40]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[41]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[42]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[43]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[44]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[45]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[46]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[47]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[48]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[49]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[4]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[50]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[51]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[52]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[53]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[54]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[55]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[56]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[57]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[58]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[59]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[5]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[60]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[61]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[62]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[63]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[64]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[65]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[66]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[67]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[68]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[69]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[6]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[70]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[71]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[72]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[73]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[74]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[75]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[7]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[8]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.snapshot[9]$_DFFE_PP_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[10]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[11]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[12]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[13]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[14]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[15]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[16]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[17]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[18]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[19]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[20]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[21]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[22]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[23]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[24]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[25]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[26]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[27]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[28]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[29]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[30]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[31]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[32]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[33]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[34]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[35]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[36]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[37]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[38]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[39]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[40]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[41]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[42]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[43]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[44]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[45]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[46]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[47]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[48]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[49]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[50]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[51]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[52]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[53]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[54]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[55]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[56]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[57]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[58]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[59]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[60]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[61]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[62]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[63]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[64]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[65]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[66]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[67]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[68]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[69]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[70]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[71]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[72]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[73]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[74]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[75]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_top_ring.u_status.status_q[9]$_SDFFE_PP0P_/D}]]
 set_false_path\
     -from [get_cells {u_slice1}]\
     -to [list [get_pins {u_slice2/ring_in_data[0]}]\
