@@ -501,7 +501,10 @@ that stops early, runs into its watchdog or ends without its PASS line fails.
        rise. ``rst_n`` falls off the clock edge while channels run, during a
        code load and with ``clk`` stopped. The banks keep every word that no
        accepted code write changed, and with ``clk`` stopped the replica
-       outputs and ``load_ready`` are 0 at once.
+       outputs and ``load_ready`` are 0 at once. In the resets while channels
+       run, every functional and BIST pin of every macro must read 0 at each
+       ``A_CLK`` rise from the third ``clk`` rise after the fall to the
+       release.
    * - ``core_reset_status_snapshot``
      - The core's status registers clear 0 to 310 ps after the reset falls,
        10 ps a bit. In each of 4,000 trials the released core reset falls

@@ -11,6 +11,11 @@ package reset_domains_pkg;
   string first_pin_change = "";
   realtime last_reset_fall = -1.0;
 
+  // macro pins at rest under a core reset
+  bit idle_check = 1'b0;
+  int pins_not_idle = 0;
+  string first_not_idle = "";
+
   // bank contents
   event take_snapshot;
   event compare_snapshot;
@@ -89,6 +94,27 @@ module bank_reset_checker (
       end
     join_none
   endtask
+
+  // Under a core reset with clk running, every pin register is cleared from
+  // the second clk rise after the fall, so each later A_CLK rise sees 0.
+  always @(posedge A_CLK) begin
+    if (idle_check) begin
+      fork
+        begin
+          #0.001;
+          if (A_MEN !== 1'b0 || A_WEN !== 1'b0 || A_REN !== 1'b0 || A_ADDR !== '0 || A_DIN !== '0
+              || A_BIST_EN !== 1'b0 || A_BIST_MEN !== 1'b0 || A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0
+              || A_BIST_ADDR !== '0 || A_BIST_DIN !== '0) begin
+            pins_not_idle++;
+            if (first_not_idle == "") begin
+              first_not_idle = $sformatf("%s at %.3f ns: MEN %b WEN %b REN %b ADDR 0x%03h DIN 0x%08h, BIST EN %b ADDR 0x%03h",
+                                         macro_name, $realtime, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BIST_EN, A_BIST_ADDR);
+            end
+          end
+        end
+      join_none
+    end
+  end
 
   always @(A_MEN) watch("A_MEN");
   always @(A_WEN) watch("A_WEN");
@@ -912,12 +938,16 @@ module reset_domains_tb;
       @(posedge clk);
       fall = $realtime + 2 * CLK_PERIOD + offsets[round];
       core_reset_fall(fall);
-      clk_cycles(12);
+      repeat (2) @(posedge clk);
+      #1.0;
+      idle_check = 1'b1;
+      clk_cycles(10);
+      idle_check = 1'b0;
       core_reset_release(step);
       clk_cycles(20);
       compare_banks();
-      $display("resets: %s: rst_n fell at %.3f ns, %.1f ns from a clk rise: %0d pin changes off the clock edge, %0d bank words changed",
-               step, fall, offsets[round], pin_changes - changes_before, content_errors);
+      $display("resets: %s: rst_n fell at %.3f ns, %.1f ns from a clk rise: %0d pin changes off the clock edge, %0d bank words changed, %0d A_CLK rises with a pin not at 0 from the third clk rise of the reset",
+               step, fall, offsets[round], pin_changes - changes_before, content_errors, pins_not_idle);
       if (content_errors != 0) failure($sformatf("%s: %0d bank words changed over the reset", step, content_errors));
     end
 
@@ -1009,6 +1039,10 @@ module reset_domains_tb;
     if (pin_changes != 0) begin
       failure($sformatf("%0d code bank pin changes off the A_CLK rise, %0d of them at an rst_n fall, first %s",
                         pin_changes, pin_changes_at_fall, first_pin_change));
+    end
+    if (pins_not_idle != 0) begin
+      failure($sformatf("%0d code bank A_CLK rises under a core reset with a pin not at 0, first %s",
+                        pins_not_idle, first_not_idle));
     end
   endtask
 
