@@ -23,6 +23,14 @@ sdc = ["constraints/crs_slice.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/crs_tb_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# The slice alone, for what the top's bench never drives: its ring node with test_mode high, which the ring clock
+# mux clocks with clk, beside the same frames in functional mode.
+[[extra_bench]]
+top = "slice_ring_tb"
+files = ["tb/crs_tb_pkg.sv", "tests/slice/slice_ring_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+mode=func", "+mode=test"]
+
 # The slice is tested where it stands, in the top's bench, whose queue holds this macro.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
