@@ -8,8 +8,12 @@ SIGNOFF_FLAGS ?=
 	layout-digests layout-digests-selftest start-check
 
 # Build both levels, sign them off and run every own check, from one commit
+# The whole sign-off runs take --release, whose bars count the design's own bench alone; RELEASE_SIGNOFF_FLAGS=
+# runs them plain, where the extra benches count too
+RELEASE_SIGNOFF_FLAGS ?= --release
+
 release:
-	$(PYTHON) scripts/release.py --make $(MAKE) --out $(RELEASE_BUILD) --jobs $(RELEASE_JOBS)
+	$(PYTHON) scripts/release.py --make $(MAKE) --out $(RELEASE_BUILD) --jobs $(RELEASE_JOBS) --flags="$(RELEASE_SIGNOFF_FLAGS)"
 
 # Release that this tree builds, and the REVISION that its netlists must read
 RELEASE_NAME := 2.0
