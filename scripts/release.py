@@ -50,7 +50,10 @@ CHAIN_SPREAD_PCT = 10.0
 CHAIN_LONGEST = 320
 
 # Misses that signoff/pending lists under the project's own keys, and the figures that each covers
-LISTED = {"mutants-control-top": r"^crs_top control_mutants_percent at least"}
+LISTED = {"mutants-control-top": r"^crs_top control_mutants_percent at least",
+          "mutants-top": r"^crs_top mutants_percent at least",
+          "mutants-slice": r"^crs_slice mutants_percent at least",
+          "setup-margin-slice": r"^crs_slice setup (func|capture) slow_1p08V_125C$"}
 
 
 def now():
