@@ -53,7 +53,8 @@ CHAIN_LONGEST = 320
 LISTED = {"mutants-control-top": r"^crs_top control_mutants_percent at least",
           "mutants-top": r"^crs_top mutants_percent at least",
           "mutants-slice": r"^crs_slice mutants_percent at least",
-          "setup-margin-slice": r"^crs_slice setup (func|capture) slow_1p08V_125C$"}
+          "setup-margin-slice": r"^crs_slice setup (func|capture) slow_1p08V_125C$",
+          "spare-share-slice": r"^crs_slice spare share pct, least$"}
 
 
 def now():
