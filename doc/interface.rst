@@ -94,11 +94,12 @@ is stopped low, and hold ``ring_clk`` low while ``test_mode`` is high.
      - Core reset (``rst_n``)
      - Ring reset (``ring_rst_n``)
    * - Top and slice flip-flops on ``clk`` (queue control, dispatcher, load
-       path, epoch pipeline, BIST controller, output alignment, bank
-       arbiters, crossbar, status counters)
+       path, epoch pipeline, BIST controller, output alignment, crossbar,
+       status counters)
      - Cleared asynchronously; ``replica_valid`` and ``replica_data`` read 0
      - Kept
-   * - Channel registers, behind each channel's clock gate
+   * - Channel registers, behind each channel's clock gate, other than the
+       requests and their bank and address
      - Cleared asynchronously; the gate passes the clock while the reset is
        asserted, so they also clear at the first clock edge under reset
      - Kept
@@ -118,10 +119,16 @@ is stopped low, and hold ``ring_clk`` low while ``test_mode`` is high.
      - Not cleared: the crossing runs through a ring reset, so the first
        frame after the release reads the current status
    * - Registers that drive a code bank macro's pins (enables, address,
-       write data and the BIST port)
+       write data and the BIST port), and the registers that their inputs
+       come from outside a BIST run (the slice's code-write registers, each
+       bank's write buffer and arbiter grant history, each channel's refill
+       and prefetch requests with their bank and address)
      - Cleared on a ``clk`` edge two cycles after the slice's reset falls,
-       through two plain stages (straight from the port in test mode), so no
-       pin moves between ``A_CLK`` edges
+       through two plain stages (straight from the port in test mode), so
+       neither a pin nor a pin register's input moves between ``A_CLK``
+       edges. An access that the pin registers take before the clear is
+       whole: a code write in flight is written at its own address or not
+       at all
      - Kept
    * - Reset synchronizer and slice reset pipeline stages
      - Cleared asynchronously, released one stage a cycle
@@ -554,7 +561,11 @@ Slice ports
 -----------
 
 A slice (``crs_slice``) is hardened once and placed four times. Its ports are
-registered on both sides, and the top ties ``slice_index``.
+registered on both sides, and the top ties ``slice_index``. A slice takes no
+dispatch or code write before the second ``clk`` edge after the one that sees
+its ``rst_n`` high, because its request and code-write registers leave reset
+through the two edge-reset stages. The top sends neither before ``load_ready``
+rises.
 
 .. list-table::
    :header-rows: 1

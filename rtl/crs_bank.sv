@@ -95,11 +95,12 @@ module crs_bank
   // Hold one code write
   // The buffer also drives the macro's data pins. Its next write comes only
   // after the load path has seen write_done, so the data stay still until
-  // the macro has taken them.
+  // the macro has taken them. The arbiter reads the buffer's flag and
+  // address, so the whole buffer clears on a clock edge.
   assign write_grant = access_valid && access_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       buffer_valid <= 1'b0;
     end else if (write_in) begin
       buffer_valid <= 1'b1;
@@ -108,8 +109,8 @@ module crs_bank
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       buffer_address <= 9'd0;
     end else if (write_in) begin
       buffer_address <= write_in_address;
@@ -129,8 +130,11 @@ module crs_bank
 
   // Register the access beside the macro pins
   // Every register that drives a macro pin is cleared by the reset that is
-  // asserted on a clock edge, so a core reset never moves a pin inside the
-  // macro's setup and hold window and the banks keep their contents.
+  // asserted on a clock edge, and so is every register that their inputs
+  // come from outside a BIST run: the write buffer, the arbiter's grant
+  // history, the channels' requests and the slice's code-write registers.
+  // A core reset therefore moves neither a pin nor a pin register's input
+  // between clock edges, and the banks keep their contents.
   always_ff @(posedge clk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
       men_q <= 1'b0;

@@ -81,6 +81,8 @@ module crs_bank_arbiter
   assign write_grant = !blocked && !refill_any && !prefetch_any && write_pending;
 
   // Remember the last grant of each class
+  // The slice gives these its reset that is asserted on a clock edge, since
+  // the grants reach the macro pin registers' inputs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refill_last <= CHANNELS'(1) << (CHANNELS - 1);

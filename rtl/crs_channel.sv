@@ -5,6 +5,7 @@ module crs_channel
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic edge_rst_n,
   input  logic scan_en,
   input  logic enable,
 
@@ -218,13 +219,20 @@ module crs_channel
   assign refill_in_flight_after = refill_in_flight && !refill_arrives;
   assign refill_wanted = !refill_request && !refill_in_flight_after && current_count_next <= COUNT_BITS'(REQUEST_LEVEL);
 
+  // The bank arbiters read the request, so it clears on a clock edge
+  always_ff @(posedge gated_clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
+      refill_request <= 1'b0;
+    end else begin
+      refill_request <= current_continues && ((refill_request && !refill_grant) || refill_wanted);
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      refill_request <= 1'b0;
       refill_in_flight <= 1'b0;
       refill_generation <= '0;
     end else begin
-      refill_request <= current_continues && ((refill_request && !refill_grant) || refill_wanted);
       refill_in_flight <= !swap && (refill_in_flight_after || (refill_request && refill_grant));
       refill_generation <= refill_generation + 3'(swap);
     end
@@ -295,13 +303,20 @@ module crs_channel
   assign prefetch_in_flight_after = prefetch_in_flight && !prefetch_arrives;
   assign prefetch_wanted = !prefetch_request && !prefetch_in_flight_after && pending_count_next <= COUNT_BITS'(REQUEST_LEVEL);
 
+  // The bank arbiters read the request, so it clears on a clock edge
+  always_ff @(posedge gated_clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
+      prefetch_request <= 1'b0;
+    end else begin
+      prefetch_request <= accept || (pending_continues && ((prefetch_request && !prefetch_grant) || prefetch_wanted));
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_request <= 1'b0;
       prefetch_in_flight <= 1'b0;
       prefetch_generation <= '0;
     end else begin
-      prefetch_request <= accept || (pending_continues && ((prefetch_request && !prefetch_grant) || prefetch_wanted));
       prefetch_in_flight <= !pending_freed && (prefetch_in_flight_after || (prefetch_request && prefetch_grant));
       prefetch_generation <= prefetch_generation + 3'(pending_freed);
     end
@@ -320,7 +335,6 @@ module crs_channel
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_tag <= '0;
-      pending_bank <= '0;
       pending_slot <= '0;
       pending_short <= 1'b0;
       pending_fraction <= '0;
@@ -330,7 +344,6 @@ module crs_channel
       pending_valid <= accept || pending_continues;
       if (accept) begin
         pending_tag <= arrival_tag;
-        pending_bank <= arrival_entry[BANK_MSB:BANK_LSB];
         pending_slot <= arrival_entry[SLOT_MSB:SLOT_LSB];
         pending_short <= arrival_short;
         pending_fraction <= arrival_entry[START_FRACTION_MSB:START_FRACTION_LSB];
@@ -340,23 +353,48 @@ module crs_channel
     end
   end
 
+  // Hold the prefetch bank and address
+  // The bank arbiters read them, so they clear on a clock edge.
+  always_ff @(posedge gated_clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
+      pending_bank <= '0;
+      pending_address <= '0;
+    end else if (accept) begin
+      pending_bank <= arrival_entry[BANK_MSB:BANK_LSB];
+      pending_address <= arrival_address;
+    end else if (pending_valid && prefetch_arrives) begin
+      pending_address <= pending_address_next;
+    end
+  end
+
   // Fill the pending window
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_first <= 1'b0;
-      pending_address <= '0;
       pending_window <= '0;
       pending_count <= '0;
     end else if (accept) begin
       pending_first <= 1'b1;
-      pending_address <= arrival_address;
       pending_window <= '0;
       pending_count <= '0;
     end else if (pending_valid && prefetch_arrives) begin
       pending_first <= 1'b0;
-      pending_address <= pending_address_next;
       pending_window <= pending_window | prefetch_insert;
       pending_count <= pending_count_next;
+    end
+  end
+
+  // Hold the refill bank and address
+  // The bank arbiters read them, so they clear on a clock edge.
+  always_ff @(posedge gated_clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
+      current_bank <= '0;
+      current_address <= '0;
+    end else if (swap) begin
+      current_bank <= pending_bank;
+      current_address <= pending_address;
+    end else if (current_valid && refill_arrives) begin
+      current_address <= current_address_next;
     end
   end
 
@@ -364,22 +402,18 @@ module crs_channel
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      current_bank <= '0;
       current_slot <= '0;
       current_short <= 1'b0;
       current_fraction <= '0;
       current_step <= '0;
-      current_address <= '0;
       current_window <= '0;
       current_count <= '0;
     end else if (swap) begin
       current_valid <= 1'b1;
-      current_bank <= pending_bank;
       current_slot <= pending_slot;
       current_short <= pending_short;
       current_fraction <= pending_fraction;
       current_step <= pending_step;
-      current_address <= pending_address;
       current_window <= pending_window;
       current_count <= pending_count;
     end else if (current_valid) begin
@@ -387,9 +421,6 @@ module crs_channel
       current_fraction <= step_sum[FRACTION_BITS-1:0];
       current_window <= current_shifted;
       current_count <= current_count_next;
-      if (refill_arrives) begin
-        current_address <= current_address_next;
-      end
     end
   end
 

@@ -182,16 +182,18 @@ module crs_slice
   end
 
   // Register the code write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The bank's write buffer and data pins take these registers, so they
+  // clear on a clock edge.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       wr_valid_q <= 1'b0;
     end else begin
       wr_valid_q <= wr_valid;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       wr_bank_q <= 2'd0;
       wr_addr_q <= 9'd0;
       wr_data_q <= 32'd0;
@@ -234,6 +236,7 @@ module crs_slice
     crs_channel u_channel (
       .clk(clk),
       .rst_n(rst_n),
+      .edge_rst_n(pin_rst_n),
       .scan_en(scan_en),
       .enable(channel_enable[c]),
       .arrival(arrival[c]),
@@ -294,7 +297,8 @@ module crs_slice
     end
   end
 
-  // Clear the macro pin registers on a clock edge
+  // Clear the macro pin registers, and the registers behind their inputs,
+  // on a clock edge
   crs_edge_reset u_pin_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -310,7 +314,7 @@ module crs_slice
       .CHANNEL_BITS(CHANNEL_BITS)
     ) u_arbiter (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(pin_rst_n),
       .blocked(access_blocked[b]),
       .refill_request(bank_refill_request[b]),
       .refill_address(refill_address),
