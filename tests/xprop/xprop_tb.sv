@@ -27,6 +27,7 @@ module xprop_tb;
   int samples = 0;
   int unknown_samples = 0;
   int unknown_data = 0;
+  int unknown_scan = 0;
 
   always #(CORE_PERIOD / 2) clk = !clk;
   always #(RING_PERIOD / 2) ring_clk = !ring_clk;
@@ -58,12 +59,21 @@ module xprop_tb;
   task automatic check_controls(string edge_name);
     if (!checking) return;
     samples++;
-    if ($isunknown({load_ready, ring_out_valid, replica_valid, scan_out})) begin
+    if ($isunknown({load_ready, ring_out_valid, replica_valid})) begin
       unknown_samples++;
       if (unknown_samples <= 5) begin
-        $display("xprop: %.3f ns at %s: load_ready %b ring_out_valid %b replica_valid %h scan_out %h", $realtime,
-                 edge_name, load_ready, ring_out_valid, replica_valid, scan_out);
+        $display("xprop: %.3f ns at %s: load_ready %b ring_out_valid %b replica_valid %h", $realtime,
+                 edge_name, load_ready, ring_out_valid, replica_valid);
       end
+    end
+
+    // Count the chain outputs, but don't judge them
+    // The interface gives scan_out no value in functional mode, and a chain may end on a flip-flop that no
+    // reset clears (a status snapshot), so it can read X until that flip-flop first takes a value.
+    if ($isunknown(scan_out)) begin
+      unknown_scan++;
+      if (unknown_scan <= 2) $display("xprop: %.3f ns at %s: scan_out %h, don't-care in functional mode", $realtime,
+                                      edge_name, scan_out);
     end
 
     // Check the replica data too, which must be 0 while its valid is low
@@ -96,6 +106,7 @@ module xprop_tb;
 
     $display("xprop: %0d samples, %0d with an unknown control output", samples, unknown_samples);
     $display("xprop: %0d samples with unknown replica data", unknown_data);
+    $display("xprop: %0d samples with an unknown scan_out bit, not judged in functional mode", unknown_scan);
     if (samples == 0 || unknown_samples != 0 || unknown_data != 0) begin
       $display("xprop: FAIL");
       $fatal(1, "unknown control output after reset");
