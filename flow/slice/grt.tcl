@@ -15,12 +15,13 @@ set bank_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter
 set_clock_uncertainty -hold 0.15 $bank_clocks
 
 # Route on Metal2 to Metal5
-# Metal2 loses most capacity, which keeps the pins' layer free and the detailed route short. Metal3 keeps 75%:
-# the bank words cross the crossbar to every channel: at 50% the global route left a dozen edges over, and at
-# 70% one or two, by a track, once the clock gates took the reset into their enable.
+# Metal2 loses most capacity, which keeps the pins' layer free and the detailed route short. Metal3 keeps 78%
+# because the bank words cross the crossbar to every channel. At 50% the global route left a dozen edges over,
+# at 70% one or two once the clock gates took the reset into their enable, and at 75% one, beside bank 2's read
+# word, once the channels' requests took the edge reset. The detailed route of that layout at 78% was clean.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.22
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt
