@@ -138,11 +138,9 @@ if {$mode in {func flow}} {
   # The core reset pin reaches ring_clk only at the status crossing's two-stage release synchronizer, as one bit
   # that no other bit has to match. Its 4.5 ns budget counts from the core clock's arrival at the slice's registers
   # (2.65 ns at the slow corner), which the one-period bound does not ignore, and leaves the pin's own buffer about
-  # 0.2 ns. Two core periods keep the ring side's view of the reset within one ring period of the core's. The flow
-  # keeps the one-period bound, which it meets, so the layout is built to the tighter of the two.
-  if {$mode eq "func"} {
-    set_max_delay [expr {2.0 * $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-  }
+  # 0.2 ns. Two core periods keep the ring side's view of the reset within one ring period of the core's. The
+  # flow builds to the same bound: held to one period, its repairs took the pin's own buffer out.
+  set_max_delay [expr {2.0 * $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
   # The clocks are asynchronous, so no hold relation exists between their edges.
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   # Likewise from the core to the ring.

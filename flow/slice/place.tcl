@@ -9,8 +9,24 @@ set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg1
 # Buffer the ports
 buffer_ports -inputs -outputs
 
-# Place for timing
-global_placement -timing_driven -density 0.55
+# Keep the core reset's port buffer out of the repairs
+# The repairs otherwise remove it to speed the reset into the ring clock's release synchronizer, and leave the
+# port straight on that flip-flop.
+set reset_buffer NULL
+foreach iterm [[[[ord::get_db_block] findBTerm rst_n] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set reset_buffer [$iterm getInst]
+  }
+}
+if {$reset_buffer eq "NULL" || ![string match sg13g2_buf_* [[$reset_buffer getMaster] getName]]} {
+  error "place: rst_n has no port buffer"
+}
+$reset_buffer setDoNotTouch 1
+
+# Place for timing and routability
+# With timing alone, the cells under bank 2's read word left one gcell edge a track over its capacity in global
+# route once the channels' requests took the edge reset.
+global_placement -timing_driven -routability_driven -density 0.55
 
 # Stitch the scan chains by place
 source [file dirname [info script]]/scan_stitch.tcl
