@@ -523,11 +523,12 @@ Reset domain cases
 ------------------
 
 ``tests/resets/reset_domains_tb.sv`` holds four directed cases of the core and
-ring resets at the top's ports, written from the interface specification, and
+ring resets at the top's ports, written from the interface specification,
 ``tests/resets/status_crossing_tb.sv`` holds a fifth, on the status snapshot
 crossing alone (``crs_ring_status``, the module of the crossing at the top node
-and at every slice). ``make reset-domain-sim`` runs each case on the RTL in a
-simulator run of its own. The top's cases run ``clk`` at 7.692 ns and
+and at every slice), and ``tests/resets/code_write_reset_tb.sv`` a sixth, on the
+slice alone as a gate netlist with delays. ``make reset-domain-sim`` runs each
+case in a simulator run of its own, the first five on the RTL. The top's cases run ``clk`` at 7.692 ns and
 ``ring_clk`` at 40 ns started 3.101 ns in, so that no ring edge meets a core
 edge. The logs and the markers of the passed cases are in
 ``build/sims/resets/``. You can run one of the top's cases with ``+case=NAME``,
@@ -580,6 +581,26 @@ that stops early, runs into its watchdog or ends without its PASS line fails.
        status value again within 12 ring cycles of each release. The case
        needs at least 20 resets that no ring edge saw, and 20 with the answer
        high in each of the two kinds.
+   * - ``core_reset_code_write``
+     - The slice is synthesized to one-bit gates and flip-flops, and each of
+       12 layouts draws its own delays: 20 to 120 ps a gate, 60 to 160 ps
+       from clock to output, and 0 to 100 ps of wire on each flip-flop's data,
+       enable and clear. Every bank is preloaded. A code write to bank 2 word
+       ``0x1b7`` is taken by the macro pin registers at a known edge, and
+       ``rst_n`` falls 1,500 to 10 ps before it, in 10 ps steps. In a second
+       sweep, 25 ps steps, the write waits behind a running channel's refill
+       request to the same bank. After each reset every word of every bank
+       must hold its preload, and word ``0x1b7`` the preload or the new word.
+
+``core_reset_code_write`` failed on the RTL before the mend that clears the
+requests, the write buffers, the arbiters' grant history and the code-write
+registers on the edge reset: 6 of 2,520 trials wrote the new word at another
+address (``0x117``, ``0x191``, ``0x197``, ``0x1b3``), in layouts 4 and 9 of the
+plain write. With only the write buffer on the edge reset, the sweep behind a
+refill request wrote a wrong word in 286 trials, in every layout. The mended
+RTL passes all 2,520 trials. The clock reaches every flip-flop without skew,
+and the bank model has no setup or hold check of its own, so the case judges
+the words that the model writes, not the timing at its pins.
 
 The clear command of ``core_reset_command`` is written with ``run`` set
 (``0x80 0x09 0x00 0x00 0x00``) and ``run`` is set before the reset, so that the
