@@ -82,7 +82,13 @@ budgets in this mode.
 
 Between ``clk`` and ``ring_clk`` every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at one core period, and hold is not
-checked between the two clocks.
+checked between the two clocks. The slice's ``rst_n`` pin is the one exception,
+bounded at two core periods in ``func`` and in the flow mode. It reaches
+``ring_clk`` only at the status crossing's two-stage release synchronizer, as
+one bit that no other bit has to match, and its 4.5 ns budget counts from the
+core clock's arrival at the slice's registers (2.65 ns at the slow corner),
+which the bound does not ignore. Held to one period, the pin's own buffer had
+about 0.1 ns left, and the flow's repairs removed it.
 
 In the flow mode the ring registers take both clocks through their clock mux,
 so the timer also pairs a ring port's budget with the other clock. An input
