@@ -31,6 +31,14 @@ files = ["tb/crs_tb_pkg.sv", "tests/slice/slice_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+mode=func", "+mode=test"]
 
+# The slice alone again, for bank traffic that the top cannot time: a hypothesis dispatched in the cycle that its
+# channel's credit returns after a flush, and code writes offered while bist_en is high.
+[[extra_bench]]
+top = "slice_bank_tb"
+files = ["tb/crs_tb_pkg.sv", "tests/slice/slice_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stale_prefetch", "+test=bist_write"]
+
 # The slice is tested where it stands, in the top's bench, whose queue holds this macro.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
