@@ -49,8 +49,9 @@ bench-top:
 	$(SIGNOFF) run signoff/crs_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/crs_top.bench
 
+# The slice's extra benches run in the coverage check
 bench-slice:
-	$(SIGNOFF) run signoff/crs_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/crs_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/crs_slice.bench
 
 # Hold each level's constraints to the limits before routing
