@@ -303,7 +303,9 @@ take effect. Either reset can be used alone, with the effects below
    * - ``rst_n``
      - The hypothesis queue, each pending and current hypothesis, code
        writes in flight, the status counters, the BIST state and
-       ``BANK_LOADED``. ``replica_valid`` and ``replica_data`` read 0.
+       ``BANK_LOADED``. ``replica_valid`` and ``replica_data`` read 0. A
+       code write that its bank has already taken may still be written, at
+       its own address.
      - The code banks, and the ring registers (``CONTROL.run``,
        ``CHANNEL_ENABLE``), whose values the core takes again.
      - ``load_ready`` rises no earlier than 6 cycles after ``rst_n`` is seen

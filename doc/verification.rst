@@ -349,12 +349,13 @@ Mutants of the reset-mended RTL
 -------------------------------
 
 The reset mends change the text of ``crs_ring_status``, ``crs_ring_command``,
-``crs_bank`` and ``crs_slice``, so the sign-off command draws new mutants at
-both levels. The figures below are those of the whole runs on the layout of
-the reset-mended RTL (``runs/release.rst``, "Layout of the reset-mended
-RTL"). The locked testbench leaves these survivors; a mutant in the new logic
-has a test of the project's own that catches it, with the mutant forced in a
-copy of the bench.
+``crs_bank``, ``crs_bank_arbiter``, ``crs_channel`` and ``crs_slice``, so the
+sign-off command draws new mutants at both levels. The figures below are those
+of the whole runs on the layout of the edge-reset RTL (``runs/release.rst``,
+"Layout of the edge-reset RTL"). No survivor lies in the logic that the last
+mend added (the edge reset of the requests, write buffers, grant history and
+code-write registers). A survivor of the earlier mends has a test of the
+project's own that catches it, with the mutant forced in a copy of the design.
 
 .. list-table::
    :header-rows: 1
@@ -362,50 +363,63 @@ copy of the bench.
    * - Mutant
      - Caught by, or why no port-level test sees it
    * - ``crs_ring_status.sv`` 71, the snapshot's request test stuck at 1
-       (slice 7, new logic)
+       (slice 7)
      - ``core_reset_status_snapshot`` (``make reset-domain-sim``): the
        snapshot then follows the status at every edge between handshakes,
        and a reset that no ring edge sees hands the ring a mixed value (206
        at seed 1). With zero delays the locked testbench cannot tell it from
        the mended crossing.
    * - ``crs_sync.sv`` 16, the flush command's release synchronizer first
-       stage stuck at 1 (top 9, new logic)
+       stage stuck at 1 (top 9)
      - ``core_reset_command``: a flush written during a core reset then acts
        after the release (``STATUS`` read ``0x00000102``).
-   * - ``crs_edge_reset.sv`` 17, slice 1's pin reset stage stuck at 1 (top 23,
-       new logic)
-     - ``core_reset_macro_pins``: slice 1's macro pin registers then keep the
-       last address and data through a core reset (240 ``A_CLK`` rises with
-       a pin not at 0).
-   * - ``crs_clock_mux.sv`` 10, the ring clock mux's ``clk`` leg stuck at 0
-       (slice 8)
-     - The slice's extra bench (``tests/slice/slice_ring_tb.sv``, listed
-       under ``[[extra_bench]]``), whose test-mode run gets no frame back
-       from the node. The top's bench never runs the ring with
-       ``test_mode`` high. The extra bench counts in the plain whole run,
-       not at a release.
+   * - ``crs_channel.sv`` 252, the prefetch return's generation compare stuck
+       at 1 in channel 2 (slice 30)
+     - The slice's second extra bench (``tests/slice/slice_bank_tb.sv``,
+       ``+test=stale_prefetch``): a hypothesis sent in the cycle that its
+       channel's credit returns after a flush takes the freed hypothesis's
+       prefetch word, and its samples differ from a clean channel's (418
+       errors). The top's dispatcher registers the release, so the top's bench
+       cannot send that early.
+   * - ``crs_bank_arbiter.sv`` 81, ``!blocked`` stuck at 1 in bank 0's write
+       grant (slice 91)
+     - ``slice_bank_tb`` with ``+test=bist_write``: a code write offered while
+       ``bist_en`` is high is written at once, and ``wr_done`` comes 24 cycles
+       before ``bist_en`` falls. The top refuses code loads during BIST.
+   * - ``crs_clock_gate.sv`` 10, the test enable of slice 1's channel 5 clock
+       gate stuck at 1 (top 18); ``crs_channel.sv`` 98, the reset term of the
+       same gate's enable stuck off (top 106)
+     - The first gates nothing, the second leaves the gate shut under a reset
+       that every register behind it takes asynchronously. Neither changes a
+       port value; both change only the clock power.
+   * - ``crs_edge_reset.sv`` 22, slice 3's edge reset taking ``rst_n``
+       inverted in test mode (top 22)
+     - It acts only with ``test_mode`` high, where the slice's edge-reset
+       registers then stay cleared while ``rst_n`` is high. The top's bench
+       never sets ``test_mode``, and the scan chains, whose shift would show
+       it, exist only in the layout.
    * - ``crs_sync.sv`` 16, the second stage of the slice's channel enable
        synchronizer without reset (slice 9)
      - From reading the RTL: the stage takes the first stage's reset value at
        the first ``clk`` edge under a core reset, and the core leaves reset
        only through its synchronizer, after more edges, so no register that
        reads it acts on the old value.
-   * - ``crs_bank.sv`` 169, ``flight_channel`` without reset (slice 23)
+   * - ``crs_bank.sv`` 173, ``flight_channel`` without reset (slice 21)
      - It is read only with its reset valid flag; its proof ends undecided
        within the sign-off command's time, as in earlier draws (Slice mutant
        figure between runs).
-   * - ``crs_bank_arbiter.sv`` 50, a round-robin pointer bit stuck at 1
-       (slice 27); ``!blocked`` stuck at 1 in the write grant (slice 91)
-     - As slice 26 and 92 above.
+   * - ``crs_bank_arbiter.sv`` 50, a round-robin mask bit stuck at 1
+       (slice 24)
+     - As slice 26 above.
    * - Queue SRAM read enable stuck at 1 (top 25); prefetch generation bit 0
-       stuck at 1 (top 93); the header enable of ``frame_index`` stuck at 0
-       in slice 2's node (top 111)
+       stuck at 1 (top 92); the header enable of ``frame_index`` stuck at 0
+       in slice 2's node (top 110)
      - As top 24, 93 and 112 above.
 
-The top reads 90.0% over all mutants and 90.0% in control logic, the slice
-83.3% by the locked testbench alone (25 of 30, under the specification's 85%,
-which is what a release run counts) and 86.7% with its extra bench (26 of
-30), and 95.0% in control logic.
+The top reads 86.7% over all mutants and 85.0% in control logic. The slice
+reads 86.7% with its extra benches (26 of 30) and 100% in control logic, and
+80.0% and 95.0% by the locked testbench alone, which is what a release run
+counts, under the specification's 85%.
 
 BIST campaign
 -------------
