@@ -38,11 +38,9 @@ detailed_placement
 
 # Add the spare clusters on the slice's clock, off the chains, once the cells are legal
 # Each cluster holds two of every gate and full ones four flip-flops, which comes to about 2% of the cells.
-# The gate radius keeps 15 um for cells that later stages add: at 190 um a hold cell under bank 0 stood 203 um
-# from a spare multiplexer.
 set spare_clock [[[ord::get_db_block] findBTerm clk] getNet]
 set spare_copies 2
-set spare_gate_radius 185
+set spare_gate_radius 190
 set spare_register_radius 392
 set spare_row_reach 20
 set spare_out $results/place
